@@ -1,0 +1,518 @@
+fec_decoder specification
+=========================
+
+fec_decoder is the receive half of the forward error correction of an optical
+ground terminal. It takes the demodulator's bytes on ``rx_clk``, undoes the
+transmitter's convolutional interleaving, frames 40-byte packets, and recovers
+each block of source symbols with an LT peeling decoder on ``core_clk``.
+Decoded blocks leave on an AXI4-Stream port on ``host_clk``. A register ring on
+``ring_clk`` programs the degree table and reads the status counters. The block
+is one flat level on sky130hd with ten SRAM macros of the kit.
+
+This document is the reference for the RTL, the reference model and the
+testbench. Ports and registers are listed in the interface description, and the
+floorplan and clocking are derived in the physical plan.
+
+Parameters
+----------
+
+=====================  ========  ===========================================
+Name                   Value     Meaning
+=====================  ========  ===========================================
+``SOURCE_SYMBOLS``     96..128   K, source symbols per block (top parameter)
+symbol size            32 bytes  eight 32-bit words
+slots                  192       encoded-symbol slots, 64 in each symbol SRAM
+list capacity          16        packets of one block that may name a source
+degree table           39        programmable thresholds, degrees 1 to 40
+parking queue          8         parked packet headers
+``RING_NODE_ID``       ``0x5A``  ring address of the block (top parameter)
+=====================  ========  ===========================================
+
+Units and data flow
+-------------------
+
+Bytes flow west to east through the units below.
+
+=====================  ==================  ====================================
+Unit                   Clock               Job
+=====================  ==================  ====================================
+``ingress``            rx_clk, core_clk    registers the west port, counts the
+                                           stream position, crosses bytes to
+                                           core_clk in a 16-entry Gray FIFO
+``deinterleaver``      core_clk            32 branches, branch *b* delays by
+                                           16 *b* bytes, read-merge-write in
+                                           SRAM
+``packet_framer``      core_clk            40-byte packets, CRC-32 and erasure
+                                           check, two packet buffers
+``neighbor_generator`` core_clk            degree and distinct source indices
+                                           from the seed
+``peeling_engine``     core_clk            slots, edge lists, degree counters,
+                                           ripple, walks
+``output_unit``        core_clk, host_clk  reads decoded blocks in source
+                                           order, 16-entry Gray FIFO, m_axis
+``register_ring``      ring_clk, core_clk  ring forwarding, frame decode,
+                                           request and acknowledge crossing
+``stop_control``       core_clk            core_stop_req and core_stop_ack
+=====================  ==================  ====================================
+
+Kit cells are used only behind the wrappers ``sram_512x32``, ``sram_1024x8``,
+``clock_gate`` (sdlclkp), ``sync_bit`` (two flops) and ``reset_sync``.
+
+Stream and packet format
+------------------------
+
+Transmitter
+~~~~~~~~~~~
+
+The transmitter cuts each block of K source symbols into encoded packets,
+concatenates the packets into a byte stream, and interleaves the stream. Byte
+*n* of the packet stream enters interleaver branch *n* mod 32, which delays it
+by 16 (31 - *b*) visits of that branch, or 512 (31 - *b*) bytes. The
+deinterleaver's branch *b* delays by 16 *b* visits, so every byte leaves the
+deinterleaver exactly 15,872 bytes after it entered the interleaver.
+
+Packet
+~~~~~~
+
+A packet has 40 bytes in this order.
+
+=======  =====================================================================
+Bytes    Content
+=======  =====================================================================
+0, 1     block number, most significant byte first
+2, 3     seed, most significant byte first
+4..35    payload, eight 32-bit words; word *w* is bytes 4+4 *w* to 7+4 *w*,
+         most significant byte first
+36..39   CRC-32 of bytes 0..35, least significant byte first
+=======  =====================================================================
+
+The CRC is the IEEE 802.3 CRC-32 (polynomial ``0x04C11DB7``, reflected, initial
+value all ones, final inversion), as computed by zlib's ``crc32``. A receiver
+that runs the same register over all 40 bytes without the final inversion ends
+at the residue ``0xDEBB20E3`` when the packet is intact.
+
+A packet is dropped when any of its 40 bytes is erased (``rx_erasure`` was set,
+or the deinterleaver flags it) or when the CRC fails.
+
+Encoded symbol
+~~~~~~~~~~~~~~
+
+The payload of a packet with seed *s* is the XOR of the source symbols whose
+indices the neighbour draw below gives for *s*. Source symbol *j* of a block is
+sent on m_axis in the same word order as the payload.
+
+Neighbour draw
+~~~~~~~~~~~~~~
+
+The draw uses a 32-bit xorshift generator. Its state starts at
+``x0 = {seed, ~seed}``, which is never zero, and each step is::
+
+    x = x ^ (x << 13)
+    x = x ^ (x >> 17)
+    x = x ^ (x << 5)
+
+with all shifts on 32 bits. The first step gives the degree draw
+*r* = ``x1[31:16]``, and the degree is
+
+    *d* = 1 + (number of *i* in 1..39 with T[*i*] <= *r*)
+
+where T is the degree table. Every later step gives one candidate index
+*c* = (``x[31:16]`` * K) >> 16. A candidate that was already taken for this
+packet is skipped, so a packet names *d* distinct sources, in the order in
+which they were taken. The hardware makes one step a cycle.
+
+Degree table
+~~~~~~~~~~~~
+
+The table holds T[1] to T[39], 16 bits each. T[*d*] is the cumulative
+probability of a degree of at most *d*, in units of 1/65536. At reset it holds
+the robust soliton distribution for K = 128, c = 0.1 and delta = 0.5 (spike at
+degree 20), truncated at degree 40, which gives a mean degree of 6.44.
+
+The 100-cycle throughput bound covers every robust soliton table for K from 96
+to 128 with c >= 0.03 and delta >= 0.01. The highest mean degree in that range
+is 9.23 (K = 128, c = 0.03, delta = 0.01, spike at degree 39).
+
+T[*d*] for *d* = round(65536 times the cumulative probability), capped at
+65535::
+
+    default (K 128, c 0.1, delta 0.5)
+     2869 29355 38595 43422 46442 48537 50093 51304 52281 53089
+    53773 54362 54876 55330 55736 56101 56432 56735 57013 63406
+    63526 63635 63735 63827 63911 63988 64060 64127 64189 64247
+    64302 64353 64400 64445 64488 64528 64566 64602 64636
+
+    high degree (K 128, c 0.03, delta 0.01)
+     1723 28579 37750 42445 45327 47293 48728 49828 50702 51415
+    52011 52518 52955 53336 53673 53974 54244 54488 54710 54914
+    55101 55274 55435 55585 55725 55856 55979 56095 56205 56309
+    56408 56502 56591 56677 56758 56836 56911 56983 64602
+
+The reference model computes both tables (``model/degree_table.py``). A write
+to the table applies to every packet whose degree is drawn after the write has
+completed on core_clk.
+
+Receive path
+------------
+
+West port and stream position
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demodulator presents ``rx_data``, ``rx_erasure`` and ``rx_valid`` on
+``rx_clk``. The ingress counts the position of every byte that ``rx_valid``
+marks, modulo 160 (the least common multiple of 32 branches and 40 bytes),
+whether or not the byte can be written. The count is cleared only by
+``rx_rst_n``.
+
+After ``rx_rst_n`` rises, the demodulator must hold ``rx_valid`` low for at
+least 4 rising edges of ``rx_clk``. The first byte of a relocked stream is then
+at position 0, which is a byte of branch 0 and a multiple of 160 bytes from the
+start of the transmitter's interleaved stream.
+
+Restart mark
+~~~~~~~~~~~~
+
+A byte cannot be written when the FIFO is full or when its core half is in
+reset, flushed or not yet connected. After such a byte, and after
+``rx_rst_n``, the next byte that is written carries a restart mark and its
+stream position. The core side discards every byte after its own reset or
+flush until a marked byte arrives.
+
+Deinterleaver
+~~~~~~~~~~~~~
+
+Branch *b* (1 to 31) holds 16 *b* bytes in a circular buffer that starts at
+byte address 8 *b* (*b* - 1) of the data store (7,936 bytes in 1,984 words of
+four 512x32 SRAMs, word *w* in macro *w* / 512). Its erasure flags use the same
+byte address, one bit a byte, in the 1024x8 flag SRAM (address / 8, bit
+address mod 8). Branch 0 has no storage and passes its byte through.
+
+The byte at stream position *p* belongs to branch *p* mod 32. Each byte reads
+the oldest byte of its branch and writes itself and its flag in that place, so
+the port is busy for two core cycles a byte.
+
+On a restart mark the deinterleaver takes the marked position for its
+commutator and packet phase, and starts a count *V* of bytes since the mark
+(0 for the marked byte, saturating at 15,872). A byte read from branch *b* is
+erased when *V* < 512 *b*, because it was stored before the mark. The SRAMs are
+never cleared. An output byte starts a packet when its stream position *p*
+satisfies *p* mod 40 = 32.
+
+A restart therefore costs one interleaver span, 15,872 bytes or about 397
+packets, which the code absorbs as lost packets. While core_clk is stopped, the
+ingress FIFO fills within 16 bytes, so every stop longer than about 0.5 us ends
+in a restart.
+
+Packet framer
+~~~~~~~~~~~~~
+
+The framer collects the 40 bytes of a packet, checks erasures and the CRC, and
+keeps up to two good packets for the decoder. A good packet that finds both
+buffers full is dropped and counted as an overrun. A restart mark discards the
+packet being collected and is passed to the decoder.
+
+Decoder
+-------
+
+Block numbers
+~~~~~~~~~~~~~
+
+Block numbers compare by serial arithmetic on 16 bits: block *a* is newer than
+the current block *c* when (*a* - *c*) mod 65536 lies in 1..32767, and older
+when it lies in 32768..65535. After a core reset, and after each restart mark,
+a resynchronize flag is set, and the next packet taken makes its block current
+whatever the comparison says. The flag then clears.
+
+Slots
+~~~~~
+
+A slot holds one encoded symbol in a symbol SRAM (slot *s* in macro *s* / 64,
+words 8 (*s* mod 64) to 8 (*s* mod 64) + 7) and, in flops, its degree counter,
+the XOR of its remaining source indices, and its state.
+
+===========  ==================================================================
+State        Meaning
+===========  ==================================================================
+free         may be allocated
+pending      an encoded symbol of the current block
+holding      a recovered source symbol of the current block
+parked       the payload of a packet of a newer block, waiting for the change
+output       a source symbol of a decoded block that the output unit has not
+             read yet
+===========  ==================================================================
+
+Each source *j* has a use count of the packets of the current block that name
+it (0 to 16), and an edge list of up to 16 slot numbers in an edge-list SRAM
+(source *j* in macro *j* / 64, entry *e* at address 16 (*j* mod 64) + *e*). A
+source is recovered once a slot holds it.
+
+Taking a packet
+~~~~~~~~~~~~~~~
+
+A packet of the current block is taken in the following order. The first rule
+that applies decides.
+
+1. If a source that it names has a use count of 16, the packet is dropped
+   whole and counted as list full.
+2. If every source that it names is recovered, it is dropped and counted as
+   redundant.
+3. If no slot is free, it is dropped and counted as no slot.
+4. Otherwise it takes the lowest-numbered free slot, which becomes pending.
+   For each named source, in draw order, the use count rises by one. A source
+   that is not recovered gets the slot appended to its list and counts towards
+   the slot's degree. The symbol of a source that is recovered is XORed into
+   the payload. The payload is then written to the slot, and the slot joins
+   the ripple when its degree is one.
+
+The use count also rises for recovered sources, so rule 1 depends only on the
+packets taken for the block and never on decoding progress.
+
+Peeling
+~~~~~~~
+
+A slot whose degree falls to one joins the ripple. A pop takes a slot from the
+ripple and checks that its degree is still one. If it is not, the entry is
+discarded, and the slot is freed when its degree is zero. Otherwise the slot
+becomes holding, its source *j* (the remaining index) is marked recovered and
+recorded in the source-to-slot table, and its eight words are loaded into a
+buffer. The walk then reads *j*'s list as it stood at the pop, skips the popped
+slot, and for every other listed slot XORs the buffer into the slot word by
+word, decrements its degree and removes *j* from its index XOR. A slot whose
+degree reaches zero is freed unless it is in the ripple.
+
+The walk sends each target to the XOR unit of the target's symbol SRAM, so up
+to three targets of a walk are written at once. A pop writes its first XORed
+word within 7 core cycles, because the first target has priority over intake
+and the output unit, and the buffer's reads alternate with the target's reads
+when both use one SRAM. The RTL asserts this bound.
+
+The order of pops is free. The set of sources recovered from a given set of
+taken packets does not depend on it.
+
+Block end and parking
+~~~~~~~~~~~~~~~~~~~~~
+
+The decoder works on one block at a time.
+
+* When K sources are recovered, the block is decoded. Work still queued for it
+  is discarded, its K holding slots become output slots, its pending slots are
+  freed, and its source-to-slot table is handed to the output unit in exchange
+  for the other table. The block number is remembered as finished. If the
+  output unit still holds the previous block, the handover waits for it.
+* A packet of a newer block that arrives while the current block still has a
+  walk or ripple entries is parked: its payload is written to a free slot
+  (state parked) and its header to the parking queue. A packet that finds the
+  queue full, or no free slot, is dropped and counted as parking full.
+* A packet of a newer block that arrives while the current block has no work
+  ends the current block. A block that ends undecoded is counted as failed,
+  and its slots are freed.
+* When the current block has no work and the parking queue is not empty, the
+  current block ends, and the parked packets are taken in arrival order before
+  any pop of the new block. The first of them makes its block current. A
+  parked packet of another block is dropped and counted as parking full.
+* Packets of an older or finished block are dropped and counted as old.
+
+Output
+~~~~~~
+
+The output unit reads each decoded block in source order, eight words a
+source, through port 0 of the symbol SRAMs when the decoder is not writing
+them, frees each slot after its last word, and sends the block on m_axis.
+
+A block on m_axis has 1 + 8K words. Word 0 is ``{16'h0000, block number}``.
+Words 1 to 8K are the source symbols, source 0 first. ``m_axis_tlast`` marks
+the last word, with ``m_axis_tuser`` low. A block that is cut short by a reset
+ends with one extra word that has ``m_axis_tdata`` zero and both
+``m_axis_tlast`` and ``m_axis_tuser`` high. A word that ``m_axis_tvalid``
+presents is never withdrawn or changed until ``m_axis_tready`` takes it.
+
+Throughput
+~~~~~~~~~~
+
+At line rate a byte arrives every 32 ns, so a packet takes 1,280 ns or 101.1
+core cycles. Both the deinterleaver (80 cycles a packet) and the decoder must
+need at most 100 core cycles of work a packet, sustained. The decoder's busy
+count includes every cycle in which it has intake, pop, walk, parking or block
+change work, or the output unit holds a symbol SRAM port.
+
+Register ring
+-------------
+
+The ring carries bytes on ``ring_in_data`` with ``ring_in_strobe`` high. The
+block forwards every byte to ``ring_out_data`` one ``ring_clk`` cycle later,
+with its strobe. A frame is five consecutive strobed bytes after at least one
+cycle with the strobe low.
+
+====  ========================================================================
+Byte  Content
+====  ========================================================================
+0     node ID
+1     bit 7: 1 for a write, 0 for a read; bits 6..0: register address
+2     data bits 15..8
+3     data bits 7..0
+4     status, sent as zero; returned by the addressed node
+====  ========================================================================
+
+A frame whose node ID is ``RING_NODE_ID`` is addressed to this block. It is
+forwarded with bytes 2 and 3 replaced for a read, and byte 4 replaced by the
+status.
+
+=====  =======================================================================
+Bit    Status bit
+=====  =======================================================================
+0      accepted: the request was taken
+1      read data valid: bytes 2 and 3 hold the result of the previous read
+2      busy: an earlier request is still crossing, and this one was ignored
+=====  =======================================================================
+
+A read returns the data of the previous read request, so you read a register
+with two read frames. A request crosses to core_clk by a request and
+acknowledge handshake, and takes about 6 ring cycles while core_clk runs.
+A frame that arrives before the previous request has completed returns busy.
+While ``core_stop_ack`` is high, or core_clk is stopped, requests wait in the
+crossing and later frames return busy.
+
+Registers
+~~~~~~~~~
+
+Registers are 16 bits. Counters are 32 bits in two registers and are read from
+a snapshot that a write of bit 0 of ``CONTROL`` takes of all counters at once.
+
+=========  ========  ====  ===================================================
+Address    Name      Type  Content
+=========  ========  ====  ===================================================
+0x00       ID        RO    ``0xFEC1``
+0x01       CONTROL   WO    bit 0: take a snapshot of the counters; bit 1:
+                           clear the counters (after the snapshot when both)
+0x02       K         RO    SOURCE_SYMBOLS
+0x03       BLOCK     RO    current block number
+0x04       STATUS    RO    bit 0: a block is current; bit 1: resynchronize
+                           flag; bit 2: output unit busy; bit 3: stop
+                           acknowledged
+0x10/0x11  DI_BUSY   RO    deinterleaver busy cycles, low and high half
+0x12/0x13  DEC_BUSY  RO    decoder busy cycles
+0x14/0x15  PKT_OK    RO    packets accepted by the decoder (taken or parked)
+0x16/0x17  PKT_BAD   RO    packets dropped by the framer (erasure or CRC)
+0x18/0x19  OVERRUN   RO    packets dropped with both framer buffers full
+0x1A/0x1B  NO_SLOT   RO    packets dropped with no free slot
+0x1C/0x1D  LIST      RO    packets dropped for a full list
+0x1E/0x1F  PARK      RO    packets dropped with parking full
+0x20/0x21  OLD       RO    packets of old or finished blocks, and redundant
+0x22/0x23  DECODED   RO    blocks decoded
+0x24/0x25  FAILED    RO    blocks that ended undecoded
+0x26/0x27  RESTART   RO    restart marks seen
+0x40+i     DEGREE    RW    T[i+1], i = 0..38
+=========  ========  ====  ===================================================
+
+Reads of unlisted addresses return zero, and writes to them are ignored. A
+read of a counter returns its value at the last snapshot. The busy counters
+count from the last clear, so cycles per packet is (the larger of DI_BUSY and
+DEC_BUSY) divided by PKT_OK over the same interval.
+
+Clocks, resets and stops
+------------------------
+
+==========  ========  ===========================  ===========================
+Clock       Period    Source                       Stops
+==========  ========  ===========================  ===========================
+rx_clk      32.0 ns   demodulator                  on loss of lock
+core_clk    12.66 ns  chip clock controller        on an idle request
+host_clk    20.0 ns   host fabric                  no
+ring_clk    100.0 ns  register ring                no
+scan_clk    40.0 ns   chip test controller, on     shift mode only
+                      all four clock pins
+==========  ========  ===========================  ===========================
+
+The functional clocks are mutually asynchronous. Each has an active-low reset
+that asserts asynchronously and is released by a ``reset_sync`` in its own
+domain, so every flop of a domain leaves reset on the same edge.
+
+Crossings
+~~~~~~~~~
+
+Another domain's reset never reaches a flop asynchronously. Each crossing
+(the ingress FIFO, the output FIFO and the ring request) has a writer half and
+a reader half that connect by a handshake of three level signals, each through
+a two-flop synchroniser:
+
+* The writer raises ``up`` only when it sees the reader's ``ack`` low and the
+  reader's ``down_seen`` high.
+* The reader sets ``down_seen`` and flushes when it sees ``up`` low. It raises
+  ``ack`` and clears ``down_seen`` when it sees ``up`` high after that.
+* A half whose own reset asserts drops its signals at once. A writer that sees
+  ``ack`` fall while ``up`` is high flushes and drops ``up``.
+
+Data moves only while the writer's ``up`` and the reader's ``ack`` are both
+seen high. A flush clears the pointers, the storage valid state and the
+handshake state, never the port stages. Gray pointers cross through three
+flops, so a half never trusts a pointer older than the connection. Because
+the connection is rebuilt by handshake, a reset of either side needs no other
+clock to run while it is asserted, and a reset of either side never creates a
+request.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ==================================================================
+Reset        Effect
+===========  ==================================================================
+rx_rst_n     clears the west port registers, the stream position and the
+             writer half of the ingress FIFO. The core side flushes its half
+             and waits for a restart mark. The decoder keeps its block.
+core_rst_n   clears the deinterleaver, framer, decoder, stop control, the
+             core halves of all crossings and the registers (the degree table
+             returns to its default). Stored data in the SRAMs is kept but
+             treated as erased or free. The rx side drops bytes until it
+             reconnects, then marks the next byte. The host side completes its
+             word and closes an open block with a tuser word.
+host_rst_n   clears the m_axis port stage and the reader half of the output
+             FIFO. The output unit abandons the block it was sending, frees
+             its slots, and sends the next decoded block whole after the
+             reconnection.
+ring_rst_n   clears the ring forwarding stage and the ring half of the
+             register crossing. A request that had not completed is not
+             performed, and no register changes partly.
+===========  ==================================================================
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 4 cycles of its own clock, with that
+clock running for those cycles. No other clock needs to run, because the
+crossings reconnect by handshake. After release:
+
+* rx accepts the first byte on the 4th rising edge of ``rx_clk`` or later;
+  bytes before the reconnection are dropped and marked.
+* core accepts bytes, ring requests and stop requests within 64 core cycles.
+* host presents the next decoded block within 64 host cycles of the
+  reconnection.
+* ring forwards bytes from the 3rd rising edge of ``ring_clk`` and accepts
+  requests within 64 ring cycles.
+
+Clock stop
+~~~~~~~~~~
+
+``core_stop_req`` and ``core_stop_ack`` are synchronous to ``core_clk``. After
+``core_stop_req`` rises, the core finishes every SRAM access and crossing
+handshake in flight, starts no new one, and raises ``core_stop_ack`` within 64
+core cycles. The clock controller may then stop ``core_clk``. After it restarts
+the clock it lowers ``core_stop_req``, and ``core_stop_ack`` falls within 4
+core cycles, after which work resumes where it stopped. ``core_stop_req`` must
+stay high until ``core_stop_ack`` is high.
+
+An ``rx_clk`` stop without a reset is a pause. After every stop and after a
+relock reset, each domain accepts again within 64 of its own cycles.
+
+Scan and clock gating
+---------------------
+
+There are two modes, func and shift. In shift mode the chip drives all four
+clock pins from one 25 MHz scan clock (``scan_clk``), so the block has no
+clock multiplexer. ``test_mode`` bypasses the reset synchronisers and
+deselects the SRAMs; ``scan_en`` selects scan data. Every flop becomes a scan
+flop, stitched into twelve chains from ``scan_in[i]`` to ``scan_out[i]``. Each
+chain begins and ends on core_clk flops, passes into another domain only
+through a lockup latch, and never ends on a synchroniser's first stage.
+Register banks with an enable are clocked through ``clock_gate`` (sdlclkp),
+whose test enable is ``scan_en``. In functional mode, ``test_mode`` and
+``scan_en`` are low and ``scan_out`` carries no function.

@@ -1,0 +1,90 @@
+Verification
+============
+
+The reference model (``model/``, Python) is bit-exact for everything that does
+not depend on cycle timing: the transmitter (encoder, packet format, CRC,
+interleaver), the channel (erasures, CRC errors, gaps, stops and resets at
+given stream positions), the deinterleaver with its restart rules, the packet
+filter, and the peeling decoder with the drop rules of the specification. It
+writes the test cases into ``tests/cases``. The self-checking testbench
+``tb/fec_decoder_tb.sv`` plays the cases against the design and compares
+every decoded block.
+
+Case files
+----------
+
+Each run reads the files of one folder ``tests/cases/RUN/``, all in
+``$readmemh`` form, one value a line.
+
+``rx.hex``
+    One line for each ``rx_clk`` cycle of the stream, 10 bits:
+    bit 9 ``rx_valid``, bit 8 ``rx_erasure``, bits 7..0 ``rx_data``.
+
+``events.hex``
+    Pairs of 32-bit words, ``index`` then ``action``, sorted by index, ended
+    by the pair ``FFFFFFFF FFFFFFFF``. The action is carried out before the
+    stream line ``index`` is presented. ``action[31:24]`` is the code and
+    ``action[23:0]`` its argument.
+
+    ====  ======================================================  ==========
+    Code  Action                                                  Argument
+    ====  ======================================================  ==========
+    01    stop rx_clk, then resume                                ns
+    02    stop core_clk through the stop handshake, then resume   core cycles
+    03    rx reset at minimum length, rx_clk running              rx cycles
+    04    core reset                                              core cycles
+    05    host reset                                              host cycles
+    06    ring reset                                              ring cycles
+    07    hold m_axis_tready low (1) or release it (0)            0 or 1
+    08    program the degree table from ``table.hex``             none
+    09    all four resets together, each at its minimum length    offset ns
+    0A    rx reset while core_clk is stopped                      rx cycles
+    ====  ======================================================  ==========
+
+``table.hex``
+    39 lines, T[1] to T[39], when the run programs the table.
+
+``expect.hex``
+    For each block the model expects, in order: a header word
+    ``{flags[15:0], block[15:0]}`` (flag bit 0: the block must appear; clear:
+    it may appear), then 8K words of the decoded symbols. Ended by
+    ``FFFFFFFF``.
+
+``info.hex``
+    Run figures: K, the number of stream lines, the number of expected
+    blocks, and the number of packets sent.
+
+A block must appear when the model decodes it without any packet at risk. A
+packet is at risk when it lies within one interleaver span after a stop,
+reset, gap or relock, when it arrives while the previous block may still be
+peeling (parking), or while the host holds ``m_axis_tready`` low.
+
+Runs
+----
+
+At most twelve runs, under 40 seconds together.
+
+==================  ==========================================================
+Run                 Purpose
+==================  ==========================================================
+workload            sustained traffic at line rate, several blocks; prints
+                    ``FIGURE cycles_per_packet`` from the ring counters and
+                    gives the power activity
+workload_high       the highest-degree table programmed over the ring
+erasures            fades and CRC errors
+stop_restart        rx_clk stop mid-packet, core_clk stop, relock while
+                    core_clk is stopped
+reset_rx            rx reset alone in mid-traffic, first byte in the first
+                    allowed cycle
+reset_core          core reset alone at several stream positions, block
+                    number jump
+reset_host          host reset alone with tready low, an access in the first
+                    cycle after
+reset_ring          ring reset alone during a register write
+resets_together     all resets together at minimum length, swept across the
+                    cycles of crossing transfers
+ring                register reads and writes, snapshot, busy status
+backpressure        host holds block N while block N+1 recovers sources
+limits              all-degree-one block, full lists, parking overflow, slot
+                    exhaustion
+==================  ==========================================================
