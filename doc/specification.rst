@@ -391,7 +391,7 @@ Address    Name      Type  Content
                            acknowledged
 0x10/0x11  DI_BUSY   RO    deinterleaver busy cycles, low and high half
 0x12/0x13  DEC_BUSY  RO    decoder busy cycles
-0x14/0x15  PKT_OK    RO    packets accepted by the decoder (taken or parked)
+0x14/0x15  PKT_OK    RO    good packets that the framer hands to the decoder
 0x16/0x17  PKT_BAD   RO    packets dropped by the framer (erasure or CRC)
 0x18/0x19  OVERRUN   RO    packets dropped with both framer buffers full
 0x1A/0x1B  NO_SLOT   RO    packets dropped with no free slot
@@ -405,9 +405,10 @@ Address    Name      Type  Content
 =========  ========  ====  ===================================================
 
 Reads of unlisted addresses return zero, and writes to them are ignored. A
-read of a counter returns its value at the last snapshot. The busy counters
-count from the last clear, so cycles per packet is (the larger of DI_BUSY and
-DEC_BUSY) divided by PKT_OK over the same interval.
+read of a counter returns its value at the last snapshot. Cycles per packet is
+the larger of DI_BUSY and DEC_BUSY divided by PKT_OK, all counted from the same
+clear. Clear the counters after the first interleaver span of a stream, so the
+fill, whose packets are all erased, does not count.
 
 Clocks, resets and stops
 ------------------------

@@ -67,7 +67,8 @@ At most twelve runs, under 40 seconds together.
 ==================  ==========================================================
 Run                 Purpose
 ==================  ==========================================================
-workload            sustained traffic at line rate, several blocks; prints
+workload            sustained traffic at line rate, several blocks, each
+                    block's decisive packet sent last; prints
                     ``FIGURE cycles_per_packet`` from the ring counters and
                     gives the power activity
 workload_high       the highest-degree table programmed over the ring
@@ -75,7 +76,8 @@ erasures            fades and CRC errors
 stop_restart        rx_clk stop mid-packet, core_clk stop, relock while
                     core_clk is stopped
 reset_rx            rx reset alone in mid-traffic, first byte in the first
-                    allowed cycle
+                    allowed cycle, block number jump of more than 32,768
+                    after the relock
 reset_core          core reset alone at several stream positions, block
                     number jump
 reset_host          host reset alone with tready low, an access in the first

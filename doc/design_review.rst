@@ -1,0 +1,190 @@
+Design review
+=============
+
+Before design work began, the architecture of fec_decoder (units, memories,
+peeling engine, clocking, floorplan and timing budgets) was checked against its
+requirements by working concrete cases through it and recomputing its budgets.
+Every fault that could be shown with a failing case is listed below with the
+change it led to and the testbench run or flow run that checks it.
+
+The runs are those of the verification plan. The result column is filled in
+from the runs as they complete.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 14 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R1
+     - Slot 0 recovers source 5, so source 5's list holds slot 0. A walk over
+       every listed slot XORs slot 0 with its own words, zeroes it and takes
+       its degree to zero, so every recovered symbol is lost.
+     - serious
+     - A pop marks its slot holding first, and the walk skips the popped slot.
+     - limits (block of degree-one packets, compared word by word)
+     - pending
+   * - R2
+     - A block leaves a median of about 4,400 cycles of pops after its
+       completing packet (worst seen 15,200), while the next block's first
+       packet comes 101 cycles later and ended the block mid-peel. An
+       insertion of degree 40 with 31 recovered neighbours took 265 cycles,
+       so a third packet overran the framer's two buffers.
+     - serious
+     - A block ends only when it has no walk or ripple work. Packets of a
+       newer block are parked (payload in a free slot, header in an
+       8-entry queue) and dropped and counted when the queue or the slots
+       are full. Insertion no longer waits for XOR work (see below).
+     - workload (decisive packet of each block sent last), limits (parking
+       overflow)
+     - pending
+   * - R3
+     - Block N's holding slot for source 9 waits for the output unit while
+       block N+1 recovers its own source 9. With one slot state and one
+       source-to-slot table, the output unit reads or frees the wrong slot.
+     - serious
+     - Slots of a decoded block take the state output, which intake, walks
+       and allocation ignore. A second source-to-slot table is swapped in at
+       decode, and the swap waits while the output unit holds the other one.
+     - backpressure
+     - pending
+   * - R4
+     - Packet p in slot 40 appends to the lists of sources 3 and 9, then finds
+       source 77's list full and is dropped, so slot 40 goes to packet q.
+       Source 3's walk later XORs into q. Some list passed 16 entries in 44%
+       to 94% of simulated blocks.
+     - serious
+     - A packet that names any source with 16 uses is dropped whole before
+       anything is appended or XORed.
+     - limits (full lists)
+     - pending
+   * - R5
+     - With every non-holding edge costing an 8-cycle XOR, 8-word pop loads
+       and the output unit's 1,024 reads a block on the same port, the
+       highest-degree table (c 0.03, delta 0.01) needs about 102 cycles a
+       packet against 100. The first estimate left the output reads out.
+     - serious for high-degree tables
+     - Appends are made while the payload is written, up to three XOR units
+       work at once, the output unit reads through port 0 when the engine is
+       not writing that SRAM, and the decoder busy count includes the output
+       unit's port use. The specification states the table constants that
+       the 100-cycle bound covers.
+     - workload and workload_high (FIGURE cycles_per_packet, at most 100)
+     - pending
+   * - R6
+     - A core reset at stream position 57 of 160 restarted the deinterleaver
+       at branch 0 with no restart mark, so every later packet failed its CRC
+       and no relock came to recover. The first byte after a relock also
+       moved by one rx cycle with clock phase.
+     - serious
+     - The ingress counts the position of every byte, cleared only by
+       rx_rst_n. After any byte that could not be written, the next written
+       byte carries a restart mark and its position, and the core discards
+       bytes after its own reset until a marked one arrives. After rx_rst_n
+       rises, rx_valid stays low for at least 4 rx_clk edges.
+     - reset_core (several positions), stop_restart (relock while core_clk is
+       stopped), reset_rx (first byte in the first allowed cycle)
+     - pending
+   * - R7
+     - With m_axis_tready held low, a core reset cleared the host half of the
+       output FIFO, so m_axis_tvalid fell without a transfer and block 5 was
+       never closed. A ring reset inside the setup window of a degree-table
+       write could write part of an entry.
+     - serious
+     - Another domain's reset arrives only as a synchronous flush. Port stages
+       take only their own reset, and a reset never creates a request.
+       Crossings reconnect by handshake (see below).
+     - reset_host (tready low, access in the first cycle after), reset_ring
+       (during a table write), reset_core, resets_together (every cycle of a
+       crossing transfer)
+     - pending
+   * - R8
+     - After a 7 s fade the transmitter is about 36,500 blocks further on,
+       which 16-bit serial arithmetic reads as 29,000 behind, so every block
+       is dropped as old for another 5.6 s.
+     - serious
+     - A core reset and every restart mark set a resynchronize flag, and the
+       next packet taken makes its block current.
+     - reset_core and reset_rx (block number jump of more than 32,768)
+     - pending
+   * - R9
+     - A core stop longer than about 0.5 us overflows the 16-entry ingress
+       FIFO, and the restart flags all 15,872 stored bytes erased, so about
+       397 packets are lost where the missing bytes alone would erase far
+       fewer.
+     - moderate
+     - None. A gap-exact skip needs per-branch arithmetic modulo 16 *b*, and
+       the fountain code absorbs the loss. The specification states the rule
+       and the model follows it.
+     - stop_restart
+     - pending
+   * - R10
+     - A deinterleaver SRAM mirrored so that port 0 faces east puts csb1 and
+       five addr1 pins on the face against the west core edge, and clk1 on a
+       face against the north or south edge. Their ties cannot be routed, so
+       csb1 floats, port 1 is never deselected and LVS fails.
+     - serious
+     - No SRAM pin face lies against a core edge. A strip of at least 15 um
+       with rows and taps is left there.
+     - floorplan check in CI (orientation, edge clearance), routed design
+       with no open on an SRAM pin
+     - pending
+   * - R11
+     - Popped slot 5 and its first target, slot 40, are both in symbol SRAM 0.
+       The buffer load holds port 1 until cycle 8, so the first XORed word is
+       written in cycle 10, in about one pop in three, and later still with
+       intake or an output read.
+     - serious
+     - The pop's first target has priority over intake and the output unit,
+       and buffer reads alternate with target reads on port 1, which writes
+       the first word in cycle 4.
+     - RTL assertion on pop-to-first-write latency, in every run
+       (workload and backpressure read output while popping)
+     - pending
+   * - R12
+     - The half-cycle SRAM budget was 6.33 ns less 0.58 ns of SRAM output and
+       0.38 ns of uncertainty, 5.4 ns, with nothing for the capture flop's
+       0.7 ns setup, skew or clock OCV. Net, it is about 3.8 ns. The degree
+       loop has about 9.4 ns net, of which a mux4 tree takes 5.2 ns.
+     - moderate
+     - Budgets are stated net. At most two logic levels follow a half-cycle
+       read, and the slot number is registered and decoded one-hot before
+       the degree loop.
+     - placed timing report at ss with scan flops, clock gates, OCV and
+       uncertainty, SRAM read paths and degree loop reported by name
+       (estimates: typical-only SRAM view)
+     - pending
+
+Where the specification settles a finding differently
+-----------------------------------------------------
+
+The fixes above were first made in the architecture. The specification then
+settled five of them more precisely, and the runs check the specification's
+rule.
+
+* List full (R4). The decoder counts a use of a source for every taken packet
+  that names it, recovered or not. The list-full rule therefore depends only
+  on the packets taken for the block and never on how far decoding has got.
+* Walks (R2, R5). Walks run one at a time. Up to three XOR units, one for each
+  symbol SRAM, work on the targets of that one walk, rather than three walks
+  running at once.
+* XOR at intake (R2, R11). The symbols of sources that are already recovered
+  are XORed into a new packet's payload before it is written. No XOR stays
+  queued against a slot, so the rule that a slot is not popped while such an
+  XOR is queued is no longer needed.
+* Parking (R2). When the current block ends, the parked packets are taken in
+  arrival order before the first pop of the new block.
+* Crossings (R7). Each crossing's writer and reader halves reconnect by a
+  handshake of three level signals (``up``, ``ack``, ``down_seen``). A reset
+  of either side needs no other clock to run while it is asserted, and each
+  reset's minimum length is counted in its own clock alone.
+
+A later change to the architecture is reviewed the same way and adds rows to
+the table.

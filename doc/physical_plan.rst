@@ -1,0 +1,308 @@
+Physical plan
+=============
+
+fec_decoder is laid out flat on sky130hd as one level with ten SRAM macros of
+the kit. Data enters at the west edge, passes the deinterleaver's SRAMs, the
+packet framer and neighbour generator in the centre and the peeling engine's
+SRAMs, and leaves at the east edge, so the macros are placed in that order.
+The sizes and margins below are derived from the kit's LEF views and the
+targets of the specification, and none of them is measured.
+
+Macros
+------
+
+===================================  ====  ================  ===============
+Master                               Used  Size (um)         Area (um²)
+===================================  ====  ================  ===============
+sky130_sram_2kbyte_1rw1r_32x512_8    7     683.1 x 416.54    284,538.474
+sky130_sram_1kbyte_1rw1r_8x1024_8    3     455.3 x 446.46    203,273.238
+===================================  ====  ================  ===============
+
+The sizes are those of the kit's LEF views. The seven 512x32 macros cover
+1,991,769.3 um² and the three 1024x8 macros 609,819.7 um², so the macros
+cover 2,601,589 um² in all.
+
+Every face of both masters carries signal pins, as the table shows for the
+unrotated view (R0). Port 1 of the deinterleaver's SRAMs is unused, but its
+clock, chip select and address inputs are still tied, so they need routing as
+well.
+
+=====  =====================================================================
+Face   Pins (R0)
+=====  =====================================================================
+west   clk0, csb0, web0 and most of addr0 (met3)
+south  din0, dout0, wmask0, the rest of addr0 (met4), two addr1 pins on the
+       512x32
+east   csb1 and most of addr1 (met3), clk1 on the 1024x8
+north  dout1 and part of addr1 (met4), clk1 on the 512x32
+=====  =====================================================================
+
+Core size
+---------
+
+Utilization is 48%, counted as cells, taps and macros over the core area, on a
+1.6:1 rectangle with the long side from west to east. With the planned
+0.45 mm² of cells and taps:
+
+* core area = (2.6016 + 0.45) mm² / 0.48 = 6.357 mm²
+* width = sqrt(1.6 x 6.357 mm²) = 3,189 um
+* height = 3,189 um / 1.6 = 1,993 um
+
+The outline is fixed from the synthesized cell area at RTL freeze by the same
+arithmetic, and does not change after that. The west column below needs at
+least 1,921 um of height, which a core of 1.6 x 1,921² um² = 5.905 mm² gives.
+The floorplan therefore holds for any synthesized area of cells and taps
+above 0.48 x 5.905 - 2.602 = 0.233 mm², about half the planned figure.
+
+Macro placement
+---------------
+
+Macros are placed by a script that finds them by master name. Two spacings
+apply throughout:
+
+* A face whose pins carry traffic gets a channel of at least 60 um.
+* A face against the core edge gets a strip of at least 15 um with rows and
+  taps, never less. Every face has pins, and the ties and nets of a face
+  flush with the core edge cannot be routed. A row narrower than 14 um beside
+  a macro is avoided, because it gets no taps.
+
+Soft blockages keep cells out of the channel mouths where the pin counts need
+the tracks.
+
+West column
+~~~~~~~~~~~
+
+The four deinterleaver data SRAMs stand in a column along the west edge,
+mirrored about the vertical axis (MY, FN in DEF). Port 0's control and address
+face east, towards the deinterleaver logic, and its data face south into the
+channel below each macro. The unused port-1 inputs then face the west edge and
+north.
+
+=========================================  =========
+Column, from south to north                Height (um)
+=========================================  =========
+channel under the southern macro           60
+macro 0                                    416.54
+channel                                    60
+macro 1                                    416.54
+middle channel (ingress and rx pins)       132
+macro 2                                    416.54
+channel                                    60
+macro 3                                    416.54
+strip at the north edge                    15
+=========================================  =========
+
+The middle channel takes what is left of the 1,993 um, 132 um at the planned
+size and 60 um at the least. Across the column, the 15 um strip at the west
+edge, 683.1 um of macro and a 60 um channel on the east face take 758 um of
+the width.
+
+The flag SRAM sits east of the column's middle, unrotated, with port 0's
+control facing the column and its centre level with the middle channel.
+
+Centre
+~~~~~~
+
+The packet framer and the neighbour generator lie between the flag SRAM and
+the edge-list SRAMs.
+
+East column
+~~~~~~~~~~~
+
+The three symbol SRAMs stand in a column near the east edge, unrotated, so that
+port 0's control faces west towards the peeling engine. Both ports are used, so
+every face, the east face included, gets a 60 um channel. The column takes
+60 + 683.1 + 60 = 803 um of the width, and its height is 3 x 416.54 + 4 x 60 =
+1,490 um, which leaves 504 um. The wider channel between two symbol SRAMs at
+the east edge holds the output unit and the AXI pins.
+
+The two edge-list SRAMs lie north and south of the peeling engine's flop
+arrays, west of the symbol column, so that the path from an edge list to the
+degree counters and the degree-counter loop stay short. Each is oriented so
+that dout1, which the walks read on every edge, faces the flop arrays (the
+northern one mirrored about the horizontal axis, MX). With 60 um to the north
+and south edges and 60 um on their inner faces, the flop arrays get a band of
+1,993 - 2 x (60 + 446.46 + 60) = 860 um between them.
+
+Width check
+~~~~~~~~~~~
+
+Between the west column's 758 um and the east column's 803 um, 1,628 um of the
+width remain. The flag SRAM with its east channel takes 515 um of it, and an
+edge-list SRAM with a channel on each side 575 um, which leaves about 538 um
+for the centre logic at the planned size.
+
+Pins
+----
+
+================  ======================================================  =====
+Edge              Ports                                                   Count
+================  ======================================================  =====
+west, middle      rx_clk, rx_rst_n, rx_data[7:0], rx_valid, rx_erasure    12
+east, channel     host_clk, host_rst_n, m_axis_tdata[31:0],               38
+between symbol    m_axis_tvalid, m_axis_tlast, m_axis_tuser,
+SRAMs             m_axis_tready
+north, centre     ring_clk, ring_rst_n, ring_in_data[7:0],                20
+                  ring_in_strobe, ring_out_data[7:0], ring_out_strobe
+south, centre     core_clk, core_rst_n, core_stop_req, core_stop_ack,     30
+                  test_mode, scan_en, scan_in[11:0], scan_out[11:0]
+================  ======================================================  =====
+
+The supply pins are the ends of the met5 straps on the west and east edges.
+Signals route on met1 to met5.
+
+Power grid
+----------
+
+The grid has met1 rails along the cell rows, met4 straps running north to
+south and met5 straps running west to east. Over the SRAMs only met5 crosses,
+and it joins each macro's met4 supply ring (the ring's vertical bars lie at
+the macro's west and east faces). The block is fed only at the ends of its
+met5 straps on the west and east edges, and the static drop is computed that
+way, with 6 mW counted for each SRAM.
+
+The limit is 3% of the supply per rail, which is 54 mV at the 1.80 V of the
+typical corner where the static drop is computed.
+
+SRAM share of the drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM draws 6 mW / 1.80 V = 3.3 mA, and the ten draw 33 mA on each rail.
+For met5 straps 1.6 um wide at a pitch of 27.2 um for each net
+(0.0285 ohm/sq), one strap across the 3,189 um core has 56.8 ohm, and about
+15 straps of each net cross a 512x32 macro (16 cross a 1024x8). Each macro's
+current enters at its ring's two vertical bars. If the straps that cross a
+row of macros carried that row's whole current to the edges, with no help from
+met4 in the logic between, the largest drop would be about 3.7 mV for a row
+with a west-column SRAM, an edge-list SRAM and a symbol SRAM, and under 5.2 mV
+even if one row crossed four macros. Spread over all straps, the ten macros
+give about 2.4 mV.
+
+The SRAMs therefore take under 0.3% of the supply, a tenth of the budget. The
+rest, about 49 mV, is left for the standard cells' rails and via stacks, which
+the static analysis takes from the workload's power. These figures count strap
+resistance only and rest on the strap width and pitch above, so they are
+estimates.
+
+Clock trees
+-----------
+
+Each functional clock has its own tree, rooted at its pin. Every SRAM clock pin
+(clk0 and clk1, both driven from the wrapper's clock) is a leaf of the core_clk
+tree, balanced with the flops, so that the half-cycle read path sees the same
+insertion as its capture register.
+
+========  =========================  ============================  =========
+Clock     Root                       Leaves                        Insertion
+========  =========================  ============================  =========
+core_clk  south edge, centre         all core flops and clock      3.5 ns
+                                     gates, 20 SRAM clock pins
+rx_clk    west edge, middle channel  west port registers, ingress  4.0 ns
+                                     FIFO writer half
+host_clk  east edge, output channel  output FIFO reader half,      4.0 ns
+                                     m_axis register
+ring_clk  north edge, centre         ring forwarding, ring half    4.0 ns
+                                     of the register crossing
+========  =========================  ============================  =========
+
+Skew is at most 0.6 ns in every domain. The farthest core_clk leaves, in the
+west column's northern macro and the east column's northern corner, lie about
+1.6 + 2.0 = 3.6 mm of Manhattan wire from the root, so the 3.5 ns insertion
+is the bound that shapes that tree. The other three trees are local to their
+edge. In shift mode the same four trees carry scan_clk.
+
+Reset trees
+-----------
+
+Each domain's reset pin enters a reset_sync placed near the root of its clock
+tree. The synchronizer's output drives every flop of the domain through a
+buffered tree, and its release reaches every flop within one cycle of the
+domain. Release is timed as recovery and removal on every reset pin with no
+exception.
+
+For core_clk, the release leaves the synchronizer about 0.8 ns after its clock
+edge and must reach the farthest flop one recovery time before the next edge,
+less 0.38 ns of uncertainty and up to 0.6 ns of skew, which leaves the tree
+about 10 ns at ss. Removal at the fast corner is the tighter side. A flop whose
+clock arrives up to 0.6 ns after the synchronizer's own must still see the
+release after its removal time. You clock each reset_sync from a leaf at or
+after the mean arrival of its tree, and let the reset tree keep some
+insertion, so that fast-corner removal holds without eating into the setup
+that skew leaves.
+
+In test_mode the synchronizers pass their reset pin straight through, so in
+shift mode the reset pins reach the flops directly.
+
+Timing budgets
+--------------
+
+The slow corner is ss_100C_1v60 with 5% OCV on cells and nets, and 10% on the
+SRAMs, whose only timing view is typical. Hold is checked at ss and at
+ff_n40C_1v95 with 50 ps of uncertainty. The windows are net of the
+clock-to-output of an sdfrtp (about 0.8 ns at ss), scan-flop setup (about
+0.7 ns), 0.38 ns of setup uncertainty on core_clk, skew and clock OCV.
+
+===========================  ============  ==================================
+Path                         Window (ss)   Derivation
+===========================  ============  ==================================
+core_clk register to         about 10 ns   12.66 - 0.8 - 0.7 - 0.38, less
+register                                   about 0.8 ns of local skew and
+                                           clock OCV
+SRAM read to register        about 3.8 ns  6.33 (half cycle) - 0.58 (dout
+                                           0.53 ns typical, + 10%) - 0.38 -
+                                           0.7 - 0.6 skew - about 0.3 clock
+                                           OCV
+degree-counter loop, 192     about 9.4 ns  a mux4 read tree alone would take
+entries, one cycle                         5.2 ns, so the slot number is
+                                           registered and decoded one-hot
+                                           and the read is an AND-OR tree
+crossings                    12.66 ns      set_max_delay
+                                           -ignore_clock_latency with
+                                           set_false_path -hold
+===========================  ============  ==================================
+
+After a half-cycle SRAM read, at most about two levels of logic (a byte select
+and a merge, or an XOR) come before a register or the SRAM's own input. The
+SRAM figures rest on the typical-only view, so they are estimates.
+
+core_clk is one side of every crossing (ingress FIFO, output FIFO, ring
+request) and the fastest clock of all, so a bound of one core period keeps the
+data and each Gray pointer bit well inside the two or three reader cycles that
+the synchronizers take. The asynchronous reset pins are bounded the same way,
+since in functional mode they reach only the synchronizers.
+
+Long paths are fixed in the RTL until placed timing at ss, with scan flops,
+clock gates, OCV and uncertainty, comes within about 5% of the period.
+
+The port budgets of the specification leave the block the rest of each period.
+
+==================  ========  ==================  ===========================
+Ports               Period    Budget outside      Left inside the block
+==================  ========  ==================  ===========================
+rx inputs           32 ns     13 ns max, 1 ns     19 ns to the register
+                              min
+m_axis outputs      20 ns     9 ns                11 ns from the clock
+m_axis_tready       20 ns     10 ns               10 ns to the register
+ring in and out     100 ns    50 ns               50 ns
+core_stop_req and   12.66 ns  5 ns                7.66 ns
+core_stop_ack
+scan ports (shift)  40 ns     12 ns               28 ns
+==================  ========  ==================  ===========================
+
+Budgets count from the mean clock arrival at the port registers.
+
+Scan
+----
+
+Every flop is an sdfrtp, and the flops are stitched into twelve chains after
+placement, from scan_in[i] to scan_out[i], so each chain is about a twelfth
+of the flop count and a pattern shifts in that many cycles of the 40 ns
+scan_clk. Each chain begins and ends on core_clk flops, so that the scan
+ports' budgets are met against one tree. Where a chain passes into another
+domain it goes through a lockup latch (dlxtn), which holds the data for half a
+cycle across the difference in insertion between the trees. No chain ends on
+a synchronizer's first stage.
+
+Clock gates are sdlclkp behind clock_gate, with the test enable tied to
+scan_en. A gate's enable comes from a register or a short path, so the gating
+check keeps margin. test_mode deselects the SRAMs.

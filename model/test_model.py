@@ -1,0 +1,107 @@
+"""Reference model self-tests"""
+
+import random
+
+from degree_table import DEFAULT_TABLE, HIGH_TABLE, mean_degree
+from fec_model import (BlockDecoder, CRC_RESIDUE, LIST_CAPACITY, NeighbourCache, PACKET_BYTES,
+                       Receiver, SPAN, build_packet, crc_register, encode, interleaved_byte,
+                       neighbours)
+
+K = 128
+
+SPEC_DEFAULT = [
+    2869, 29355, 38595, 43422, 46442, 48537, 50093, 51304, 52281, 53089,
+    53773, 54362, 54876, 55330, 55736, 56101, 56432, 56735, 57013, 63406,
+    63526, 63635, 63735, 63827, 63911, 63988, 64060, 64127, 64189, 64247,
+    64302, 64353, 64400, 64445, 64488, 64528, 64566, 64602, 64636]
+
+SPEC_HIGH = [
+    1723, 28579, 37750, 42445, 45327, 47293, 48728, 49828, 50702, 51415,
+    52011, 52518, 52955, 53336, 53673, 53974, 54244, 54488, 54710, 54914,
+    55101, 55274, 55435, 55585, 55725, 55856, 55979, 56095, 56205, 56309,
+    56408, 56502, 56591, 56677, 56758, 56836, 56911, 56983, 64602]
+
+
+def test_crc_residue():
+    rng = random.Random(1)
+    for _ in range(20):
+        packet = build_packet(rng.randrange(65536), rng.randrange(65536), rng.getrandbits(256))
+        assert len(packet) == PACKET_BYTES
+        assert crc_register(packet) == CRC_RESIDUE
+        damaged = bytearray(packet)
+        damaged[rng.randrange(PACKET_BYTES)] ^= 1 << rng.randrange(8)
+        assert crc_register(damaged) != CRC_RESIDUE
+
+
+def test_interleaver_round_trip():
+    rng = random.Random(2)
+    stream = bytes(rng.randrange(256) for _ in range(SPAN + 4000))
+    receiver = Receiver()
+    receiver.output = []
+    for m in range(len(stream)):
+        receiver.byte(interleaved_byte(stream, m), 0, m)
+    for n, (data, erased) in enumerate(receiver.output):
+        if n >= SPAN:
+            assert (data, erased) == (stream[n - SPAN], 0)
+    assert all(erased for _, erased in receiver.output[SPAN - 1:SPAN])
+
+
+def test_first_packet_after_restart():
+    rng = random.Random(3)
+    sources = [rng.getrandbits(256) for _ in range(K)]
+    draw = NeighbourCache(K, DEFAULT_TABLE)
+    stream = bytearray()
+    for seed in range(1000):
+        stream += build_packet(7, seed, encode(seed, sources, draw))
+    receiver = Receiver()
+    for m in range(len(stream) + SPAN):
+        receiver.byte(interleaved_byte(stream, m), 0, m)
+    packets = [e for e in receiver.events if e[0] == "packet"]
+    assert [e[3] for e in packets] == list(range(1000))
+    assert packets[0][1] == SPAN + PACKET_BYTES - 1
+
+
+def test_tables_match_specification():
+    assert DEFAULT_TABLE == SPEC_DEFAULT
+    assert HIGH_TABLE == SPEC_HIGH
+    assert round(mean_degree(DEFAULT_TABLE), 2) == 6.44
+    assert round(mean_degree(HIGH_TABLE), 2) == 9.23
+
+
+def test_neighbours_distinct():
+    for seed in range(0, 65536, 97):
+        named, _ = neighbours(seed, K, DEFAULT_TABLE)
+        assert len(named) == len(set(named))
+        assert all(0 <= j < K for j in named)
+
+
+def test_block_decodes():
+    rng = random.Random(4)
+    draw = NeighbourCache(K, DEFAULT_TABLE)
+    sources = [rng.getrandbits(256) for _ in range(K)]
+    decoder = BlockDecoder(9, K, draw)
+    for seed in rng.sample(range(65536), 400):
+        decoder.take(seed, encode(seed, sources, draw))
+        if decoder.decoded:
+            break
+    assert decoder.decoded
+    assert [decoder.symbol[j] for j in range(K)] == sources
+
+
+def test_list_full_drops_whole_packet():
+    draw = NeighbourCache(K, DEFAULT_TABLE)
+    sources = list(range(K))
+    wide = [s for s in range(65536) if len(draw(s)[0]) >= 3]
+    target = draw(wide[0])[0][1]
+    naming = [s for s in wide if target in draw(s)[0]]
+    decoder = BlockDecoder(1, K, draw)
+    for seed in naming[:LIST_CAPACITY]:
+        assert decoder.take(seed, encode(seed, sources, draw)) == "taken"
+    assert decoder.use_count[target] == LIST_CAPACITY
+    victim = next(s for s in naming[LIST_CAPACITY:] if draw(s)[0][0] != target)
+    before = list(decoder.use_count)
+    lists = [list(entries) for entries in decoder.lists]
+    assert decoder.take(victim, encode(victim, sources, draw)) == "list"
+    assert decoder.use_count == before
+    assert [list(entries) for entries in decoder.lists] == lists
+    assert decoder.counts["list"] == 1
