@@ -164,8 +164,8 @@ marks, modulo 160 (the least common multiple of 32 branches and 40 bytes),
 whether or not the byte can be written. The count is cleared only by
 ``rx_rst_n``.
 
-After ``rx_rst_n`` rises, the demodulator must hold ``rx_valid`` low for at
-least 4 rising edges of ``rx_clk``. The first byte of a relocked stream is then
+After ``rx_rst_n`` rises, the demodulator must hold ``rx_valid`` low on the
+first 4 rising edges of ``rx_clk``. The first byte of a relocked stream is then
 at position 0, which is a byte of branch 0 and a multiple of 160 bytes from the
 start of the transmitter's interleaved stream.
 
@@ -370,7 +370,9 @@ with two read frames. A request crosses to core_clk by a request and
 acknowledge handshake, and takes about 6 ring cycles while core_clk runs.
 A frame that arrives before the previous request has completed returns busy.
 While ``core_stop_ack`` is high, or core_clk is stopped, requests wait in the
-crossing and later frames return busy.
+crossing and later frames return busy. Until the crossing has reconnected
+after a ring or core reset, which takes at most 64 ring cycles, a frame can
+return with neither accepted nor busy set, and its request is not taken.
 
 Registers
 ~~~~~~~~~
@@ -482,8 +484,9 @@ Each reset must be held low for at least 4 cycles of its own clock, with that
 clock running for those cycles. No other clock needs to run, because the
 crossings reconnect by handshake. After release:
 
-* rx accepts the first byte on the 4th rising edge of ``rx_clk`` or later;
-  bytes before the reconnection are dropped and marked.
+* rx takes no byte on the first 4 rising edges of ``rx_clk``, and accepts
+  the first byte on the 5th or later; bytes before the reconnection are
+  dropped and marked.
 * core accepts bytes, ring requests and stop requests within 64 core cycles.
 * host presents the next decoded block within 64 host cycles of the
   reconnection.
