@@ -60,9 +60,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports core_stop_ack]
 # Once the chains are stitched, scan_in feeds the first flop of each chain and
 # a core_clk flop drives each scan_out. Neither carries a function in this
 # mode, so they get no budget here, only the bound of an asynchronous pin,
-# and their budgets are timed in shift mode.
+# and their budgets are timed in shift mode. A zero delay against core_clk
+# gives the bound a start and an end, else the first flop of each chain is an
+# unconstrained endpoint.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]
 if {[llength $scan_flops]} {
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside 0.0 [get_ports scan_in*]
+    set_output_delay {*}$outside 0.0 [get_ports scan_out*]
     set_max_delay -ignore_clock_latency 12.66 -from [get_ports scan_in*]
     set_max_delay -ignore_clock_latency 12.66 -to [get_ports scan_out*]
     set_false_path -hold -from [get_ports scan_in*]

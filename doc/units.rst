@@ -101,12 +101,14 @@ Port                     Dir   Meaning
 ``sym_rd_data[31:0]``    out   the word
 ``free_valid``           in    one cycle: free ``free_slot``
 ``free_slot[7:0]``       in    an output slot
+``blk_abandon``          in    with ``blk_done``: free every output slot at once
 =======================  ====  ===============================================
 
-Event pulses from the engine to the counters: ``pkt_accepted``,
+Event pulses from the engine to the counters:
 ``drop_no_slot``, ``drop_list``, ``drop_park``, ``drop_old`` (old, finished or
 redundant), ``blk_decoded``, ``blk_failed``; levels ``dec_busy`` (engine has
-work), ``cur_valid``, ``cur_block[15:0]``, ``resync_pending``. The output
+work), ``cur_valid``, ``cur_block[15:0]``, ``resync_pending``. PKT_OK counts the framer's handovers
+(``pkt_valid`` and ``pkt_ready``). The output
 unit raises ``out_busy`` while it holds a symbol SRAM port; DEC_BUSY counts
 ``dec_busy | out_busy``.
 

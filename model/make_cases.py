@@ -804,7 +804,7 @@ RUNS = [workload, workload_high, erasures, stop_restart, reset_rx, reset_core, r
 def main():
     parser = argparse.ArgumentParser(description="write the test cases of every run")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
-    parser.add_argument("--k", type=int, default=128)
+    parser.add_argument("--k", type=int, default=96)
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
     if not 96 <= args.k <= 128:

@@ -1,0 +1,100 @@
+# fec_decoder build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+THREADS ?= 8
+BUILD_DIR ?= build
+DESIGN_JSON ?= design.json
+SDC_FILE ?= constraints/func.sdc
+DESIGN := fec_decoder
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export BUILD_DIR THREADS SDC_FILE
+export RTL_FILES
+
+TIME = /usr/bin/time -f "%e s elapsed, %M kB peak" -o $(BUILD_DIR)/$(1)/time.txt
+FLOW_COMMON = flow/config.tcl flow/views.tcl
+
+SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).v
+FLOORPLAN_DB = $(BUILD_DIR)/floorplan/$(DESIGN).odb
+SCAN_DB = $(BUILD_DIR)/scan/$(DESIGN).odb
+PLACE_DB = $(BUILD_DIR)/place/$(DESIGN).odb
+
+.PHONY: synth floorplan scan place ci-flow check-floorplan clean ci cases
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+scan: $(SCAN_DB)
+place: $(PLACE_DB)
+
+ci-flow: place check-floorplan
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.tcl
+	mkdir -p $(BUILD_DIR)/synth
+	$(call TIME,synth) $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(BUILD_DIR)/synth/synth.log
+	cat $(BUILD_DIR)/synth/time.txt
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD_DIR)/floorplan
+	$(call TIME,floorplan) $(OPENROAD) -no_init -no_splash -exit flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan/floorplan.log
+	cat $(BUILD_DIR)/floorplan/time.txt
+
+$(SCAN_DB): $(FLOORPLAN_DB) flow/scan.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD_DIR)/scan
+	$(call TIME,scan) $(OPENROAD) -no_init -no_splash -exit flow/scan.tcl 2>&1 | tee $(BUILD_DIR)/scan/scan.log
+	cat $(BUILD_DIR)/scan/time.txt
+
+$(PLACE_DB): $(SCAN_DB) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD_DIR)/place
+	$(call TIME,place) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/place.log
+	cat $(BUILD_DIR)/place/time.txt
+
+check-floorplan: $(PLACE_DB)
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/place/check_floorplan.log
+
+clean:
+	find $(BUILD_DIR)/ -mindepth 1 -delete
+
+# Regenerate the testbench cases from the reference model
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# Run every landing check
+ci:
+	bash scripts/ci_checks
+
+# Back end: clock trees, routing and final views
+CTS_DB = $(BUILD_DIR)/cts/$(DESIGN).odb
+ROUTE_DB = $(BUILD_DIR)/route/$(DESIGN).odb
+FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
+BACKEND_COMMON = flow/config.tcl flow/corners.tcl
+
+.PHONY: cts route final layout clock-report
+
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+layout: cts route final
+
+$(CTS_DB): $(PLACE_DB) $(SDC_FILE) flow/cts.tcl $(BACKEND_COMMON)
+	mkdir -p $(BUILD_DIR)/cts
+	$(call TIME,cts) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/cts.log
+	cat $(BUILD_DIR)/cts/time.txt
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_COMMON)
+	mkdir -p $(BUILD_DIR)/route
+	$(call TIME,route) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route/route.log
+	cat $(BUILD_DIR)/route/time.txt
+
+$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl flow/gds.py $(BACKEND_COMMON)
+	mkdir -p $(BUILD_DIR)/final
+	$(call TIME,final) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/finish.log
+	cat $(BUILD_DIR)/final/time.txt
+
+# Measure clock skew and insertion delay on the extracted final database
+clock-report: $(FINAL_DB)
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(BUILD_DIR)/final $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/final/clock_report.log

@@ -1,0 +1,116 @@
+# fec_decoder placement
+
+source flow/config.tcl
+set out_dir $build_dir/place
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $thread_count
+
+read_db $build_dir/scan/$design_name.odb
+source flow/views.tcl
+tee -quiet -variable sdc_messages [list read_sdc $sdc_file]
+puts $sdc_messages
+set block [ord::get_db_block]
+
+# Set wire parasitics from the kit's extraction rules
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach {via resistance} $via_rc {
+  set_layer_rc -via $via -resistance $resistance
+}
+set_wire_rc -signal -layer $signal_rc_layer
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Derate cells and nets, and the typical-only SRAM views further
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+foreach master $sram_masters {
+  set_timing_derate -cell_delay -early [expr {1.0 - $sram_derate}] [get_lib_cells */$master]
+  set_timing_derate -cell_delay -late [expr {1.0 + $sram_derate}] [get_lib_cells */$master]
+}
+set_dont_use $dont_use_cells
+
+# Keep tie cells a site clear of their neighbours
+# A conb_1 abutting some cells breaks the kit's npc.2 rule.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+
+# Place globally
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch scan chains by placement
+source flow/scan_stitch.tcl
+
+# Repair slew, capacitance and fanout, then legalize
+# The SDC holds scan_en and test_mode by case analysis, and the repairer skips constant nets, so both are released while it runs.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer_cell
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose -report_file_name $report_dir/check_placement.rpt
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+tee -file $report_dir/area.rpt {report_design_area}
+report_tns -max > $report_dir/tns.rpt
+report_worst_slack -max > $report_dir/wns.rpt
+set summary [open $report_dir/slack_by_clock.rpt w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set paths [find_timing_paths -path_delay max -path_group $clock_name -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $summary [format "%-10s no constrained path" $clock_name]
+    continue
+  }
+  set path [lindex $paths 0]
+  puts $summary [format "%-10s %8.3f ns  %s -> %s" $clock_name [expr {[$path slack] * 1e9}] \
+    [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
+  report_checks -path_delay max -path_group $clock_name -group_path_count 5 -format end > $report_dir/setup_$clock_name.rpt
+  report_checks -path_delay max -path_group $clock_name -fields {slew capacitance fanout} -digits 3 >> $report_dir/setup_$clock_name.rpt
+}
+close $summary
+set summary [open $report_dir/slack_by_clock.rpt]
+puts [read $summary]
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+tee -quiet -variable setup_messages {check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock}
+set channel [open $report_dir/check_setup.rpt w]
+puts $channel $setup_messages
+close $channel
+
+# Fail on constraints that match nothing, unconstrained endpoints and open supplies
+set failures {}
+if {[regexp {STA-\d+} $sdc_messages]} {
+  lappend failures "the SDC names objects that do not exist"
+}
+if {[string trim $setup_messages] ne ""} {
+  lappend failures "check_setup: [string trim $setup_messages]"
+}
+foreach net_name [list $power_net $ground_net] {
+  if {[catch {check_power_grid -net $net_name -error_file $report_dir/power_grid_$net_name.rpt} message]} {
+    lappend failures "power grid $net_name: $message"
+  }
+}
+foreach failure $failures {
+  puts "Error: $failure"
+}
+if {[llength $failures] > 0} {
+  write_db $out_dir/$design_name.failed.odb
+  error "place: [llength $failures] checks failed"
+}
+
+# Save
+write_db $out_dir/$design_name.odb
+write_def $out_dir/$design_name.def
+write_verilog $out_dir/$design_name.v
+
+# Draw the placed layout
+# The picture reads the kit's SRAM LEFs, because KLayout drops the run-time
+# copies with their added antenna areas and draws no macro.
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python flow/layout_image.py $out_dir/$design_name.def $out_dir/$design_name.png \
+  $tech_lef $cell_lef {*}$sram_lef 2>@1]
+

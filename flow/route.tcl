@@ -1,0 +1,121 @@
+# fec_decoder routing
+
+source flow/config.tcl
+set out_dir $build_dir/route
+set report_dir $out_dir/reports
+file mkdir $report_dir
+file delete -force $report_dir/slack.rpt
+set_thread_count $thread_count
+
+read_db $build_dir/cts/$design_name.odb
+source flow/corners.tcl
+set_flow_parasitics
+set ::clock_tree_built 1
+read_flow_sdc
+set_dont_use $dont_use_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+set block [ord::get_db_block]
+
+# Derate routing resources by layer
+# met1 carries the cell rails and most pin access, and met4 and met5 lose
+# tracks to the power straps, so the lower layers keep the larger reserve.
+# Reserving met1 and met2 this way shortens detailed routing, which otherwise
+# spends its passes on pin access around the SRAM channels.
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.10 met5 0.10}
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Route globally
+# Congestion is allowed here so that the report is written; any overflow then
+# stops the stage below, before detailed routing.
+proc run_global_route {log_name} {
+  tee -file $::report_dir/$log_name.log \
+    [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+      -congestion_report_file $::report_dir/congestion.rpt]
+}
+proc route_overflow {log_name} {
+  set channel [open $::report_dir/$log_name.log]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+    error "no overflow total in $log_name.log"
+  }
+  return $overflow
+}
+run_global_route global_route
+set overflow [route_overflow global_route]
+puts "Global route overflow: $overflow"
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_corner_slack $report_dir/slack.rpt global_route
+
+# Repair what the routes broke, then route the changed nets again
+# Repair at this stage is slow, so it runs only when a corner has lost its margin.
+set worst_setup [sta::worst_slack_cmd max]
+set worst_hold [sta::worst_slack_cmd min]
+if {$worst_setup < 0 || $worst_hold < 0} {
+  global_route -start_incremental
+  if {$worst_setup < 0} {
+    repair_timing -setup -setup_margin 0.0
+  }
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack $report_dir/slack.rpt repaired
+}
+
+# Repair antennas on the global routes
+# The margin keeps long nets clear of the limit once detailed routing moves them.
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose -report_file_name $report_dir/check_placement.rpt
+tee -file $report_dir/global_route_antenna.rpt {check_antennas}
+
+# Stop before detailed routing on any overflow
+write_guides $report_dir/$design_name.guide
+if {$overflow > 0} {
+  write_db $out_dir/$design_name.global.odb
+  error "route: global routing left $overflow overflow"
+}
+write_db $out_dir/$design_name.global.odb
+
+# Fill the empty sites
+# Fill goes in ahead of detailed routing, so that the router sees it. Decap
+# cells first, then plain fill for the narrow gaps.
+set fill_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement_fill.rpt
+
+# Route in detail on met1 to met5
+set drc_report $report_dir/drc.rpt
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc $drc_report \
+  -verbose 1
+
+# Count the router's remaining violations and antennas
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "Detailed route violations: $violations"
+tee -file $report_dir/antenna.rpt {check_antennas}
+
+# Save
+write_db $out_dir/$design_name.odb
+write_def $out_dir/$design_name.def
+if {$violations > 0} {
+  error "route: $violations violations remain after detailed routing"
+}
