@@ -52,7 +52,7 @@ module async_fifo #(
 
   // Storage
   logic [WIDTH-1:0] entries [DEPTH];
-  logic [DEPTH-1:0] entry_clk;
+  logic             entry_clk;
   logic [DEPTH-1:0] entry_written;
 
   // Synchronise the reader's handshake levels
@@ -129,27 +129,23 @@ module async_fifo #(
     end
   end
 
-  // Write entries through one clock gate each
+  // Write entries through one shared clock gate
+  clock_gate entry_gate (
+    .clk         (wr_clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_enable;
-
-    assign entry_enable = write & (wr_binary[3:0] == 4'(i));
-
-    clock_gate entry_gate (
-      .clk         (wr_clk),
-      .enable      (entry_enable),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[i])
-    );
-
     logic [WIDTH-1:0] entry;
     logic             written;
 
-    always_ff @(posedge entry_clk[i] or negedge wr_rst_n) begin
+    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
       if (!wr_rst_n) begin
         entry <= '0;
         written <= 1'b0;
-      end else begin
+      end else if (wr_binary[3:0] == 4'(i)) begin
         entry <= wr_data;
         written <= 1'b1;
       end

@@ -46,6 +46,7 @@ module deinterleaver (
   logic [8:0]  pointer_selected;
   logic [8:0]  pointer_next;
   logic [8:0]  last_slot;
+  logic        pointer_clk;
   logic [1:0]  macro_select;
   logic [3:0]  lane_mask;
   logic [7:0]  flag_mask;
@@ -180,25 +181,20 @@ module deinterleaver (
     end
   end
 
+  clock_gate pointer_gate (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
   for (genvar b = 1; b < BRANCHES; b++) begin : g_pointer
-    logic pointer_enable;
-    logic pointer_clk;
-
-    assign pointer_enable = store & (branch_held == 5'(b));
-
-    clock_gate pointer_gate (
-      .clk         (clk),
-      .enable      (pointer_enable),
-      .test_enable (scan_en),
-      .gated_clk   (pointer_clk)
-    );
-
     logic [8:0] pointer;
 
     always_ff @(posedge pointer_clk or negedge rst_n) begin
       if (!rst_n) begin
         pointer <= 9'd0;
-      end else begin
+      end else if (branch_held == 5'(b)) begin
         pointer <= pointer_next;
       end
     end

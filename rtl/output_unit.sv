@@ -71,6 +71,7 @@ module output_unit #(
   logic [33:0] wr_data;
   logic        wr_connected;
 
+  logic        entry_clk;
   logic [31:0] entry_data [BUFFER_DEPTH];
   logic        entry_last [BUFFER_DEPTH];
   logic [1:0]  write_pointer;
@@ -225,23 +226,23 @@ module output_unit #(
   assign wr_valid = (buffer_count != 3'd0);
   assign pop = wr_valid & wr_ready;
 
+  // Store pushed words
+  clock_gate u_entry_gate (
+    .clk         (core_clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
-    logic        entry_clk;
     logic [31:0] data;
     logic        last;
-
-    clock_gate u_entry_gate (
-      .clk         (core_clk),
-      .enable      (push & (write_pointer == 2'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
 
     always_ff @(posedge entry_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         data <= 32'h0000_0000;
         last <= 1'b0;
-      end else begin
+      end else if (write_pointer == 2'(i)) begin
         data <= push_word;
         last <= push_last;
       end

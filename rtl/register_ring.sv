@@ -378,10 +378,13 @@ module register_ring
   logic        in_counter_range;
 
   logic [COUNTERS-1:0] event_pulse;
+  logic                counter_clk;
   logic [31:0]         counter [COUNTERS];
   logic [31:0]         snapshot [COUNTERS];
   logic                snapshot_clk;
-  logic [15:0]         degree [DEGREE_ENTRIES];
+  logic [DEGREE_ENTRIES-1:0] degree_select;
+  logic                      degree_clk;
+  logic [15:0]               degree [DEGREE_ENTRIES];
 
   // Synchronise the ring half's signals
   sync_bit u_up_sync (
@@ -558,17 +561,17 @@ module register_ring
   end
 
   // Count events
-  // A clear keeps the event of its own cycle, which belongs to the new interval.
-  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
-    logic        counter_clk;
-    logic [31:0] count;
+  // A clear keeps the event of its own cycle, which belongs to the new interval. The gate
+  // is shared by all counters, so a counter without an event adds zero.
+  clock_gate u_counter_gate (
+    .clk         (core_clk),
+    .enable      ((|event_pulse) | counters_clear),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
 
-    clock_gate u_counter_gate (
-      .clk         (core_clk),
-      .enable      (event_pulse[n] | counters_clear),
-      .test_enable (scan_en),
-      .gated_clk   (counter_clk)
-    );
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
+    logic [31:0] count;
 
     always_ff @(posedge counter_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -576,7 +579,7 @@ module register_ring
       end else if (counters_clear) begin
         count <= {31'h0000_0000, event_pulse[n]};
       end else begin
-        count <= count + 32'd1;
+        count <= count + 32'(event_pulse[n]);
       end
     end
 
@@ -604,23 +607,26 @@ module register_ring
   end
 
   // Hold the degree table
-  // The gates also open while reset is held. A simulation that starts with the reset already
+  // The gate also opens while reset is held. A simulation that starts with the reset already
   // low gives the table no reset edge, and the clock edge then applies the default instead.
-  for (genvar i = 0; i < DEGREE_ENTRIES; i++) begin : g_degree
-    logic        degree_clk;
-    logic [15:0] entry;
+  for (genvar i = 0; i < DEGREE_ENTRIES; i++) begin : g_degree_select
+    assign degree_select[i] = write_strobe & (captured_address == REG_DEGREE_BASE + 7'(i));
+  end
 
-    clock_gate u_degree_gate (
-      .clk         (core_clk),
-      .enable      ((write_strobe & (captured_address == REG_DEGREE_BASE + 7'(i))) | ~core_rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (degree_clk)
-    );
+  clock_gate u_degree_gate (
+    .clk         (core_clk),
+    .enable      ((write_strobe & in_degree_range) | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (degree_clk)
+  );
+
+  for (genvar i = 0; i < DEGREE_ENTRIES; i++) begin : g_degree
+    logic [15:0] entry;
 
     always_ff @(posedge degree_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         entry <= DEGREE_TABLE_DEFAULT[16*i +: 16];
-      end else begin
+      end else if (degree_select[i]) begin
         entry <= captured_data;
       end
     end
