@@ -32,6 +32,9 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # While scan_en is high every scan flop takes SCD, but the timer still checks
 # the functional D input. Those paths cross between the four clock trees with
 # no function in this mode, so they are cut, and only the chains are timed.
+# The cut is sound because this mode holds scan_en at 1 and the floorplan
+# check proves that scan_en reaches the SCE pin of every scan flop and clock
+# gate, so no D input can reach a Q while shifting.
 set scan_flops [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]
 if {[llength $scan_flops]} {
     set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

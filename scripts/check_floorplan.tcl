@@ -458,6 +458,47 @@ foreach inst [$block getInsts] {
 }
 check "chains start and end on core_clk flops" [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : "heads and tails on $chain_clock, lockups at crossings"}]
 check "every scan flop in a chain" [expr {$flops_in_chains == $scan_flops && $scan_flops > 0}] "$flops_in_chains of $scan_flops"
+
+# Collect every pin that scan_en reaches through buffers
+# The shift constraints cut the functional D input of every scan flop, which is
+# only sound while each flop's SCE and each clock gate's SCE follow scan_en.
+set enable_pins [dict create]
+set frontier [list [[$block findBTerm scan_en] getNet]]
+set seen_nets [dict create]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $seen_nets [$net getName]]} {
+    continue
+  }
+  dict set seen_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {__(buf|clkbuf|dlygate)_} [[$inst getMaster] getName]]} {
+      lappend frontier [[$inst findITerm X] getNet]
+    } else {
+      dict set enable_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+    }
+  }
+}
+set unreached {}
+set enable_count 0
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce eq "NULL"} {
+    continue
+  }
+  incr enable_count
+  if {![dict exists $enable_pins "[$inst getName]/SCE"]} {
+    lappend unreached [$inst getName]
+  }
+}
+check "scan_en drives every SCE" [expr {$enable_count > 0 && [llength $unreached] == 0}] \
+  [expr {[llength $unreached] ? "[llength $unreached] not driven, first [lindex $unreached 0]" : "$enable_count SCE pins"}]
+
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 check "chains balanced within one flop" [expr {$spread <= 1}] "lengths [lsort -integer -unique $lengths]"
 
