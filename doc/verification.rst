@@ -90,3 +90,41 @@ backpressure        host holds block N while block N+1 recovers sources
 limits              all-degree-one block, full lists, parking overflow, slot
                     exhaustion
 ==================  ==========================================================
+
+Known weaknesses
+----------------
+
+These are known from probes and from reasoning, and are not yet covered.
+
+* The model does not time the decoder, so a block is marked "must" only when
+  it decodes in every scenario that the generator tries: with all packets,
+  without the packets at risk, and with nine partial subsets of them. This is
+  a sampled judgement, not a proof.
+* The cycle-cost estimate of the model finds that an 8-entry parking queue
+  overflows in about 98% of blocks whose decisive packet comes last, because
+  the final peel lasts a median of 4,157 core cycles, in which about 41
+  packets of the next block arrive. About 4% of blocks at the default table
+  can never decode, because the 192 slots fill with pending symbols that do
+  not peel. Both lose packets that the code must make up.
+* The handover of a decoded block waits while the output unit still holds the
+  previous one, and the decoder takes no packet meanwhile, so a host that
+  holds ``m_axis_tready`` low makes the framer overrun.
+* Each FIFO entry has a written flag that the writer's reset clears
+  asynchronously and the reader reads. A writer reset on the reader's
+  sampling edge can still pass one corrupted entry. The ingress CRC check
+  catches it, and in the output FIFO the cut-short block is closed with
+  ``m_axis_tuser``. The crossings check does not judge reset-domain
+  crossings.
+* The testbench covers a reset inside a crossing transfer only at the
+  offsets that the cases choose, not in every cycle of a FIFO transfer. It
+  checks the 64-cycle recovery of the ring and core domains by time-outs,
+  that of rx only through the restart count and the required blocks, and
+  only prints the host's. It does not check bytes 2 and 3 of busy frames,
+  status bits 3 to 7, the BLOCK register or the exact drop counts.
+* The pop latency bound of 7 core cycles is an assertion in the RTL, which
+  the ports cannot show.
+* Icarus Verilog 13 reads neither the engine's assertions nor the kit's SRAM
+  models, so the four-state Icarus run after reset needs a model of its own
+  for the SRAMs, which does not exist yet.
+* The twelve runs take 40 to 50 s together on a loaded machine, against a
+  budget of 40 s.

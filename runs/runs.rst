@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run that decided something, oldest first. Slack is worst setup slack
+on core_clk at ss_100C_1v60 with 5% OCV (10% on the SRAMs), ideal clocks and
+placement parasitics. Runs before commit 88765d6 were made on the working tree
+while the RTL was being integrated. Figures on the SRAM read paths rest on the
+macros' typical-only timing view, so they are estimates.
+
+=========  ========  =========  ========  =========  ====  =========  ===  ======================
+Run        Commit    Stage      WNS (ns)  TNS (ns)   Hold  Overflow   DRC  Cells, utilization
+=========  ========  =========  ========  =========  ====  =========  ===  ======================
+trial-1    none      placement  -1.62     -1049      --    1.16 [1]   --   58,165 cells
+trial-2    none      placement  +0.28     0.00       --    --         --   54,809 cells, 50.4%
+trial-3    none      placement  +0.62     0.00       --    1.18 [1]   --   54,284 cells, 50%
+trial-4    88765d6   placement  -0.02     -0.02      --    1.15 [1]   --   62,002 cells, 50.7%
+=========  ========  =========  ========  =========  ====  =========  ===  ======================
+
+[1] The placer's estimate of routing congestion, the average of the top 0.5%
+of tiles. No run has reached global routing yet, so there is no routed
+overflow, hold or DRC figure.
+
+Records: ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+``bench_runtime.rst`` (the limits run and the testbench's speed),
+``trial_placement.rst`` (trial-1 to trial-4).
