@@ -50,6 +50,9 @@ buffer_ports -buffer_cell $port_buffer_cell
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement $max_displacement
+
+# Tie the supplies of the buffers that repair added
+global_connect
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 
 # Report timing at the slow corner
