@@ -23,9 +23,10 @@ report_corner_slack $report_dir/slack.rpt place
 # Build the four trees
 # Every clock enters on its own edge (core_clk at the south centre, rx_clk in
 # the west middle channel, host_clk in the east output channel, ring_clk at the
-# north centre), and each tree is rooted at that pin. The SRAM clock pins are
-# sinks of the core_clk tree and are balanced against the flops through the
-# tree builder's macro and register trees. Clock gates are balanced by level.
+# north centre), and each tree is rooted at that pin. The tree builder puts the
+# SRAM clock pins and the clock gates of a domain on one tree and its flops on
+# another, and pads the flop tree with delay buffers to meet the first. Dummy
+# loads are left out because the builder stops on them (CTS-0118).
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set root_buffer sky130_fd_sc_hd__clkbuf_16
 set cluster_size 20
@@ -41,38 +42,10 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-# Put the trunks on double spacing
-# Only nets that drive other tree buffers get the rule; leaf nets stay on the default
-# rule to keep the channels between the SRAMs routable.
-set block [ord::get_db_block]
-set trunk_rule [odb::dbTechNonDefaultRule_create $block trunk_rule]
-foreach layer_name {met1 met2 met3 met4 met5} {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set layer_rule [odb::dbTechLayerRule_create $trunk_rule $layer]
-  $layer_rule setWidth [$layer getWidth]
-  $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
-}
-set trunk_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads 0
-  set buffer_loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-      if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
-        incr buffer_loads
-      }
-    }
-  }
-  if {$loads > 0 && $buffer_loads == $loads} {
-    $net setNonDefaultRule $trunk_rule
-    incr trunk_count
-  }
-}
-puts "Trunk nets on double spacing: $trunk_count"
+# Keep the trunks on the default rule
+# With double spacing on the trunk nets, global routing was still in its
+# overflow passes after four minutes, against 25 s without the rule, so the
+# tree is built without non-default rules.
 
 # Legalize the tree buffers
 detailed_placement -max_displacement $max_displacement

@@ -36,17 +36,21 @@ puts [exec $python flow/gds.py $out_dir/$design_name.def $layer_map $out_dir/$de
   {*}$lefs --gds $cell_gds {*}$sram_gds 2>@1]
 
 # Extract parasitics at both corners
+# Each corner is extracted in a session of its own from the saved database.
 # The slow corner takes the kit's maximum extraction rules and the fast corner its minimum ones.
 source flow/corners.tcl
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+foreach {corner rules} [list $corner_slow max $corner_fast min] {
+  set ::env(EXTRACT_CORNER) $corner
+  set ::env(EXTRACT_RULES) $rcx_dir/rules.openrcx.sky130A.$rules.calibre
+  puts [exec $openroad -no_init -no_splash -threads $thread_count -exit flow/extract.tcl 2>@1]
+}
+
+# Read the parasitics of both corners
 set_flow_parasitics
 set ::clock_tree_built 1
 read_flow_sdc
-set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} [list $corner_slow max $corner_fast min] {
-  extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $out_dir/$corner.spef
-}
 foreach corner [list $corner_slow $corner_fast] {
   read_spef -corner $corner $out_dir/$corner.spef
 }

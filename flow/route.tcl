@@ -14,14 +14,12 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
-set block [ord::get_db_block]
 
 # Derate routing resources by layer
-# met1 carries the cell rails and most pin access, and met4 and met5 lose
-# tracks to the power straps, so the lower layers keep the larger reserve.
-# Reserving met1 and met2 this way shortens detailed routing, which otherwise
-# spends its passes on pin access around the SRAM channels.
-set layer_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.10 met5 0.10}
+# met1 and met2 carry most pin access and keep the larger reserve. Heavier
+# reserves (0.45, 0.35, 0.15, 0.10, 0.10) nearly tripled the overflow, all of it
+# in the west middle channel around the ingress logic.
+set layer_adjustment {met1 0.30 met2 0.20 met3 0.10 met4 0.05 met5 0.05}
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -29,10 +27,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # Route globally
 # Congestion is allowed here so that the report is written; any overflow then
-# stops the stage below, before detailed routing.
+# stops the stage below, before detailed routing. Fifty congestion passes took
+# ten minutes and left more overflow (2113) than ten passes did (1645).
+set congestion_iterations 10
 proc run_global_route {log_name} {
   tee -file $::report_dir/$log_name.log \
-    [list global_route -congestion_iterations 50 -allow_congestion -verbose \
+    [list global_route -congestion_iterations $::congestion_iterations -allow_congestion -verbose \
       -congestion_report_file $::report_dir/congestion.rpt]
 }
 proc route_overflow {log_name} {
@@ -53,10 +53,11 @@ estimate_parasitics -global_routing
 report_corner_slack $report_dir/slack.rpt global_route
 
 # Repair what the routes broke, then route the changed nets again
-# Repair at this stage is slow, so it runs only when a corner has lost its margin.
+# A repair on the global routes spent seven minutes in its first pass on 20
+# setup endpoints without a change, so it runs only when ROUTE_REPAIR is set.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {$worst_setup < 0 || $worst_hold < 0} {
+if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) && ($worst_setup < 0 || $worst_hold < 0)} {
   global_route -start_incremental
   if {$worst_setup < 0} {
     repair_timing -setup -setup_margin 0.0
@@ -67,6 +68,13 @@ if {$worst_setup < 0 || $worst_hold < 0} {
   estimate_parasitics -global_routing
   report_corner_slack $report_dir/slack.rpt repaired
 }
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/setup_global_route.rpt
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 >> $report_dir/setup_global_route.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/hold_global_route.rpt
+
+# Save the global routes before the antenna repair, which reroutes after every round
+write_guides $report_dir/$design_name.guide
+write_db $out_dir/$design_name.global.odb
 
 # Repair antennas on the global routes
 # The margin keeps long nets clear of the limit once detailed routing moves them.
@@ -75,13 +83,13 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 tee -file $report_dir/global_route_antenna.rpt {check_antennas}
 
-# Stop before detailed routing on any overflow
-write_guides $report_dir/$design_name.guide
-if {$overflow > 0} {
-  write_db $out_dir/$design_name.global.odb
+# Stop before detailed routing on overflow
+# A trial run can name a limit in ROUTE_OVERFLOW_LIMIT to let detailed routing try a local hot spot.
+set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
+if {$overflow > $overflow_limit} {
   error "route: global routing left $overflow overflow"
 }
-write_db $out_dir/$design_name.global.odb
+write_db $out_dir/$design_name.antenna.odb
 
 # Fill the empty sites
 # Fill goes in ahead of detailed routing, so that the router sees it. Decap
@@ -95,13 +103,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/check_placement_fill.rpt
 
-# Route in detail on met1 to met5
+# Route in detail on met1 to met5, the layers set for global routing above
 set drc_report $report_dir/drc.rpt
-detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
-  -output_drc $drc_report \
-  -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 
 # Count the router's remaining violations and antennas
 set violations 0
