@@ -33,27 +33,27 @@ Units and data flow
 
 Bytes flow west to east through the units below.
 
-=====================  ==================  ====================================
-Unit                   Clock               Job
-=====================  ==================  ====================================
-``ingress``            rx_clk, core_clk    registers the west port, counts the
-                                           stream position, crosses bytes to
-                                           core_clk in a 16-entry Gray FIFO
-``deinterleaver``      core_clk            32 branches, branch *b* delays by
-                                           16 *b* bytes, read-merge-write in
-                                           SRAM
-``packet_framer``      core_clk            40-byte packets, CRC-32 and erasure
-                                           check, two packet buffers
-``neighbor_generator`` core_clk            degree and distinct source indices
-                                           from the seed
-``peeling_engine``     core_clk            slots, edge lists, degree counters,
-                                           ripple, walks
-``output_unit``        core_clk, host_clk  reads decoded blocks in source
-                                           order, 16-entry Gray FIFO, m_axis
-``register_ring``      ring_clk, core_clk  ring forwarding, frame decode,
-                                           request and acknowledge crossing
-``stop_control``       core_clk            core_stop_req and core_stop_ack
-=====================  ==================  ====================================
+======================  ==================  ====================================
+Unit                    Clock               Job
+======================  ==================  ====================================
+``ingress``             rx_clk, core_clk    registers the west port, counts the
+                                            stream position, crosses bytes to
+                                            core_clk in a 16-entry Gray FIFO
+``deinterleaver``       core_clk            32 branches, branch *b* delays by
+                                            16 *b* bytes, read-merge-write in
+                                            SRAM
+``packet_framer``       core_clk            40-byte packets, CRC-32 and erasure
+                                            check, two packet buffers
+``neighbor_generator``  core_clk            degree and distinct source indices
+                                            from the seed
+``peeling_engine``      core_clk            slots, edge lists, degree counters,
+                                            ripple, walks
+``output_unit``         core_clk, host_clk  reads decoded blocks in source
+                                            order, 16-entry Gray FIFO, m_axis
+``register_ring``       ring_clk, core_clk  ring forwarding, frame decode,
+                                            request and acknowledge crossing
+``stop_control``        core_clk            core_stop_req and core_stop_ack
+======================  ==================  ====================================
 
 Kit cells are used only behind the wrappers ``sram_512x32``, ``sram_1024x8``,
 ``clock_gate`` (sdlclkp), ``sync_bit`` (two flops) and ``reset_sync``.

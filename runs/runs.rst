@@ -7,19 +7,24 @@ placement parasitics. Runs before commit 88765d6 were made on the working tree
 while the RTL was being integrated. Figures on the SRAM read paths rest on the
 macros' typical-only timing view, so they are estimates.
 
-=========  ========  =========  ========  =========  ====  =========  ===  ======================
-Run        Commit    Stage      WNS (ns)  TNS (ns)   Hold  Overflow   DRC  Cells, utilization
-=========  ========  =========  ========  =========  ====  =========  ===  ======================
-trial-1    none      placement  -1.62     -1049      --    1.16 [1]   --   58,165 cells
-trial-2    none      placement  +0.28     0.00       --    --         --   54,809 cells, 50.4%
-trial-3    none      placement  +0.62     0.00       --    1.18 [1]   --   54,284 cells, 50%
-trial-4    88765d6   placement  -0.02     -0.02      --    1.15 [1]   --   62,002 cells, 50.7%
-=========  ========  =========  ========  =========  ====  =========  ===  ======================
+=========  =======  =========  ========  ========  =========  ========  ======  ===================
+Run        Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Cells, utilization
+=========  =======  =========  ========  ========  =========  ========  ======  ===================
+trial-1    none     placement  -1.62     -1049     --         1.16 [1]  --      58,165 cells
+trial-2    none     placement  +0.28     0.00      --         --        --      54,809 cells, 50.4%
+trial-3    none     placement  +0.62     0.00      --         1.18 [1]  --      54,284 cells, 50%
+trial-4    88765d6  placement  -0.02     -0.02     --         1.15 [1]  --      62,002 cells, 50.7%
+backend-1  none     route [2]  -1.27     -2.43     -0.16      1,456     35,574  from trial-3
+=========  =======  =========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
-of tiles. No run has reached global routing yet, so there is no routed
-overflow, hold or DRC figure.
+of tiles.
+
+[2] Global route from trial-3's placement; hold is at ff_n40C_1v95 and the
+DRC figure is the router's count after three passes of a detailed-routing
+trial that was stopped.
 
 Records: ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
-``trial_placement.rst`` (trial-1 to trial-4).
+``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
+(backend-1).

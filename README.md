@@ -11,8 +11,10 @@ macros, about 62,000 cells at `SOURCE_SYMBOLS` = 96.
 
 ![Trial placement (run trial-4, commit 88765d6)](runs/trial_placement.png)
 
-The design is not signed off. It has been taken through placement; clock
-trees, routing, GDS and the full sign-off run are the next work.
+The design is not signed off. It has been taken through placement, and a
+first back-end trial has built the clock trees and routed globally. The
+core_clk tree, the west channel's congestion, detailed routing, GDS and the
+full sign-off run are the next work.
 
 ## Targets and results
 
@@ -20,10 +22,10 @@ trees, routing, GDS and the full sign-off run are the next work.
 |---|---|---|---|---|
 | Setup, core_clk | 12.66 ns at ss, 5% OCV | -0.020 ns placed, ideal clocks | trial-4, 88765d6 | open |
 | Setup, rx/host/ring | 32 / 20 / 100 ns | +14.35 / +5.39 / +42.69 ns placed | trial-4, 88765d6 | open |
-| Hold at ss and ff, both modes | 0 ns | not run | | open |
+| Hold at ss and ff, both modes | 0 ns | -0.155 ns at ff after global route, func only | backend-1, working tree | open |
 | Recovery and removal | 0 ns | not run | | open |
-| Clock skew per domain | 0.6 ns | no tree yet | | open |
-| Insertion delay | 3.5 ns core, 4.0 ns others | no tree yet | | open |
+| Clock skew per domain | 0.6 ns | core 1.51, rx 0.08, host 0.07, ring 0.21 ns at ss | backend-1, working tree | open |
+| Insertion delay | 3.5 ns core, 4.0 ns others | core 5.38, rx 2.07, host 1.00, ring 1.70 ns at ss | backend-1, working tree | open |
 | Utilization, aspect | 48%, 1.6:1 | 48.1% floorplan, 50.7% placed, 1.60 | trial-4, 88765d6 | open |
 | Routing layers | met1 to met5, grid met4 and met5 | floorplan check passes | trial-4, 88765d6 | met in settings |
 | Static IR drop | 3% per rail | not run | | open |
