@@ -39,6 +39,10 @@ Each run reads the files of one folder ``tests/cases/RUN/``, all in
     08    program the degree table from ``table.hex``             none
     09    all four resets together, each at its minimum length    offset ns
     0A    rx reset while core_clk is stopped                      rx cycles
+    0B    check a counter: bits 23..20 the kind (1 at least,      see left
+          2 at most, 3 record, 4 unchanged since the record),
+          bits 19..16 the counter in register order, bits 15..0
+          the value
     ====  ======================================================  ==========
 
 ``table.hex``

@@ -27,6 +27,18 @@ HOLD_READY = 0x07
 PROGRAM_TABLE = 0x08
 RESET_ALL = 0x09
 RESET_RX_STOPPED = 0x0A
+COUNTER_CHECK = 0x0B
+
+# counter checks: kind in bits 23..20, counter in bits 19..16, value in 15..0
+AT_LEAST = 1
+AT_MOST = 2
+RECORD = 3
+UNCHANGED = 4
+PKT_OK = 2
+NO_SLOT = 5
+LIST = 6
+PARK = 7
+OLD = 8
 
 START_IDLE = 64
 RELOCK_IDLE = 4
@@ -279,6 +291,9 @@ class Run:
 
     def reset_ring(self, cycles=4):
         self.event(RESET_RING, cycles)
+
+    def check_counter(self, kind, counter, value=0):
+        self.event(COUNTER_CHECK, (kind << 20) | (counter << 16) | value)
 
     def hold_ready(self, hold):
         self.event(HOLD_READY, 1 if hold else 0)
@@ -609,7 +624,23 @@ def reset_rx(k):
     run.reset_rx(4, skip=800)
 
     # Block number that compares as older, taken only because of the resynchronization
-    run.block((0x0501 + 0x8123) & 0xFFFF, margin=4, previous=None, prefix=10)
+    jumped = run.block((0x0501 + 0x8123) & 0xFFFF, margin=4, previous=None, prefix=10)
+
+    # Relock with no byte lost, amid packets of the finished block. The bytes stored
+    # before the mark are intact, but every packet of the next span must still be erased.
+    stale = run.add_packets(jumped.number, run.rng.sample(range(65536), 405))
+    relock = stale[0] + SPAN + (-(stale[0] + SPAN)) % 160
+    after = run.block((jumped.number + 1) & 0xFFFF, margin=4, prefix=20)
+    if not relock <= stale[-1] + PACKET_BYTES <= after.starts[0]:
+        raise RuntimeError("reset_rx: the lossless relock does not fall between the stale packets and the next block")
+    # Idle first, so the last byte has left the ingress FIFO before the reset
+    run.send_until(relock)
+    run.idle(16)
+    run.reset_rx(4, skip=0)
+    run.send_until(relock + 1000)
+    run.check_counter(RECORD, PKT_OK)
+    run.send_until(relock + SPAN - 800)
+    run.check_counter(UNCHANGED, PKT_OK)
     run.finish()
     return run
 
@@ -791,8 +822,20 @@ def limits(k):
     run.add_block(lists)
 
     # Next block arrives during the long final peel and overflows the parking queue
-    run.block(0x0C03, margin=2)
+    following = run.block(0x0C03, margin=2)
+    if len(lists.seeds) + PARKING_DEPTH >= 192:
+        raise RuntimeError("limits: the full-list block leaves too few free slots for parking")
+
+    # Counter checks: every repeated degree-one packet is redundant or old, no packet
+    # is refused parking while at most three of the next block have arrived, the
+    # victims hit the full list, and the stuck block overflows the 192 slots.
+    run.send_until(run.arrival(ones.starts[-1]) + 41)
+    run.check_counter(AT_LEAST, OLD, 8)
+    run.send_until(run.arrival(following.starts[2]) + 1)
+    run.check_counter(AT_MOST, PARK, 0)
     run.finish()
+    run.check_counter(AT_LEAST, LIST, len(victims))
+    run.check_counter(AT_LEAST, NO_SLOT, len(stuck.seeds) - 192)
     return run
 
 

@@ -1151,6 +1151,41 @@ module fec_decoder_tb;
         error($sformatf("case error: line %0d presents a byte before the 4th rx edge after reset", j));
   endtask
 
+  // Code 0B: counter check at a stream line. The snapshot is taken by the first
+  // frame after the ring is free, so the case places each check where a late
+  // snapshot cannot change the verdict.
+  longint recorded_counters [COUNTERS];
+
+  task automatic counter_check(input logic [23:0] argument, input int line);
+    longint counters [COUNTERS];
+    int kind;
+    int counter;
+    longint value;
+    kind = int'(argument[23:20]);
+    counter = int'(argument[19:16]);
+    value = longint'(argument[15:0]);
+    if (counter >= COUNTERS || !(kind inside {1, 2, 3, 4})) begin
+      error($sformatf("case error: counter check 0x%06h at line %0d", argument, line));
+      return;
+    end
+    ring_lock();
+    read_counters(counters);
+    ring_unlock();
+    case (kind)
+      1: if (counters[counter] < value)
+           error($sformatf("%s is %0d at line %0d, expected at least %0d", counter_name[counter],
+                           counters[counter], line, value));
+      2: if (counters[counter] > value)
+           error($sformatf("%s is %0d at line %0d, expected at most %0d", counter_name[counter],
+                           counters[counter], line, value));
+      3: recorded_counters[counter] = counters[counter];
+      4: if (counters[counter] != recorded_counters[counter])
+           error($sformatf("%s changed from %0d to %0d by line %0d, where it must hold", counter_name[counter],
+                           recorded_counters[counter], counters[counter], line));
+    endcase
+    progress($sformatf("counter check at line %0d: %s %0d", line, counter_name[counter], counters[counter]));
+  endtask
+
   task automatic program_table(input int line);
     rx_idle();
     ring_lock();
@@ -1214,6 +1249,11 @@ module fec_decoder_tb;
         any_core_stop = 1'b1;
         relock_during_stop(argument, line);
       end
+      8'h0B: begin
+        fork
+          counter_check(action[23:0], line);
+        join_none
+      end
       default: begin
         error($sformatf("case error: unknown event 0x%08h at line %0d", action, line));
       end
@@ -1248,6 +1288,10 @@ module fec_decoder_tb;
       run_event(event_action[next_event], line_count);
       next_event++;
     end
+
+    // Yield once, so handlers forked at the last line queue for the ring
+    // before the final phase does.
+    #1;
     rx_idle();
     stream_end_time = $realtime;
     stream_done = 1'b1;
