@@ -31,6 +31,7 @@ full sign-off run are the next work.
 | Static IR drop | 3% per rail | not run | | open |
 | Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | CI, e6ed8f0 | met on RTL |
 | Throughput | at most 100 core cycles a packet | 79.95 (workload) | CI, e6ed8f0 | met on RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) | mutants run, 66baa0a | pending |
 | Size | about 36,000 cells, at most 72,000 | 62,002 cells | synthesis, 88765d6 | within the ceiling |
 | Macro area | at least 2,601,500 um2 | 2,601,589 um2 from the LEFs | | met |
 | DRC and LVS | no error | not run | | open |
@@ -39,7 +40,8 @@ Slack on the SRAM read paths rests on the macros' typical-only timing view,
 which sign-off derates by 10%, so those figures are estimates. runs/ holds
 the table of runs and a record of each run that decided something. The
 verification plan (section Known weaknesses) lists what the testbench and
-the model do not yet cover.
+the model do not yet cover, and `signoff/pending` lists each sign-off item that
+is not met yet.
 
 ## Using the repository
 
