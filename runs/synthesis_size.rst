@@ -22,3 +22,8 @@ netlist holds 10,228 flops and 189 clock gates, and its standard cells take
 
 Both counts lie above the planned 36,000 and below the specification's
 ceiling of 72,000 cells. Sign-off's size check allows 1.5 times that ceiling.
+
+Whole-bank clock gating of the ring, deinterleaver and FIFO banks (commit
+f279ad1), which the testbench runtime called for, added write selects and
+brought the netlist to 66,925 cells (62,853 without buffers, 3,138,210 um2
+with the macros) in the CI synthesis of commit 66baa0a.

@@ -7,7 +7,7 @@ with a CRC-32, and recovers each block of source symbols with a peeling
 decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 `host_clk`, and a register ring on `ring_clk` programs the degree table and
 reads the counters. The block is one flat level on sky130hd with ten SRAM
-macros, about 62,000 cells at `SOURCE_SYMBOLS` = 96.
+macros, about 67,000 cells at `SOURCE_SYMBOLS` = 96.
 
 ![Trial placement (run trial-4, commit 88765d6)](runs/trial_placement.png)
 
@@ -32,7 +32,7 @@ full sign-off run are the next work.
 | Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | CI, e6ed8f0 | met on RTL |
 | Throughput | at most 100 core cycles a packet | 79.95 (workload) | CI, e6ed8f0 | met on RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) | mutants run, 66baa0a | pending |
-| Size | about 36,000 cells, at most 72,000 | 62,002 cells | synthesis, 88765d6 | within the ceiling |
+| Size | about 36,000 cells, at most 72,000 | 66,925 cells | CI synthesis, 66baa0a | within the ceiling |
 | Macro area | at least 2,601,500 um2 | 2,601,589 um2 from the LEFs | | met |
 | DRC and LVS | no error | not run | | open |
 
