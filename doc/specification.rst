@@ -172,11 +172,18 @@ start of the transmitter's interleaved stream.
 Restart mark
 ~~~~~~~~~~~~
 
-A byte cannot be written when the FIFO is full or when its core half is in
-reset, flushed or not yet connected. After such a byte, and after
-``rx_rst_n``, the next byte that is written carries a restart mark and its
-stream position. The core side discards every byte after its own reset or
-flush until a marked byte arrives.
+A byte cannot be written when the FIFO is full or when the ingress crossing is
+not connected, because its core half is in reset, flushed or not yet
+reconnected. The next byte that is written carries a restart mark and its
+stream position after any of these:
+
+* a byte that could not be written,
+* ``rx_rst_n``,
+* a loss of the connection, even when no byte arrived while it was lost (for
+  example a core reset while ``rx_clk`` is stopped).
+
+The core side discards every byte after its own reset or flush until a marked
+byte arrives.
 
 Deinterleaver
 ~~~~~~~~~~~~~
@@ -273,12 +280,21 @@ Peeling
 A slot whose degree falls to one joins the ripple. A pop takes a slot from the
 ripple and checks that its degree is still one. If it is not, the entry is
 discarded, and the slot is freed when its degree is zero. Otherwise the slot
-becomes holding, its source *j* (the remaining index) is marked recovered and
-recorded in the source-to-slot table, and its eight words are loaded into a
-buffer. The walk then reads *j*'s list as it stood at the pop, skips the popped
+becomes holding, its source *j* (the remaining index) is marked recovered, and
+its eight words are loaded into a buffer. A holding or output slot keeps *j* in
+its index field, which is how the engine and the output unit find the slot of a
+source. The walk then reads *j*'s list as it stood at the pop, skips the popped
 slot, and for every other listed slot XORs the buffer into the slot word by
 word, decrements its degree and removes *j* from its index XOR. A slot whose
 degree reaches zero is freed unless it is in the ripple.
+
+Pops are made one at a time. A pop starts only after the previous pop has
+been discarded or its walk has ended, and a walk ends only when the XOR and
+the degree update of its last target are written. Two ripple entries with the
+same remaining source are therefore taken in turn. The first recovers the
+source, and its walk XORs the symbol into the other slot, whose degree falls to
+zero. That slot stays in the ripple until its own pop, which discards and frees
+it. A source is never recovered twice in a block, and the RTL asserts this.
 
 The walk sends each target to the XOR unit of the target's symbol SRAM, so up
 to three targets of a walk are written at once. A pop writes its first XORed
@@ -292,17 +308,33 @@ taken packets does not depend on it.
 Block end and parking
 ~~~~~~~~~~~~~~~~~~~~~
 
-The decoder works on one block at a time.
+The decoder works on one block at a time. The current block has work while its
+ripple holds an entry or a pop or walk of it is in progress. The packet at the
+framer is decided only when no packet is being taken, that is, when the drop
+rules, appends, XORs of recovered sources and payload write of the previous
+packet, or the payload write of a parked packet, are complete. A block
+therefore never ends with an insertion, an XOR or a degree update of it still
+outstanding, and the RTL asserts this.
 
 * When K sources are recovered, the block is decoded. Work still queued for it
-  is discarded, its K holding slots become output slots, its pending slots are
-  freed, and its source-to-slot table is handed to the output unit in exchange
-  for the other table. The block number is remembered as finished. If the
-  output unit still holds the previous block, the handover waits for it.
-* A packet of a newer block that arrives while the current block still has a
-  walk or ripple entries is parked: its payload is written to a free slot
-  (state parked) and its header to the parking queue. A packet that finds the
-  queue full, or no free slot, is dropped and counted as parking full.
+  is discarded, its K holding slots become output slots, and its pending
+  slots are freed. The block number is remembered as finished.
+* The decode waits while the output unit still holds the previous block,
+  which it does from the handover until it has read the last word of source
+  K - 1, or abandoned the block after a host reset, and freed its slots.
+  Meanwhile the decoder takes no packet, makes no pop and parks nothing, and
+  the holding slots keep the block in place. Packets wait in the framer, so
+  once its two buffers are full, every further good packet is dropped and
+  counted as an overrun. The previous block is sent whole and unchanged, and
+  the decoded block follows it.
+* The output unit looks a source up only among output slots, and the engine
+  looks up a recovered source only among holding slots. No output slot of the
+  previous block is left when a block is decoded, so the two blocks never
+  share a lookup.
+* A packet of a newer block that arrives while the current block has work is
+  parked: its payload is written to a free slot (state parked) and its header
+  to the parking queue. A packet that finds the queue full, or no free slot,
+  is dropped and counted as parking full.
 * A packet of a newer block that arrives while the current block has no work
   ends the current block. A block that ends undecoded is counted as failed,
   and its slots are freed.
@@ -428,7 +460,8 @@ scan_clk    40.0 ns   chip test controller, on     shift mode only
 
 The functional clocks are mutually asynchronous. Each has an active-low reset
 that asserts asynchronously and is released by a ``reset_sync`` in its own
-domain, so every flop of a domain leaves reset on the same edge.
+domain, so every flop of a domain leaves reset on the same edge. Every flop
+has this reset except the storage words of the two FIFOs (see Crossings).
 
 Crossings
 ~~~~~~~~~
@@ -446,12 +479,35 @@ a two-flop synchroniser:
   ``ack`` fall while ``up`` is high flushes and drops ``up``.
 
 Data moves only while the writer's ``up`` and the reader's ``ack`` are both
-seen high. A flush clears the pointers, the storage valid state and the
-handshake state, never the port stages. Gray pointers cross through three
-flops, so a half never trusts a pointer older than the connection. Because
-the connection is rebuilt by handshake, a reset of either side needs no other
-clock to run while it is asserted, and a reset of either side never creates a
-request.
+seen high. A flush clears the pointers and the handshake state, never the
+port stages. Gray pointers cross through three flops, so a half never trusts
+a pointer older than the connection. Because the connection is rebuilt by
+handshake, a reset of either side needs no other clock to run while it is
+asserted, and a reset of either side never creates a request.
+
+A half sees the other half's reset only through these levels, and only while
+its own clock runs. When one half is reset while the other half's clock is
+stopped, the crossing stays disconnected and moves no data until that clock
+restarts, because the reset half waits to see the stopped half's level fall.
+Once the stopped clock runs, its half sees ``ack`` or ``up`` low, flushes, and
+the two halves reconnect. Both halves have then flushed before any data moves,
+whichever side was reset, and the connection is back within 64 cycles of the
+slower of the two clocks after the restart.
+
+The 16 storage words of each FIFO have no reset. A word changes only on an
+enabled write edge of the writer, and the reader reads only words that the
+synchronised write pointer shows as written since the last flush. A reset of
+the writer therefore never changes a word that the reader may be taking. In
+the at most three reader cycles before the reader sees ``up`` fall, it can
+still take words written before the reset, unchanged, and it then flushes.
+Until a word is first written, simulation shows it as unknown.
+
+The ring request bank and the core's read data keep their resets. Each is
+captured by the other side only while the level that guards it (the request,
+or the done level) is seen low, and is used only after that level has been
+seen high for three consecutive cycles. A reset that changes the bank or the
+read data near a capture edge withdraws that level within two cycles, so the
+captured value is never used.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,7 +523,9 @@ core_rst_n   clears the deinterleaver, framer, decoder, stop control, the
              returns to its default). Stored data in the SRAMs is kept but
              treated as erased or free. The rx side drops bytes until it
              reconnects, then marks the next byte. The host side completes its
-             word and closes an open block with a tuser word.
+             word, may present up to three more words of the block that the
+             output FIFO held, unchanged, and then closes an open block with
+             a tuser word.
 host_rst_n   clears the m_axis port stage and the reader half of the output
              FIFO. The output unit abandons the block it was sending, frees
              its slots, and sends the next decoded block whole after the
@@ -506,6 +564,20 @@ stay high until ``core_stop_ack`` is high.
 
 An ``rx_clk`` stop without a reset is a pause. After every stop and after a
 relock reset, each domain accepts again within 64 of its own cycles.
+
+A reset of one domain while ``rx_clk`` or ``core_clk`` is stopped is taken by
+the stopped domain when its clock restarts, and the 64 cycles then count from
+the restart. Two cases follow from the crossing rules:
+
+* A core reset while ``rx_clk`` is stopped. When ``rx_clk`` restarts, the
+  ingress drops bytes until the crossing reconnects, and the first byte
+  written then carries a restart mark, even if ``rx_valid`` stayed low
+  meanwhile.
+* A relock reset while ``core_clk`` is stopped. The ingress writes no byte
+  until ``core_clk`` restarts and the crossing reconnects. The core side can
+  first take up to three bytes that its FIFO half held from before the
+  relock, and then flushes. The first byte written after the reconnection
+  carries a restart mark and its stream position.
 
 Scan and clock gating
 ---------------------

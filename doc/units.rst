@@ -36,7 +36,9 @@ Crossings
 ---------
 
 ``async_fifo #(WIDTH)`` has 16 entries and the connection handshake of the
-specification.
+specification. Its entries are flops without a reset, written through one
+clock gate, so ``rd_data`` is unknown in simulation until the entry it shows
+has been written, and is meaningful only with ``rd_valid``.
 
 ==================  ====  ====================================================
 Port                Dir   Meaning
@@ -86,13 +88,15 @@ bits 15..0.
 =======================  ====  ===============================================
 Port                     Dir   Meaning
 =======================  ====  ===============================================
-``blk_valid``            out   a decoded block waits in the output table
+``blk_valid``            out   a decoded block waits in output slots
 ``blk_number[15:0]``     out   its block number
 ``blk_taken``            in    one cycle: the output unit has started it
 ``blk_done``             in    one cycle: the output unit has read or
-                               abandoned it, and the table may be reused
+                               abandoned it and freed its slots, so the next
+                               block may be decoded
 ``table_source[6:0]``    in    source index to look up
-``table_slot[7:0]``      out   its slot in the output table
+``table_slot[7:0]``      out   the output slot whose index is
+                               ``table_source``
 ``sym_rd_valid``         in    read request
 ``sym_rd_slot[7:0]``     in    slot
 ``sym_rd_word[2:0]``     in    word

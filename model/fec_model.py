@@ -155,6 +155,7 @@ class Receiver:
         self.good_packets = 0
         self.restarts = 0
         self.output = None
+        self.late_mark = 0
 
     def rx_reset(self):
         self.position = 0
@@ -171,7 +172,10 @@ class Receiver:
         position = self.position
         self.position = (self.position + 1) % POSITION_MODULUS
 
-        # Restart mark
+        # Restart mark, taken late_mark bytes after the event at the latest
+        if self.mark_pending and self.late_mark > 0:
+            self.late_mark -= 1
+            return
         if self.mark_pending:
             self.mark_pending = False
             self.discarding = False

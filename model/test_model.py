@@ -105,3 +105,23 @@ def test_list_full_drops_whole_packet():
     assert decoder.use_count == before
     assert [list(entries) for entries in decoder.lists] == lists
     assert decoder.counts["list"] == 1
+
+
+def test_two_ripple_entries_for_one_source():
+    named = {1: [5, 9], 2: [5, 9], 3: [9]}
+    sources = list(range(100, 116))
+
+    def draw(seed):
+        return named[seed], 1
+
+    decoder = BlockDecoder(2, 16, draw)
+    for seed in (1, 2):
+        decoder.take(seed, encode(seed, sources, draw))
+    decoder.take(3, encode(3, sources, draw))
+    pops = [entry for entry in decoder.trace if entry[0] == "pop"]
+    assert [entry[2] for entry in pops] == [9, 5]
+    assert ("discard", 1) in decoder.trace
+    assert decoder.symbol[5] == sources[5]
+    assert decoder.symbol[9] == sources[9]
+    assert 1 in decoder.free and 1 not in decoder.slot_state
+    assert decoder.slot_state == {0: "holding", 2: "holding"}

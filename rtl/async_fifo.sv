@@ -53,7 +53,6 @@ module async_fifo #(
   // Storage
   logic [WIDTH-1:0] entries [DEPTH];
   logic             entry_clk;
-  logic [DEPTH-1:0] entry_written;
 
   // Synchronise the reader's handshake levels
   sync_bit ack_sync (
@@ -137,22 +136,19 @@ module async_fifo #(
     .gated_clk   (entry_clk)
   );
 
+  // Keep entries out of reset
+  // A writer reset must not change a word that the reader may still take in the cycles
+  // before it sees up fall, so the words change only on a write.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [WIDTH-1:0] entry;
-    logic             written;
 
-    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        entry <= '0;
-        written <= 1'b0;
-      end else if (wr_binary[3:0] == 4'(i)) begin
+    always_ff @(posedge entry_clk) begin
+      if (wr_binary[3:0] == 4'(i)) begin
         entry <= wr_data;
-        written <= 1'b1;
       end
     end
 
     assign entries[i] = entry;
-    assign entry_written[i] = written;
   end
 
   // Synchronise the writer's up level
@@ -213,9 +209,7 @@ module async_fifo #(
 
   // Read pointer, cleared while the writer is seen down
   assign empty = (rd_gray == wr_gray_synced);
-  // Stall on an entry that a writer reset has just cleared, because the
-  // reader sees that reset only through the up synchroniser.
-  assign rd_valid = rd_connected & ~empty & entry_written[rd_binary[3:0]];
+  assign rd_valid = rd_connected & ~empty;
   assign read = rd_valid & rd_ready;
   assign rd_binary_next = rd_binary + 5'd1;
 

@@ -1499,6 +1499,19 @@ module peeling_engine #(
   free_output_only : assert property (@(posedge clk) disable iff (!rst_n)
     !free_valid || output_vector[free_slot]);
 
+  // Recover each source once per block
+  recover_once : assert property (@(posedge clk) disable iff (!rst_n)
+    !commit || !recovered[pop_source]);
+
+  // End a block only with no pop, walk, intake or ripple entry of it left
+  block_end_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !block_end || (pop_state == POP_IDLE && intake_state == INTAKE_IDLE && ripple == '0 && folds_idle
+                   && units_idle && !update_valid && !list_capture && !entry_valid));
+
+  // Hand a block over only after the output unit has freed the previous one
+  handover_empty : assert property (@(posedge clk) disable iff (!rst_n)
+    !decode_now || output_vector == '0);
+
   // Keep intake decisions out of a pop's commit cycle
   decision_apart : assert property (@(posedge clk) disable iff (!rst_n)
     !commit || (!decide && !rules_go));

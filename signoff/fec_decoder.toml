@@ -64,9 +64,8 @@ reason = "Gray-coded FIFO pointers, one bit changing per step, through a sync_bi
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingress.fifo.g_entry[*].entry[*]_reg", "u_ingress.fifo.g_entry[*].written_reg",
-        "u_output_unit.u_fifo.g_entry[*].entry[*]_reg", "u_output_unit.u_fifo.g_entry[*].written_reg"]
-reason = "FIFO words and their written flags, read only at entries that the synchronised write pointer shows as filled"
+from = ["u_ingress.fifo.g_entry[*].entry[*]_reg", "u_output_unit.u_fifo.g_entry[*].entry[*]_reg"]
+reason = "FIFO words, without reset and written only through the entry's clock gate, read only at entries that the synchronised write pointer shows as filled"
 
 [[crossing]]
 scheme = "qualified"
