@@ -43,6 +43,15 @@ Each run reads the files of one folder ``tests/cases/RUN/``, all in
           2 at most, 3 record, 4 unchanged since the record),
           bits 19..16 the counter in register order, bits 15..0
           the value
+    10    pause rx_clk and reset the core inside the pause, with  ns
+          tready toggling over the held block
+    11    rx reset while core_clk is stopped, with core_clk       rx cycles
+          restarting that many rx cycles after the release
+    12    hold m_axis_tready low once the host has taken a        see left
+          number of sources of a block: bits 23..16 the
+          sources, bits 15..0 the block
+    13    release the hold of code 12                             none
+    14    ring resets in 10 ns steps across degree-table writes   none
     ====  ======================================================  ==========
 
 ``table.hex``
@@ -78,22 +87,97 @@ workload            sustained traffic at line rate, several blocks, each
 workload_high       the highest-degree table programmed over the ring
 erasures            fades and CRC errors
 stop_restart        rx_clk stop mid-packet, core_clk stop, relock while
-                    core_clk is stopped
+                    core_clk is stopped, with core_clk restarting at once
+                    and after 12 new bytes
 reset_rx            rx reset alone in mid-traffic, first byte in the first
                     allowed cycle, block number jump of more than 32,768
                     after the relock
 reset_core          core reset alone at several stream positions, block
-                    number jump
+                    number jump, a closing word that waits behind a word
+                    the host holds
 reset_host          host reset alone with tready low, an access in the first
-                    cycle after
-reset_ring          ring reset alone during a register write
+                    cycle after, then a stop request and a few cycles of
+                    ``test_mode`` while the host stalls the last block
+reset_ring          ring reset alone during a register write, core resets
+                    while the ring crossing reconnects
 resets_together     all resets together at minimum length, swept across the
                     cycles of crossing transfers
-ring                register reads and writes, snapshot, busy status
-backpressure        host holds block N while block N+1 recovers sources
-limits              all-degree-one block, full lists, parking overflow, slot
-                    exhaustion
+ring                register reads and writes, snapshot, busy status, stop
+                    requests while a write crosses, reset synchroniser
+                    bypass in test mode
+backpressure        host holds block N while block N+1 recovers sources,
+                    and the directed decoder and pause cases below
+limits              all-degree-one block with packets of an older block
+                    amid it, full lists, parking of two blocks and overflow,
+                    slot exhaustion
 ==================  ==========================================================
+
+Directed cases
+--------------
+
+Some runs carry directed phases for hazards that random traffic rarely
+reaches. Each checks a rule of the specification at the ports.
+
+=====================  ============  ==========================================
+Phase                  Run           Check
+=====================  ============  ==========================================
+core reset in an       backpressure  The host holds a decoded block with words
+rx_clk pause                         pending. rx_clk pauses 9 bytes past a
+                                     multiple of 32 written bytes, so both
+                                     ingress FIFO pointers stand part-way, and
+                                     tready toggles while a 4-cycle core reset
+                                     ends inside the pause. The held block
+                                     must close with a tuser word within 120
+                                     host cycles. rx_valid stays low for 32
+                                     cycles after the pause, and the next
+                                     block starts just past the latest restart
+                                     mark that the 64-cycle rule allows
+                                     ("Clock stop", "Restart mark"), so it
+                                     decodes only if the crossing reconnected
+                                     and marked a byte in time.
+late restart after a   stop_restart  A relock while core_clk is stopped, with
+relock                               core_clk restarting after 12 new bytes.
+                                     The next block starts just past the
+                                     latest mark that the 64-cycle rule
+                                     allows, and ``PKT_BAD`` must not change
+                                     while it arrives, so no packet is framed
+                                     from a misaligned commutator.
+output held part-way   backpressure  The host holds block 0B04 after 64 of its
+                                     96 sources while block 0B05 arrives and
+                                     recovers every source. Both blocks must
+                                     come out whole and in order ("Block end
+                                     and parking").
+twin ripple entries    backpressure  In block 0B05 two or three slots name the
+                                     same pair of sources, and one walk leaves
+                                     them in the ripple together with one
+                                     remaining source, while a third slot also
+                                     names it. In block 0B02 two degree-one
+                                     packets of one source follow the packet
+                                     that completes the block, and wait in the
+                                     ripple during the final peel. The data
+                                     must equal the model's ("Peeling").
+last walk              backpressure  Block 0B03 decodes only through a chain of
+                                     40 walks, each of which leaves the ripple
+                                     empty while it runs, and the next block's
+                                     packets arrive during the chain. Both must
+                                     come out, and ``FAILED`` must stay zero.
+ring reset sweep       reset_ring    Ring resets in 10 ns steps over five ring
+                                     cycles of a degree-table write. Each entry
+                                     reads back old or new. Entries rewritten
+                                     with their own value stay in place for the
+                                     block that decodes afterwards, and the
+                                     sweep must see writes both performed and
+                                     not performed.
+m_axis closing words   all           Assertions at the port: a word with tuser
+                                     is zero and has tlast, and a zero word
+                                     with tlast has tuser.
+=====================  ============  ==========================================
+
+Every run ends with a snapshot of the counters and reads of ``STATUS`` and
+``BLOCK``. After the last block has come out, ``STATUS`` must read 0x0001 and
+``BLOCK`` must hold that block's number. The idle tail of a stream is cut
+short once every required block has come out, ``m_axis`` has been quiet for
+30 us and no byte or event is left, which is where the drain would end.
 
 Known weaknesses
 ----------------
@@ -122,11 +206,14 @@ These are known from probes and from reasoning, and are not yet covered.
 * The testbench covers a reset inside a crossing transfer only at the
   offsets that the cases choose, not in every cycle of a FIFO transfer. It
   checks the 64-cycle recovery of the ring and core domains by time-outs,
-  that of rx only through the restart count and the required blocks, and
-  only prints the host's. It does not check bytes 2 and 3 of busy frames,
+  that of rx through the restart count, the required blocks and, after a
+  core reset in an rx_clk pause and a late restart after a relock, a block
+  placed just past the latest allowed mark, and only prints the host's. It does not check bytes 2 and 3 of busy frames,
   status bits 3 to 7, the BLOCK register or the exact drop counts.
 * The pop latency bound of 7 core cycles is an assertion in the RTL, which
-  the ports cannot show.
+  the ports cannot show. Whether the twin ripple entries of the directed
+  cases really wait in the ripple together depends on the engine's timing,
+  which the ports do not show either.
 * Icarus Verilog 13 reads neither the engine's assertions nor the kit's SRAM
   models, so the four-state Icarus run after reset needs a model of its own
   for the SRAMs, which does not exist yet.

@@ -10,7 +10,7 @@ import sys
 from degree_table import DEFAULT_TABLE, HIGH_TABLE
 from estimates import PACKET_CYCLES, block_timeline
 from fec_model import (BlockDecoder, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES, PARKING_DEPTH,
-                       Receiver, SPAN, Transmitter, encode, interleaved_byte, symbol_words)
+                       Receiver, SPAN, Transmitter, encode, interleaved_byte, neighbours, symbol_words)
 
 CORE_NS = 12.66
 HOST_NS = 20.0
@@ -28,6 +28,11 @@ PROGRAM_TABLE = 0x08
 RESET_ALL = 0x09
 RESET_RX_STOPPED = 0x0A
 COUNTER_CHECK = 0x0B
+PAUSE_CORE_RESET = 0x10
+RELOCK_LATE = 0x11
+HOLD_AT_SOURCE = 0x12
+RELEASE_HOLD = 0x13
+RING_RESET_SWEEP = 0x14
 
 # counter checks: kind in bits 23..20, counter in bits 19..16, value in 15..0
 AT_LEAST = 1
@@ -35,13 +40,16 @@ AT_MOST = 2
 RECORD = 3
 UNCHANGED = 4
 PKT_OK = 2
+PKT_BAD = 3
 NO_SLOT = 5
 LIST = 6
 PARK = 7
 OLD = 8
+FAILED = 10
 
 START_IDLE = 64
 RELOCK_IDLE = 4
+ACCEPT_CYCLES = 64
 MARGIN_LINES = 240
 BOUNDARY_LINES = 64
 OUTPUT_LINES = math.ceil(1025 * HOST_NS / RX_NS) + 64
@@ -284,6 +292,52 @@ class Run:
         self.relock(skip)
         self.risk(line - BOUNDARY_LINES, self.line() + core_lines(200) + SPAN + MARGIN_LINES, "all resets")
         self.kills.append(line)
+
+    def pause_core_reset(self, nanoseconds, idle):
+        """Core reset inside an rx_clk pause, which also releases a word-armed hold.
+
+        rx_valid stays low for the first idle cycles after the pause, so no byte is lost
+        while the crossing reconnects. The model takes its restart mark on the first
+        byte ACCEPT_CYCLES cycles after the pause, the latest that the 64-cycle rule
+        allows, and returns that channel position.
+        """
+        line = self.line()
+        self.event(PAUSE_CORE_RESET, nanoseconds)
+        self.receiver.core_reset(line)
+        self.idle(idle)
+        self.receiver.late_mark = ACCEPT_CYCLES - idle
+        self.table = list(DEFAULT_TABLE)
+        self.risk(line - BOUNDARY_LINES, line, "core reset in an rx pause")
+        self.kills.append(line)
+        if self.hold_start is not None:
+            self.holds.append((self.hold_start, line))
+            self.hold_start = None
+        return self.position + ACCEPT_CYCLES
+
+    def relock_late(self, restart_cycles):
+        """Relock while core_clk is stopped, with core_clk restarting restart_cycles rx cycles after the
+        release. Returns the channel position of the latest restart mark that the 64-cycle rule allows."""
+        line = self.line()
+        self.event(RELOCK_LATE, restart_cycles)
+        self.relock()
+        self.receiver.late_mark = restart_cycles - RELOCK_IDLE + ACCEPT_CYCLES
+        self.risk(line - BOUNDARY_LINES - core_lines(200), line, "relock while stopped, late restart")
+        return self.position + self.receiver.late_mark
+
+    def hold_at(self, number, sources):
+        """Hold m_axis_tready low once the host has taken the given number of sources of a block."""
+        self.event(HOLD_AT_SOURCE, (sources << 16) | number)
+        self.hold_start = self.line()
+
+    def release_hold(self, risk_from):
+        """Release a word-armed hold. Packets from risk_from on may meet a handover that waits."""
+        self.event(RELEASE_HOLD)
+        self.holds.append((self.hold_start, self.line()))
+        self.risk(risk_from, self.line() + OUTPUT_LINES + MARGIN_LINES, "handover waits for the host")
+        self.hold_start = None
+
+    def valid_bytes(self):
+        return sum(1 for line in self.lines if line & 0x200)
 
     def reset_host(self, cycles=4):
         self.event(RESET_HOST, cycles)
@@ -532,6 +586,177 @@ def write_run(run, folder, expected, reference, at_risk, park):
     return {"lines": len(run.lines), "must": must, "may": may, "lost": lost}
 
 
+# Crafted blocks
+
+SEED_SETS = {}
+
+
+def seed_sets(run):
+    """Degree-one seeds by source and degree-two seeds by source pair, over every seed."""
+    key = (run.k, tuple(run.table))
+    if key not in SEED_SETS:
+        ones = {}
+        twos = {}
+        for seed in range(65536):
+            named = neighbours(seed, run.k, run.table)[0]
+            if len(named) == 1:
+                ones.setdefault(named[0], []).append(seed)
+            elif len(named) == 2:
+                twos.setdefault(frozenset(named), []).append(seed)
+        SEED_SETS[key] = (ones, twos)
+    return SEED_SETS[key]
+
+
+def trial(run, number, seeds):
+    """Feed seeds to a fresh block decoder and return it."""
+    draw = run.draw()
+    sources = run.new_sources(number)
+    decoder = BlockDecoder(0, run.k, draw)
+    for seed in seeds:
+        decoder.take(seed, encode(seed, sources, draw))
+    return decoder
+
+
+def crafted_block(run, number, core, plain, prefix, must=True):
+    """Add a block of chosen seeds after prefix repeats of degree-one packets, which may be lost."""
+    ones, _ = seed_sets(run)
+    repeats = []
+    for index in range(prefix):
+        source = plain[index % len(plain)]
+        repeats.append(ones[source][-1 - index // len(plain)])
+    seeds = repeats + core
+    decoder = trial(run, number, seeds)
+    if not decoder.decoded:
+        raise RuntimeError("%s: crafted block %04X does not decode" % (run.name, number))
+    plan = BlockPlan(number, seeds, prefix)
+    _, plan.final_peel, _ = block_timeline(decoder.trace, [i * PACKET_CYCLES for i in range(len(seeds))])
+    return run.add_block(plan, must)
+
+
+def singles_block(run, number, prefix, must=True):
+    ones, _ = seed_sets(run)
+    plain = list(range(run.k))
+    core = [ones[j][0] for j in plain]
+    run.rng.shuffle(core)
+    return crafted_block(run, number, core, plain, prefix, must)
+
+
+def chain_block(run, number, length, prefix):
+    """Block that decodes only through a chain of walks, each leaving the ripple empty while it runs.
+
+    Degree-one packets recover every source off the chain, degree-two packets join the chain's
+    sources in a path, and the degree-one packet of the path's first source comes last.
+    """
+    ones, twos = seed_sets(run)
+    order = run.rng.sample(range(run.k), run.k)
+    path = [order[0]]
+    while len(path) <= length:
+        step = next((j for j in order if j not in path and frozenset((path[-1], j)) in twos), None)
+        if step is None:
+            raise RuntimeError("%s: no degree-two path of length %d" % (run.name, length))
+        path.append(step)
+    pairs = [twos[frozenset((path[t], path[t + 1]))][0] for t in range(length)]
+    plain = [j for j in range(run.k) if j not in path]
+    core = [ones[j][0] for j in plain] + pairs
+    run.rng.shuffle(core)
+    core.append(ones[path[0]][0])
+
+    # The last packet must start a cascade of one pop a source along the path
+    decoder = trial(run, number, core)
+    last = max(i for i, entry in enumerate(decoder.trace) if entry[0] == "intake")
+    chain = [entry[2] for entry in decoder.trace[last:] if entry[0] == "pop"]
+    if chain != path:
+        raise RuntimeError("%s: the chain of block %04X does not peel in path order" % (run.name, number))
+    return crafted_block(run, number, core, plain, prefix)
+
+
+def twin_block(run, number, prefix):
+    """Degree-one block in which two or three slots reduce to the same single source in one walk.
+
+    For each twin set (i, j, k), slots X and Y (and W) name {i, j}, slot Z names {j, k}, and a
+    degree-one packet of i comes after them. The walk of i leaves X and Y in the ripple at once,
+    both holding j, while Z also holds j.
+    """
+    ones, twos = seed_sets(run)
+    used = set()
+    sets = []
+    pairs = sorted(twos, key=lambda pair: sorted(pair))
+    run.rng.shuffle(pairs)
+    for copies in (2, 2, 3):
+        for pair in pairs:
+            if len(twos[pair]) < copies or pair & used:
+                continue
+            i, j = sorted(pair)
+            if run.rng.random() < 0.5:
+                i, j = j, i
+            k = next((c for c in range(run.k) if c not in used and c not in pair
+                      and frozenset((j, c)) in twos), None)
+            if k is None:
+                continue
+            used |= {i, j, k}
+            sets.append((i, j, k, twos[pair][:copies], twos[frozenset((j, k))][0]))
+            break
+    if len(sets) != 3:
+        raise RuntimeError("%s: no twin sets for block %04X" % (run.name, number))
+    plain = [j for j in range(run.k) if j not in used]
+    singles = [ones[j][0] for j in plain]
+    run.rng.shuffle(singles)
+
+    # adjacent twins, twins about 64 slots apart, and three adjacent copies
+    (i1, j1, k1, copies1, z1), (i2, j2, k2, copies2, z2), (i3, j3, k3, copies3, z3) = sets
+    core = []
+
+    def take(count):
+        core.extend(singles[:count])
+        del singles[:count]
+
+    core.append(copies2[0])
+    take(8)
+    core += [z1] + copies1
+    take(8)
+    core += copies3 + [z3]
+    take(8)
+    core.append(z2)
+    take(40)
+    core.append(copies2[1])
+    take(3)
+    core.append(ones[i1][0])
+    take(2)
+    core.append(ones[i3][0])
+    take(2)
+    core.append(ones[i2][0])
+    take(len(singles))
+
+    # Each trigger's walk must leave the twins in the ripple together, and the later ones discarded
+    decoder = trial(run, number, core)
+    discarded = [entry[1] for entry in decoder.trace if entry[0] == "discard"]
+    if len(discarded) != 4:
+        raise RuntimeError("%s: twin block %04X discards %d ripple entries, not 4" % (run.name, number, len(discarded)))
+    return crafted_block(run, number, core, plain, prefix)
+
+
+def late_twins(run, plan):
+    """Insert two degree-one packets of one source just after the packet that completes the block.
+
+    The source is one that the final peel recovers late, so both packets can be taken and wait in
+    the ripple together while the peel runs.
+    """
+    ones, _ = seed_sets(run)
+    draw = run.draw()
+    sources = run.new_sources(plan.number)
+    decoder = BlockDecoder(0, run.k, draw)
+    for decisive, seed in enumerate(plan.seeds):
+        decoder.take(seed, encode(seed, sources, draw))
+        if decoder.decoded:
+            break
+    last = max(i for i, entry in enumerate(decoder.trace) if entry[0] in ("intake", "drop"))
+    cascade = [entry[2] for entry in decoder.trace[last:] if entry[0] == "pop"]
+    source = cascade[(2 * len(cascade)) // 3]
+    extra = [s for s in ones[source] if s not in plan.seeds][:2]
+    plan.seeds[decisive + 1:decisive + 1] = extra
+    return source, len(cascade)
+
+
 # Runs
 
 def workload(k):
@@ -609,6 +834,17 @@ def stop_restart(k):
     plan.starts = starts + run.add_packets(number, plan.seeds[len(before):])
     run.plans.append(plan)
     run.designed_must.add(number)
+
+    # Relock during a core stop that ends after 12 new bytes. The next block lies just past
+    # the latest restart mark that the 64-cycle rule allows, and no packet of it may fail.
+    run.send_until(run.arrival(plan.starts[-1]) + BOUNDARY_LINES)
+    mark = run.relock_late(RELOCK_IDLE + 12)
+    run.filler_to(mark)
+    late = singles_block(run, 0x0402, 0)
+    run.send_until(run.arrival(late.starts[3]))
+    run.check_counter(RECORD, PKT_BAD)
+    run.send_until(run.arrival(late.starts[-6]))
+    run.check_counter(UNCHANGED, PKT_BAD)
     run.finish()
     return run
 
@@ -651,11 +887,13 @@ def reset_core(k):
     first = run.block(0x0600, margin=5, must=False)
     partial = run.add_packets(0x0601, run.rng.sample(range(65536), 60))
 
-    # First reset while the host holds the decoded block open and the next block is in progress
+    # First reset while the host holds the decoded block open and the next block is in progress.
+    # The host keeps tready low for 160 more bytes, so the closing word waits behind the held word.
     run.send_until(run.arrival(first.starts[0]))
     run.hold_ready(True)
     run.send_until(run.arrival(partial[-1]) - 6)
     run.reset_core(4)
+    run.send_until(run.position + 160)
     run.hold_ready(False)
 
     # Further resets at other phases of the 160-byte position cycle
@@ -694,6 +932,7 @@ def reset_ring(k):
     run.reset_ring(4)
     run.send_until(8000)
     run.program_table(HIGH_TABLE)
+    run.event(RING_RESET_SWEEP)
     run.block(0x0800, margin=8)
     run.finish()
     return run
@@ -741,12 +980,44 @@ def backpressure(k):
     singles = [s for s in run.rng.sample(range(65536), 6000) if is_degree(run, 1)(s)][:40]
     hold_packets = 80
     second = run.block(0x0B01, first=singles, prefix=next_prefix(first) + hold_packets + 25)
-    run.block(0x0B02, margin=2)
+
+    # Two degree-one packets of one source right after the packet that completes the block
+    third = run.design(0x0B02, next_prefix(second), 2)
+    late_twins(run, third)
+    run.add_block(third)
+
+    # A block that decodes only through a chain of walks, with the next block's first packet
+    # right after its last; then the host holds that next block after two thirds of its
+    # sources while the block after it, with twin ripple entries, decodes.
+    chain = chain_block(run, 0x0B03, 40, next_prefix(third))
+    held = singles_block(run, 0x0B04, next_prefix(chain))
+    twins = twin_block(run, 0x0B05, next_prefix(held))
+    waiting = math.ceil((core_lines(600) + OUTPUT_LINES + MARGIN_LINES) / PACKET_BYTES) + 2
+    cut = singles_block(run, 0x0B06, max(waiting, next_prefix(twins)), must=False)
 
     run.send_until(run.arrival(first.starts[-1]))
     run.hold_ready(True)
     run.send_until(run.arrival(first.starts[-1]) + PACKET_BYTES * hold_packets)
     run.hold_ready(False)
+
+    run.hold_at(held.number, (2 * k) // 3)
+    run.send_until(run.arrival(twins.starts[-1]) + 1)
+    decoded_line = run.line()
+    run.send_until(run.position + core_lines(600))
+    run.release_hold(decoded_line)
+    run.check_counter(AT_MOST, FAILED, 0)
+
+    # Core reset inside an rx_clk pause, while the host holds a block with words pending.
+    # The pause falls 9 bytes past a multiple of 32 written bytes, so both ingress FIFO
+    # pointers stand part-way. No byte arrives until the crossing has reconnected, and
+    # the next block lies just past the latest restart mark that the 64-cycle rule allows.
+    run.send_until(run.arrival(cut.starts[-1]))
+    run.hold_at(cut.number, 8)
+    run.send_until(run.position + 400)
+    run.send_until(run.position + (9 - run.valid_bytes()) % 32)
+    mark = run.pause_core_reset(3000, 32)
+    run.filler_to(mark)
+    singles_block(run, 0x0B07, 0)
     run.finish()
     return run
 
@@ -788,8 +1059,14 @@ def limits(k):
     run.rng.shuffle(seeds)
     for j in run.rng.sample(range(k), 8):
         seeds.insert(run.rng.randrange(len(seeds)), singles[j][1])
+    # Packets of an older block amid them, with no restart, must be dropped as old
     ones = BlockPlan(0x0C00, seeds, 0)
-    run.add_block(ones)
+    half = len(seeds) // 2
+    ones.starts = run.add_packets(ones.number, seeds[:half])
+    run.add_packets(0x0BF0, run.rng.sample(range(65536), 4))
+    ones.starts += run.add_packets(ones.number, seeds[half:])
+    run.plans.append(ones)
+    run.designed_must.add(ones.number)
 
     # No degree-one packet, so nothing peels and the slots run out
     pairs = [(s, tuple(draw(s)[0])) for s in by_degree[2]]
@@ -821,21 +1098,25 @@ def limits(k):
     _, lists.final_peel, _ = block_timeline(decoder.trace, [i * PACKET_CYCLES for i in range(len(seeds))])
     run.add_block(lists)
 
-    # Next block arrives during the long final peel and overflows the parking queue
-    following = run.block(0x0C03, margin=2)
+    # A few packets of one block, then the next block, arrive during the long final peel. Both
+    # park, the queue overflows, and the replay drops the parked packets of the second block.
+    run.add_packets(0x0C03, run.rng.sample(range(65536), 3))
+    following = run.block(0x0C04, margin=2)
     if len(lists.seeds) + PARKING_DEPTH >= 192:
         raise RuntimeError("limits: the full-list block leaves too few free slots for parking")
 
-    # Counter checks: every repeated degree-one packet is redundant or old, no packet
-    # is refused parking while at most three of the next block have arrived, the
-    # victims hit the full list, and the stuck block overflows the 192 slots.
+    # Counter checks: every repeated degree-one packet and every older packet is
+    # redundant or old, no packet is refused parking while at most three of the last
+    # block have arrived, the victims hit the full list, the stuck block overflows the
+    # 192 slots, and the replay drops the parked packets of the last block.
     run.send_until(run.arrival(ones.starts[-1]) + 41)
-    run.check_counter(AT_LEAST, OLD, 8)
+    run.check_counter(AT_LEAST, OLD, 12)
     run.send_until(run.arrival(following.starts[2]) + 1)
     run.check_counter(AT_MOST, PARK, 0)
     run.finish()
     run.check_counter(AT_LEAST, LIST, len(victims))
     run.check_counter(AT_LEAST, NO_SLOT, len(stuck.seeds) - 192)
+    run.check_counter(AT_LEAST, PARK, 3)
     return run
 
 

@@ -268,6 +268,10 @@ module fec_decoder_tb;
   // ---------------------------------------------------------------------------
   // Locks for the ring master and the clock controller
 
+  // Each waiter compares its own ticket on every change of the serving count.
+  // A wait on the comparison keeps one copy of the automatic ticket for all
+  // callers in the simulator, so three or more waiters never woke.
+
   int ring_ticket = 0;
   int ring_serving = 0;
   int core_ticket = 0;
@@ -277,7 +281,8 @@ module fec_decoder_tb;
     int ticket;
     ticket = ring_ticket;
     ring_ticket++;
-    wait (ring_serving == ticket);
+    while (ring_serving != ticket)
+      @(ring_serving);
   endtask
 
   function automatic bit ring_try_lock();
@@ -295,7 +300,8 @@ module fec_decoder_tb;
     int ticket;
     ticket = core_ticket;
     core_ticket++;
-    wait (core_serving == ticket);
+    while (core_serving != ticket)
+      @(core_serving);
   endtask
 
   task automatic core_unlock();
@@ -305,15 +311,15 @@ module fec_decoder_tb;
   // ---------------------------------------------------------------------------
   // Host port
 
-  // tready is driven 1 ns after each rising edge. Handlers change the flags
-  // 0.5 ns after the edge, so the driver sees them in the same cycle.
+  // tready is driven at each falling edge by the port monitor below, so that
+  // no extra time step is needed. Handlers change the flags 0.5 ns after the
+  // rising edge, so the driver sees them in the same cycle.
   bit tready_hold = 1'b0;
   bit tready_always = 1'b1;
   bit tready_force = 1'b0;
   logic [15:0] tready_lfsr = 16'hACE1;
 
-  always @(posedge host_clk) begin
-    #1;
+  task automatic drive_tready();
     tready_lfsr = {tready_lfsr[14:0], tready_lfsr[15] ^ tready_lfsr[13] ^ tready_lfsr[12] ^ tready_lfsr[10]};
     if (tready_force)
       m_axis_tready = 1'b1;
@@ -324,7 +330,7 @@ module fec_decoder_tb;
     else
       m_axis_tready = tready_lfsr[2:0] != 3'b000;
     tready_force = 1'b0;
-  end
+  endtask
 
   // AXI4-Stream rule and block framing, sampled at the falling edge where the
   // values are those of the next rising edge.
@@ -340,6 +346,7 @@ module fec_decoder_tb;
   int complete_blocks = 0;
   int cut_blocks = 0;
   int abandoned_blocks = 0;
+  int last_complete_block = -1;
   int must_seen = 0;
   bit entry_seen [MAX_BLOCKS];
   realtime last_output_time = 0;
@@ -413,6 +420,7 @@ module fec_decoder_tb;
         error($sformatf("block 0x%04h: last data word has no tlast", block_header));
       block_open = 1'b0;
       complete_blocks++;
+      last_complete_block = block_header;
       if (block_entry >= 0) begin
         entry_seen[block_entry] = 1'b1;
         if (block_must[block_entry])
@@ -429,6 +437,7 @@ module fec_decoder_tb;
   endtask
 
   always @(negedge host_clk) begin
+    drive_tready();
     if (monitors_on) begin
       if (!host_rst_n || host_reset_seen) begin
         // A host reset drops the presented word and abandons the open block.
@@ -511,10 +520,13 @@ module fec_decoder_tb;
   logic [7:0] in_second = 8'h00;
   bit in_replaced_before = 1'b0;
 
+  // First edge after a ring reset that can change an output, 1 in test mode
+  int ring_first_edge = 3;
+
   always @(negedge ring_clk) begin
     bit replaced;
     if (monitors_on) begin
-      if (!ring_rst_n || ring_edges <= 2) begin
+      if (!ring_rst_n || ring_edges < ring_first_edge) begin
         if (ring_out_strobe)
           error($sformatf("ring_out_strobe high while ring reset is asserted or synchronised (edge %0d)",
                           ring_edges));
@@ -529,7 +541,7 @@ module fec_decoder_tb;
     end
 
     // track frames as the block sees them
-    if (!ring_rst_n || ring_edges <= 1) begin
+    if (!ring_rst_n || ring_edges < ring_first_edge - 1) begin
       in_position = -1;
       in_strobe_before = 1'b0;
       in_replaced_before = 1'b0;
@@ -1018,6 +1030,53 @@ module fec_decoder_tb;
     ring_unlock();
   endtask
 
+  // A core reset while the ring half of the request crossing reconnects after
+  // a ring reset. Requests must be accepted again within 64 ring cycles. The
+  // core reset lasts three ring cycles, so the ring half sees the core half
+  // gone rather than a short gap in its signals.
+  task automatic ring_core_reset_sweep();
+    progress("ring: core reset while the request crossing reconnects after a ring reset");
+    for (int offset = 0; offset < 10; offset++) begin
+      ring_reset_pulse(4);
+      wait (ring_edges >= 2);
+      #(50.0 * offset);
+      core_reset_pulse(24);
+      wait (core_edges >= 2);
+      repeat (64) @(posedge ring_clk);
+      ring_accept_probe($sformatf("core reset %0d ns after a ring reset", 50 * offset));
+    end
+    table_read_check("degree table after ring and core resets");
+  endtask
+
+  // In test mode the reset synchronisers are bypassed, so the ring stage
+  // forwards from the first edge after ring_rst_n rises.
+  task automatic ring_test_mode_check();
+    progress("ring: reset synchroniser bypass in test mode");
+    @(posedge ring_clk);
+    #1;
+    test_mode = 1'b1;
+    ring_first_edge = 1;
+    ring_resets++;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #(RING_PERIOD / 4.0);
+    ring_rst_n = 1'b1;
+    ring_in_strobe = 1'b1;
+    ring_in_data = 8'hA7;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    if (!ring_out_strobe || ring_out_data != 8'hA7)
+      error($sformatf("test mode: ring_out %0b/0x%02h after the first edge past the ring reset, expected 1/0xA7",
+                      ring_out_strobe, ring_out_data));
+    @(posedge ring_clk);
+    #1;
+    ring_in_strobe = 1'b0;
+    ring_in_data = 8'h00;
+    test_mode = 1'b0;
+    repeat (64) @(posedge ring_clk);
+    ring_first_edge = 3;
+  endtask
+
   task automatic ring_reset_sweep();
     logic [15:0] value;
     int entry;
@@ -1254,19 +1313,36 @@ module fec_decoder_tb;
           counter_check(action[23:0], line);
         join_none
       end
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14: begin
+        review_event(action, line);
+      end
       default: begin
         error($sformatf("case error: unknown event 0x%08h at line %0d", action, line));
       end
     endcase
   endtask
 
-  // Plays rx.hex, one line a rx_clk cycle, driven 1 ns after the edge.
+  // Plays rx.hex, one line a rx_clk cycle, driven at the falling edge. The
+  // idle tail is cut short once every required block has come out and the
+  // port has been quiet for 30 us, which is where the drain would end.
   task automatic play_stream();
     int next_event;
+    int quiet_from;
     next_event = 0;
+    quiet_from = 0;
+    for (int j = 0; j < line_count; j++)
+      if (rx_lines[j][9])
+        quiet_from = j + 1;
+    for (int j = 0; j < event_count; j++)
+      if (event_index[j] < line_count && event_index[j] >= quiet_from)
+        quiet_from = event_index[j] + 1;
     @(posedge rx_clk);
-    #1;
+    @(negedge rx_clk);
     for (int line = 0; line < line_count; line++) begin
+      if (line >= quiet_from && must_seen == must_count && !block_open && $realtime > last_output_time + 30.0e3) begin
+        progress($sformatf("idle tail cut at line %0d of %0d", line, line_count));
+        break;
+      end
       while (next_event < event_count && event_index[next_event] == line) begin
         run_event(event_action[next_event], line);
         next_event++;
@@ -1277,7 +1353,7 @@ module fec_decoder_tb;
       if (rx_lines[line][9])
         bytes_sent++;
       @(posedge rx_clk);
-      #1;
+      @(negedge rx_clk);
       lines_done = line + 1;
       if (lines_done % 20000 == 0)
         progress($sformatf("line %0d of %0d, %0d blocks complete", lines_done, line_count, complete_blocks));
@@ -1457,6 +1533,30 @@ module fec_decoder_tb;
     reg_write(REG_DEGREE, default_table[0]);
     table_shadow[0] = default_table[0];
 
+    // A stop request raised while a write crosses holds it in the crossing,
+    // and the write is performed once after the stop.
+    progress("ring: stop requests while a write crosses to core_clk");
+    for (int delay = 0; delay < 10; delay++) begin
+      core_lock();
+      fork
+        ring_access(1'b1, REG_DEGREE + 7'd1, 16'h3C00 + 16'(delay), RING_GAP, read_data, status, whole);
+        begin
+          repeat (7) @(posedge ring_clk);
+          repeat (delay) @(posedge core_clk);
+          stop_request(acknowledged);
+          stop_release();
+        end
+      join
+      core_unlock();
+      if (!whole || !status[0])
+        error($sformatf("write frame beside a stop request %0d core cycles in not accepted, status 0x%02h",
+                        delay, status));
+      table_shadow[1] = 16'h3C00 + 16'(delay);
+      reg_expect(REG_DEGREE + 7'd1, table_shadow[1], $sformatf("write crossing beside a stop request %0d cycles in", delay));
+    end
+    reg_write(REG_DEGREE + 7'd1, default_table[1]);
+    table_shadow[1] = default_table[1];
+
     // During a core stop the first request waits and the second is busy.
     progress("ring: requests during a core stop");
     core_lock();
@@ -1526,6 +1626,8 @@ module fec_decoder_tb;
         error($sformatf("%s is %0d after a clear with no traffic", counter_name[j], counters[j]));
   endtask
 
+  `include "review_cases.svh"
+
   // ---------------------------------------------------------------------------
   // Main sequence
 
@@ -1589,6 +1691,49 @@ module fec_decoder_tb;
     side_done = 1'b1;
   end
 
+  // A stop request, then test mode for a few cycles, while the last block
+  // leaves on m_axis. The decoder has nothing left to do but drop packets of
+  // that finished block, and the output unit waits for room while the host
+  // stalls, so bypassing the reset synchronisers and deselecting the SRAMs must
+  // not disturb the block. Bytes that the deinterleaver handles meanwhile
+  // belong to packets of the finished block or to the filler after it.
+  bit stall_check_done = 1'b0;
+
+  task automatic stall_test_mode_check();
+    bit acknowledged;
+    while (!(block_open && block_header == block_number[block_count - 1] && block_words >= 64)
+           && !(stream_done && $realtime > last_output_time + 30.0e3))
+      @(negedge host_clk);
+    if (!block_open || block_header != block_number[block_count - 1]) begin
+      error($sformatf("case error: block 0x%04h never left on m_axis for the test mode check",
+                      block_number[block_count - 1]));
+      stall_check_done = 1'b1;
+      return;
+    end
+
+    progress($sformatf("stop request while block 0x%04h leaves after %0d words", block_header, block_words));
+    core_lock();
+    stop_request(acknowledged);
+    stop_release();
+    core_unlock();
+
+    progress($sformatf("test mode while the host stalls block 0x%04h after %0d words", block_header, block_words));
+    @(posedge host_clk);
+    #0.5;
+    tready_hold = 1'b1;
+    repeat (100) @(posedge host_clk);
+    if (!m_axis_tvalid)
+      error("no word presented after 100 host cycles of stall");
+    test_mode = 1'b1;
+    repeat (8) @(posedge host_clk);
+    #1;
+    test_mode = 1'b0;
+    repeat (8) @(posedge host_clk);
+    #0.5;
+    tready_hold = 1'b0;
+    stall_check_done = 1'b1;
+  endtask
+
 
   initial begin
     logic [15:0] value;
@@ -1640,10 +1785,14 @@ module fec_decoder_tb;
     reg_expect(REG_STATUS, 16'h0002, "STATUS after reset (no block, resynchronise pending)");
     if (test_name inside {"ring", "reset_ring", "reset_core"})
       table_read_check("degree table at reset");
-    if (test_name == "ring")
+    if (test_name == "ring") begin
+      ring_test_mode_check();
       ring_register_checks();
-    if (test_name == "reset_ring")
+    end
+    if (test_name == "reset_ring") begin
+      ring_core_reset_sweep();
       ring_reset_sweep();
+    end
 
     // counters cleared and all zero before traffic
     progress("phase: clear and snapshot the counters");
@@ -1657,8 +1806,15 @@ module fec_decoder_tb;
     progress("phase: stream");
     side_figure = figure_run;
     side_start = 1'b1;
+    if (test_name == "reset_host")
+      fork
+        stall_test_mode_check();
+      join_none
+    else
+      stall_check_done = 1'b1;
     play_stream();
     wait (side_done);
+    wait (stall_check_done);
     progress($sformatf("phase: stream done, %0d lines, %0d bytes, %0d blocks complete",
                        lines_done, bytes_sent, complete_blocks));
 
@@ -1741,6 +1897,13 @@ module fec_decoder_tb;
     reg_read(REG_STATUS, value);
     if (value[3] || value[2])
       error($sformatf("STATUS 0x%04h shows a stop acknowledge or a busy output unit at the end", value));
+
+    // Every run ends with packets of the last block that came out, taken after the last restart.
+    if (complete_blocks > 0) begin
+      if (value != 16'h0001)
+        error($sformatf("STATUS 0x%04h at the end, expected 0x0001 (a block current, no resynchronisation)", value));
+      reg_expect(REG_BLOCK, 16'(last_complete_block), "BLOCK at the end holds the last block that came out");
+    end
     reg_expect(REG_ID, ID_VALUE, "ID at the end");
     if (test_name == "ring")
       control_order_check(end_counters);
