@@ -98,3 +98,9 @@ $(FINAL_DB): $(ROUTE_DB) flow/finish.tcl flow/gds.py $(BACKEND_COMMON)
 # Measure clock skew and insertion delay on the extracted final database
 clock-report: $(FINAL_DB)
 	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(BUILD_DIR)/final $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/final/clock_report.log
+
+# Full sign-off: every check of the installed command, then the project's own scripts
+# Each step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: $(FINAL_DB)
+	bash scripts/signoff_all

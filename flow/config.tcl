@@ -75,6 +75,8 @@ set core_margin 10.0
 # Floorplan macro channels
 # The west strip keeps port-1 ties of the deinterleaver SRAMs off the core edge and wide enough for taps.
 set west_strip 25.0
+set north_strip 15.0
+set data_channel 60.0
 set symbol_channel 60.0
 set macro_halo 5.0
 set flag_gap 60.0
@@ -142,7 +144,7 @@ set scan_flop_map {
 set sync_first_stage_patterns {*stage_1* *sync*_reg[0]* *meta*}
 
 # Placement
-set place_density 0.60
+set place_density 0.50
 set conb_padding 1
 set max_displacement 500
 set port_buffer_cell sky130_fd_sc_hd__buf_4

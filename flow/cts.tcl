@@ -20,13 +20,31 @@ read_flow_sdc
 estimate_parasitics -placement
 report_corner_slack $report_dir/slack.rpt place
 
+# Take the SRAM clock pins off core_clk
+# The tree builder puts macro clock pins on a tree of their own and pads the
+# flop tree with delay buffers to match it (1.4 ns in the first trial). The
+# pins are hung on the built flop tree instead, below.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp {^clk[01]$} [[$iterm getMTerm] getName]]} {
+      lappend sram_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Took [llength $sram_clock_pins] SRAM clock pins off the clock net"
+
 # Build the four trees
 # Every clock enters on its own edge (core_clk at the south centre, rx_clk in
 # the west middle channel, host_clk in the east output channel, ring_clk at the
-# north centre), and each tree is rooted at that pin. The tree builder puts the
-# SRAM clock pins and the clock gates of a domain on one tree and its flops on
-# another, and pads the flop tree with delay buffers to meet the first. Dummy
-# loads are left out because the builder stops on them (CTS-0118).
+# north centre), and each tree is rooted at that pin. Dummy loads are left out
+# because the builder stops on them (CTS-0118).
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set root_buffer sky130_fd_sc_hd__clkbuf_16
 set cluster_size 20
@@ -41,6 +59,49 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# Hang each SRAM clock pin on the flop tree
+# A new buffer beside the pin takes its input from the net that feeds the
+# nearest leaf buffer of core_clk's ungated tree, so that the pin is clocked at
+# the level of the flops.
+set sram_clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match "clkbuf_leaf_*_core_clk" [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+if {[llength $leaf_buffers] == 0} {
+  error "cts: no leaf buffer of core_clk found for the SRAM clock pins"
+}
+set index 0
+foreach entry $sram_clock_pins {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set feed_net [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_clock_buffer "clkbuf_sram_${index}_core_clk"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block "clknet_sram_${index}_core_clk"]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm X] connect $pin_net
+  $iterm connect $pin_net
+  puts [format "  %s/%s from %s input, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+  incr index
+}
+global_connect
 
 # Keep the trunks on the default rule
 # With double spacing on the trunk nets, global routing was still in its

@@ -124,20 +124,30 @@ proc macro_size {inst} {
 
 # Stack the deinterleaver data SRAMs along the west edge, port 0 facing east
 # Mirroring about the y axis turns the port-0 met3 edge east; the south edge keeps din0 and dout0 in the channel below.
+# Each channel under a macro gets data_channel, the north edge a narrow strip, and the middle channel the rest.
+# Snapping each top edge to the track offset moves a macro by up to half a period, so one period is held back for the strip.
 lassign [macro_size [lindex $data_macros 0]] data_width data_height
-set data_gap [expr {($core_height - 4 * $data_height) / 5.0}]
+set middle_channel [expr {$core_height - 4 * $data_height - 3 * $data_channel - $north_strip - $macro_track_period}]
+if {$middle_channel < $data_channel} {
+  error "floorplan: middle deinterleaver channel of $middle_channel um is under $data_channel um"
+}
 set data_x [expr {$core_x0 + $west_strip}]
+set data_y [expr {$core_y0 + $data_channel}]
+set data_rows {}
 set index 0
 foreach inst $data_macros {
-  place_sram $inst $data_x [expr {$core_y0 + $data_gap + $index * ($data_height + $data_gap)}] MY
+  place_sram $inst $data_x $data_y MY
+  lappend data_rows $data_y
+  set data_y [expr {$data_y + $data_height + ($index == 1 ? $middle_channel : $data_channel)}]
   incr index
 }
-puts [format "Deinterleaver channels %.1f um" $data_gap]
+puts [format "Deinterleaver channels %.1f um, middle channel %.1f um" $data_channel $middle_channel]
 
-# Put the flag SRAM east of the column's middle, port 0 facing west
+# Put the flag SRAM east of the column, level with the third data SRAM, port 0 facing west
+# Level with the middle channel, it closed the channel's mouth and the ingress routes overflowed there.
 lassign [macro_size [lindex $flag_macros 0]] flag_width flag_height
 set flag_x [expr {$data_x + $data_width + $flag_gap}]
-place_sram [lindex $flag_macros 0] $flag_x [expr {($core_y0 + $core_y1 - $flag_height) / 2.0}] R0
+place_sram [lindex $flag_macros 0] $flag_x [lindex $data_rows 2] R0
 
 # Stack the symbol SRAMs near the east edge
 lassign [macro_size [lindex $symbol_macros 0]] symbol_width symbol_height

@@ -37,7 +37,14 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
 # Place globally
-global_placement -timing_driven -routability_driven -density $place_density
+# Routability-driven placement inflated the centre cells and packed the rest more densely, so the placer is timing-driven only and the router's reserves are set before global routing.
+global_placement -timing_driven -density $place_density
+
+# Give every tied pin its own tie cell
+# One conb_1 output tied many SRAM port-1 pins across a macro and broke the slew limit.
+foreach tie_pin {sky130_fd_sc_hd__conb_1/HI sky130_fd_sc_hd__conb_1/LO} {
+  repair_tie_fanout -separation 5 $tie_pin
+}
 
 # Stitch scan chains by placement
 source flow/scan_stitch.tcl

@@ -120,6 +120,10 @@ tee -file $report_dir/antenna.rpt {check_antennas}
 # Save
 write_db $out_dir/$design_name.odb
 write_def $out_dir/$design_name.def
+# Leave the judgement of remaining violations to sign-off, unless a strict run asks to stop
 if {$violations > 0} {
-  error "route: $violations violations remain after detailed routing"
+  puts "Warning: $violations violations remain after detailed routing"
+  if {[info exists ::env(ROUTE_STRICT)] && $::env(ROUTE_STRICT)} {
+    error "route: $violations violations remain after detailed routing"
+  }
 }
