@@ -67,7 +67,8 @@ set buffer_pattern {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_*}
 
 # Floorplan outline
 # An empty core_outline sizes the core from the synthesized area; give {width height} in um to fix it.
-set core_outline {}
+# Frozen at RTL freeze: 48% of the frozen netlist's cells (as scan flops), taps and macros, at 1.6:1.
+set core_outline {3299.12 2061.76}
 set core_utilization 0.48
 set core_aspect 1.6
 set core_margin 10.0
