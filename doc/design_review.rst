@@ -162,6 +162,93 @@ Findings
        (estimates: typical-only SRAM view)
      - pending
 
+Second review
+-------------
+
+A second reading of the architecture against the requirements gave the cases
+below. Each was worked through the RTL and given a directed test or a timing
+check, which was run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 14 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R13
+     - rx_clk pauses with both ingress pointers at 9 and core_rst_n pulses
+       meanwhile, so the rx half never sees the reset and no byte is refused
+       to cause a restart mark. The reverse, a relock while core_clk is
+       stopped, leaves the read pointer at 9 against a write pointer of 0.
+     - serious
+     - Already handled by the crossing handshake. A half cannot reconnect
+       until the other half has dropped and seen the drop in its own clock,
+       both halves flush first, and the ingress marks the first byte written
+       after any loss of connection, refused byte or not.
+     - backpressure (core reset inside an rx_clk pause), stop_restart
+       (relock while core_clk is stopped, 12 bytes before restart)
+     - pass
+   * - R14
+     - The demodulator launches rx_data with the clock it forwards, so the
+       data changes 1 ns after the edge at the pin. Counted from the mean
+       register arrival of a 2 ns tree, hold looked met, while at the pin the
+       registers took bits of the next byte.
+     - serious
+     - The west inputs are also constrained from the rx_clk pin with the
+       tree's propagated delay, and hold is repaired with delay cells on the
+       inputs. At ss the placed tree gave -0.43 ns before repair.
+     - func SDC, hold at ss and ff in the clock-tree stage and at sign-off
+     - see runs
+   * - R15
+     - The source-to-slot tables are swapped when a block decodes, while the
+       output unit still reads the previous block under a stalled
+       m_axis_tready, so its last sources are looked up in the new table.
+     - serious
+     - Already handled. Lookups match the slot's own state and index, and a
+       decode waits until the output unit has read or abandoned the previous
+       block and freed its slots. The decoder takes no packet meanwhile, so
+       the framer overruns and counts the loss.
+     - backpressure (tready held low after 64 of 96 sources while the next
+       block arrives), RTL assertion on hand-over
+     - pass
+   * - R16
+     - Two ripple entries hold the same single remaining source. A second
+       pop while the first walk runs marks its slot holding, and the walk
+       then XORs the source into it and zeroes it.
+     - serious
+     - Already handled. Pops are made one at a time, and a walk ends only
+       after its last degree update is written. The twin slot reaches degree
+       zero in the first walk, and its own pop discards and frees it.
+     - backpressure (three twin sets in one block), RTL assertion that no
+       source is recovered twice
+     - pass
+   * - R17
+     - An asynchronous writer reset clears the FIFO words while the reader,
+       which sees the reset two cycles later, is loading one. A closing
+       m_axis word can leave half cleared with tlast and without tuser. A
+       ring reset can likewise clear a request that the core is capturing.
+     - serious
+     - The FIFO words have no reset and change only on a write, so a word
+       that the reader takes is always whole. The ring's request and read
+       data were already held under their guard levels and needed no change.
+     - port assertions on m_axis in every run, backpressure (core reset with
+       words pending), reset_ring (50 resets swept across table writes)
+     - pass
+   * - R18
+     - A block's last ripple entry is popped, which empties the queue, and a
+       packet of the next block arrives 20 cycles into the walk that would
+       have completed the block. The block is counted as failed.
+     - serious
+     - Already handled. A block ends only with no ripple entry, pop, walk,
+       intake or queued XOR left. Until then the newer packet is parked.
+     - backpressure (a block that decodes only through a chain of 40 walks,
+       next block right after), RTL assertion at block end
+     - pass
+
 Where the specification settles a finding differently
 -----------------------------------------------------
 

@@ -103,6 +103,10 @@ foreach entry $sram_clock_pins {
 }
 global_connect
 
+# Buffer the long clock wires
+# The first tree left a 1.2 pF branch with a 1.7 ns slew between the root and the clock gates.
+repair_clock_nets
+
 # Keep the trunks on the default rule
 # With double spacing on the trunk nets, global routing was still in its
 # overflow passes after four minutes, against 25 s without the rule, so the

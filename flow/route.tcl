@@ -53,11 +53,11 @@ estimate_parasitics -global_routing
 report_corner_slack $report_dir/slack.rpt global_route
 
 # Repair what the routes broke, then route the changed nets again
-# A repair on the global routes spent seven minutes in its first pass on 20
-# setup endpoints without a change, so it runs only when ROUTE_REPAIR is set.
+# The routed clock trees move the launch and capture times of the core's
+# gated and free branches apart, so setup is repaired on the global routes.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) && ($worst_setup < 0 || $worst_hold < 0)} {
+if {$worst_setup < 0 || $worst_hold < 0} {
   global_route -start_incremental
   if {$worst_setup < 0} {
     repair_timing -setup -setup_margin 0.0
