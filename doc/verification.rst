@@ -112,6 +112,12 @@ limits              all-degree-one block with packets of an older block
                     slot exhaustion
 ==================  ==========================================================
 
+Every run ends with a snapshot of the counters and reads of ``STATUS`` and
+``BLOCK``. After the last block has come out, ``STATUS`` must read 0x0001 and
+``BLOCK`` must hold that block's number. The idle tail of a stream is cut
+short once every required block has come out, ``m_axis`` has been quiet for
+30 us and no byte or event is left, which is where the drain would end.
+
 Directed cases
 --------------
 
@@ -173,12 +179,6 @@ m_axis closing words   all           Assertions at the port: a word with tuser
                                      with tlast has tuser.
 =====================  ============  ==========================================
 
-Every run ends with a snapshot of the counters and reads of ``STATUS`` and
-``BLOCK``. After the last block has come out, ``STATUS`` must read 0x0001 and
-``BLOCK`` must hold that block's number. The idle tail of a stream is cut
-short once every required block has come out, ``m_axis`` has been quiet for
-30 us and no byte or event is left, which is where the drain would end.
-
 Known weaknesses
 ----------------
 
@@ -208,8 +208,26 @@ These are known from probes and from reasoning, and are not yet covered.
   checks the 64-cycle recovery of the ring and core domains by time-outs,
   that of rx through the restart count, the required blocks and, after a
   core reset in an rx_clk pause and a late restart after a relock, a block
-  placed just past the latest allowed mark, and only prints the host's. It does not check bytes 2 and 3 of busy frames,
-  status bits 3 to 7, the BLOCK register or the exact drop counts.
+  placed just past the latest allowed mark, and only prints the host's. It
+  does not check bytes 2 and 3 of busy frames or the exact drop counts, and
+  it checks the whole of ``STATUS`` and ``BLOCK`` only at the end of a run.
+* The output unit's abandon of a block in its start and finish states, and
+  its wait for a read in flight after an abandon, are not reached. Each lasts
+  one to three core cycles, which no port event can be timed to.
+* While ``test_mode`` is high in reset_host, the deinterleaver SRAMs are
+  deselected as bytes of the finished block arrive, so a few of those packets
+  fail their CRC. The run checks no drop count there.
+* Four of the thirty mutants of the main draw and two of the twenty in
+  control logic survive. Two change only the order in which the XOR units,
+  the intake and the output unit share a symbol SRAM port, which moves no
+  figure that the specification bounds. One makes the ring half see the core
+  half's ``down_seen`` one ring cycle earlier after a ring reset, which only
+  speeds up the reconnection. Three remove the reset of registers that are
+  always loaded before they are used (the framer's assembly register, the
+  resynchronize flag of its second buffer and the output unit's word
+  counter). The ring run catches a stuck position bit in one ingress FIFO
+  entry only because its core stop places the restart mark in that entry,
+  so a change of one cycle in the ingress path can move it.
 * The pop latency bound of 7 core cycles is an assertion in the RTL, which
   the ports cannot show. Whether the twin ripple entries of the directed
   cases really wait in the ripple together depends on the engine's timing,
@@ -217,5 +235,6 @@ These are known from probes and from reasoning, and are not yet covered.
 * Icarus Verilog 13 reads neither the engine's assertions nor the kit's SRAM
   models, so the four-state Icarus run after reset needs a model of its own
   for the SRAMs, which does not exist yet.
-* The twelve runs take 40 to 50 s together on a loaded machine, against a
-  budget of 40 s.
+* The twelve runs take about 30 s together on a lightly loaded machine, but
+  about 45 s when other flows keep every core busy, against a budget of
+  40 s.

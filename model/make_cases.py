@@ -959,7 +959,10 @@ def resets_together(k):
 def ring(k):
     run = Run("ring", k, 110, "register reads and writes, snapshot, busy status")
     run.idle(START_IDLE)
-    run.send_until(100)
+
+    # The stop overflows the ingress FIFO. Sending 108 bytes before it places the
+    # restart mark in a late FIFO entry at an even stream position.
+    run.send_until(108)
     run.stop_core(2000)
     run.block(0x0A00, margin=8, prefix=34)
     run.finish()

@@ -269,8 +269,8 @@ module fec_decoder_tb;
   // Locks for the ring master and the clock controller
 
   // Each waiter compares its own ticket on every change of the serving count.
-  // A wait on the comparison keeps one copy of the automatic ticket for all
-  // callers in the simulator, so three or more waiters never woke.
+  // With a wait on the comparison, three waiters at once left the second one
+  // asleep for good in this simulator.
 
   int ring_ticket = 0;
   int ring_serving = 0;
@@ -694,6 +694,18 @@ module fec_decoder_tb;
     reg_read_list(addresses, values);
     for (int j = 0; j < COUNTERS; j++)
       counters[j] = longint'({values[2 * j + 1], values[2 * j]});
+  endtask
+
+  // Snapshot of all counters, of which one is read
+  task automatic read_counter(input int counter, output longint value);
+    logic [6:0] addresses [];
+    logic [15:0] values [];
+    reg_write(REG_CONTROL, 16'h0001);
+    addresses = new[2];
+    addresses[0] = REG_COUNTERS + 7'(2 * counter);
+    addresses[1] = REG_COUNTERS + 7'(2 * counter + 1);
+    reg_read_list(addresses, values);
+    value = longint'({values[1], values[0]});
   endtask
 
   function automatic string counter_text(input longint counters [COUNTERS]);
@@ -1216,7 +1228,7 @@ module fec_decoder_tb;
   longint recorded_counters [COUNTERS];
 
   task automatic counter_check(input logic [23:0] argument, input int line);
-    longint counters [COUNTERS];
+    longint seen;
     int kind;
     int counter;
     longint value;
@@ -1228,21 +1240,21 @@ module fec_decoder_tb;
       return;
     end
     ring_lock();
-    read_counters(counters);
+    read_counter(counter, seen);
     ring_unlock();
     case (kind)
-      1: if (counters[counter] < value)
+      1: if (seen < value)
            error($sformatf("%s is %0d at line %0d, expected at least %0d", counter_name[counter],
-                           counters[counter], line, value));
-      2: if (counters[counter] > value)
+                           seen, line, value));
+      2: if (seen > value)
            error($sformatf("%s is %0d at line %0d, expected at most %0d", counter_name[counter],
-                           counters[counter], line, value));
-      3: recorded_counters[counter] = counters[counter];
-      4: if (counters[counter] != recorded_counters[counter])
+                           seen, line, value));
+      3: recorded_counters[counter] = seen;
+      4: if (seen != recorded_counters[counter])
            error($sformatf("%s changed from %0d to %0d by line %0d, where it must hold", counter_name[counter],
-                           recorded_counters[counter], counters[counter], line));
+                           recorded_counters[counter], seen, line));
     endcase
-    progress($sformatf("counter check at line %0d: %s %0d", line, counter_name[counter], counters[counter]));
+    progress($sformatf("counter check at line %0d: %s %0d", line, counter_name[counter], seen));
   endtask
 
   task automatic program_table(input int line);
