@@ -33,5 +33,9 @@ foreach net_name {VPWR VGND} {
     puts "Error: $net_name has no pin boxes"
     exit 1
   }
-  puts "sources.$net_name = \[[join $points {, }]\]"
+  puts "sources.$net_name = \["
+  foreach point [lsort -dictionary $points] {
+    puts "  $point,"
+  }
+  puts "\]"
 }
