@@ -85,20 +85,25 @@ channel under the southern macro           60
 macro 0                                    416.54
 channel                                    60
 macro 1                                    416.54
-middle channel (ingress and rx pins)       132
+middle channel (ingress and rx pins)       193.7
 macro 2                                    416.54
 channel                                    60
 macro 3                                    416.54
-strip at the north edge                    15
+strip at the north edge                    15 + 6.9
 =========================================  =========
 
-The middle channel takes what is left of the 1,993 um, 132 um at the planned
-size and 60 um at the least. Across the column, the 15 um strip at the west
-edge, 683.1 um of macro and a 60 um channel on the east face take 758 um of
+The middle channel takes what is left of the core height, less one track
+period of 6.9 um that is held back because each macro's top edge is snapped
+to the router's track offset. At the frozen outline (2,061.76 um of core
+height) that is 193.7 um. Across the column, the 25 um strip at the west
+edge, 683.1 um of macro and a 60 um channel on the east face take 768 um of
 the width.
 
-The flag SRAM sits east of the column's middle, unrotated, with port 0's
-control facing the column and its centre level with the middle channel.
+The flag SRAM sits east of the column, unrotated, with port 0's control
+facing the column and its south edge level with the third data SRAM. A first
+placement had it level with the middle channel, where it closed the channel's
+mouth and the ingress routes overflowed in global routing (1,322 of 1,456
+overflows lay there).
 
 Centre
 ~~~~~~
@@ -118,19 +123,20 @@ the east edge holds the output unit and the AXI pins.
 
 The two edge-list SRAMs lie north and south of the peeling engine's flop
 arrays, west of the symbol column, so that the path from an edge list to the
-degree counters and the degree-counter loop stay short. Each is oriented so
-that dout1, which the walks read on every edge, faces the flop arrays (the
-northern one mirrored about the horizontal axis, MX). With 60 um to the north
-and south edges and 60 um on their inner faces, the flop arrays get a band of
-1,993 - 2 x (60 + 446.46 + 60) = 860 um between them.
+degree counters and the degree-counter loop stay short. Both are unrotated,
+with 60 um to the north and south edges. The channel between them and the
+symbol column is 140 um wide, because it carries the pins of three SRAMs and
+the peeling engine's fields crowd its southern mouth; at 60 um, global
+routing overflowed there (585 of the 901 reported overflows of run
+frozen-1 lay between x 2,400 and 2,800 um and y 400 and 1,000 um).
 
 Width check
 ~~~~~~~~~~~
 
-Between the west column's 758 um and the east column's 803 um, 1,628 um of the
-width remain. The flag SRAM with its east channel takes 515 um of it, and an
-edge-list SRAM with a channel on each side 575 um, which leaves about 538 um
-for the centre logic at the planned size.
+At the frozen outline (3,299.12 um of core width), the west column takes
+768 um and the east column 803 um, which leaves 1,728 um. The flag SRAM with
+its west channel takes 515 um of it, and an edge-list SRAM with its 140 um
+east channel 595 um, which leaves about 618 um for the centre logic.
 
 Pins
 ----

@@ -81,6 +81,7 @@ set data_channel 60.0
 set symbol_channel 60.0
 set macro_halo 5.0
 set flag_gap 60.0
+set edge_channel 140.0
 # Put each SRAM's top edge 0.8 um above a multiple of 6.9 um, where its met3 pins meet the router's tracks.
 set macro_track_period 6.9
 set macro_track_offset 0.8
@@ -145,7 +146,7 @@ set scan_flop_map {
 set sync_first_stage_patterns {*stage_1* *sync*_reg[0]* *meta*}
 
 # Placement
-set place_density 0.50
+set place_density 0.40
 set conb_padding 1
 set max_displacement 500
 set port_buffer_cell sky130_fd_sc_hd__buf_4

@@ -166,7 +166,8 @@ puts [format "Symbol channels %.1f um" $symbol_gap]
 # Put the edge-list SRAMs north and south of the engine, west of the symbol column
 lassign [macro_size [lindex $edge_macros 0]] edge_width edge_height
 set symbol_west [expr {[[[lindex $symbol_macros 0] getBBox] xMin] / double($dbu)}]
-set edge_x [expr {$symbol_west - $symbol_channel - $edge_width}]
+# The channel between them and the symbol column carries the pins of three SRAMs, and at 60 um it overflowed in global routing.
+set edge_x [expr {$symbol_west - $edge_channel - $edge_width}]
 place_sram [lindex $edge_macros 0] $edge_x [expr {$core_y0 + $symbol_channel}] R0
 place_sram [lindex $edge_macros 1] $edge_x [expr {$core_y1 - $symbol_channel - $edge_height}] R0
 

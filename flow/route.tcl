@@ -16,10 +16,13 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
 # Derate routing resources by layer
-# met1 and met2 carry most pin access and keep the larger reserve. Heavier
-# reserves (0.45, 0.35, 0.15, 0.10, 0.10) nearly tripled the overflow, all of it
-# in the west middle channel around the ingress logic.
+# met1 carries the cells' pins between the rails and keeps the largest
+# reserve. Reserves of 0.60, 0.45, 0.20, 0.15 and 0.10 gave 11,736 overflows
+# around the peeling engine's fields, against 73 with the ones below.
 set layer_adjustment {met1 0.30 met2 0.20 met3 0.10 met4 0.05 met5 0.05}
+if {[info exists ::env(ROUTE_LAYER_ADJUSTMENT)]} {
+  set layer_adjustment $::env(ROUTE_LAYER_ADJUSTMENT)
+}
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -57,7 +60,9 @@ report_corner_slack $report_dir/slack.rpt global_route
 # gated and free branches apart, so setup is repaired on the global routes.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {$worst_setup < 0 || $worst_hold < 0} {
+# A trial run can set ROUTE_SKIP_REPAIR to reach detailed routing sooner.
+set skip_repair [expr {[info exists ::env(ROUTE_SKIP_REPAIR)] && $::env(ROUTE_SKIP_REPAIR)}]
+if {!$skip_repair && ($worst_setup < 0 || $worst_hold < 0)} {
   global_route -start_incremental
   if {$worst_setup < 0} {
     repair_timing -setup -setup_margin 0.0
@@ -72,16 +77,9 @@ report_checks -path_delay max -group_path_count 20 -format end > $report_dir/set
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 >> $report_dir/setup_global_route.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/hold_global_route.rpt
 
-# Save the global routes before the antenna repair, which reroutes after every round
+# Save the global routes
 write_guides $report_dir/$design_name.guide
 write_db $out_dir/$design_name.global.odb
-
-# Repair antennas on the global routes
-# The margin keeps long nets clear of the limit once detailed routing moves them.
-set diode_cell sky130_fd_sc_hd__diode_2
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-check_placement -verbose -report_file_name $report_dir/check_placement.rpt
-tee -file $report_dir/global_route_antenna.rpt {check_antennas}
 
 # Stop before detailed routing on overflow
 # A trial run can name a limit in ROUTE_OVERFLOW_LIMIT to let detailed routing try a local hot spot.
@@ -89,25 +87,44 @@ set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROU
 if {$overflow > $overflow_limit} {
   error "route: global routing left $overflow overflow"
 }
-write_db $out_dir/$design_name.antenna.odb
-
-# Fill the empty sites
-# Fill goes in ahead of detailed routing, so that the router sees it. Decap
-# cells first, then plain fill for the narrow gaps.
-set fill_cells {
-  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose -report_file_name $report_dir/check_placement_fill.rpt
 
 # Route in detail on met1 to met5, the layers set for global routing above
 set drc_report $report_dir/drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+tee -file $report_dir/antenna.rpt {check_antennas}
 
-# Count the router's remaining violations and antennas
+# Repair antennas on the detailed routes, then route the changed nets again
+# Repair on the global routes rerouted about 2,000 nets through the congested
+# channels in each round and took over 20 minutes a round, so diodes are added
+# once the wires are known, as long as the sites are still free of fill.
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set channel [open $report_dir/antenna.rpt]
+  set antenna_text [read $channel]
+  close $channel
+  if {![regexp {Found (\d+) net violations} $antenna_text -> antenna_nets]} {
+    error "route: no antenna count in antenna.rpt"
+  }
+  puts "Antenna round $round: $antenna_nets nets violate"
+  if {$antenna_nets == 0} {
+    break
+  }
+  repair_antennas $diode_cell -iterations 1
+  global_connect
+  detailed_route -output_drc $drc_report -verbose 1
+  tee -file $report_dir/antenna.rpt {check_antennas}
+}
+
+# Fill the empty sites
+# Only fill cells go in after routing; decap cells would bring shapes that the
+# routes were not spaced from.
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement_fill.rpt
+
+# Count the router's remaining violations
 set violations 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
@@ -115,7 +132,6 @@ if {[file exists $drc_report]} {
   close $channel
 }
 puts "Detailed route violations: $violations"
-tee -file $report_dir/antenna.rpt {check_antennas}
 
 # Save
 write_db $out_dir/$design_name.odb
