@@ -7,8 +7,9 @@ requirements by working concrete cases through it and recomputing its budgets.
 Every fault that could be shown with a failing case is listed below with the
 change it led to and the testbench run or flow run that checks it.
 
-The runs are those of the verification plan. The result column is filled in
-from the runs as they complete.
+The runs are those of the verification plan. A testbench result is that of
+all twelve runs on the RTL at the frozen netlist's commit; a layout result
+names its run in the run records.
 
 Findings
 --------
@@ -30,7 +31,7 @@ Findings
      - serious
      - A pop marks its slot holding first, and the walk skips the popped slot.
      - limits (block of degree-one packets, compared word by word)
-     - pending
+     - pass
    * - R2
      - A block leaves a median of about 4,400 cycles of pops after its
        completing packet (worst seen 15,200), while the next block's first
@@ -44,7 +45,7 @@ Findings
        are full. Insertion no longer waits for XOR work (see below).
      - workload (decisive packet of each block sent last), limits (parking
        overflow)
-     - pending
+     - pass
    * - R3
      - Block N's holding slot for source 9 waits for the output unit while
        block N+1 recovers its own source 9. With one slot state and one
@@ -54,7 +55,7 @@ Findings
        and allocation ignore. A second source-to-slot table is swapped in at
        decode, and the swap waits while the output unit holds the other one.
      - backpressure
-     - pending
+     - pass
    * - R4
      - Packet p in slot 40 appends to the lists of sources 3 and 9, then finds
        source 77's list full and is dropped, so slot 40 goes to packet q.
@@ -64,7 +65,7 @@ Findings
      - A packet that names any source with 16 uses is dropped whole before
        anything is appended or XORed.
      - limits (full lists)
-     - pending
+     - pass
    * - R5
      - With every non-holding edge costing an 8-cycle XOR, 8-word pop loads
        and the output unit's 1,024 reads a block on the same port, the
@@ -77,7 +78,7 @@ Findings
        unit's port use. The specification states the table constants that
        the 100-cycle bound covers.
      - workload and workload_high (FIGURE cycles_per_packet, at most 100)
-     - pending
+     - pass
    * - R6
      - A core reset at stream position 57 of 160 restarted the deinterleaver
        at branch 0 with no restart mark, so every later packet failed its CRC
@@ -91,7 +92,7 @@ Findings
        rises, rx_valid stays low for at least 4 rx_clk edges.
      - reset_core (several positions), stop_restart (relock while core_clk is
        stopped), reset_rx (first byte in the first allowed cycle)
-     - pending
+     - pass
    * - R7
      - With m_axis_tready held low, a core reset cleared the host half of the
        output FIFO, so m_axis_tvalid fell without a transfer and block 5 was
@@ -104,7 +105,7 @@ Findings
      - reset_host (tready low, access in the first cycle after), reset_ring
        (during a table write), reset_core, resets_together (every cycle of a
        crossing transfer)
-     - pending
+     - pass
    * - R8
      - After a 7 s fade the transmitter is about 36,500 blocks further on,
        which 16-bit serial arithmetic reads as 29,000 behind, so every block
@@ -113,7 +114,7 @@ Findings
      - A core reset and every restart mark set a resynchronize flag, and the
        next packet taken makes its block current.
      - reset_core and reset_rx (block number jump of more than 32,768)
-     - pending
+     - pass
    * - R9
      - A core stop longer than about 0.5 us overflows the 16-entry ingress
        FIFO, and the restart flags all 15,872 stored bytes erased, so about
@@ -124,7 +125,7 @@ Findings
        the fountain code absorbs the loss. The specification states the rule
        and the model follows it.
      - stop_restart
-     - pending
+     - pass
    * - R10
      - A deinterleaver SRAM mirrored so that port 0 faces east puts csb1 and
        five addr1 pins on the face against the west core edge, and clk1 on a
@@ -147,7 +148,7 @@ Findings
        the first word in cycle 4.
      - RTL assertion on pop-to-first-write latency, in every run
        (workload and backpressure read output while popping)
-     - pending
+     - pass
    * - R12
      - The half-cycle SRAM budget was 6.33 ns less 0.58 ns of SRAM output and
        0.38 ns of uncertainty, 5.4 ns, with nothing for the capture flop's

@@ -148,6 +148,7 @@ set sync_first_stage_patterns {*stage_1* *sync*_reg[0]* *meta*}
 # Placement
 set place_density 0.40
 set conb_padding 1
+set cell_padding 2
 set max_displacement 500
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 

@@ -36,9 +36,14 @@ set_dont_use $dont_use_cells
 # A conb_1 abutting some cells breaks the kit's npc.2 rule.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
+# Pad every cell by two sites on each side, in global and detailed placement
+# The peeling engine's field arrays and their mux trees need more tracks than
+# their cells' area leaves at the placement density, and the core has room.
+set_placement_padding -global -left $cell_padding -right $cell_padding
+
 # Place globally
 # Routability-driven placement inflated the centre cells and packed the rest more densely, so the placer is timing-driven only and the router's reserves are set before global routing.
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # Give every tied pin its own tie cell
 # One conb_1 output tied many SRAM port-1 pins across a macro and broke the slew limit.

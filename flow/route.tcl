@@ -56,20 +56,20 @@ estimate_parasitics -global_routing
 report_corner_slack $report_dir/slack.rpt global_route
 
 # Repair what the routes broke, then route the changed nets again
-# The routed clock trees move the launch and capture times of the core's
-# gated and free branches apart, so setup is repaired on the global routes.
+# On run frozen-2 a repair on the global routes made no move on 608 setup
+# endpoints, and the incremental route after it stopped on congestion
+# (GRT-0232), so the repair runs only when ROUTE_REPAIR is set.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-# A trial run can set ROUTE_SKIP_REPAIR to reach detailed routing sooner.
-set skip_repair [expr {[info exists ::env(ROUTE_SKIP_REPAIR)] && $::env(ROUTE_SKIP_REPAIR)}]
-if {!$skip_repair && ($worst_setup < 0 || $worst_hold < 0)} {
+set route_repair [expr {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR)}]
+if {$route_repair && ($worst_setup < 0 || $worst_hold < 0)} {
   global_route -start_incremental
   if {$worst_setup < 0} {
     repair_timing -setup -setup_margin 0.0
   }
   repair_timing -hold -hold_margin 0.05
   detailed_placement -max_displacement $max_displacement
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
   estimate_parasitics -global_routing
   report_corner_slack $report_dir/slack.rpt repaired
 }
@@ -88,33 +88,23 @@ if {$overflow > $overflow_limit} {
   error "route: global routing left $overflow overflow"
 }
 
+# Repair antennas on the global routes
+# Without overflow a round reroutes only the repaired nets. Repair after
+# detailed routing stopped the router on congested guides (DRT-0352).
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 3 -ratio_margin 20
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement_antenna.rpt
+
 # Route in detail on met1 to met5, the layers set for global routing above
+# The pass count is capped so that a run that does not converge still ends with a database to judge.
 set drc_report $report_dir/drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+set route_passes 16
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_passes
 tee -file $report_dir/antenna.rpt {check_antennas}
 
-# Repair antennas on the detailed routes, then route the changed nets again
-# Repair on the global routes rerouted about 2,000 nets through the congested
-# channels in each round and took over 20 minutes a round, so diodes are added
-# once the wires are known, as long as the sites are still free of fill.
-set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set channel [open $report_dir/antenna.rpt]
-  set antenna_text [read $channel]
-  close $channel
-  if {![regexp {Found (\d+) net violations} $antenna_text -> antenna_nets]} {
-    error "route: no antenna count in antenna.rpt"
-  }
-  puts "Antenna round $round: $antenna_nets nets violate"
-  if {$antenna_nets == 0} {
-    break
-  }
-  repair_antennas $diode_cell -iterations 1
-  global_connect
-  detailed_route -output_drc $drc_report -verbose 1
-  tee -file $report_dir/antenna.rpt {check_antennas}
-}
+# Save the routed database before fill
+write_db $out_dir/$design_name.routed.odb
 
 # Fill the empty sites
 # Only fill cells go in after routing; decap cells would bring shapes that the
