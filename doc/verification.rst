@@ -197,12 +197,6 @@ These are known from probes and from reasoning, and are not yet covered.
 * The handover of a decoded block waits while the output unit still holds the
   previous one, and the decoder takes no packet meanwhile, so a host that
   holds ``m_axis_tready`` low makes the framer overrun.
-* Each FIFO entry has a written flag that the writer's reset clears
-  asynchronously and the reader reads. A writer reset on the reader's
-  sampling edge can still pass one corrupted entry. The ingress CRC check
-  catches it, and in the output FIFO the cut-short block is closed with
-  ``m_axis_tuser``. The crossings check does not judge reset-domain
-  crossings.
 * The testbench covers a reset inside a crossing transfer only at the
   offsets that the cases choose, not in every cycle of a FIFO transfer. It
   checks the 64-cycle recovery of the ring and core domains by time-outs,
@@ -232,9 +226,11 @@ These are known from probes and from reasoning, and are not yet covered.
   the ports cannot show. Whether the twin ripple entries of the directed
   cases really wait in the ripple together depends on the engine's timing,
   which the ports do not show either.
-* Icarus Verilog 13 reads neither the engine's assertions nor the kit's SRAM
-  models, so the four-state Icarus run after reset needs a model of its own
-  for the SRAMs, which does not exist yet.
+* The four-state Icarus run (``scripts/xcheck.py``) simulates a copy of the
+  peeling engine with six textual rewrites that Icarus Verilog 13 can read,
+  uses its own SRAM model, and skips the RTL's concurrent assertions. The
+  scan shift run (``scripts/scan_shift.py``) has no delays, so it shows
+  neither lockup-latch timing nor a missing lockup latch.
 * The twelve runs take about 30 s together on a lightly loaded machine, but
   about 45 s when other flows keep every core busy, against a budget of
   40 s.

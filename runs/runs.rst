@@ -15,6 +15,9 @@ trial-2    none     placement  +0.28     0.00      --         --        --      
 trial-3    none     placement  +0.62     0.00      --         1.18 [1]  --      54,284 cells, 50%
 trial-4    88765d6  placement  -0.02     -0.02     --         1.15 [1]  --      62,002 cells, 50.7%
 backend-1  none     route [2]  -1.27     -2.43     -0.16      1,456     35,574  from trial-3
+frozen-1   7dbeb8b  route [3]  -3.81     -4042     -0.07      901       99,470  64,622 cells, 50.1%
+frozen-2   d4e1c2d  route [4]  -0.65     -108.8    +0.04      73        0       from 0.4 density
+frozen-3   28eb35d  route [5]  -0.65     -61.4     +0.07      0         --      cells padded
 =========  =======  =========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -24,7 +27,18 @@ of tiles.
 DRC figure is the router's count after three passes of a detailed-routing
 trial that was stopped.
 
-Records: ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[3] Frozen netlist and outline; placement from commit 696ee6e. Figures at
+global route, hold at ff_n40C_1v95; the DRC figure is the router's count after
+its first pass, when the run was stopped.
+
+[4] Placement at 0.4 density with a 140 um edge-list channel. Detailed routing
+converged to no violation; antenna repair after it stopped the router
+(DRT-0352) before the database was saved.
+
+[5] Cells padded by two sites in placement; the final figures of this run are
+in ``first_full_pass.rst``.
+
+Records: ``first_full_pass.rst`` (frozen-1 to frozen-3), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

@@ -9,32 +9,30 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 67,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Trial placement (run trial-4, commit 88765d6)](runs/trial_placement.png)
+![Routed layout (run frozen-3, commit 28eb35d)](runs/frozen_layout.png)
 
-The design is not signed off. It has been taken through placement, and a
-first back-end trial has built the clock trees and routed globally. The
-core_clk tree, the west channel's congestion, detailed routing, GDS and the
-full sign-off run are the next work.
+The design is not signed off. The RTL is frozen (see below), and the frozen
+netlist has been taken through scan, clock trees, routing, GDS and one full
+sign-off run (run frozen-3). The misses of that run are listed in
+`signoff/pending` with their figures and causes, and `runs/first_full_pass.rst`
+records how the run was reached.
+
+## RTL freeze
+
+The RTL is frozen at commit 3e967ac (64,622 cells at `SOURCE_SYMBOLS` = 96).
+Later RTL changes need a reason from a report, a review or a failing test.
+The outline is computed from 48% utilization (cells as scan flops, taps and
+macros over the core) at 1.6:1 on the frozen netlist:
+
+| Figure | Value |
+|---|---|
+| Core | 3,299.12 x 2,061.76 um |
+| Die | 3,319.12 x 2,081.76 um |
+| die_area_um2 | 6,909,611 |
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Setup, core_clk | 12.66 ns at ss, 5% OCV | -0.020 ns placed, ideal clocks | trial-4, 88765d6 | open |
-| Setup, rx/host/ring | 32 / 20 / 100 ns | +14.35 / +5.39 / +42.69 ns placed | trial-4, 88765d6 | open |
-| Hold at ss and ff, both modes | 0 ns | -0.155 ns at ff after global route, func only | backend-1, working tree | open |
-| Recovery and removal | 0 ns | not run | | open |
-| Clock skew per domain | 0.6 ns | core 1.51, rx 0.08, host 0.07, ring 0.21 ns at ss | backend-1, working tree | open |
-| Insertion delay | 3.5 ns core, 4.0 ns others | core 5.38, rx 2.07, host 1.00, ring 1.70 ns at ss | backend-1, working tree | open |
-| Utilization, aspect | 48%, 1.6:1 | 48.1% floorplan, 50.7% placed, 1.60 | trial-4, 88765d6 | open |
-| Routing layers | met1 to met5, grid met4 and met5 | floorplan check passes | trial-4, 88765d6 | met in settings |
-| Static IR drop | 3% per rail | not run | | open |
-| Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | CI, e6ed8f0 | met on RTL |
-| Throughput | at most 100 core cycles a packet | 79.95 (workload) | CI, e6ed8f0 | met on RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) | mutants run, 66baa0a | pending |
-| Size | about 36,000 cells, at most 72,000 | 66,925 cells | CI synthesis, 66baa0a | within the ceiling |
-| Macro area | at least 2,601,500 um2 | 2,601,589 um2 from the LEFs | | met |
-| DRC and LVS | no error | not run | | open |
+@@RESULTS@@
 
 Slack on the SRAM read paths rests on the macros' typical-only timing view,
 which sign-off derates by 10%, so those figures are estimates. runs/ holds
@@ -46,16 +44,19 @@ is not met yet.
 ## Using the repository
 
 You need the installed sign-off command `signoff`, Yosys (with read_slang),
-OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the
+OpenROAD, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, and the
 sky130A kit at `$PDK_ROOT`. Make `build/` a link to a folder with room for
 the databases before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench`, the flow through placement, the early sign-off run and the floorplan and scan check |
-| `make synth floorplan scan place` | the flow stage by stage, each saving its database under `build/` |
+| `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the early sign-off run and the floorplan and scan check |
+| `make synth floorplan scan place cts route final` | the flow stage by stage, each saving its database under `build/` |
+| `make signoff` | builds every stage to GDS, then runs `signoff run signoff/fec_decoder.toml` and the project's own scripts (`scripts/signoff_all`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `signoff run signoff/fec_decoder.toml --only design,bench` | the testbench's twelve runs on the RTL |
+| `python3 scripts/xcheck.py` | the four-state Icarus run of the RTL with traffic |
+| `python3 scripts/scan_shift.py` | shifts a pattern through the twelve chains of the final netlist in Icarus |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. Only a `SIGNOFF PASS` from `signoff run signoff/fec_decoder.toml`
@@ -67,7 +68,7 @@ signs the design off.
 |---|---|
 | `doc/` | specification, interface, unit interfaces, physical plan, verification plan, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, its directed review cases, and the benches of the scan shift and four-state runs |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | testbench cases, generated by `model/make_cases.py` |
 | `constraints/` | SDC for the func and shift modes |
