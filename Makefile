@@ -90,7 +90,7 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_COMMON)
 	$(call TIME,route) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route/route.log
 	cat $(BUILD_DIR)/route/time.txt
 
-$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl flow/gds.py $(BACKEND_COMMON)
+$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl flow/gds.py flow/routed_image.py $(BACKEND_COMMON)
 	mkdir -p $(BUILD_DIR)/final
 	$(call TIME,final) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/finish.log
 	cat $(BUILD_DIR)/final/time.txt

@@ -33,10 +33,11 @@ set_input_delay {*}$outside -max 13.0 $rx_inputs
 set_input_delay {*}$outside -min 1.0 $rx_inputs
 # The demodulator launches its data with the clock that it forwards, so the data
 # also changes 1 ns after the edge at the rx_clk pin, ahead of the tree's delay.
-# The same budget is therefore checked from the pin as well, and hold is met
-# with delay on the inputs.
-set_input_delay -clock rx_clk -max 13.0 -add_delay $rx_inputs
+# Hold is therefore checked from the pin as well, and met with delay on the
+# inputs. The pin entry's maximum of 16 ns is the 13 ns budget plus more than
+# the tree's insertion, so that setup stays bound by the mean-arrival entry.
 set_input_delay -clock rx_clk -min 1.0 -add_delay $rx_inputs
+set_input_delay -clock rx_clk -max 16.0 -add_delay $rx_inputs
 
 # East: AXI4-Stream on host_clk
 set axis_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser}]

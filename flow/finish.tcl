@@ -35,6 +35,9 @@ set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python
 puts [exec $python flow/gds.py $out_dir/$design_name.def $layer_map $out_dir/$design_name.gds $design_name \
   {*}$lefs --gds $cell_gds {*}$sram_gds 2>@1]
 
+# Draw the routed metal for the run record
+puts [exec $python flow/routed_image.py $out_dir/$design_name.gds $out_dir/$design_name.png 2>@1]
+
 # Extract parasitics at both corners
 # Each corner is extracted in a session of its own from the saved database.
 # The slow corner takes the kit's maximum extraction rules and the fast corner its minimum ones.

@@ -12,8 +12,9 @@ Run        Change                      GR setup    GR hold, ff  Overflow  DR sta
 =========  ==========================  ==========  ===========  ========  ==========
 frozen-1   outline frozen, flag SRAM   -3.81 ns    -0.066 ns    901       99,470
            off the middle channel
-frozen-2   edge-list channel 140 um,   -0.65 ns    +0.037 ns    73        see below
+frozen-2   edge-list channel 140 um,   -0.65 ns    +0.037 ns    73        78,774
            placement density 0.4
+frozen-3   cells padded by two sites   -0.65 ns    +0.068 ns    0         60,360
 =========  ==========================  ==========  ===========  ========  ==========
 
 Floorplan
@@ -98,4 +99,100 @@ ended its first pass with 99,470 violations, 45,309 of them met1 shorts and
     Short                 8  45309    204  10053      9  11019      8    845     18    444
 
 That run was stopped. Heavier routing reserves (0.60, 0.45, 0.20, 0.15 and
-0.10 on met1 to met5) on run frozen-2 raised global overflow to 11,736.
+0.10 on met1 to met5) on run frozen-2 raised global overflow to 11,736, so the
+reserves stayed at 0.30, 0.20, 0.10, 0.05 and 0.05. With them, detailed
+routing of frozen-2 went from 78,774 violations to none in about 47 minutes,
+but the antenna repair after it stopped the router on congested guides
+(DRT-0352) before the database was saved.
+
+Run frozen-3 padded every cell by two sites in global and detailed placement,
+which spread the peeling engine's fields over the free core. Global routing
+then left no overflow, diodes went in on the global routes (1,749 in three
+rounds, 4 nets left), and detailed routing converged in six passes and
+16 minutes::
+
+    Number of violations = 60360, 28361, 25118, 2056, 111, 0
+
+Detailed routing moved wires off the routes that the antenna repair had
+judged, so check_antennas found 270 nets (305 pins) over the ratio on the
+routed design. A scripted repair on the routed database (flow/antenna_eco.tcl)
+added 649 diodes; its first detailed route stopped on a pin left without an
+access point (DRT-1231), a known behaviour of the router in an ECO. The script then frees the wires of such a net and routes again.
+
+Final views of frozen-3
+-----------------------
+
+Stage times on 8 threads: placement 1,808 s, clock trees 130 s, routing
+1,129 s, final views and extraction 144 s.
+
+===========================  ==============  ==============
+Check (extracted, flow)      ss_100C_1v60    ff_n40C_1v95
+===========================  ==============  ==============
+setup WNS / TNS              -0.301 / -5.81  +3.728 / 0
+hold WNS                     +0.255          +0.052
+===========================  ==============  ==============
+
+The flow's own report lists 1,535 slew violations. The worst are the enables
+of the two framer buffer gates (2.89 ns against 0.75 ns) and the inputs of the
+SRAM clock buffers (2.38 ns), which are fed from leaf inputs up to 2 mm away.
+
+Sign-off of frozen-3
+--------------------
+
+``scripts/signoff_all`` ran the installed sign-off and the project's own
+scripts on the final views of frozen-3, with ``--record`` so that
+``runs/signoff.csv`` holds the run's figures. The sign-off took 1,722 s::
+
+    SIGNOFF FAIL fec_decoder (not signed off): 23 passed; failed: crossings,
+    antenna, slack, clocks, electrical, sdc; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+Passed, among others: the testbench on the RTL, gate simulation of every run
+on the synthesized and final netlists, coverage (99.6% of lines, 99.1% of
+branches), mutants (26 of 30, 18 of 20), equivalence, placement, macros, grid,
+routing (no violation), power (132.8 mW), static drop (0.30%, 5.4 mV, fed at
+the 302 met5 strap ends), DRC and LVS.
+
+==============================  ==========================================
+Failed item                     Figure and cause
+==============================  ==========================================
+slack setup/func/ss             -0.301 ns, 58 endpoints; core_clk branches
+                                up to 1.3 ns apart
+slack removal/shift             -1.12 ns at ss; reset pins bypass their
+                                synchronizers against a 5.3 ns tree
+slack output_hold/shift         -2.84 ns at ss on m_axis outputs, whose
+                                registers hang on the 1 ns host_clk tree
+slack hold/shift                -0.56 ns at ss from scan_in
+clocks                          237 ps clock slew at typical on 36 pins;
+                                port skew in shift 4.14 ns against 1.2 ns
+electrical                      1,522 slew and 13 capacitance misses at ss
+antenna                         270 nets
+crossings                       two synchronizer first stages feed a scan
+                                lockup latch; 18 crossings unlisted
+sdc                             the rx pin entry read as [-1.07, 10.93] ns
+                                against the mean arrival
+==============================  ==========================================
+
+The crossings and sdc failures were configuration faults. Synthesis had
+merged the top bit of each output FIFO pointer's Gray and binary counts, and
+the ring's read data is captured in result_capture; with both named, a
+``--only crossings`` run on the same views leaves only the first-stage item,
+which is pending. The rx pin entry now carries a 16 ns maximum, so that the
+mean-arrival entry binds setup, and an ``--only sdc`` run on the same views passes.
+
+The own scripts on the same views:
+
+==============  ======  ================================================
+Script          Result  Figure
+==============  ======  ================================================
+scan shift      fail    12 chains of 849 and 850 flops shift intact; 815
+                        unknowns came out for 816 flops without reset
+four-state      pass    94,000 core cycles, no unknown control output
+clock report    fail    core_clk skew 3.19 ns, insertion 6.68 ns at ss
+floorplan       fail    51.33% on the final database, against the
+                        placement band; chain tracing stops at hold
+                        buffers on scan paths
+==============  ======  ================================================
+
+Not run in this pass: a rebuild of the whole flow by ``make signoff`` from a
+clean checkout, and the antenna ECO to completion.

@@ -32,7 +32,49 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-@@RESULTS@@
+Figures from the sign-off run of frozen-3 (`make signoff`'s script on the
+database of commit 28eb35d; see `runs/first_full_pass.rst`), unless the row
+names another run.
+
+| Target | Specification | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Setup, func, ss | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | -0.301 ns, 58 endpoints (core_clk) | frozen-3, 28eb35d | open |
+| Hold, func, ss / ff | 0 ns | +0.255 / +0.058 ns | frozen-3, 28eb35d | met |
+| Setup and hold, shift | 0 ns at 40 ns | setup +12.95 ns; hold -2.84 ns on m_axis outputs, -0.56 ns from scan_in | frozen-3, 28eb35d | open |
+| Recovery and removal | 0 ns | func met; removal in shift -1.12 ns at ss | frozen-3, 28eb35d | open |
+| Clock skew per domain | 0.6 ns | core 3.19 ns at ss; rx 0.22, host 0.04, ring 0.12 ns | frozen-3, 28eb35d | open |
+| Insertion delay | 3.5 ns core, 4.0 ns others | core 6.68 ns at ss; rx 2.24, host 1.04, ring 1.74 ns | frozen-3, 28eb35d | open |
+| rx input hold from the clock pin | 0 ns | met at ss and ff (repaired in the tree stage) | frozen-3, 28eb35d | met |
+| Slew, capacitance, fanout | Liberty and 0.75 ns | 1,522 slew and 13 capacitance misses at ss | frozen-3, 28eb35d | open |
+| Utilization, aspect | 48%, 1.6:1 | 48% at the outline; 50.8% placed, 51.4% final; 1.60 | frozen-3, 28eb35d | met at placement |
+| Routing | no violation, met1 to met5 | 0 router violations, 6.04 m of wire | frozen-3, 28eb35d | met |
+| Antennas | no violation | 270 nets | frozen-3, 28eb35d | open |
+| DRC and LVS | no error | 0 DRC errors, LVS clean | frozen-3, 28eb35d | met |
+| Static IR drop | 3% per rail | 0.30% (5.4 mV) at 132.8 mW, fed at the met5 strap ends | frozen-3, 28eb35d | met |
+| Clock-domain crossings | every crossing listed and structured | two synchronizer first stages feed a scan lockup latch | frozen-3, 28eb35d | open |
+| Gate simulation, equivalence | all runs on both netlists | pass | frozen-3, 28eb35d | met |
+| Scan shift (own script) | twelve chains shift | lengths 849 and 850, patterns intact; one unknown count off by one | frozen-3, 28eb35d | open |
+| Four-state run (own script) | no unknown control output | pass | frozen-3, 28eb35d | met |
+| Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | frozen-3, 28eb35d | met on RTL and netlists |
+| Throughput | at most 100 core cycles a packet | 79.95 (workload) | frozen-3, 28eb35d | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | frozen-3, 28eb35d | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | frozen-3, 28eb35d | met |
+| Size | about 36,000 cells, at most 72,000 | 64,612 cells | frozen-3, 28eb35d | within the ceiling |
+| Macro area | at least 2,601,500 um2 | 2,601,589 um2 | frozen-3, 28eb35d | met |
+
+The misses and their causes are listed in `signoff/pending`. The main one is
+the core_clk tree: the tree builder gives the 71 clock gates a tree of their
+own and pads the free flops' tree to match, which sets the skew, the setup
+miss, the clock slew and the shift-mode port skew and hold. The next step is a
+scripted core_clk tree with a root buffer fixed at the pin and the gates hung
+where their own delay is balanced, which a trial on an earlier placement took
+to 1.47 ns of skew and 3.63 ns of insertion.
+
+The sign-off run was made on databases built stage by stage from the commits
+that the run table names (placement from 28eb35d's flow), not by one
+`make signoff` from a clean checkout. Its SDC gave the rx pin entry only a
+hold role, and its SDC check failed; the committed SDC gives that entry a
+16 ns maximum, and the SDC check passes on the same views.
 
 Slack on the SRAM read paths rests on the macros' typical-only timing view,
 which sign-off derates by 10%, so those figures are estimates. runs/ holds
