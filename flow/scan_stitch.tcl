@@ -91,35 +91,120 @@ foreach inst $flops {
 }
 puts "Synchronizer first stages: [llength [lsearch -all [dict values $first_stage] 1]]"
 
+# Follow each first stage through the flops that only it feeds
+# A stage whose output also reaches a lockup latch or the scan-out port fails the crossing check,
+# so every stage but the last is stitched directly ahead of its own next stage.
+proc next_stage {inst} {
+  global domain_of
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    return NULL
+  }
+  set next [[lindex $loads 0] getInst]
+  if {![dict exists $domain_of $next] || [dict get $domain_of $next] ne [dict get $domain_of $inst]} {
+    return NULL
+  }
+  return $next
+}
+set stages_from [dict create]
+set following [dict create]
+set has_next [dict create]
+foreach inst $flops {
+  if {![dict get $first_stage $inst]} {
+    continue
+  }
+  set stages [list $inst]
+  set next [next_stage $inst]
+  while {$next ne "NULL" && $next ni $stages} {
+    dict set has_next [lindex $stages end] 1
+    dict set following $next 1
+    lappend stages $next
+    set next [next_stage $next]
+  }
+  dict set stages_from $inst $stages
+}
+
+# Fail on a named first stage without a second stage
+foreach inst $flops {
+  foreach pattern $sync_first_stage_patterns {
+    if {[string match $pattern [$inst getName]] && ![dict exists $has_next $inst]} {
+      error "scan: synchronizer first stage [$inst getName] has no second stage that only it feeds"
+    }
+  }
+}
+
+# Make one unit of each synchronizer and one of every other flop
+set units {}
+set groups {}
+foreach inst $flops {
+  if {[dict exists $following $inst]} {
+    continue
+  }
+  if {[dict exists $stages_from $inst] && [llength [dict get $stages_from $inst]] > 1} {
+    lappend groups [dict get $stages_from $inst]
+  }
+  lappend units [expr {[dict exists $stages_from $inst] ? [dict get $stages_from $inst] : [list $inst]}]
+}
+puts "Synchronizers kept whole: [llength $groups], [llength [concat {*}$groups]] flops"
+
 # Cut the die into strips of equal flop count, one chain each
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc by_x {a b} {
-  return [expr {[lindex [location $a] 0] - [lindex [location $b] 0]}]
+  return [expr {[lindex [location [lindex $a 0]] 0] - [lindex [location [lindex $b 0]] 0]}]
 }
 proc by_y {a b} {
-  return [expr {[lindex [location $a] 1] - [lindex [location $b] 1]}]
+  return [expr {[lindex [location [lindex $a 0]] 1] - [lindex [location [lindex $b 0]] 1]}]
 }
 set scan_domain "$scan_clock:0"
-set sorted [lsort -command by_x $flops]
-set flop_count [llength $sorted]
+set flop_count [llength $flops]
+# A synchronizer that would overrun a strip is held for the next one, so chain lengths differ by one at most.
+set strips {}
+set strip {}
+set held {}
+set taken 0
+foreach unit [lsort -command by_x $units] {
+  set limit [expr {([llength $strips] + 1) * $flop_count / $scan_chain_count}]
+  if {[llength $unit] > 1 && $taken + [llength $unit] > $limit} {
+    lappend held $unit
+    continue
+  }
+  lappend strip $unit
+  incr taken [llength $unit]
+  if {$taken == $limit} {
+    lappend strips $strip
+    set strip $held
+    incr taken [llength [concat {*}$held]]
+    set held {}
+  }
+}
+if {[llength $strips] != $scan_chain_count || $taken != $flop_count || [llength $strip] > 0} {
+  error "scan: $taken of $flop_count flops cut into [llength $strips] strips"
+}
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
-  set strip [lrange $sorted $first $last]
+  set strip [lindex $strips $chain]
 
   # Go up the strip's west half and down its east half on core_clk flops, visiting other domains at the top
   set core {}
   set others [dict create]
-  foreach inst $strip {
-    set domain [dict get $domain_of $inst]
+  foreach unit $strip {
+    set domain [dict get $domain_of [lindex $unit 0]]
     if {$domain eq $scan_domain} {
-      lappend core $inst
+      lappend core $unit
     } else {
-      dict lappend others $domain $inst
+      dict lappend others $domain $unit
     }
   }
   if {[llength $core] < 2} {
@@ -130,13 +215,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set going_up [lsort -command by_y [lrange $core 0 [expr {$half - 1}]]]
   set coming_down [lreverse [lsort -command by_y [lrange $core $half end]]]
 
-  # Keep synchronizer first stages off both ends
+  # Keep synchronizers off both ends
   foreach end {head tail} {
     set list_name [expr {$end eq "head" ? "going_up" : "coming_down"}]
     set members [set $list_name]
     set end_index [expr {$end eq "head" ? 0 : [llength $members] - 1}]
-    if {[dict get $first_stage [lindex $members $end_index]]} {
-      set candidates [lsearch -all -exact [lmap inst $members {dict get $first_stage $inst}] 0]
+    set plain [lmap unit $members {expr {[llength $unit] == 1 && ![dict get $first_stage [lindex $unit 0]]}}]
+    if {![lindex $plain $end_index]} {
+      set candidates [lsearch -all -exact $plain 1]
       if {[llength $candidates] == 0} {
         error "scan: chain $chain has no $scan_clock flop for its $end"
       }
@@ -147,11 +233,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       set $list_name $members
     }
   }
-  set order $going_up
+  set order [concat {*}$going_up]
   foreach domain [lsort [dict keys $others]] {
-    set order [concat $order [lreverse [lsort -command by_y [dict get $others $domain]]]]
+    set order [concat $order {*}[lreverse [lsort -command by_y [dict get $others $domain]]]]
   }
-  lappend chains [concat $order $coming_down]
+  lappend chains [concat $order {*}$coming_down]
 }
 
 # Connect the chains, with a lockup latch at each change of domain
@@ -229,6 +315,32 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report
+
+# Check that every synchronizer stage but the last feeds only its own next stage
+set misses {}
+foreach stages $groups {
+  foreach stage [lrange $stages 0 end-1] next [lrange $stages 1 end] {
+    set net [[$stage findITerm Q] getNet]
+    if {[[$next findITerm SCD] getNet] ne $net} {
+      lappend misses "[$stage getName] is not followed by [$next getName] in its chain"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ([$iterm getInst] ne $next || [[$iterm getMTerm] getName] ni {D SCD})} {
+        lappend misses "[$stage getName] feeds [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend misses "[$stage getName] feeds port [$bterm getName]"
+    }
+  }
+}
+foreach miss $misses {
+  puts "Error: $miss"
+}
+if {[llength $misses] > 0} {
+  error "scan: [llength $misses] faults in the order of synchronizer stages"
+}
+puts "Synchronizer stages checked: [llength [concat {*}$groups]] flops in [llength $groups] synchronizers feed only their own next stage"
 
 # Remove ties left without loads
 foreach inst [$block getInsts] {

@@ -1,16 +1,18 @@
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed or final design
 
 set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/config.tcl"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set database_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/place/fec_decoder.odb"}]
 set chains_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/scan/chains.txt"}]
+set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$build_dir/floorplan/fec_decoder.odb"}]
 
 # Targets
 set target_utilization 0.48
 # The outline is sized for 48% from the synthesized cells as scan flops, with taps estimated to 0.1 point.
 # Port buffers, slew repair and timing-driven sizing then add up to about 3 points before the placed check.
+# A routed database also holds the clock trees, hold buffers and later repairs, so it gets 2 points more.
 set utilization_below 0.01
-set utilization_above 0.03
+set utilization_above {placed 0.03 routed 0.05}
 set target_aspect 1.6
 # Sites and rows round the outline by under one row height.
 set aspect_tolerance 0.01
@@ -39,7 +41,7 @@ proc finish {} {
 }
 
 # Read the inputs
-foreach file [list $settings_file $database_file $chains_file] {
+foreach file [list $settings_file $database_file $chains_file $floorplan_file] {
   if {![file readable $file]} {
     check "input $file" 0 "missing"
     finish
@@ -49,7 +51,7 @@ if {[catch {source $settings_file} message]} {
   check "settings $settings_file" 0 "not parsed: $message"
   finish
 }
-foreach name {min_routing_layer max_routing_layer strap_width macro_halo macro_data_pattern macro_flag_pattern power_net ground_net} {
+foreach name {min_routing_layer max_routing_layer strap_width macro_halo macro_data_pattern macro_flag_pattern power_net ground_net core_outline core_margin} {
   if {![info exists $name]} {
     check "settings $settings_file" 0 "no $name"
     finish
@@ -65,7 +67,16 @@ proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
 }
-puts "Checking $database_file with $settings_file and $chains_file"
+
+# Tell a routed database from a placed one by its signal wires
+set stage placed
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set stage routed
+    break
+  }
+}
+puts "Checking $database_file ($stage) with $settings_file, $chains_file and $floorplan_file"
 
 # Routing and grid layers
 check "signal layers met1 to met5" [expr {$min_routing_layer eq "met1" && $max_routing_layer eq "met5"}] "$min_routing_layer to $max_routing_layer"
@@ -105,9 +116,32 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used_area / $core_area}]
-check "utilization 48% (-1, +3 after repair)" [expr {$utilization >= $target_utilization - $utilization_below && $utilization <= $target_utilization + $utilization_above}] [format "%.2f%% of %.0f um2" [expr {100 * $utilization}] $core_area]
-set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-check "aspect 1.6:1, long side west to east" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] [format "%.3f (%.1f x %.1f um)" $aspect [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+set above [dict get $utilization_above $stage]
+check [format "utilization 48%% (-1, +%.0f when %s)" [expr {100 * $above}] $stage] \
+  [expr {$utilization >= $target_utilization - $utilization_below && $utilization <= $target_utilization + $above}] \
+  [format "%.2f%% of %.0f um2" [expr {100 * $utilization}] $core_area]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set aspect [expr {$core_width / $core_height}]
+check "aspect 1.6:1, long side west to east" [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] [format "%.3f (%.1f x %.1f um)" $aspect $core_width $core_height]
+
+# Outline frozen at RTL freeze
+# The floorplan snaps the core inward to whole sites and rows, so the core may be up to one site and one row smaller.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set site [[lindex [$block getRows] 0] getSite]
+set frozen 0
+if {[llength $core_outline] == 2} {
+  lassign $core_outline frozen_width frozen_height
+  set die_kept [expr {abs($die_width - $frozen_width - 2 * $core_margin) < 0.001 && abs($die_height - $frozen_height - 2 * $core_margin) < 0.001}]
+  set width_kept [expr {$frozen_width - $core_width > -0.001 && $frozen_width - $core_width < [um [$site getWidth]] + 0.001}]
+  set height_kept [expr {$frozen_height - $core_height > -0.001 && $frozen_height - $core_height < [um [$site getHeight]] + 0.001}]
+  set aspect_kept [expr {abs($frozen_width / $frozen_height - $target_aspect) <= $aspect_tolerance * $target_aspect}]
+  set frozen [expr {$die_kept && $width_kept && $height_kept && $aspect_kept}]
+}
+check "outline frozen in the settings" $frozen \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um, frozen core {%s}" $die_width $die_height $core_width $core_height $core_outline]
 
 # Macro groups
 set groups {data {} flag {} symbol {} edge {}}
@@ -149,6 +183,28 @@ dict for {inst box} $boxes {
   }
 }
 check "macros fixed, inside the core, on grid, apart" [expr {[llength $illegal] == 0}] [join [lrange $illegal 0 3] "; "]
+
+# Macros where the floorplan placed them
+set floorplan_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $floorplan_db $floorplan_file} message]} {
+  check "database $floorplan_file" 0 "not read: $message"
+  finish
+}
+set planned [dict create]
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set planned [$inst getName] "[$inst getLocation] [$inst getOrient]"
+  }
+}
+set moved {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {![dict exists $planned $name] || [dict get $planned $name] ne "[$inst getLocation] [$inst getOrient]"} {
+    lappend moved $name
+  }
+}
+check "macros as the floorplan placed them" [expr {[llength $moved] == 0 && [dict size $planned] == [llength $macros]}] \
+  [expr {[llength $moved] ? "moved: [join [lrange $moved 0 3] {; }]" : "[llength $macros] of [dict size $planned] in place"}]
 
 # Orientation, and port 0 of the data SRAMs facing east
 set wrong {}
@@ -309,6 +365,8 @@ check "pin sides by interface" [expr {[llength $misplaced] == 0 && $counted > 0}
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] "; "] : "$counted signal pins, supplies west and east"}]
 
 # Scan chains against the database
+# Timing repair can put buffers and delay cells on a scan path, so a trace passes through them.
+set buffer_masters {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$}
 proc clock_source {net} {
   set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -342,6 +400,7 @@ proc clock_source {net} {
   return "deep"
 }
 proc reaches {net target} {
+  global buffer_masters
   set frontier [list $net]
   set seen {}
   while {[llength $frontier] > 0} {
@@ -356,7 +415,7 @@ proc reaches {net target} {
         return 1
       }
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf|dlygate)_} [[$inst getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [regexp $buffer_masters [[$inst getMaster] getName]]} {
         lappend frontier [[$inst findITerm X] getNet]
       }
     }
@@ -405,6 +464,7 @@ dict for {index entry} $chains {
   incr flops_in_chains [llength $flop_elements]
   set previous_net [[$block findBTerm $input] getNet]
   set previous_domain ""
+  set previous_name ""
   foreach element $elements {
     lassign $element kind name domain
     set inst [$block findInst $name]
@@ -423,7 +483,13 @@ dict for {index entry} $chains {
     if {$kind eq "flop" && $previous_domain ne "" && $previous_domain ne $domain} {
       lappend problems "chain $index: $name follows a $previous_domain flop without a lockup latch"
     }
+    foreach pattern $sync_first_stage_patterns {
+      if {$kind eq "latch" && [string match $pattern $previous_name]} {
+        lappend problems "chain $index: synchronizer first stage $previous_name feeds lockup latch $name"
+      }
+    }
     set previous_domain [expr {$kind eq "flop" ? $domain : ""}]
+    set previous_name [$inst getName]
     set previous_net [[$inst findITerm Q] getNet]
   }
   if {![reaches $previous_net [$block findBTerm $output]]} {
@@ -456,7 +522,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-check "chains start and end on core_clk flops" [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : "heads and tails on $chain_clock, lockups at crossings"}]
+check "chain links, ends and lockup latches" [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : "heads and tails on $chain_clock, lockups at crossings"}]
 check "every scan flop in a chain" [expr {$flops_in_chains == $scan_flops && $scan_flops > 0}] "$flops_in_chains of $scan_flops"
 
 # Collect every pin that scan_en reaches through buffers
@@ -477,7 +543,7 @@ while {[llength $frontier] > 0} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[regexp {__(buf|clkbuf|dlygate)_} [[$inst getMaster] getName]]} {
+    if {[regexp $buffer_masters [[$inst getMaster] getName]]} {
       lappend frontier [[$inst findITerm X] getNet]
     } else {
       dict set enable_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1

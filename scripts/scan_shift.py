@@ -29,12 +29,13 @@ def fail(message):
 
 def main():
     root = Path(__file__).resolve().parent.parent
+    build = os.environ.get("BUILD_DIR", "build")
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
-    parser.add_argument("--netlist", default="build/final/fec_decoder.v", help="netlist with stitched chains")
-    parser.add_argument("--log", default="build/place/place.log",
+    parser.add_argument("--netlist", default=f"{build}/final/fec_decoder.v", help="netlist with stitched chains")
+    parser.add_argument("--log", default=f"{build}/place/place.log",
                         help="flow log with the chain lengths from scan stitching")
-    parser.add_argument("--work", default=os.environ.get("SCAN_SHIFT_DIR", "build/scan_shift"),
-                        help="work folder, relative to the repository (default build/scan_shift)")
+    parser.add_argument("--work", default=os.environ.get("SCAN_SHIFT_DIR", f"{build}/scan_shift"),
+                        help="work folder, relative to the repository (default $BUILD_DIR/scan_shift)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds allowed for the simulation")
     arguments = parser.parse_args()
     os.chdir(root)
@@ -144,20 +145,38 @@ def main():
             measured[int(match.group(1))] = match.groups()[1:]
     if sorted(measured) != list(range(CHAINS)):
         fail(f"the bench reported chains {sorted(measured)}, expected 0 to {CHAINS - 1}")
+
+    # Take each chain's last flop from scan_out before the first shift
+    # The bench counts what comes out after each rising edge, which leaves out the
+    # reset value that the last flop shows before the clock starts.
+    tails = None
+    for line in lines:
+        match = re.search(r"resets released with scan_clk stopped, scan_out ([01xz]+)$", line)
+        if match:
+            tails = match.group(1)[::-1]
+    if tails is None or len(tails) != CHAINS:
+        fail("the bench did not report scan_out before the first shift")
+
     failures = 0
-    print(f"  {'chain':>5} {'reported':>8} {'latches':>7} {'shifted':>7} {'unknown':>7} {'ones':>5}  result")
+    print(f"  {'chain':>5} {'reported':>8} {'latches':>7} {'shifted':>7} {'unknown':>7} {'ones':>5} {'tail':>4}  result")
     for chain in range(CHAINS):
         length, latches = expected[chain]
         shifted, unknown, ones, result = measured[chain]
         passed = result == "PASS" and shifted == str(length)
         failures += 0 if passed else 1
-        print(f"  {chain:>5} {length:>8} {latches:>7} {shifted:>7} {unknown:>7} {ones:>5}  {'PASS' if passed else 'FAIL'}")
+        print(f"  {chain:>5} {length:>8} {latches:>7} {shifted:>7} {unknown:>7} {ones:>5} {tails[chain]:>4}  "
+              f"{'PASS' if passed else 'FAIL'}")
 
-    # Check the reset values that came out ahead of the patterns
-    ones = sum(int(values[2]) for values in measured.values())
-    unknown = sum(int(values[1]) for values in measured.values())
+    # Check every flop's reset value, one for each flop of the netlist
+    ones = sum(int(values[2]) for values in measured.values()) + tails.count("1")
+    unknown = sum(int(values[1]) for values in measured.values()) + tails.count("x") + tails.count("z")
+    shifted = sum(int(values[0]) for values in measured.values() if values[0].isdigit())
+    say(f"{shifted} flops shifted for {scan_flops} scan flops in the netlist")
     say(f"ahead of the patterns came {ones} ones for {set_flops} flops that set, "
         f"and {unknown} unknowns for {unreset_flops} flops without reset")
+    if shifted != scan_flops:
+        say("the chain lengths do not add up to the scan flops of the netlist")
+        failures += 1
     if ones != set_flops or unknown != unreset_flops:
         say("a flop's reset value did not come out as its reset pin says")
         failures += 1
