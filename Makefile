@@ -80,15 +80,23 @@ route: $(ROUTE_DB)
 final: $(FINAL_DB)
 layout: cts route final
 
-$(CTS_DB): $(PLACE_DB) $(SDC_FILE) flow/cts.tcl $(BACKEND_COMMON)
+$(CTS_DB): $(PLACE_DB) $(SDC_FILE) constraints/common.sdc constraints/shift.sdc flow/cts.tcl flow/shift_hold.tcl $(BACKEND_COMMON)
 	mkdir -p $(BUILD_DIR)/cts
 	$(call TIME,cts) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/cts.log
 	cat $(BUILD_DIR)/cts/time.txt
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/shift_hold.tcl 2>&1 | tee $(BUILD_DIR)/cts/shift_hold.log
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(BACKEND_COMMON)
-	mkdir -p $(BUILD_DIR)/route
+# Antenna rounds run in sessions of their own, which exit with 3 while work remains
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
+	mkdir -p $(BUILD_DIR)/route/reports
+	rm -f $(BUILD_DIR)/route/reports/antenna_round.txt $(BUILD_DIR)/route/reports/no_access_pins.txt $(BUILD_DIR)/route/antenna_eco.log
 	$(call TIME,route) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route/route.log
 	cat $(BUILD_DIR)/route/time.txt
+	for session in 1 2 3 4 5 6 7 8 9 10; do \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/antenna_eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/antenna_eco.log && exit 0; \
+	  [ $$? -eq 3 ] || exit 1; \
+	done; \
+	echo "antenna rounds did not finish in 10 sessions"; exit 1
 
 $(FINAL_DB): $(ROUTE_DB) flow/finish.tcl flow/gds.py flow/routed_image.py $(BACKEND_COMMON)
 	mkdir -p $(BUILD_DIR)/final

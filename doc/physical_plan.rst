@@ -217,6 +217,41 @@ west column's northern macro and the east column's northern corner, lie about
 is the bound that shapes that tree. The other three trees are local to their
 edge. In shift mode the same four trees carry scan_clk.
 
+The core_clk tree is built by script (flow/cts.tcl) rather than left to the
+tree builder, which treats the 71 clock gates as macro sinks, gives them a
+tree of their own and pads the ungated flops' tree to match them. That gave
+6.7 ns of insertion and 3.2 ns of skew at ss on run frozen-3. The script
+builds the tree in these steps:
+
+1. A clkbuf_16 is placed at the core_clk pin and held there while the tree
+   builder makes a tree over the ungated flops only.
+2. Every gate with nine or more flops gets a tree of its own below it. A gate
+   with fewer drives its flops directly.
+3. Each gate's own delay to its flops is measured. Gates whose own tree takes
+   more than 0.9 ns are fed from clkbuf_16 buffers beside the pin, which hang
+   on a root of their own, so that they do not load the pin.
+4. Each other gate, and a clkbuf_8 beside each SRAM clock pin, is hung on the
+   flop tree net whose arrival best matches the flop mean less its own delay,
+   within 250 um (400 um for an SRAM). A pin more than 100 um away is tapped
+   through a buffer beside the net.
+5. Early gated branches and early leaves of the flop tree are padded with
+   clock buffers or delay cells, and clock buffers left with more than
+   0.5 ns of slew are upsized.
+6. The root, the first two levels of the flop tree and the feed nets are
+   routed at double width and spacing on met3 and met4.
+
+rx_clk, host_clk and ring_clk are built by the tree builder and then delayed
+at their pins, with a clkbuf_8 driving each root and delay cells ahead of it,
+to the mean arrival of core_clk. In shift the tester drives all four pins
+together, and every scan flop is a port register of scan_en, so the four trees
+must arrive within the port skew limit of one mean. The other domains' port
+budgets count from their own mean arrival, so the added insertion costs them
+nothing in func.
+
+Hold and removal in shift are repaired in a session of their own with the
+shift SDC (flow/shift_hold.tcl), since the func SDC does not time the reset
+pins of the synchronizers, which the reset port reaches directly in shift.
+
 Reset trees
 -----------
 
