@@ -298,18 +298,38 @@ proc measure_hung {hung_pins flop_sinks label} {
 file delete -force $report_dir/hung_branches.rpt
 lassign [measure_hung $hung_pins $flop_sinks "Nearest leaf"] target own_delay
 
-# Feed the slowest gates from buffers beside the core_clk pin
+# Feed the slowest gates and the far SRAMs from buffers beside the core_clk pin
 # A gate whose own tree takes more than 0.9 ns needs its clock earlier than
-# any flop tree net near it offers. Up to four gates within 400 um share one
+# any flop tree net near it offers, and an SRAM more than 400 um from any
+# flop is reached late through the tree (0.9 ns after the flop mean when
+# tapped from the nearest net). Up to four of them within 400 um share one
 # clkbuf_16, and pads below make up the rest. The feed buffers hang on a
 # clkbuf_16 of their own at the pin, since on the pin's net they slowed the
 # whole flop tree by 0.4 ns.
 set feed_delay 0.9
-set feed_groups {}
+set far_sram 400000
+set feed_candidates {}
 foreach iterm $gate_pins {
-  if {[dict get $own_delay $iterm] < $feed_delay} {
-    continue
+  if {[dict get $own_delay $iterm] >= $feed_delay} {
+    lappend feed_candidates $iterm
   }
+}
+foreach iterm $sram_inputs {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  foreach sink $flop_sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $far_sram} {
+    lappend feed_candidates $iterm
+  }
+}
+set feed_groups {}
+foreach iterm $feed_candidates {
   lassign [[$iterm getInst] getLocation] x y
   set placed 0
   for {set index 0} {$index < [llength $feed_groups]} {incr index} {
@@ -351,7 +371,7 @@ foreach group $feed_groups {
   incr index
 }
 global_connect
-puts "Fed [llength $feed_pins] gates from $index buffers at the pin"
+puts "Fed [llength $feed_pins] gates and SRAMs from $index buffers at the pin"
 
 # Move each other hung pin to the flop tree net whose arrival suits it
 # The pins are first taken off the nets they were measured on. The pin needs the flop mean less its own delay. A net within 250 um is
@@ -525,7 +545,8 @@ foreach net $flop_tree_nets {
 puts "Padded $leaf_pads early flop leaves"
 
 # Buffer long clock wires left by hanging
-repair_clock_nets
+# The default length left the feed nets to the far SRAMs with 0.86 ns of slew.
+repair_clock_nets -max_wire_length 800
 update_arrivals
 
 # Upsize clock buffers whose output slew is over 0.5 ns
