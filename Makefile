@@ -70,13 +70,15 @@ ci:
 # Back end: clock trees, routing and final views
 CTS_DB = $(BUILD_DIR)/cts/$(DESIGN).odb
 ROUTE_DB = $(BUILD_DIR)/route/$(DESIGN).odb
+ECO_STAMP = $(BUILD_DIR)/route/eco.stamp
 FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 BACKEND_COMMON = flow/config.tcl flow/corners.tcl
 
-.PHONY: cts route final layout clock-report
+.PHONY: cts route eco final layout clock-report
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_STAMP)
 final: $(FINAL_DB)
 layout: cts route final
 
@@ -98,7 +100,23 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
 	done; \
 	echo "antenna rounds did not finish in 10 sessions"; exit 1
 
-$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl flow/gds.py flow/routed_image.py $(BACKEND_COMMON)
+# Repair on the extracted routes, then antenna rounds again for the rerouted nets
+$(ECO_STAMP): $(ROUTE_DB) flow/eco.tcl flow/extract.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
+	rm -f $(BUILD_DIR)/route/reports/eco_no_access_pins.txt $(BUILD_DIR)/route/reports/antenna_round.txt \
+	  $(BUILD_DIR)/route/reports/no_access_pins.txt $(BUILD_DIR)/route/eco.log
+	for session in 1 2 3 4 5 6; do \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/eco.log && exit 0; \
+	  [ $$? -eq 3 ] || exit 1; \
+	done; \
+	echo "the repair did not finish in 6 sessions"; exit 1
+	for session in 1 2 3 4 5 6 7 8 9 10; do \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/antenna_eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/eco.log && exit 0; \
+	  [ $$? -eq 3 ] || exit 1; \
+	done; \
+	echo "antenna rounds did not finish in 10 sessions"; exit 1
+	touch $@
+
+$(FINAL_DB): $(ECO_STAMP) flow/finish.tcl flow/gds.py flow/routed_image.py $(BACKEND_COMMON)
 	mkdir -p $(BUILD_DIR)/final
 	$(call TIME,final) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/finish.log
 	cat $(BUILD_DIR)/final/time.txt

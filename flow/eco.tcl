@@ -1,0 +1,239 @@
+# fec_decoder repair on the routed wires
+
+source flow/config.tcl
+set out_dir $build_dir/route
+set report_dir $out_dir/reports
+set_thread_count $thread_count
+set pins_file $report_dir/eco_no_access_pins.txt
+
+# Free the wires of nets on pins left without access, in a new session
+# Routing again in the session that stopped on DRT-1231 keeps that attempt's
+# shorts, so the repaired database is read again here.
+if {[file exists $pins_file]} {
+  read_db $out_dir/$design_name.eco.odb
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set block [ord::get_db_block]
+  set channel [open $pins_file]
+  foreach pin_name [split [string trim [read $channel]] "\n"] {
+    set slash [string last "/" $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "Freeing the wires of [$net getName] for $pin_name"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $channel
+} else {
+  read_db $out_dir/$design_name.odb
+  source flow/corners.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_dont_use $dont_use_cells
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+  set block [ord::get_db_block]
+
+  # Extract the routed wires at both corners, each in a session of its own
+  set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set ::env(EXTRACT_DB) $out_dir/$design_name.odb
+  foreach {corner rules} [list $corner_slow max $corner_fast min] {
+    set ::env(EXTRACT_CORNER) $corner
+    set ::env(EXTRACT_RULES) $rcx_dir/rules.openrcx.sky130A.$rules.calibre
+    puts [exec $openroad -no_init -no_splash -threads $thread_count -exit flow/extract.tcl 2>@1]
+  }
+  set_flow_parasitics
+  set ::clock_tree_built 1
+  read_flow_sdc
+  foreach corner [list $corner_slow $corner_fast] {
+    read_spef -corner $corner $out_dir/$corner.spef
+  }
+  report_corner_slack $report_dir/slack.rpt routed
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_routed.rpt
+
+  # Note each cell's master and place
+  remove_fillers
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Repair on the extracted wires
+  # Diodes and detours of the routes left about 1,200 pins over the slew limit
+  # on the first tree of this flow, and setup 0.3 ns short at ss.
+  global_route -start_incremental
+
+  # Sharpen slow clock edges at register pins
+  # Register clock pins must see at most 150 ps at typical. The tree and the
+  # hung gates leave some register pins on long upper-level nets, so pins
+  # within 100 um of each other on one net whose slew at ss is over 0.2 ns
+  # get a clkbuf_4 of their own.
+  set sharpen_slew 0.2
+  set slow_pins {}
+  foreach inst [$block getInsts] {
+    if {![regexp {__(sdf|df|dlxtn|sdlclkp|dlclkp)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin_name {CLK GATE_N} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[get_property [get_pins [$iterm getName /]] slew_max] > $sharpen_slew} {
+        dict lappend slow_pins [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set sharpen_index 0
+  dict for {net_name iterms} $slow_pins {
+    set groups {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [[[lindex $groups $index 0] getInst] getLocation] first_x first_y
+        if {[llength [lindex $groups $index]] < 8 && abs($first_x - $x) + abs($first_y - $y) < 100000} {
+          lset groups $index [concat [lindex $groups $index] [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $iterm]
+      }
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+        -load_pins [get_pins [lmap iterm $group {$iterm getName /}]] \
+        -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+        -buffer_name clkbuf_sharp_${sharpen_index} -net_name clknet_sharp_${sharpen_index}
+      incr sharpen_index
+    }
+  }
+  puts "Sharpened the clock edge of [llength [concat {*}[dict values $slow_pins]]] register pins with $sharpen_index buffers"
+
+  # Upsize the drivers of nets over the slew limit, and size for setup
+  # Buffers that a repair adds make nets without extracted parasitics, which
+  # the resizer times by wire-load models. Placed so, a clkbuf_1 drove 0.3 pF
+  # with 5.4 ns of slew on a trial of this repair. Only drive strengths change
+  # here, so every net keeps its extracted wires.
+  set sizes {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [$master getName] -> family size] &&
+          [lsearch -exact $dont_use_cells [$master getName]] < 0} {
+        dict lappend sizes $family $size
+      }
+    }
+  }
+  set upsize_slew 0.65
+  for {set round 0} {$round < 5} {incr round} {
+    set upsized 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+        set slew [get_property [get_pins [$iterm getName /]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$driver eq "" || $worst <= $upsize_slew ||
+          ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$driver getMaster] getName] -> family size]} {
+        continue
+      }
+      set next_size ""
+      foreach other [dict get $sizes $family] {
+        if {$other > $size && ($next_size eq "" || $other < $next_size)} {
+          set next_size $other
+        }
+      }
+      if {$next_size ne ""} {
+        $driver swapMaster [[ord::get_db] findMaster ${family}_$next_size]
+        incr upsized
+      }
+    }
+    puts "Upsized $upsized drivers of nets over $upsize_slew ns of slew"
+    if {$upsized == 0} {
+      break
+    }
+  }
+  repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
+  detailed_placement -max_displacement $max_displacement
+
+  # Free the wires of every net on a new, resized or moved cell
+  set freed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $freed [$net getName]]} {
+        dict set freed [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  puts "Freed the wires of [dict size $freed] nets on changed cells"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  global_connect
+  write_db $out_dir/$design_name.eco.odb
+}
+
+# Route the changed nets in detail
+# Exit code 3 asks make for another session.
+set drc_report $report_dir/drc_eco.rpt
+set route_text ""
+if {[catch {tee -variable route_text [list detailed_route -output_drc $drc_report -verbose 1 \
+    -droute_end_iter 16]} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_text]
+  if {$pins eq ""} {
+    error $message
+  }
+  set channel [open $pins_file a]
+  foreach {match pin_name} $pins {
+    puts $channel $pin_name
+  }
+  close $channel
+  puts "Detailed routing stopped on pins without access; routing again in a new session"
+  exit 3
+}
+file delete $pins_file $out_dir/$design_name.eco.odb
+
+# Fill the empty sites
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement_eco.rpt
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "Detailed route violations after the repair: $violations"
+
+# Save
+write_db $out_dir/$design_name.odb
+write_def $out_dir/$design_name.def
