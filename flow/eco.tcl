@@ -172,7 +172,11 @@ if {[file exists $pins_file]} {
     }
   }
   repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
+
+  # Repair hold with margin over the new routes
+  # The upsized drivers and rerouted nets left scan inputs 30 ps short of hold
+  # at ff after the repair with a margin of 20 ps.
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 1
   detailed_placement -max_displacement $max_displacement
 
   # Free the wires of every net on a new, resized or moved cell
