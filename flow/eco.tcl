@@ -110,11 +110,22 @@ if {[file exists $pins_file]} {
         incr sum_y $y
       }
       set count [llength $group]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
-        -load_pins [get_pins [lmap iterm $group {$iterm getName /}]] \
+      set load_pins [lmap iterm $group {get_pins [$iterm getName /]}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $load_pins \
         -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
         -buffer_name clkbuf_sharp_${sharpen_index} -net_name clknet_sharp_${sharpen_index}
       incr sharpen_index
+    }
+  }
+
+  # Check that every slow pin moved to a buffer of its own
+  # A list of pin names with escaped brackets once matched nothing, and the
+  # buffers went in without loads behind a warning only.
+  dict for {net_name iterms} $slow_pins {
+    foreach iterm $iterms {
+      if {[[$iterm getNet] getName] eq $net_name} {
+        error "eco: [$iterm getName /] is still on $net_name after sharpening"
+      }
     }
   }
   puts "Sharpened the clock edge of [llength [concat {*}[dict values $slow_pins]]] register pins with $sharpen_index buffers"
