@@ -18,6 +18,9 @@ backend-1  none     route [2]  -1.27     -2.43     -0.16      1,456     35,574  
 frozen-1   7dbeb8b  route [3]  -3.81     -4042     -0.07      901       99,470  64,622 cells, 50.1%
 frozen-2   d4e1c2d  route [4]  -0.65     -108.8    +0.04      73        0       from 0.4 density
 frozen-3   28eb35d  route [5]  -0.65     -61.4     +0.07      0         --      cells padded
+full-1     777eb55  route [6]  -0.34     -20.4     +0.03      0         0       scripted tree
+full-2     f9f3f14  final [7]  -0.045    -0.045    -0.032     --        0       repair on the routes
+full-3     44b8524  final [7]  +0.110    0.00      +0.081     --        0       52% final
 =========  =======  =========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -38,7 +41,14 @@ converged to no violation; antenna repair after it stopped the router
 [5] Cells padded by two sites in placement; the final figures of this run are
 in ``first_full_pass.rst``.
 
-Records: ``first_full_pass.rst`` (frozen-1 to frozen-3), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[6] ``make signoff`` from a clean checkout with the scripted core_clk tree;
+global-route figures, hold at ff_n40C_1v95.
+
+[7] Extracted figures of the final views at ss_100C_1v60, hold at
+ff_n40C_1v95. full-2 and full-3 reuse full-1's tree and routing; the
+sign-off figures of all three are in ``second_full_pass.rst``.
+
+Records: ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-3), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

@@ -9,13 +9,19 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 67,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Routed layout (run frozen-3, commit 28eb35d)](runs/frozen_layout.png)
+![Routed layout (run full-3, commit 44b8524)](runs/full_layout.png)
 
 The design is not signed off. The RTL is frozen (see below), and the frozen
-netlist has been taken through scan, clock trees, routing, GDS and one full
-sign-off run (run frozen-3). The misses of that run are listed in
-`signoff/pending` with their figures and causes, and `runs/first_full_pass.rst`
-records how the run was reached.
+netlist has been taken through scan, clock trees, routing, a repair on the
+extracted routes, GDS and the whole sign-off. One `make signoff` from a clean
+checkout (run full-1, commit 777eb55) gave SIGNOFF FAIL with every real miss
+on the pending list. The repair stage was then added and rerun on full-1's
+routes (runs full-2 and full-3). Run full-3 meets setup and hold in both
+modes at every corner, and its open items are the clock-pin slew at typical
+on 22 pins, 94 signal pins over the slew limit, one SRAM output over its
+capacitance limit, and the core_clk skew and insertion targets.
+`signoff/pending` lists them with their figures and causes, and
+`runs/second_full_pass.rst` records the three runs.
 
 ## RTL freeze
 
@@ -32,49 +38,52 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-Figures from the sign-off run of frozen-3 (`make signoff`'s script on the
-database of commit 28eb35d; see `runs/first_full_pass.rst`), unless the row
-names another run.
+Figures from run full-3 (commit 44b8524: `make signoff` in the checkout of
+full-1 with the tree and routing stages of full-1 reused, see
+`runs/second_full_pass.rst`), unless the row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, func, ss | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | -0.301 ns, 58 endpoints (core_clk) | frozen-3, 28eb35d | open |
-| Hold, func, ss / ff | 0 ns | +0.255 / +0.058 ns | frozen-3, 28eb35d | met |
-| Setup and hold, shift | 0 ns at 40 ns | setup +12.95 ns; hold -2.84 ns on m_axis outputs, -0.56 ns from scan_in | frozen-3, 28eb35d | open |
-| Recovery and removal | 0 ns | func met; removal in shift -1.12 ns at ss | frozen-3, 28eb35d | open |
-| Clock skew per domain | 0.6 ns | core 3.19 ns at ss; rx 0.22, host 0.04, ring 0.12 ns | frozen-3, 28eb35d | open |
-| Insertion delay | 3.5 ns core, 4.0 ns others | core 6.68 ns at ss; rx 2.24, host 1.04, ring 1.74 ns | frozen-3, 28eb35d | open |
-| rx input hold from the clock pin | 0 ns | met at ss and ff (repaired in the tree stage) | frozen-3, 28eb35d | met |
-| Slew, capacitance, fanout | Liberty and 0.75 ns | 1,522 slew and 13 capacitance misses at ss | frozen-3, 28eb35d | open |
-| Utilization, aspect | 48%, 1.6:1 | 48% at the outline; 50.8% placed, 51.4% final; 1.60 | frozen-3, 28eb35d | met at placement |
-| Routing | no violation, met1 to met5 | 0 router violations, 6.04 m of wire | frozen-3, 28eb35d | met |
-| Antennas | no violation | 270 nets | frozen-3, 28eb35d | open |
-| DRC and LVS | no error | 0 DRC errors, LVS clean | frozen-3, 28eb35d | met |
-| Static IR drop | 3% per rail | 0.30% (5.4 mV) at 132.8 mW, fed at the met5 strap ends | frozen-3, 28eb35d | met |
-| Clock-domain crossings | every crossing listed and structured | two synchronizer first stages feed a scan lockup latch | frozen-3, 28eb35d | open |
-| Gate simulation, equivalence | all runs on both netlists | pass | frozen-3, 28eb35d | met |
-| Scan shift (own script) | twelve chains shift | lengths 849 and 850, patterns intact; one unknown count off by one | frozen-3, 28eb35d | open |
-| Four-state run (own script) | no unknown control output | pass | frozen-3, 28eb35d | met |
-| Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | frozen-3, 28eb35d | met on RTL and netlists |
-| Throughput | at most 100 core cycles a packet | 79.95 (workload) | frozen-3, 28eb35d | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | frozen-3, 28eb35d | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | frozen-3, 28eb35d | met |
-| Size | about 36,000 cells, at most 72,000 | 64,612 cells | frozen-3, 28eb35d | within the ceiling |
-| Macro area | at least 2,601,500 um2 | 2,601,589 um2 | frozen-3, 28eb35d | met |
+| Setup, func, ss | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.110 ns (core_clk); tt +2.58, ff +3.57 ns | full-3, 44b8524 | met |
+| Hold, func and shift, ss / ff | 0 ns | +0.233 / +0.081 ns in func, +0.432 / +0.081 ns in shift | full-3, 44b8524 | met |
+| Setup, shift | 0 ns at 40 ns | +13.17 ns at ss | full-3, 44b8524 | met |
+| Recovery and removal | 0 ns | met in both modes | full-3, 44b8524 | met |
+| Port skew | 3% of the period or 500 ps of the mean, per mode | within every limit in func; 0.85 ns in shift at ss against 1.2 ns | full-3, 44b8524 | met |
+| Clock skew per domain | 0.6 ns | core 1.57 ns at ss (0.58 at ff); rx 0.13, host 0.04, ring 0.10 ns | full-1, 777eb55 | open (core_clk at ss) |
+| Insertion delay | 3.5 ns core, 4.0 ns others | core 4.28 ns at ss; rx 3.51, host 3.27, ring 3.43 ns | full-1, 777eb55 | open (core_clk at ss) |
+| Clock-pin slew at tt | 150 ps | 272 ps on 22 pins | full-3, 44b8524 | open |
+| rx input hold from the clock pin | 0 ns | met at ss and ff | full-3, 44b8524 | met |
+| Slew, capacitance, fanout | Liberty and 0.75 ns | 94 slew pins at ss (worst 1.21 ns); one SRAM output at 28.4 fF against 27.6 fF | full-3, 44b8524 | open |
+| Utilization, aspect | 48%, 1.6:1 | 48% at the outline; 50.8% placed, 52% final; 1.60 | full-1, 777eb55 | met |
+| Routing | no violation, met1 to met5 | 0 router violations, 6.07 m of wire | full-3, 44b8524 | met |
+| Antennas | no violation | 0 nets | full-3, 44b8524 | met |
+| DRC and LVS | no error | 0 DRC errors, LVS clean | full-3, 44b8524 | met |
+| Static IR drop | 3% per rail | 0.30% (5.4 mV) at 136.8 mW, fed at the met5 strap ends | full-3, 44b8524 | met |
+| Clock-domain crossings | every crossing listed and structured | pass; synchronizers kept whole in the scan chains | full-3, 44b8524 | met |
+| Gate simulation, equivalence | all runs on both netlists | pass | full-3, 44b8524 | met |
+| Scan shift (own script) | twelve chains shift | 849 and 850 flops, patterns intact, 816 unknowns for 816 flops without reset | full-3, 44b8524 | met |
+| Four-state run (own script) | no unknown control output | pass | full-3, 44b8524 | met |
+| Outline (own script) | frozen outline, macros as planned | pass, 52% on the final database | full-3, 44b8524 | met |
+| Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | full-3, 44b8524 | met on RTL and netlists |
+| Throughput | at most 100 core cycles a packet | 79.95 (workload) | full-3, 44b8524 | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | full-3, 44b8524 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | full-3, 44b8524 | met |
+| Size | about 36,000 cells, at most 72,000 | 64,612 cells | full-3, 44b8524 | within the ceiling |
+| Macro area | at least 2,601,500 um2 | 2,601,589 um2 | full-3, 44b8524 | met |
 
-The misses and their causes are listed in `signoff/pending`. The main one is
-the core_clk tree: the tree builder gives the 71 clock gates a tree of their
-own and pads the free flops' tree to match, which sets the skew, the setup
-miss, the clock slew and the shift-mode port skew and hold. The next step is a
-scripted core_clk tree with a root buffer fixed at the pin and the gates hung
-where their own delay is balanced, which a trial on an earlier placement took
-to 1.47 ns of skew and 3.63 ns of insertion.
+The core_clk tree is built by script (`doc/physical_plan.rst`, section Clock
+trees). It halved the skew and took 2.4 ns off the insertion of the stock
+tree, but the SRAM clock buffers and the smallest gates still arrive up to
+0.7 ns after the flop mean at ss. The repair stage after routing sizes cells
+only, so that every net keeps its extracted wires, and leaves the nets that
+need a buffer. Its clock buffers for slow register clock pins went in
+without loads in full-3; the fix (commit f837624) moved all 119 pins on
+full-3's database but has not been through a full run yet.
 
-The sign-off run was made on databases built stage by stage from the commits
-that the run table names (placement from 28eb35d's flow), not by one
-`make signoff` from a clean checkout. Its SDC gave the rx pin entry only a
-hold role, and its SDC check failed; the committed SDC gives that entry a
-16 ns maximum, and the SDC check passes on the same views.
+Run full-1 is the one `make signoff` from a clean checkout. Runs full-2 and
+full-3 reuse its tree and routing stages (`make -o` on their databases), since
+the only change upstream of the repair stage, the rx pin entry's maximum in
+the func SDC, binds no path in them.
 
 Slack on the SRAM read paths rests on the macros' typical-only timing view,
 which sign-off derates by 10%, so those figures are estimates. runs/ holds
@@ -93,7 +102,7 @@ the databases before you start.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the early sign-off run and the floorplan and scan check |
-| `make synth floorplan scan place cts route final` | the flow stage by stage, each saving its database under `build/` |
+| `make synth floorplan scan place cts route eco final` | the flow stage by stage, each saving its database under `build/` (`eco` is the repair on the extracted routes) |
 | `make signoff` | builds every stage to GDS, then runs `signoff run signoff/fec_decoder.toml` and the project's own scripts (`scripts/signoff_all`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `signoff run signoff/fec_decoder.toml --only design,bench` | the testbench's twelve runs on the RTL |
