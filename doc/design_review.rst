@@ -161,7 +161,7 @@ Findings
      - placed timing report at ss with scan flops, clock gates, OCV and
        uncertainty, SRAM read paths and degree loop reported by name
        (estimates: typical-only SRAM view)
-     - +0.11 ns (full-3, estimate)
+     - +0.16 ns (full-4, estimate)
 
 Second review
 -------------
@@ -203,7 +203,7 @@ check, which was run on the design as it stood.
        tree's propagated delay, and hold is repaired with delay cells on the
        inputs. At ss the placed tree gave -0.43 ns before repair.
      - func SDC, hold at ss and ff in the clock-tree stage and at sign-off
-     - pass (full-3)
+     - pass (full-4)
    * - R15
      - The source-to-slot tables are swapped when a block decodes, while the
        output unit still reads the previous block under a stalled

@@ -21,6 +21,7 @@ frozen-3   28eb35d  route [5]  -0.65     -61.4     +0.07      0         --      
 full-1     777eb55  route [6]  -0.34     -20.4     +0.03      0         0       scripted tree
 full-2     f9f3f14  final [7]  -0.045    -0.045    -0.032     --        0       repair on the routes
 full-3     44b8524  final [7]  +0.110    0.00      +0.081     --        0       52% final
+full-4     f837624  final [7]  +0.159    0.00      +0.061     --        0       SIGNOFF OPEN
 =========  =======  =========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -45,10 +46,10 @@ in ``first_full_pass.rst``.
 global-route figures, hold at ff_n40C_1v95.
 
 [7] Extracted figures of the final views at ss_100C_1v60, hold at
-ff_n40C_1v95. full-2 and full-3 reuse full-1's tree and routing; the
-sign-off figures of all three are in ``second_full_pass.rst``.
+ff_n40C_1v95. full-2 to full-4 reuse full-1's tree and routing; the
+sign-off figures of all four are in ``second_full_pass.rst``.
 
-Records: ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-3), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+Records: ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

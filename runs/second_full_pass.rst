@@ -1,7 +1,7 @@
 Second full pass
 ================
 
-Runs full-1 and full-2 take the frozen netlist through the scripted core_clk
+Runs full-1 to full-4 take the frozen netlist through the scripted core_clk
 tree, shift-mode hold repair, antenna rounds on the routed database and, in
 full-2, a repair on the extracted routes. Timing is at ss_100C_1v60 and
 ff_n40C_1v95 with 5% OCV (10% on the SRAMs, whose timing view is typical
@@ -193,9 +193,37 @@ nothing, and only a warning (RSZ-3015) said so: 5 of 41 buffers got a load.
 Commit f837624 passes the pins as objects and stops the stage if a pin is
 left on its net. On full-3's final database with its extracted parasitics it
 moved all 119 pins and left none over 0.2 ns at ss (placement estimate for
-the new nets), but it has not been through a full run.
+the new nets).
+
+Sign-off of full-4
+------------------
+
+Run full-4 is commit f837624 pulled into the checkout of full-3, with the
+same ``make -o`` command, so the repair stage ran once more on full-3's
+routes. It gave 119 register clock pins 41 buffers, upsized 31 drivers, and
+one antenna round cleared 4 nets. Sign-off took 1,825 s::
+
+    SIGNOFF OPEN fec_decoder (not signed off): 27 passed; open: clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+=========================  ==================================================
+Item                       full-4
+=========================  ==================================================
+setup, func, ss / ff       +0.159 / +3.58 ns
+hold, func, ss / ff        +0.233 / +0.061 ns
+setup and hold, shift, ss  +13.18 / +0.423 ns
+port skew, shift, ss       0.79 ns against 1.2 ns
+clock-pin slew, tt         157 ps against 150 ps on 24 pins (open)
+slew pins over 0.75 ns     94 at ss, worst 1.21 ns (open)
+SRAM output capacitance    28.4 fF against 27.6 fF (open)
+power, static drop         136.9 mW, 0.30%
+=========================  ==================================================
+
+The own scripts on full-4: scan shift, four-state run and outline passed;
+the clock report failed on core_clk at ss (1.427 ns skew, 4.449 ns
+insertion; 0.513 and 1.613 ns at ff, which meet the targets).
 
 Not done in this pass: the core_clk skew and insertion targets, buffering
-of the last long nets over the slew limit and the SRAM output, a full run of
-the fixed clock buffers, and a rebuild of the tree and routing stages on the
-commits of full-2 and full-3 themselves.
+of the last long nets over the slew limit and the SRAM output, clock buffers
+that bring the last 24 clock pins under 150 ps, and a rebuild of the tree
+and routing stages on the commits of full-2 to full-4 themselves.

@@ -9,19 +9,20 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 67,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Routed layout (run full-3, commit 44b8524)](runs/full_layout.png)
+![Routed layout (run full-4, commit f837624)](runs/full_layout.png)
 
 The design is not signed off. The RTL is frozen (see below), and the frozen
 netlist has been taken through scan, clock trees, routing, a repair on the
 extracted routes, GDS and the whole sign-off. One `make signoff` from a clean
 checkout (run full-1, commit 777eb55) gave SIGNOFF FAIL with every real miss
 on the pending list. The repair stage was then added and rerun on full-1's
-routes (runs full-2 and full-3). Run full-3 meets setup and hold in both
-modes at every corner, and its open items are the clock-pin slew at typical
-on 22 pins, 94 signal pins over the slew limit, one SRAM output over its
-capacitance limit, and the core_clk skew and insertion targets.
-`signoff/pending` lists them with their figures and causes, and
-`runs/second_full_pass.rst` records the three runs.
+routes (runs full-2 to full-4). Run full-4 (commit f837624) gives SIGNOFF
+OPEN, 27 checks passed: it meets setup and hold in both modes at every
+corner, and its open items are the clock-pin slew at typical (157 ps on 24
+pins against 150 ps), 94 signal pins over the slew limit, one SRAM output
+over its capacitance limit, and the core_clk skew and insertion targets of
+the project's clock report. `signoff/pending` lists them with their figures
+and causes, and `runs/second_full_pass.rst` records the four runs.
 
 ## RTL freeze
 
@@ -38,50 +39,51 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-Figures from run full-3 (commit 44b8524: `make signoff` in the checkout of
+Figures from run full-4 (commit f837624: `make signoff` in the checkout of
 full-1 with the tree and routing stages of full-1 reused, see
 `runs/second_full_pass.rst`), unless the row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, func, ss | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.110 ns (core_clk); tt +2.58, ff +3.57 ns | full-3, 44b8524 | met |
-| Hold, func and shift, ss / ff | 0 ns | +0.233 / +0.081 ns in func, +0.432 / +0.081 ns in shift | full-3, 44b8524 | met |
-| Setup, shift | 0 ns at 40 ns | +13.17 ns at ss | full-3, 44b8524 | met |
-| Recovery and removal | 0 ns | met in both modes | full-3, 44b8524 | met |
-| Port skew | 3% of the period or 500 ps of the mean, per mode | within every limit in func; 0.85 ns in shift at ss against 1.2 ns | full-3, 44b8524 | met |
-| Clock skew per domain | 0.6 ns | core 1.57 ns at ss (0.58 at ff); rx 0.13, host 0.04, ring 0.10 ns | full-1, 777eb55 | open (core_clk at ss) |
-| Insertion delay | 3.5 ns core, 4.0 ns others | core 4.28 ns at ss; rx 3.51, host 3.27, ring 3.43 ns | full-1, 777eb55 | open (core_clk at ss) |
-| Clock-pin slew at tt | 150 ps | 272 ps on 22 pins | full-3, 44b8524 | open |
-| rx input hold from the clock pin | 0 ns | met at ss and ff | full-3, 44b8524 | met |
-| Slew, capacitance, fanout | Liberty and 0.75 ns | 94 slew pins at ss (worst 1.21 ns); one SRAM output at 28.4 fF against 27.6 fF | full-3, 44b8524 | open |
+| Setup, func, ss | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.159 ns (core_clk); ff +3.58 ns | full-4, f837624 | met |
+| Hold, func and shift, ss / ff | 0 ns | +0.233 / +0.061 ns in func, +0.423 / +0.061 ns in shift | full-4, f837624 | met |
+| Setup, shift | 0 ns at 40 ns | +13.18 ns at ss | full-4, f837624 | met |
+| Recovery and removal | 0 ns | met in both modes | full-4, f837624 | met |
+| Port skew | 3% of the period or 500 ps of the mean, per mode | within every limit in func; 0.79 ns in shift at ss against 1.2 ns | full-4, f837624 | met |
+| Clock skew per domain | 0.6 ns | core 1.43 ns at ss (0.51 at ff); rx 0.13, host 0.04, ring 0.10 ns (full-1) | full-4, f837624 | open (core_clk at ss) |
+| Insertion delay | 3.5 ns core, 4.0 ns others | core 4.45 ns at ss; rx 3.51, host 3.27, ring 3.43 ns (full-1) | full-4, f837624 | open (core_clk at ss) |
+| Clock-pin slew at tt | 150 ps | 157 ps on 24 pins | full-4, f837624 | open |
+| rx input hold from the clock pin | 0 ns | met at ss and ff | full-4, f837624 | met |
+| Slew, capacitance, fanout | Liberty and 0.75 ns | 94 slew pins at ss (worst 1.21 ns); one SRAM output at 28.4 fF against 27.6 fF | full-4, f837624 | open |
 | Utilization, aspect | 48%, 1.6:1 | 48% at the outline; 50.8% placed, 52% final; 1.60 | full-1, 777eb55 | met |
-| Routing | no violation, met1 to met5 | 0 router violations, 6.07 m of wire | full-3, 44b8524 | met |
-| Antennas | no violation | 0 nets | full-3, 44b8524 | met |
-| DRC and LVS | no error | 0 DRC errors, LVS clean | full-3, 44b8524 | met |
-| Static IR drop | 3% per rail | 0.30% (5.4 mV) at 136.8 mW, fed at the met5 strap ends | full-3, 44b8524 | met |
-| Clock-domain crossings | every crossing listed and structured | pass; synchronizers kept whole in the scan chains | full-3, 44b8524 | met |
-| Gate simulation, equivalence | all runs on both netlists | pass | full-3, 44b8524 | met |
-| Scan shift (own script) | twelve chains shift | 849 and 850 flops, patterns intact, 816 unknowns for 816 flops without reset | full-3, 44b8524 | met |
-| Four-state run (own script) | no unknown control output | pass | full-3, 44b8524 | met |
-| Outline (own script) | frozen outline, macros as planned | pass, 52% on the final database | full-3, 44b8524 | met |
-| Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | full-3, 44b8524 | met on RTL and netlists |
-| Throughput | at most 100 core cycles a packet | 79.95 (workload) | full-3, 44b8524 | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | full-3, 44b8524 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | full-3, 44b8524 | met |
-| Size | about 36,000 cells, at most 72,000 | 64,612 cells | full-3, 44b8524 | within the ceiling |
-| Macro area | at least 2,601,500 um2 | 2,601,589 um2 | full-3, 44b8524 | met |
+| Routing | no violation, met1 to met5 | 0 router violations, 6.07 m of wire | full-4, f837624 | met |
+| Antennas | no violation | 0 nets | full-4, f837624 | met |
+| DRC and LVS | no error | 0 DRC errors, LVS clean | full-4, f837624 | met |
+| Static IR drop | 3% per rail | 0.30% (5.4 mV) at 136.9 mW, fed at the met5 strap ends | full-4, f837624 | met |
+| Clock-domain crossings | every crossing listed and structured | pass; synchronizers kept whole in the scan chains | full-4, f837624 | met |
+| Gate simulation, equivalence | all runs on both netlists | pass | full-4, f837624 | met |
+| Scan shift (own script) | twelve chains shift | 849 and 850 flops, patterns intact, 816 unknowns for 816 flops without reset | full-4, f837624 | met |
+| Four-state run (own script) | no unknown control output | pass | full-4, f837624 | met |
+| Outline (own script) | frozen outline, macros as planned | pass, 52% on the final database | full-4, f837624 | met |
+| Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | full-4, f837624 | met on RTL and netlists |
+| Throughput | at most 100 core cycles a packet | 79.95 (workload) | full-4, f837624 | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | full-4, f837624 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | full-4, f837624 | met |
+| Size | about 36,000 cells, at most 72,000 | 64,612 cells | full-4, f837624 | within the ceiling |
+| Macro area | at least 2,601,500 um2 | 2,601,589 um2 | full-4, f837624 | met |
 
 The core_clk tree is built by script (`doc/physical_plan.rst`, section Clock
 trees). It halved the skew and took 2.4 ns off the insertion of the stock
 tree, but the SRAM clock buffers and the smallest gates still arrive up to
 0.7 ns after the flop mean at ss. The repair stage after routing sizes cells
 only, so that every net keeps its extracted wires, and leaves the nets that
-need a buffer. Its clock buffers for slow register clock pins went in
-without loads in full-3; the fix (commit f837624) moved all 119 pins on
-full-3's database but has not been through a full run yet.
+need a buffer. It gives register clock pins over 0.2 ns of slew at ss a clock
+buffer of their own, which took the worst clock-pin slew at typical from
+272 ps (full-3, whose buffers went in without loads) to 157 ps; 24 pins stay
+just over 150 ps.
 
-Run full-1 is the one `make signoff` from a clean checkout. Runs full-2 and
-full-3 reuse its tree and routing stages (`make -o` on their databases), since
+Run full-1 is the one `make signoff` from a clean checkout. Runs full-2 to
+full-4 reuse its tree and routing stages (`make -o` on their databases), since
 the only change upstream of the repair stage, the rx pin entry's maximum in
 the func SDC, binds no path in them.
 
