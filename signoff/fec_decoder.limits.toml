@@ -104,3 +104,9 @@ max = 100
 [[goal]]
 figure = "macro_area_um2"
 min = 2601500
+
+# the outline fixed at RTL freeze: 48% utilization (cells, taps and macros)
+# at 1.6:1 on the frozen netlist, a die of 3,319.12 x 2,081.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 6909612
