@@ -51,9 +51,59 @@ run_global_route global_route
 set overflow [route_overflow global_route]
 puts "Global route overflow: $overflow"
 
-# Report timing on the global routes
+# Report timing and electrical limits on the global routes
 estimate_parasitics -global_routing
 report_corner_slack $report_dir/slack.rpt global_route
+report_check_types -scenes $corner_slow -max_slew -max_capacitance -violators > $report_dir/electrical_global_route.rpt
+
+# Buffer and legalize on the global routes
+# Unchanged cells are locked around legalization, so that only new and
+# resized cells move and the incremental route takes only their nets again.
+proc buffer_on_global_routes {label} {
+  set block [ord::get_db_block]
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $::route_hold_margin
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $::max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Added [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells on the global routes ($label)"
+
+  tee -file $::report_dir/global_route_$label.log \
+    [list global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $::report_dir/congestion_$label.rpt]
+  estimate_parasitics -global_routing
+  report_corner_slack $::report_dir/slack.rpt $label
+  report_check_types -scenes $::corner_slow -max_slew -max_capacitance -violators > $::report_dir/electrical_$label.rpt
+  return [route_overflow global_route_$label]
+}
+
+# Buffer long nets
+# The repair after extraction only resizes drivers, which left 94 pins over
+# the 0.75 ns slew limit at ss and an SRAM output over its 27.6 fF on run
+# full-4. The margins leave room for the detours of detailed routing.
+set slew_margin 20
+set cap_margin 20
+set route_hold_margin 0.05
+set overflow [expr {max($overflow, [buffer_on_global_routes buffered])}]
 
 # Repair what the routes broke, then route the changed nets again
 # On run frozen-2 a repair on the global routes made no move on 608 setup
@@ -89,11 +139,13 @@ if {$overflow > $overflow_limit} {
 }
 
 # Repair antennas on the global routes
-# Diodes go in first and jumpers only where diodes fall short, as on the SRAM
-# inputs. On run frozen-3, 75 of the 983 nets given jumpers broke the rule
-# again because detailed routing did not keep the jump, while a diode holds
-# whatever path the wire takes.
+# Jumpers go in first, so that long nets climb to a higher layer rather than
+# carry diodes, whose load broke the slew limit at ss. Trial route-gr1 needed
+# 5,007 diodes with diodes first, and 2,335 after 1,707 jumpers. Detailed
+# routing does not keep every jump (75 of 983 nets on run frozen-3), and the
+# antenna rounds after it give those nets diodes.
 set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -jumper_only -iterations 1 -ratio_margin 30
 repair_antennas $diode_cell -diode_only -iterations 3 -ratio_margin 30
 repair_antennas $diode_cell -iterations 2 -ratio_margin 30
 global_connect
