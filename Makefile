@@ -130,3 +130,54 @@ clock-report: $(FINAL_DB)
 .PHONY: signoff
 signoff: $(FINAL_DB)
 	bash scripts/signoff_all
+
+# Hand-off views: abstract, timing models, netlists, parasitics and constraints
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_STAMP = $(VIEW_DIR)/views.stamp
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
+TYPICAL_SPEF = $(BUILD_DIR)/final/tt_025C_1v80.spef
+HANDOFF_SCRIPTS = flow/handoff_layout.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/config.tcl
+STA ?= sta
+
+.PHONY: views views-check views-commit
+
+views: $(VIEW_STAMP)
+
+# Extract the typical corner, which only the timing model at tt needs
+$(TYPICAL_SPEF): $(FINAL_DB) flow/extract.tcl
+	EXTRACT_CORNER=tt_025C_1v80 EXTRACT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/final/extract_tt.log
+
+# Each timing model is written in a session of its own, after the constraints it reads
+$(VIEW_STAMP): $(FINAL_DB) $(TYPICAL_SPEF) constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_SCRIPTS)
+	mkdir -p $(VIEW_DIR)/work $(VIEW_DIR)/gds $(VIEW_DIR)/spef
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_layout.tcl 2>&1 | tee $(VIEW_DIR)/work/layout.log
+	for mode in $(VIEW_MODES); do \
+	  HANDOFF_MODE=$$mode $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl 2>&1 | tee $(VIEW_DIR)/work/sdc_$$mode.log || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_lib.tcl 2>&1 | tee $(VIEW_DIR)/work/lib_$$corner.log || exit 1; \
+	  cp $(BUILD_DIR)/final/$$corner.spef $(VIEW_DIR)/spef/ || exit 1; \
+	done
+	cp $(BUILD_DIR)/final/$(DESIGN).gds $(VIEW_DIR)/gds/
+	$(MAKE) views-check
+	touch $@
+
+# Read each mode's constraints alone at every corner, then each model against the layout's port paths
+views-check:
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_check.tcl 2>&1 \
+	    | tee $(VIEW_DIR)/work/check_$${mode}_$$corner.log || exit 1; \
+	done; done
+	for corner in $(VIEW_CORNERS); do \
+	  HANDOFF_PART=model HANDOFF_MODE=func HANDOFF_CORNER=$$corner $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_check.tcl 2>&1 \
+	    | tee $(VIEW_DIR)/work/check_model_$$corner.log || exit 1; \
+	done
+
+# Copy the built abstract, timing models and constraints over the committed ones
+views-commit: $(VIEW_STAMP)
+	mkdir -p views/lef views/lib views/sdc
+	cp $(VIEW_DIR)/lef/$(DESIGN).lef views/lef/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/lib/$(DESIGN)_$(corner).lib) views/lib/
+	cp $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/$(DESIGN)_$(mode).sdc) views/sdc/
