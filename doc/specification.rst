@@ -10,8 +10,9 @@ Decoded blocks leave on an AXI4-Stream port on ``host_clk``. A register ring on
 is one flat level on sky130hd with ten SRAM macros of the kit.
 
 This document is the reference for the RTL, the reference model and the
-testbench. Ports and registers are listed in the interface description, and the
-floorplan and clocking are derived in the physical plan.
+testbench. What is seen at the ports and registers is specified in the
+interface specification, and the floorplan and clocking are derived in the
+physical plan.
 
 Parameters
 ----------
@@ -158,16 +159,9 @@ Receive path
 West port and stream position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The demodulator presents ``rx_data``, ``rx_erasure`` and ``rx_valid`` on
-``rx_clk``. The ingress counts the position of every byte that ``rx_valid``
-marks, modulo 160 (the least common multiple of 32 branches and 40 bytes),
-whether or not the byte can be written. The count is cleared only by
-``rx_rst_n``.
-
-After ``rx_rst_n`` rises, the demodulator must hold ``rx_valid`` low on the
-first 4 rising edges of ``rx_clk``. The first byte of a relocked stream is then
-at position 0, which is a byte of branch 0 and a multiple of 160 bytes from the
-start of the transmitter's interleaved stream.
+The demodulator's byte stream, the stream position modulo 160 and the first
+byte after a relock are specified in the interface specification, section
+West port.
 
 Restart mark
 ~~~~~~~~~~~~
@@ -351,12 +345,8 @@ The output unit reads each decoded block in source order, eight words a
 source, through port 0 of the symbol SRAMs when the decoder is not writing
 them, frees each slot after its last word, and sends the block on m_axis.
 
-A block on m_axis has 1 + 8K words. Word 0 is ``{16'h0000, block number}``.
-Words 1 to 8K are the source symbols, source 0 first. ``m_axis_tlast`` marks
-the last word, with ``m_axis_tuser`` low. A block that is cut short by a reset
-ends with one extra word that has ``m_axis_tdata`` zero and both
-``m_axis_tlast`` and ``m_axis_tuser`` high. A word that ``m_axis_tvalid``
-presents is never withdrawn or changed until ``m_axis_tready`` takes it.
+The words of a block on m_axis, and the closing word of a block that is cut
+short, are given in the interface specification, section East port.
 
 Throughput
 ~~~~~~~~~~
@@ -370,79 +360,14 @@ change work, or the output unit holds a symbol SRAM port.
 Register ring
 -------------
 
-The ring carries bytes on ``ring_in_data`` with ``ring_in_strobe`` high. The
-block forwards every byte to ``ring_out_data`` one ``ring_clk`` cycle later,
-with its strobe. A frame is five consecutive strobed bytes after at least one
-cycle with the strobe low.
-
-====  ========================================================================
-Byte  Content
-====  ========================================================================
-0     node ID
-1     bit 7: 1 for a write, 0 for a read; bits 6..0: register address
-2     data bits 15..8
-3     data bits 7..0
-4     status, sent as zero; returned by the addressed node
-====  ========================================================================
-
-A frame whose node ID is ``RING_NODE_ID`` is addressed to this block. It is
-forwarded with bytes 2 and 3 replaced for a read, and byte 4 replaced by the
-status.
-
-=====  =======================================================================
-Bit    Status bit
-=====  =======================================================================
-0      accepted: the request was taken
-1      read data valid: bytes 2 and 3 hold the result of the previous read
-2      busy: an earlier request is still crossing, and this one was ignored
-=====  =======================================================================
-
-A read returns the data of the previous read request, so you read a register
-with two read frames. A request crosses to core_clk by a request and
-acknowledge handshake, and takes about 6 ring cycles while core_clk runs.
-A frame that arrives before the previous request has completed returns busy.
-While ``core_stop_ack`` is high, or core_clk is stopped, requests wait in the
-crossing and later frames return busy. Until the crossing has reconnected
-after a ring or core reset, which takes at most 64 ring cycles, a frame can
-return with neither accepted nor busy set, and its request is not taken.
+Frames, status bits and request timing are given in the interface
+specification, section Register ring.
 
 Registers
 ~~~~~~~~~
 
-Registers are 16 bits. Counters are 32 bits in two registers and are read from
-a snapshot that a write of bit 0 of ``CONTROL`` takes of all counters at once.
-
-=========  ========  ====  ===================================================
-Address    Name      Type  Content
-=========  ========  ====  ===================================================
-0x00       ID        RO    ``0xFEC1``
-0x01       CONTROL   WO    bit 0: take a snapshot of the counters; bit 1:
-                           clear the counters (after the snapshot when both)
-0x02       K         RO    SOURCE_SYMBOLS
-0x03       BLOCK     RO    current block number
-0x04       STATUS    RO    bit 0: a block is current; bit 1: resynchronize
-                           flag; bit 2: output unit busy; bit 3: stop
-                           acknowledged
-0x10/0x11  DI_BUSY   RO    deinterleaver busy cycles, low and high half
-0x12/0x13  DEC_BUSY  RO    decoder busy cycles
-0x14/0x15  PKT_OK    RO    good packets that the framer hands to the decoder
-0x16/0x17  PKT_BAD   RO    packets dropped by the framer (erasure or CRC)
-0x18/0x19  OVERRUN   RO    packets dropped with both framer buffers full
-0x1A/0x1B  NO_SLOT   RO    packets dropped with no free slot
-0x1C/0x1D  LIST      RO    packets dropped for a full list
-0x1E/0x1F  PARK      RO    packets dropped with parking full
-0x20/0x21  OLD       RO    packets of old or finished blocks, and redundant
-0x22/0x23  DECODED   RO    blocks decoded
-0x24/0x25  FAILED    RO    blocks that ended undecoded
-0x26/0x27  RESTART   RO    restart marks seen
-0x40+i     DEGREE    RW    T[i+1], i = 0..38
-=========  ========  ====  ===================================================
-
-Reads of unlisted addresses return zero, and writes to them are ignored. A
-read of a counter returns its value at the last snapshot. Cycles per packet is
-the larger of DI_BUSY and DEC_BUSY divided by PKT_OK, all counted from the same
-clear. Clear the counters after the first interleaver span of a stream, so the
-fill, whose packets are all erased, does not count.
+The register map, with access types and side effects, is given in the
+interface specification, section Register ring.
 
 Clocks, resets and stops
 ------------------------
@@ -509,75 +434,13 @@ seen high for three consecutive cycles. A reset that changes the bank or the
 read data near a capture edge withdraws that level within two cycles, so the
 captured value is never used.
 
-Reset of one domain alone
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Resets and clock stop at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===========  ==================================================================
-Reset        Effect
-===========  ==================================================================
-rx_rst_n     clears the west port registers, the stream position and the
-             writer half of the ingress FIFO. The core side flushes its half
-             and waits for a restart mark. The decoder keeps its block.
-core_rst_n   clears the deinterleaver, framer, decoder, stop control, the
-             core halves of all crossings and the registers (the degree table
-             returns to its default). Stored data in the SRAMs is kept but
-             treated as erased or free. The rx side drops bytes until it
-             reconnects, then marks the next byte. The host side completes its
-             word, may present up to three more words of the block that the
-             output FIFO held, unchanged, and then closes an open block with
-             a tuser word.
-host_rst_n   clears the m_axis port stage and the reader half of the output
-             FIFO. The output unit abandons the block it was sending, frees
-             its slots, and sends the next decoded block whole after the
-             reconnection.
-ring_rst_n   clears the ring forwarding stage and the ring half of the
-             register crossing. A request that had not completed is not
-             performed, and no register changes partly.
-===========  ==================================================================
-
-Minimum reset length
-~~~~~~~~~~~~~~~~~~~~
-
-Each reset must be held low for at least 4 cycles of its own clock, with that
-clock running for those cycles. No other clock needs to run, because the
-crossings reconnect by handshake. After release:
-
-* rx takes no byte on the first 4 rising edges of ``rx_clk``, and accepts
-  the first byte on the 5th or later; bytes before the reconnection are
-  dropped and marked.
-* core accepts bytes, ring requests and stop requests within 64 core cycles.
-* host presents the next decoded block within 64 host cycles of the
-  reconnection.
-* ring forwards bytes from the 3rd rising edge of ``ring_clk`` and accepts
-  requests within 64 ring cycles.
-
-Clock stop
-~~~~~~~~~~
-
-``core_stop_req`` and ``core_stop_ack`` are synchronous to ``core_clk``. After
-``core_stop_req`` rises, the core finishes every SRAM access and crossing
-handshake in flight, starts no new one, and raises ``core_stop_ack`` within 64
-core cycles. The clock controller may then stop ``core_clk``. After it restarts
-the clock it lowers ``core_stop_req``, and ``core_stop_ack`` falls within 4
-core cycles, after which work resumes where it stopped. ``core_stop_req`` must
-stay high until ``core_stop_ack`` is high.
-
-An ``rx_clk`` stop without a reset is a pause. After every stop and after a
-relock reset, each domain accepts again within 64 of its own cycles.
-
-A reset of one domain while ``rx_clk`` or ``core_clk`` is stopped is taken by
-the stopped domain when its clock restarts, and the 64 cycles then count from
-the restart. Two cases follow from the crossing rules:
-
-* A core reset while ``rx_clk`` is stopped. When ``rx_clk`` restarts, the
-  ingress drops bytes until the crossing reconnects, and the first byte
-  written then carries a restart mark, even if ``rx_valid`` stayed low
-  meanwhile.
-* A relock reset while ``core_clk`` is stopped. The ingress writes no byte
-  until ``core_clk`` restarts and the crossing reconnects. The core side can
-  first take up to three bytes that its FIFO half held from before the
-  relock, and then flushes. The first byte written after the reconnection
-  carries a restart mark and its stream position.
+What a reset of one domain alone does at the ports, each reset's minimum
+length, the accesses after release, resets while a clock is stopped, and the
+clock stop handshake are specified in the interface specification, sections
+Resets and Clock stop.
 
 Scan and clock gating
 ---------------------
@@ -590,5 +453,5 @@ flop, stitched into twelve chains from ``scan_in[i]`` to ``scan_out[i]``. Each
 chain begins and ends on core_clk flops, passes into another domain only
 through a lockup latch, and never ends on a synchroniser's first stage.
 Register banks with an enable are clocked through ``clock_gate`` (sdlclkp),
-whose test enable is ``scan_en``. In functional mode, ``test_mode`` and
-``scan_en`` are low and ``scan_out`` carries no function.
+whose test enable is ``scan_en``. The scan pins are specified in the
+interface specification, section Scan and test.
