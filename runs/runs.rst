@@ -22,6 +22,9 @@ full-1     777eb55  route [6]  -0.34     -20.4     +0.03      0         0       
 full-2     f9f3f14  final [7]  -0.045    -0.045    -0.032     --        0       repair on the routes
 full-3     44b8524  final [7]  +0.110    0.00      +0.081     --        0       52% final
 full-4     f837624  final [7]  +0.159    0.00      +0.061     --        0       SIGNOFF OPEN
+htree-1    none     tree [8]   +0.284    0.00      +0.098     --        --      flop mean 4.46 ns
+htree-2    none     tree [8]   +0.286    0.00      +0.099     --        --      skew 2.61 ns at ss
+route-gr1  none     route [9]  -0.313    -19.19    +0.052     0         --      0 slew violators
 =========  =======  =========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -49,7 +52,13 @@ global-route figures, hold at ff_n40C_1v95.
 ff_n40C_1v95. full-2 to full-4 reuse full-1's tree and routing; the
 sign-off figures of all four are in ``second_full_pass.rst``.
 
-Records: ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[8] Tree-stage trials on full-4's placement with placement parasitics,
+after the stage's repair; the clock figures are in ``closure_trials.rst``.
+
+[9] Buffering on the global routes of full-4's tree database; global-route
+parasitics, hold at ff_n40C_1v95.
+
+Records: ``closure_trials.rst`` (htree-1, htree-2, route-gr1 and the parking change), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

@@ -1,0 +1,117 @@
+Closure trials after run full-4
+===============================
+
+These runs judge changes at the tree stage and at global route on run
+full-4's placement (commit f837624, whose tree stage is run full-1's), before a new
+``make signoff``. The tree
+trials were made with working copies of ``flow/cts.tcl`` that are not
+committed, and the figures of the project's clock report below are placement
+estimates at ss_100C_1v60 and ff_n40C_1v95.
+
+Parking change
+--------------
+
+The model's cycle estimate (``python3 model/estimates.py``) finds the final
+peel of a block lasting a median of 4,157 core cycles with the default table,
+in which about 41 packets of the next block arrive (largest 74, and 97 with
+the high table), so the 8-entry parking queue overflows at nearly every block
+change whose decisive packet comes last. A trial change bounds parking by
+free slots only: each parked slot keeps its own seed in per-slot fields, one
+register holds the parked block's number, and the parked slots are taken in
+ascending slot number. Synthesis with ``flow/synth.tcl`` before and after:
+
+=============================  ============  ============
+Figure                         Before        After
+=============================  ============  ============
+Cells                          64,612        67,765
+Buffers among them             3,827         4,084
+Area with the macros (um2)     3,131,778     3,148,556
+=============================  ============  ============
+
+About 3,500 of the new cells are the 3-bit seed plane (576 flops) and its
+read, since each flop of a field clocked in groups of 16 slots needs a hold
+multiplexer. The queue's removal saved about 700 and the parked-slot pick
+cost about 530.
+
+All twelve testbench runs pass on the changed RTL and the regenerated cases.
+``workload`` gives 79.95 and ``workload_high`` 79.97 cycles a packet under
+the new figure, with no packet dropped at a block change against the model's
+count of 0. On the old RTL the same bench fails ``workload_high`` with PARK
+at 84 against the model's 0, and the figure there reads 86.08 where the old
+definition gave 79.96.
+
+The first limits case checked PARK too late. A counter check over the ring
+takes about four packet times, so it read the counter after the first packet
+of the third block had been dropped (PARK 1, expected 0). The parked block
+now sends eight packets and the check is issued after its third.
+
+The change is not in the RTL. The mutant draw of the changed RTL catches 25
+of 30 against the 26 required. Its survivors are three mutants that change
+nothing at the ports (the framer's assembly register and the output unit's
+word counter without a reset, and a bit of the intake state stuck in a
+comparison with a state code that the bit cannot reach), one that changes
+only the order in which an XOR unit and the output unit share a port, which
+the output FIFO hides at the ports, and the ring synchronizer's first stage
+without a reset. A read-wait assertion in the RTL catches the port-sharing
+mutant in simulation, but mutants run without assertions. A review of the
+change, given only the specification and the change, found no serious fault
+and four minor ones (a parked slot chosen from the registered free-slot pick,
+one cycle late; a parked slot taken ahead of a framer packet that arrived in
+the same cycle; two draws lost at each block change; and a block-end
+assertion that a cancelled fold can trip) and five outcomes that the
+specification does not state.
+
+Tree trials (htree-1, htree-2)
+------------------------------
+
+Both trials built a trunk of clkbuf_16 from the south pin to the centre of
+the free registers and an H-tree to 16 taps over the middle 96% of them
+(1,794 x 1,134 um), with the tree builder run on the tap nets only and the
+gates and SRAM clock buffers hung by measured arrival as before.
+
+========  ==========================  =============  ==============  =========
+Run       Structure                   Skew ss / ff   Insertion ss    Flop mean
+========  ==========================  =============  ==============  =========
+full-1    stock flop tree from the    1.43 / 0.61    4.13            --
+          pin, gates hung
+htree-1   trunk at 400 um, four       --             --              4.46
+          levels of two
+htree-2   trunk at 700 um, two        2.61 / 1.03    5.95            3.88
+          levels of four
+========  ==========================  =============  ==============  =========
+
+A clkbuf_16 stage costs 0.33 ns at ss, whatever its wire: htree-1's nine
+stages put the taps at 3.23 to 3.32 ns (3.91 ns on one tap loaded by hung
+pins), and the builder's trees below the taps, with clusters of 12 sinks
+within 60 um, added about 1.1 ns more in three to five levels. htree-2 took
+the taps to about 2.0 ns, but the large clock gates (208 to 626 registers)
+have 1.5 to 1.9 ns of their own, and no net of the tree within 250 um
+arrived early enough for them, so they were hung on late leaf nets and
+arrived up to 2.0 ns after the flop mean. The next tree needs the gates
+placed beside their registers and fed from the H-tree's upper levels, and
+larger leaf clusters so that fewer levels sit below the taps. Neither trial
+is used.
+
+Buffering at global route (route-gr1)
+-------------------------------------
+
+On run full-4's tree database, ``repair_design`` between
+``global_route -start_incremental`` and ``-end_incremental`` with 20% slew
+and capacitance margins, followed by hold repair where hold went negative:
+
+========================  ====================  ====================
+Figure                    Before                After
+========================  ====================  ====================
+Slew violators at ss      277, worst 1.11 ns    0
+Capacitance violators     0                     0
+Setup at ss               -0.340 ns             -0.313 ns
+Hold at ff                +0.031 ns             +0.052 ns
+Overflow                  0                     0
+Cells added               --                    293
+========================  ====================  ====================
+
+Antenna repair with jumpers first placed 1,707 jumpers on 1,460 nets and
+then 2,335 diodes, against 5,007 diodes with diodes first. Both left the
+same 8 nets unrepaired. Detailed routing was not run, so how many jumps the
+router keeps, and the slew of the diode-loaded nets after it, are not known.
+This stage is in ``flow/route.tcl``.
