@@ -78,6 +78,9 @@ htree-1   trunk at 400 um, four       --             --              4.46
           levels of two
 htree-2   trunk at 700 um, two        2.61 / 1.03    5.95            3.88
           levels of four
+htree-3   htree-2 with clusters of    --             --              3.91
+          24 within 100 um, gates
+          hung up to 500 um away
 ========  ==========================  =============  ==============  =========
 
 A clkbuf_16 stage costs 0.33 ns at ss, whatever its wire: htree-1's nine
@@ -89,8 +92,12 @@ have 1.5 to 1.9 ns of their own, and no net of the tree within 250 um
 arrived early enough for them, so they were hung on late leaf nets and
 arrived up to 2.0 ns after the flop mean. The next tree needs the gates
 placed beside their registers and fed from the H-tree's upper levels, and
-larger leaf clusters so that fewer levels sit below the taps. Neither trial
-is used.
+larger leaf clusters so that fewer levels sit below the taps. htree-3 tried
+the second half of that: the flop mean did not move (3.91 ns), and the
+framer's buffer gates still hung on leaf nets at 4.0 to 4.3 ns and arrived
+2.1 ns late, so the depth below the taps does not come from the cluster size,
+and those gates lie farther than 500 um from any net early enough for them.
+None of the three trials is used.
 
 Buffering at global route (route-gr1)
 -------------------------------------

@@ -24,6 +24,7 @@ full-3     44b8524  final [7]  +0.110    0.00      +0.081     --        0       
 full-4     f837624  final [7]  +0.159    0.00      +0.061     --        0       SIGNOFF OPEN
 htree-1    none     tree [8]   +0.284    0.00      +0.098     --        --      flop mean 4.46 ns
 htree-2    none     tree [8]   +0.286    0.00      +0.099     --        --      skew 2.61 ns at ss
+htree-3    none     tree [8]   +0.400    0.00      +0.100     --        --      flop mean 3.91 ns
 route-gr1  none     route [9]  -0.313    -19.19    +0.052     0         --      0 slew violators
 =========  =======  =========  ========  ========  =========  ========  ======  ===================
 
@@ -58,7 +59,7 @@ after the stage's repair; the clock figures are in ``closure_trials.rst``.
 [9] Buffering on the global routes of full-4's tree database; global-route
 parasitics, hold at ff_n40C_1v95.
 
-Records: ``closure_trials.rst`` (htree-1, htree-2, route-gr1 and the parking change), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+Records: ``closure_trials.rst`` (htree-1 to htree-3, route-gr1 and the parking change), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).
