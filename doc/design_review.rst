@@ -249,6 +249,59 @@ check, which was run on the design as it stood.
      - backpressure (a block that decodes only through a chain of 40 walks,
        next block right after), RTL assertion at block end
      - pass
+   * - R19
+     - Parking change. A packet of a newer block is parked in the cycle after
+       the output unit freed slot 5, with slot 20 the only other free slot.
+       The registered free-slot pick still offers slot 20, or drops the
+       packet as PARK when slot 20 is taken, although slot 5 is free.
+     - minor
+     - Open. The same one-cycle lag applies to the current block's intake.
+       The specification should state it, or the pick should see the freed
+       slot. A different slot changes the replay order.
+     - none yet
+     - open
+   * - R20
+     - Parking change. The replay starts in the cycle in which a packet of the
+       parked block first reaches the framer. The comparison of that packet is
+       one cycle late, so the pre-drawn parked slot is taken first, against
+       the rule that a waiting framer packet goes ahead of the next parked
+       slot.
+     - minor
+     - Open. The order of taking changes list-full drops only.
+     - none yet
+     - open
+   * - R21
+     - Parking change. A packet of the parked block waits at the framer when
+       the current block's work ends. The head draw and the parked draw
+       restart each other for two cycles, so the pre-drawn parked slot is
+       drawn again and about two draws are lost at each block change.
+     - minor
+     - Open. Throughput only; the workload runs still give 79.95 and 79.97
+       cycles a packet.
+     - workload, workload_high
+     - pass
+   * - R22
+     - A decode cancels an intake with a fold in flight while a slot is
+       parked after a resynchronization. The stray fold data reaches the
+       accumulator two cycles later, when the replay starts, and the RTL
+       assertion that a block ends idle fires although no data is harmed.
+     - minor
+     - Open. Predates the change; the assertion should ignore a cancelled
+       fold.
+     - none yet
+     - open
+   * - R23
+     - The specification is silent on five outcomes that the RTL fixes: a
+       replay after a restart mark consumes the resynchronize flag; a packet
+       of another block during a resynchronization with no work begins its
+       block rather than parking; an old packet waits at the framer during a
+       replay instead of being dropped; the finished block's number is lost
+       after a replay; and which degree table a parked packet uses after a
+       table write depends on when it is drawn.
+     - minor
+     - Open. The specification is to state each outcome.
+     - none yet
+     - open
 
 Where the specification settles a finding differently
 -----------------------------------------------------
@@ -268,7 +321,9 @@ rule.
   queued against a slot, so the rule that a slot is not popped while such an
   XOR is queued is no longer needed.
 * Parking (R2). When the current block ends, the parked packets are taken in
-  arrival order before the first pop of the new block.
+  ascending slot number before the first pop of the new block, and parking is
+  limited only by free slots. Rows R19 to R23 come from the review of that
+  change, which was given only the specification and the change.
 * Crossings (R7). Each crossing's writer and reader halves reconnect by a
   handshake of three level signals (``up``, ``ack``, ``down_seen``). A reset
   of either side needs no other clock to run while it is asserted, and each

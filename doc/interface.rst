@@ -191,8 +191,8 @@ Address    Name      Type  Content
 0x1A/0x1B  NO_SLOT   RO    packets of the current block dropped with no free
                            slot
 0x1C/0x1D  LIST      RO    packets dropped for a full edge list
-0x1E/0x1F  PARK      RO    packets of a newer block dropped with parking
-                           full (specification, Block end and parking)
+0x1E/0x1F  PARK      RO    packets dropped at a block change, for want of a
+                           free slot or because they belong to a third block
 0x20/0x21  OLD       RO    packets of old or finished blocks, and redundant
                            packets
 0x22/0x23  DECODED   RO    blocks decoded
@@ -213,8 +213,8 @@ reads.
 A request is never made while a stop is requested, so ``STATUS`` bit 3, which
 carries ``core_stop_ack``, always reads as zero.
 
-Cycles per packet is the larger of DI_BUSY and DEC_BUSY, divided by PKT_OK,
-all counted from the same clear. Clear the counters after the first
+Cycles per packet is the larger of DI_BUSY and DEC_BUSY, divided by PKT_OK less
+PARK, all counted from the same clear. Clear the counters after the first
 interleaver span of a stream, so that the fill, whose packets are all erased,
 does not count.
 

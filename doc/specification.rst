@@ -25,7 +25,6 @@ symbol size            32 bytes  eight 32-bit words
 slots                  192       encoded-symbol slots, 64 in each symbol SRAM
 list capacity          16        packets of one block that may name a source
 degree table           39        programmable thresholds, degrees 1 to 40
-parking queue          8         parked packet headers
 ``RING_NODE_ID``       ``0x5A``  ring address of the block (top parameter)
 =====================  ========  ===========================================
 
@@ -326,16 +325,25 @@ outstanding, and the RTL asserts this.
   previous block is left when a block is decoded, so the two blocks never
   share a lookup.
 * A packet of a newer block that arrives while the current block has work is
-  parked: its payload is written to a free slot (state parked) and its header
-  to the parking queue. A packet that finds the queue full, or no free slot,
-  is dropped and counted as parking full.
+  parked, and so is a packet of any other block while the resynchronize flag
+  is set. Its payload is written to the lowest free slot (state parked), and
+  its seed is kept in that slot's degree and index fields, which a parked slot
+  does not use, together with three bits of its own. The block number of the
+  first parked packet is held once for all of them. Parking is limited only by
+  free slots.
+* A packet that would be parked is dropped and counted as PARK when no slot is
+  free, or when it belongs to another block than the packets already parked.
+  PARK counts nothing else.
 * A packet of a newer block that arrives while the current block has no work
   ends the current block. A block that ends undecoded is counted as failed,
   and its slots are freed.
-* When the current block has no work and the parking queue is not empty, the
-  current block ends, and the parked packets are taken in arrival order before
-  any pop of the new block. The first of them makes its block current. A
-  parked packet of another block is dropped and counted as parking full.
+* When the current block has no work and a slot is parked, the current block
+  ends and the parked block becomes current. The parked slots are then taken
+  in ascending slot number, the lowest first, each in place with the drop
+  rules and appends of a new packet. A packet of the new block that waits at
+  the framer meanwhile is taken ahead of the next parked slot. No pop of the
+  new block starts until every parked slot has been taken. A packet of any
+  other block waits at the framer until then.
 * Packets of an older or finished block are dropped and counted as old.
 
 Output
@@ -343,7 +351,10 @@ Output
 
 The output unit reads each decoded block in source order, eight words a
 source, through port 0 of the symbol SRAMs when the decoder is not writing
-them, frees each slot after its last word, and sends the block on m_axis.
+them, frees each slot after its last word, and sends the block on m_axis. An
+intake write holds the port for 8 cycles, and an XOR unit that meets a read
+of the output unit yields every other cycle once its walk has written its
+first word, so a read waits at most 12 core cycles for the port.
 
 The words of a block on m_axis, and the closing word of a block that is cut
 short, are given in the interface specification, section East port.
@@ -356,6 +367,15 @@ core cycles. Both the deinterleaver (80 cycles a packet) and the decoder must
 need at most 100 core cycles of work a packet, sustained. The decoder's busy
 count includes every cycle in which it has intake, pop, walk, parking or block
 change work, or the output unit holds a symbol SRAM port.
+
+The figure is counted over the packets that the decoder takes in, that is,
+PKT_OK less PARK, so a packet lost at a block change counts against it. The
+final peel of a block lasts a median of 4,157 core cycles at the default
+table (99%: 6,999), so about 41 packets of the next block (largest 74) are
+parked at each block change, and up to 97 with the high table. The model's
+cycle estimate at K = 96 finds the slots run out at 8 of 400 block changes
+with the default table and at 36 of 398 with the high table, where the ending
+block still holds most of its slots. It gives 80.1 and 80.6 cycles a packet.
 
 Register ring
 -------------

@@ -111,7 +111,17 @@ Port                     Dir   Meaning
 Event pulses from the engine to the counters:
 ``drop_no_slot``, ``drop_list``, ``drop_park``, ``drop_old`` (old, finished or
 redundant), ``blk_decoded``, ``blk_failed``; levels ``dec_busy`` (engine has
-work), ``cur_valid``, ``cur_block[15:0]``, ``resync_pending``. PKT_OK counts the framer's handovers
+work or a parked block), ``cur_valid``, ``cur_block[15:0]``, ``resync_pending``.
+``drop_park`` pulses only for a packet that would be parked and finds no free
+slot, or belongs to neither the current block nor the parked block.
+
+The engine parks a packet of a new block in the lowest free slot (state
+parked) and keeps its 16-bit seed in that slot's degree, index and seed
+fields, which are otherwise idle while the slot is parked. One register holds
+the parked block's number. Once the current block has no work, it ends, the
+parked block becomes current, and the parked slots are replayed in ascending
+slot index. A packet of the new block that waits at the framer is taken ahead
+of the next parked slot. No pop starts until every parked slot is replayed. PKT_OK counts the framer's handovers
 (``pkt_valid`` and ``pkt_ready``). The output
 unit raises ``out_busy`` while it holds a symbol SRAM port; DEC_BUSY counts
 ``dec_busy | out_busy``.

@@ -83,8 +83,12 @@ Run                 Purpose
 workload            sustained traffic at line rate, several blocks, each
                     block's decisive packet sent last; prints
                     ``FIGURE cycles_per_packet`` from the ring counters and
-                    gives the power activity
-workload_high       the highest-degree table programmed over the ring
+                    gives the power activity; fails unless PARK equals the
+                    model's count of drops for want of a free slot
+workload_high       the highest-degree table programmed over the ring, the
+                    same PARK check, and blocks 0204 and 0205: the decisive
+                    packet last in the longest final peel, with the next
+                    block arriving at line rate throughout it
 erasures            fades and CRC errors
 stop_restart        rx_clk stop mid-packet, core_clk stop, relock while
                     core_clk is stopped, with core_clk restarting at once
@@ -108,8 +112,8 @@ ring                register reads and writes, snapshot, busy status, stop
 backpressure        host holds block N while block N+1 recovers sources,
                     and the directed decoder and pause cases below
 limits              all-degree-one block with packets of an older block
-                    amid it, full lists, parking of two blocks and overflow,
-                    slot exhaustion
+                    amid it, full lists, packets of a third block dropped at
+                    a block change, slot exhaustion
 ==================  ==========================================================
 
 Every run ends with a snapshot of the counters and reads of ``STATUS`` and
@@ -162,6 +166,14 @@ twin ripple entries    backpressure  In block 0B05 two or three slots name the
                                      that completes the block, and wait in the
                                      ripple during the final peel. The data
                                      must equal the model's ("Peeling").
+output reads during    backpressure  The host holds block 0B08 after 32 of its
+a long walk                          sources and releases it two packets before
+                                     the last packet of block 0B09, which
+                                     recovers a source named by fifteen
+                                     pending pairs. The held block's reads
+                                     meet the walks that follow, and the RTL
+                                     asserts that an output read waits at most
+                                     12 core cycles for its port ("Output").
 last walk              backpressure  Block 0B03 decodes only through a chain of
                                      40 walks, each of which leaves the ripple
                                      empty while it runs, and the next block's
@@ -188,12 +200,19 @@ These are known from probes and from reasoning, and are not yet covered.
   it decodes in every scenario that the generator tries: with all packets,
   without the packets at risk, and with nine partial subsets of them. This is
   a sampled judgement, not a proof.
-* The cycle-cost estimate of the model finds that an 8-entry parking queue
-  overflows in about 98% of blocks whose decisive packet comes last, because
-  the final peel lasts a median of 4,157 core cycles, in which about 41
-  packets of the next block arrive. About 4% of blocks at the default table
+* Parking is limited only by free slots. The model's cycle estimate at K = 96
+  still finds the slots run out at 8 of 400 block changes with the default
+  table and 36 of 398 with the high table, because a block that has just
+  decoded holds most of its slots. The testbench compares PARK with the
+  model's count only where the count is the same at a third, one and one and
+  a half times the estimated pop time, and the workload runs draw their blocks
+  again until it is.
+* The directed case of the longest final peel uses the longest high-table peel
+  with no slot drop at any modelled pop time (6,016 core cycles, 59 packets
+  parked), not the longest sampled peel (8,892 cycles, 87 packets), whose
+  slot drops depend on the pop time. About 4% of blocks at the default table
   can never decode, because the 192 slots fill with pending symbols that do
-  not peel. Both lose packets that the code must make up.
+  not peel.
 * The handover of a decoded block waits while the output unit still holds the
   previous one, and the decoder takes no packet meanwhile, so a host that
   holds ``m_axis_tready`` low makes the framer overrun.

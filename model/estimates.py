@@ -6,8 +6,7 @@ import math
 import random
 
 from degree_table import DEFAULT_TABLE, HIGH_TABLE, mean_degree
-from fec_model import (BlockDecoder, NeighbourCache, PARKING_DEPTH, SLOTS_PER_MACRO,
-                       SYMBOL_WORDS, encode)
+from fec_model import BlockDecoder, NeighbourCache, SLOTS, SLOTS_PER_MACRO, SYMBOL_WORDS, encode
 
 CORE_NS = 12.66
 RX_NS = 32.0
@@ -40,54 +39,86 @@ def operation_cycles(entry):
     return 0
 
 
-def block_timeline(trace, arrivals):
+class Timeline:
+    def __init__(self):
+        self.busy = 0
+        self.final_peel = 0.0
+        self.longest_wait = 0.0
+        self.parked = 0
+        self.slot_drops = 0
+        self.least_free = SLOTS
+
+
+def schedule(trace, arrivals, scale=1.0, reserved=0, later=None):
     """Replay a block's operations on one engine.
 
     A waiting packet is taken before the next pop, and the pops that an intake
     causes wait for that intake. Packets of the next block arrive at line rate
-    after the last one and are parked while work remains. Returns the busy
-    cycles, the final peel (decisive arrival to the last recovery) and the
-    longest wait of a packet in the framer.
+    after the last one, or at the times in later, and are parked in free slots while work remains. Slots
+    are taken at intake and given back when the operation that frees them ends.
+    Pops take scale times their estimate, to bound the engine's own schedule.
     """
     intakes = []
     pops = []
     if ("decoded",) in trace:
         trace = trace[:trace.index(("decoded",))]
+    owner = None
     for entry in trace:
         if entry[0] in ("intake", "drop"):
-            intakes.append(operation_cycles(entry))
+            owner = [operation_cycles(entry), 1 if entry[0] == "intake" else 0]
+            intakes.append(owner)
         elif entry[0] in ("pop", "discard"):
-            pops.append((len(intakes) - 1, operation_cycles(entry)))
+            owner = [len(intakes) - 1, scale * operation_cycles(entry), 0]
+            pops.append(owner)
+        elif entry[0] == "free" and owner is not None:
+            owner[-1] -= 1
     decisive = len(intakes) - 1
 
+    result = Timeline()
     clock = 0.0
-    busy = 0
     taken = 0
     popped = 0
-    longest_wait = 0.0
-    parked_arrival = arrivals[-1] + PACKET_CYCLES if arrivals else 0.0
+    used = reserved
+    if later is None:
+        parked_arrival = arrivals[-1] + PACKET_CYCLES if arrivals else 0.0
+    else:
+        later = list(later) + [float("inf")]
+        parked_arrival = later.pop(0)
     while popped < len(pops):
         if taken < len(intakes) and arrivals[taken] <= clock:
-            longest_wait = max(longest_wait, clock - arrivals[taken])
-            cycles = intakes[taken]
+            result.longest_wait = max(result.longest_wait, clock - arrivals[taken])
+            cycles, change = intakes[taken]
             taken += 1
         elif taken == len(intakes) and parked_arrival <= clock:
-            cycles = 1 + SLOT_WRITE
-            parked_arrival += PACKET_CYCLES
+            parked_arrival = parked_arrival + PACKET_CYCLES if later is None else later.pop(0)
+            if used >= SLOTS:
+                result.slot_drops += 1
+                cycles, change = 1, 0
+            else:
+                result.parked += 1
+                cycles, change = 1 + SLOT_WRITE, 1
         elif pops[popped][0] < taken:
-            cycles = pops[popped][1]
+            _, cycles, change = pops[popped]
             popped += 1
         else:
-            clock = arrivals[taken] if taken < len(intakes) else parked_arrival
+            clock = arrivals[taken] if taken < len(intakes) else max(clock, parked_arrival)
             continue
         clock += cycles
-        busy += cycles
+        result.busy += cycles
+        used += change
+        result.least_free = min(result.least_free, SLOTS - used)
     while taken < len(intakes):
-        clock = max(clock, arrivals[taken]) + intakes[taken]
-        busy += intakes[taken]
+        clock = max(clock, arrivals[taken]) + intakes[taken][0]
+        result.busy += intakes[taken][0]
         taken += 1
-    final_peel = clock - arrivals[decisive] if pops else 0.0
-    return busy, final_peel, longest_wait
+    result.final_peel = clock - arrivals[decisive] if pops else 0.0
+    return result
+
+
+def block_timeline(trace, arrivals):
+    """Busy cycles, final peel (decisive arrival to the last recovery) and longest framer wait."""
+    result = schedule(trace, arrivals)
+    return result.busy, result.final_peel, result.longest_wait
 
 
 def decode_until_done(k, table, rng, draw, limit=600):
@@ -115,39 +146,54 @@ def study(label, k, table, blocks, seed):
     rng = random.Random(seed)
     draw = NeighbourCache(k, table)
     busy_total = 0
+    taken_in = 0
     accepted = 0
     framed = 0
     peels = []
     waits = []
+    arriving = []
+    drops = []
+    late_drops = []
     stalled = 0
     for _ in range(blocks):
         decoder, packets = decode_until_done(k, table, rng, draw)
         if packets is None:
             stalled += 1
             continue
-        busy, peel, wait = final_peel_cycles(decoder, packets)
-        busy_total += busy
+        arrivals = [i * PACKET_CYCLES for i in range(packets)]
+        nominal = schedule(decoder.trace, arrivals)
+        slow = schedule(decoder.trace, arrivals, scale=1.5)
+        busy_total += nominal.busy
+        taken_in += packets
         accepted += decoder.counts["taken"]
-        framed += packets + max(0, math.floor(peel / PACKET_CYCLES) - PARKING_DEPTH)
-        peels.append(peel)
-        waits.append(wait)
+        framed += packets + nominal.slot_drops
+        peels.append(nominal.final_peel)
+        waits.append(nominal.longest_wait)
+        arriving.append(nominal.parked + nominal.slot_drops)
+        drops.append(nominal.slot_drops)
+        late_drops.append(slow.slot_drops)
 
-    engine = busy_total / accepted
-    output = (busy_total + 8 * k * len(peels)) / accepted
+    # Divide by the packets that the engine takes in, as the testbench's figure does
+    engine = busy_total / taken_in
+    decoder_figure = (busy_total + 8 * k * len(peels)) / taken_in
+    deinterleaver_figure = 80.0 * framed / taken_in
     print("%s table, mean degree %.2f, %d blocks" % (label, mean_degree(table), len(peels)))
-    print("  cycles per accepted packet: engine %.1f, with the output unit's reads %.1f"
-          % (engine, output))
-    print("  deinterleaver cycles per accepted packet, when the next block's first packets are sent during"
-          " the final peel and dropped beyond %d parked: %.1f" % (PARKING_DEPTH, 80.0 * framed / accepted))
+    print("  decoder cycles per packet taken in: engine %.1f, with the output unit's reads %.1f"
+          % (engine, decoder_figure))
+    print("  engine cycles per packet taken into a slot: %.1f" % (busy_total / accepted))
+    print("  deinterleaver cycles per packet taken in, the next block sent during the final peel: %.1f"
+          % deinterleaver_figure)
+    print("  line-rate figure, the larger of the two: %.1f cycles per packet taken in"
+          % max(deinterleaver_figure, decoder_figure))
     print("  blocks that stall with every slot pending: %d of %d" % (stalled, blocks))
     print("  final peel in core cycles: median %d, 90%% %d, 99%% %d, largest %d"
           % (percentile(peels, 0.5), percentile(peels, 0.9), percentile(peels, 0.99), max(peels)))
-    arriving = [math.floor(p / PACKET_CYCLES) for p in peels]
-    over = sum(1 for a in arriving if a > PARKING_DEPTH)
     print("  next-block packets during the final peel: median %d, 90%% %d, largest %d"
           % (percentile(arriving, 0.5), percentile(arriving, 0.9), max(arriving)))
-    print("  blocks whose final peel overflows %d parking entries: %d of %d (%.0f%%)"
-          % (PARKING_DEPTH, over, len(arriving), 100.0 * over / len(arriving)))
+    print("  packets dropped for want of a free slot: %d in %d of %d blocks (largest %d in one block)"
+          % (sum(drops), sum(1 for d in drops if d), len(drops), max(drops)))
+    print("  with pops taking 1.5 times the estimate: %d in %d blocks"
+          % (sum(late_drops), sum(1 for d in late_drops if d)))
     print("  longest framer wait: %d cycles (overrun beyond about %d)"
           % (max(waits), FRAMER_BUFFERS * PACKET_CYCLES))
     histogram = {}

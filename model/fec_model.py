@@ -15,7 +15,6 @@ PACKET_PHASE = 32
 SLOTS = 192
 SLOTS_PER_MACRO = 64
 LIST_CAPACITY = 16
-PARKING_DEPTH = 8
 CRC_RESIDUE = 0xDEBB20E3
 MASK32 = 0xFFFFFFFF
 
@@ -227,7 +226,7 @@ class Receiver:
 class BlockDecoder:
     """Decoder state for one block, with pops done at once after every intake."""
 
-    def __init__(self, number, k, draw, redundancy_rule=True, slots_free=SLOTS):
+    def __init__(self, number, k, draw, redundancy_rule=True, slots_free=SLOTS, parked=()):
         self.number = number
         self.k = k
         self.draw = draw
@@ -240,8 +239,9 @@ class BlockDecoder:
         self.slot_degree = {}
         self.slot_xor = {}
         self.slot_payload = {}
-        self.free = list(range(SLOTS))
+        self.free = [slot for slot in range(SLOTS) if slot not in parked]
         self.reserved = SLOTS - slots_free
+        self.deferred = False
         self.ripple = []
         self.in_ripple = set()
         self.counts = {"taken": 0, "list": 0, "redundant": 0, "no_slot": 0}
@@ -258,23 +258,27 @@ class BlockDecoder:
     def release(self, slot):
         self.slot_state.pop(slot, None)
         self.free.append(slot)
+        self.trace.append(("free", slot))
 
-    def take(self, seed, payload):
-        """Apply the drop rules and take the packet. Returns the outcome."""
+    def take(self, seed, payload, slot=None):
+        """Apply the drop rules and take the packet, or replay a parked one in its slot. Returns the outcome."""
         named, steps = self.draw(seed)
         outcome = None
         if any(self.use_count[j] >= LIST_CAPACITY for j in named):
             outcome = "list"
-        elif self.redundancy_rule and all(j in self.recovered for j in named):
+        elif slot is None and self.redundancy_rule and all(j in self.recovered for j in named):
             outcome = "redundant"
-        elif self.free_slots() <= 0:
+        elif slot is None and self.free_slots() <= 0:
             outcome = "no_slot"
         if outcome is not None:
             self.counts[outcome] += 1
             self.trace.append(("drop", outcome, steps))
+            if slot is not None:
+                self.release(slot)
             return outcome
 
-        slot = self.allocate()
+        if slot is None:
+            slot = self.allocate()
         degree = 0
         index_xor = 0
         folded = 0
@@ -299,8 +303,14 @@ class BlockDecoder:
         if degree == 1:
             self.ripple.append(slot)
             self.in_ripple.add(slot)
-        self.peel()
+        if not self.deferred:
+            self.peel()
         return "taken"
+
+    def resume(self):
+        """End a replay: pops held back since the block change may start."""
+        self.deferred = False
+        self.peel()
 
     def peel(self):
         while self.ripple and not self.decoded:
@@ -340,7 +350,12 @@ def serial_newer(a, c):
 
 
 class Decoder:
-    """Block change, resynchronization and drop rules over a sequence of receiver events."""
+    """Block change, parking, resynchronization and drop rules over a sequence of receiver events.
+
+    The engine's timing is not modelled, so the caller says whether the current block still has
+    work when a packet arrives (busy), whether a slot is free for a packet that would be parked,
+    and when parked packets are replayed.
+    """
 
     def __init__(self, k, table=None, redundancy_rule=True):
         self.k = k
@@ -350,12 +365,16 @@ class Decoder:
         self.reset()
         self.decoded_blocks = []
         self.failed_blocks = []
-        self.counts = {"taken": 0, "list": 0, "redundant": 0, "no_slot": 0, "old": 0}
+        self.counts = {"taken": 0, "list": 0, "redundant": 0, "no_slot": 0, "old": 0,
+                       "park_slot": 0, "park_block": 0}
 
     def reset(self):
         self.current = None
         self.finished = None
         self.resync = True
+        self.parked_block = None
+        self.parked = {}
+        self.line = None
 
     def set_table(self, table):
         self.table = list(table)
@@ -378,7 +397,7 @@ class Decoder:
 
     def start(self, number):
         self.end_current()
-        self.current = BlockDecoder(number, self.k, self.draw(), self.redundancy_rule)
+        self.current = BlockDecoder(number, self.k, self.draw(), self.redundancy_rule, parked=self.parked)
         self.finished = None
 
     def core_reset(self):
@@ -389,7 +408,68 @@ class Decoder:
     def restart(self):
         self.resync = True
 
-    def packet(self, block, seed, payload, line):
+    def replaying(self):
+        return self.current is not None and self.current.deferred
+
+    # Parking
+
+    def park(self, block, seed, payload, slot_free=True):
+        """Park a packet that would start a new block while the current block has work."""
+        if self.parked_block is not None and block != self.parked_block:
+            self.counts["park_block"] += 1
+            return "park_block"
+        busy = set(self.current.slot_state) | set(self.parked)
+        if not slot_free or len(busy) >= SLOTS:
+            self.counts["park_slot"] += 1
+            return "park_slot"
+        slot = min(s for s in range(SLOTS) if s not in busy)
+        if slot in self.current.free:
+            self.current.free.remove(slot)
+        self.parked_block = block
+        self.parked[slot] = (seed, payload)
+        return "parked"
+
+    def change_block(self):
+        """The current block has no work left: end it, and make the parked block current."""
+        if self.parked_block is None or self.replaying():
+            return
+        number = self.parked_block
+        self.start(number)
+        self.current.deferred = True
+        self.parked_block = None
+        self.resync = False
+
+    def replay(self, steps=None):
+        """Take up to steps parked slots, the lowest slot first, and end the replay once none is left."""
+        if not self.replaying():
+            return
+        while self.parked and (steps is None or steps > 0):
+            slot = min(self.parked)
+            seed, payload = self.parked.pop(slot)
+            self.current.take(seed, payload, slot)
+            if steps is not None:
+                steps -= 1
+        if not self.parked:
+            self.current.resume()
+            self.note_decode(self.current.number, self.line)
+
+    def note_decode(self, block, line):
+        current = self.current
+        if current.decoded and self.finished is None:
+            self.finished = block
+            self.decoded_blocks.append((block, line, current))
+
+    # Framer packets
+
+    def packet(self, block, seed, payload, line, busy=False, slot_free=True):
+        self.line = line
+        if self.replaying() and block != self.current.number:
+            # Another block's packet waits at the framer until the replay is done
+            self.replay()
+        elif not busy and self.parked:
+            self.change_block()
+            if block != self.current.number:
+                self.replay()
         current = self.current
         if current is None:
             self.start(block)
@@ -398,6 +478,8 @@ class Decoder:
                 self.counts["old"] += 1
                 return "old"
         elif self.resync or serial_newer(block, current.number):
+            if busy:
+                return self.park(block, seed, payload, slot_free)
             self.start(block)
         else:
             self.counts["old"] += 1
@@ -405,10 +487,12 @@ class Decoder:
         self.resync = False
         current = self.current
         outcome = current.take(seed, payload)
-        if current.decoded and self.finished is None:
-            self.finished = block
-            self.decoded_blocks.append((block, line, current))
+        if not current.deferred:
+            self.note_decode(block, line)
         return outcome
 
     def finish(self):
+        if self.parked:
+            self.change_block()
+            self.replay()
         self.end_current()

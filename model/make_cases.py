@@ -8,9 +8,9 @@ import random
 import sys
 
 from degree_table import DEFAULT_TABLE, HIGH_TABLE
-from estimates import PACKET_CYCLES, block_timeline
-from fec_model import (BlockDecoder, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES, PARKING_DEPTH,
-                       Receiver, SPAN, Transmitter, encode, interleaved_byte, neighbours, symbol_words)
+from estimates import PACKET_CYCLES, block_timeline, schedule
+from fec_model import (BlockDecoder, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES, Receiver, SLOTS,
+                       SPAN, Transmitter, encode, interleaved_byte, neighbours, symbol_words)
 
 CORE_NS = 12.66
 HOST_NS = 20.0
@@ -55,6 +55,13 @@ BOUNDARY_LINES = 64
 OUTPUT_LINES = math.ceil(1025 * HOST_NS / RX_NS) + 64
 TAIL_MARGIN_CYCLES = 1000
 ATTEMPTS = 6
+NOT_PREDICTED = 0xFFFFFFFF
+
+# Bound the engine's own schedule: pops may take half as long again as estimated
+SLOW_SCALE = 1.5
+
+# Estimate of one replay, from the draw to the last append
+REPLAY_CYCLES = 40
 
 
 def core_lines(cycles):
@@ -79,7 +86,7 @@ class BlockPlan:
 def prefix_patterns(prefix):
     """Subsets of an at-risk prefix that the decoder may take: a parked head, then a tail."""
     patterns = [(0, prefix), (prefix, prefix)]
-    for head in sorted({0, 2, PARKING_DEPTH, prefix // 4}):
+    for head in sorted({0, 2, prefix // 4, prefix // 2}):
         for tail in (prefix // 4, prefix // 2, (3 * prefix) // 4):
             if head <= tail <= prefix:
                 patterns.append((head, tail))
@@ -135,6 +142,47 @@ def design_block(run, number, risk_prefix, margin=0, first=None, limit=900):
     return plan
 
 
+def parks_safely(run, plan):
+    """The next block, sent at line rate from the decisive packet on, finds a free slot at any pop speed."""
+    decoder = trial(run, plan.number, plan.seeds)
+    arrivals = [i * PACKET_CYCLES for i in range(len(plan.seeds))]
+    return all(schedule(decoder.trace, arrivals, scale).slot_drops == 0 for scale in (1.0 / 3.0, 1.0, SLOW_SCALE))
+
+
+def longest_peel_block(run, number, candidates):
+    """Of random blocks cut at their decisive packet, the one with the longest final peel whose next
+    block parks without a drop at any pop speed."""
+    draw = run.draw()
+    sources = run.new_sources(number)
+    best = None
+    longest = None
+    for _ in range(candidates):
+        decoder = BlockDecoder(0, run.k, draw)
+        seeds = []
+        for seed in run.rng.sample(range(65536), 900):
+            seeds.append(seed)
+            decoder.take(seed, encode(seed, sources, draw))
+            if decoder.decoded:
+                break
+        if not decoder.decoded:
+            continue
+        arrivals = [i * PACKET_CYCLES for i in range(len(seeds))]
+        outcomes = [schedule(decoder.trace, arrivals, scale) for scale in (1.0 / 3.0, 1.0, SLOW_SCALE)]
+        peel = outcomes[1].final_peel
+        if longest is None or peel > longest[0]:
+            longest = (peel, outcomes[1].parked + outcomes[1].slot_drops, outcomes[1].slot_drops,
+                       outcomes[2].slot_drops)
+        if all(outcome.slot_drops == 0 for outcome in outcomes) and (best is None or peel > best[0]):
+            best = (peel, seeds, outcomes[1].parked)
+    print("  longest final peel of %d blocks: %d core cycles, %d packets of the next block, %d of them dropped"
+          " for want of a free slot (%d at the slow bound)" % ((candidates,) + longest))
+    print("  longest with no drop at any pop speed: %d core cycles, %d packets of the next block parked"
+          % (best[0], best[2]))
+    plan = BlockPlan(number, best[1], 0)
+    plan.final_peel = best[0]
+    return plan
+
+
 def next_prefix(previous):
     if previous is None:
         return 2
@@ -168,6 +216,7 @@ class Run:
         self.hold_start = None
         self.program = None
         self.designed_must = set()
+        self.exact_parking = False
 
     def draw(self):
         key = tuple(self.table)
@@ -204,7 +253,7 @@ class Run:
         # Draw again when a scenario stalls with every slot pending
         for _ in range(8):
             plan = design_block(self, number, prefix, margin, **options)
-            if plan is not None:
+            if plan is not None and (not self.exact_parking or parks_safely(self, plan)):
                 return plan
         raise RuntimeError("%s: block %04X does not decode" % (self.name, number))
 
@@ -382,15 +431,30 @@ class Run:
 
 # Expectations
 
-def run_decoder(run, keep, redundancy_rule=True):
+def run_decoder(run, keep, redundancy_rule=True, busy=frozenset(), replay_cycles=REPLAY_CYCLES):
+    """Model decoder over the run's packets. Packets in busy arrive while the current block has work.
+
+    The replay of parked packets advances by one packet every replay_cycles core cycles, or all at
+    once at the block change when replay_cycles is None.
+    """
     decoder = Decoder(run.k, DEFAULT_TABLE, redundancy_rule)
     index = 0
+    last_line = None
     for event in run.receiver.events:
         kind = event[0]
         if kind == "packet":
             _, line, block, seed, payload = event
             if keep(index):
-                decoder.packet(block, seed, payload, line)
+                waiting = index not in busy
+                if waiting and decoder.parked and replay_cycles is None:
+                    decoder.change_block()
+                if decoder.replaying():
+                    steps = None
+                    if replay_cycles is not None:
+                        steps = int((line - last_line) * RX_NS / CORE_NS / replay_cycles)
+                    decoder.replay(steps)
+                decoder.packet(block, seed, payload, line, busy=not waiting)
+                last_line = line
             index += 1
         elif kind == "restart":
             decoder.restart()
@@ -421,7 +485,7 @@ def latest_decodes(run, scenarios):
 
 
 def parking_windows(run, decodes):
-    """At-risk packets of a new block that arrive while the previous block may still be peeling."""
+    """Packets of a new block that arrive while the previous block may still be peeling."""
     lines = packet_lines(run)
     blocks = packet_blocks(run)
     windows = []
@@ -433,6 +497,48 @@ def parking_windows(run, decodes):
         _, peel, _ = block_timeline(state.trace, arrivals[-taken:])
         windows.append((decode_line, decode_line + core_lines(parking_cycles(peel)), number, peel))
     return windows
+
+
+def window_members(run, window):
+    """Packets of the first other block that arrive inside a parking window."""
+    lines = packet_lines(run)
+    blocks = packet_blocks(run)
+    first, last, number, _ = window
+    members = [i for i, line in enumerate(lines) if first <= line <= last and blocks[i] != number]
+    if members:
+        owner = blocks[members[0]]
+        members = [i for i in members if blocks[i] == owner]
+    return members
+
+
+def slot_predictions(run, decodes, park, outputs):
+    """Drops for want of a free slot at each block change, when the engine's schedule cannot change them.
+
+    Each block's final peel is scheduled at a third, half and one and a half times the pop estimate, with
+    the following packets at their own arrival times. The count is exact when all three agree.
+    """
+    lines = packet_lines(run)
+    blocks = packet_blocks(run)
+    predictions = []
+    for (number, decode_line, state), window in zip(decodes, park):
+        members = window_members(run, window)
+        first = min(i for i, b in enumerate(blocks) if b == number)
+        own = [i for i, b in enumerate(blocks) if b == number and lines[i] <= decode_line]
+        taken = sum(1 for entry in state.trace if entry[0] in ("intake", "drop"))
+        own = own[-taken:]
+        origin = lines[own[0]] if own else lines[first]
+        arrivals = [(lines[i] - origin) * RX_NS / CORE_NS for i in own]
+        later = [(lines[i] - origin) * RX_NS / CORE_NS for i in members]
+        reserved = 0
+        for other, start, end in outputs:
+            if other != number and start < window[1] and end > window[0]:
+                reserved = run.k
+        counts = set()
+        for scale in (1.0 / 3.0, 1.0, SLOW_SCALE):
+            counts.add(schedule(state.trace, arrivals, scale, reserved, later).slot_drops)
+        exact = len(counts) == 1
+        predictions.append((exact, max(counts), members))
+    return predictions
 
 
 def output_windows(run, park):
@@ -448,24 +554,25 @@ def output_windows(run, park):
     return spans
 
 
-def risk_groups(run, park):
+def risk_groups(run, park, predictions):
+    """Packets that may be lost: around stops and resets, and at block changes where slots may run out."""
     lines = packet_lines(run)
-    blocks = packet_blocks(run)
-    windows = list(run.windows) + [(a, b, number) for a, b, number, _ in park]
     groups = []
-    for first, last, kind in windows:
+    for first, last, kind in run.windows:
         members = [i for i, line in enumerate(lines) if first <= line <= last]
-        if not isinstance(kind, str):
-            members = [i for i in members if blocks[i] != kind]
-            if members:
-                owner = blocks[members[0]]
-                members = [i for i in members if blocks[i] == owner]
         if members:
+            groups.append(members)
+    for exact, drops, members in predictions:
+        if members and (not exact or drops):
             groups.append(members)
     return groups
 
 
-def scenario_decoders(run, groups):
+def parked_groups(predictions):
+    return [members for exact, drops, members in predictions if members and exact and not drops]
+
+
+def scenario_decoders(run, groups, parked):
     at_risk = set(i for group in groups for i in group)
 
     def grouped(head, tail_fraction):
@@ -477,13 +584,21 @@ def scenario_decoders(run, groups):
                     keep.discard(index)
         return lambda i: i in keep
 
-    scenarios = [run_decoder(run, lambda i: True),
+    def parking(fraction):
+        return set(i for group in parked for i in group[:math.ceil(len(group) * fraction)])
+
+    everything = lambda i: True
+    scenarios = [run_decoder(run, everything),
                  run_decoder(run, lambda i: i not in at_risk),
-                 run_decoder(run, lambda i: True, False),
+                 run_decoder(run, everything, False),
                  run_decoder(run, lambda i: i not in at_risk, False)]
-    for head in (0, 2, PARKING_DEPTH):
+    for fraction in (0.5, 1.0):
+        scenarios.append(run_decoder(run, everything, busy=parking(fraction)))
+        scenarios.append(run_decoder(run, everything, busy=parking(fraction), replay_cycles=None))
+        scenarios.append(run_decoder(run, everything, False, busy=parking(fraction)))
+    for head in (0, 2):
         for fraction in (0.25, 0.5, 0.75):
-            scenarios.append(run_decoder(run, grouped(head, fraction)))
+            scenarios.append(run_decoder(run, grouped(head, fraction), busy=parking(1.0)))
     return scenarios, at_risk
 
 
@@ -497,12 +612,14 @@ def expectations(run):
     scenarios = [run_decoder(run, lambda i: True)]
     park = None
     for _ in range(6):
-        widened = parking_windows(run, latest_decodes(run, scenarios))
+        decodes = latest_decodes(run, scenarios)
+        widened = parking_windows(run, decodes)
         if widened == park:
             break
         park = widened
-        groups = risk_groups(run, park)
-        scenarios, at_risk = scenario_decoders(run, groups)
+        predictions = slot_predictions(run, decodes, park, output_windows(run, park))
+        groups = risk_groups(run, park, predictions)
+        scenarios, at_risk = scenario_decoders(run, groups, parked_groups(predictions))
     else:
         raise AssertionError("%s: at-risk windows do not settle" % run.name)
 
@@ -527,7 +644,10 @@ def expectations(run):
     numbers = [n for n, _ in expected]
     if len(set(numbers)) != len(numbers):
         raise AssertionError("%s: a block number is expected twice" % run.name)
-    return expected, scenarios[0], at_risk, park
+    slot_drops = NOT_PREDICTED
+    if all(exact for exact, _, _ in predictions):
+        slot_drops = sum(drops for _, drops, _ in predictions)
+    return expected, scenarios[0], at_risk, park, slot_drops
 
 
 # Output files
@@ -539,7 +659,7 @@ def write_hex(path, values, width):
             handle.write("%0*X\n" % (width, value))
 
 
-def write_run(run, folder, expected, reference, at_risk, park):
+def write_run(run, folder, expected, reference, at_risk, park, slot_drops):
     os.makedirs(folder, exist_ok=True)
 
     write_hex(os.path.join(folder, "rx.hex"), run.lines, 3)
@@ -565,7 +685,7 @@ def write_run(run, folder, expected, reference, at_risk, park):
     write_hex(os.path.join(folder, "expect.hex"), words, 8)
 
     write_hex(os.path.join(folder, "info.hex"),
-              [run.k, len(run.lines), len(expected), len(run.tx.packets)], 8)
+              [run.k, len(run.lines), len(expected), len(run.tx.packets), slot_drops], 8)
 
     must = sum(1 for _, m in expected if m)
     may = len(expected) - must
@@ -580,6 +700,10 @@ def write_run(run, folder, expected, reference, at_risk, park):
     print("    drops: list %d, redundant %d, no slot %d, old %d, bad %d"
           % (counts["list"], counts["redundant"], counts["no_slot"], counts["old"], run.receiver.bad_packets))
     print("    final peel estimates in core cycles: %s" % (", ".join("%d" % p[3] for p in park) or "none"))
+    print("    drops for want of a free slot at block changes: %s"
+          % ("%d" % slot_drops if slot_drops != NOT_PREDICTED else "not predicted, the engine's schedule decides"))
+    if run.exact_parking and slot_drops == NOT_PREDICTED:
+        raise AssertionError("%s: the drops for want of a free slot are not predicted exactly" % run.name)
     if lost:
         print("    warning: blocks %s were meant to be required but are optional"
               % " ".join("%04X" % n for n in sorted(lost)))
@@ -667,6 +791,29 @@ def chain_block(run, number, length, prefix):
     chain = [entry[2] for entry in decoder.trace[last:] if entry[0] == "pop"]
     if chain != path:
         raise RuntimeError("%s: the chain of block %04X does not peel in path order" % (run.name, number))
+    return crafted_block(run, number, core, plain, prefix)
+
+
+def hub_block(run, number, prefix, spokes=15):
+    """Block whose last packet recovers a source that fifteen pending pairs name.
+
+    The pairs take slots spread over the symbol SRAMs, so the walk of the hub writes several
+    targets in one SRAM back to back.
+    """
+    ones, twos = seed_sets(run)
+    order = run.rng.sample(range(run.k), run.k)
+    for hub in order:
+        partners = [j for j in order if j != hub and frozenset((hub, j)) in twos]
+        if len(partners) >= spokes:
+            break
+    else:
+        raise RuntimeError("%s: no source with %d degree-two partners" % (run.name, spokes))
+    partners = partners[:spokes]
+    pairs = [twos[frozenset((hub, j))][0] for j in partners]
+    plain = [j for j in range(run.k) if j != hub and j not in partners]
+    core = [ones[j][0] for j in plain] + pairs
+    run.rng.shuffle(core)
+    core.append(ones[hub][0])
     return crafted_block(run, number, core, plain, prefix)
 
 
@@ -761,6 +908,7 @@ def late_twins(run, plan):
 
 def workload(k):
     run = Run("workload", k, 101, "sustained traffic at line rate")
+    run.exact_parking = True
     run.idle(START_IDLE)
     for number in range(0x0100, 0x0104):
         run.block(number)
@@ -769,11 +917,16 @@ def workload(k):
 
 
 def workload_high(k):
-    run = Run("workload_high", k, 102, "highest-degree table")
+    run = Run("workload_high", k, 102, "highest-degree table, longest final peel with the next block at line rate")
+    run.exact_parking = True
     run.program_table(HIGH_TABLE)
     run.idle(START_IDLE)
     for number in range(0x0200, 0x0204):
         run.block(number)
+
+    # The decisive packet last in the longest final peel, and the next block right behind it
+    run.add_block(longest_peel_block(run, 0x0204, 300))
+    run.block(0x0205)
     run.finish()
     return run
 
@@ -1020,7 +1173,16 @@ def backpressure(k):
     run.send_until(run.position + (9 - run.valid_bytes()) % 32)
     mark = run.pause_core_reset(3000, 32)
     run.filler_to(mark)
-    singles_block(run, 0x0B07, 0)
+    restarted = singles_block(run, 0x0B07, 0)
+
+    # The host holds a block after a third of its sources and lets it go two packets before
+    # the next block's hub packet, so that the held block's reads meet long walks.
+    lead = singles_block(run, 0x0B08, next_prefix(restarted))
+    hub = hub_block(run, 0x0B09, next_prefix(lead))
+    run.send_until(run.arrival(lead.starts[-1]))
+    run.hold_at(lead.number, k // 3)
+    run.send_until(run.arrival(hub.starts[-1]) - 2 * PACKET_BYTES)
+    run.release_hold(run.line())
     run.finish()
     return run
 
@@ -1046,7 +1208,7 @@ def spanning_tree(run, root, pairs, branching=3):
 
 
 def limits(k):
-    run = Run("limits", k, 112, "all-degree-one block, full lists, parking overflow, slot exhaustion")
+    run = Run("limits", k, 112, "all-degree-one block, full lists, a third block during a final peel, slot exhaustion")
     run.idle(START_IDLE)
     draw = run.draw()
     pool = run.rng.sample(range(65536), 65536)
@@ -1101,25 +1263,28 @@ def limits(k):
     _, lists.final_peel, _ = block_timeline(decoder.trace, [i * PACKET_CYCLES for i in range(len(seeds))])
     run.add_block(lists)
 
-    # A few packets of one block, then the next block, arrive during the long final peel. Both
-    # park, the queue overflows, and the replay drops the parked packets of the second block.
-    run.add_packets(0x0C03, run.rng.sample(range(65536), 3))
+    # A few packets of one block, then of the block after it, arrive during the long final peel.
+    # The first block's packets park, and each packet of the third block is dropped at once.
+    # The parked block has eight packets, because a counter check over the ring takes
+    # about four packet times and must see the parking before the third block arrives.
+    parked = run.add_packets(0x0C03, run.rng.sample(range(65536), 8))
     following = run.block(0x0C04, margin=2)
-    if len(lists.seeds) + PARKING_DEPTH >= 192:
+    if len(lists.seeds) + 8 >= SLOTS:
         raise RuntimeError("limits: the full-list block leaves too few free slots for parking")
 
     # Counter checks: every repeated degree-one packet and every older packet is
-    # redundant or old, no packet is refused parking while at most three of the last
-    # block have arrived, the victims hit the full list, the stuck block overflows the
-    # 192 slots, and the replay drops the parked packets of the last block.
+    # redundant or old, nothing is dropped while the parked block's packets
+    # arrive, the third block's first three packets are dropped while the peel still runs, the victims
+    # hit the full list, and the stuck block overflows the 192 slots.
     run.send_until(run.arrival(ones.starts[-1]) + 41)
     run.check_counter(AT_LEAST, OLD, 12)
-    run.send_until(run.arrival(following.starts[2]) + 1)
+    run.send_until(run.arrival(parked[2]) + 1)
     run.check_counter(AT_MOST, PARK, 0)
+    run.send_until(run.arrival(following.starts[2]) + 1)
+    run.check_counter(AT_LEAST, PARK, 3)
     run.finish()
     run.check_counter(AT_LEAST, LIST, len(victims))
     run.check_counter(AT_LEAST, NO_SLOT, len(stuck.seeds) - 192)
-    run.check_counter(AT_LEAST, PARK, 3)
     return run
 
 
@@ -1148,9 +1313,13 @@ def main():
             run = build(args.k)
             outcome = expectations(run)
             optional = [n for n in run.designed_must if (n, True) not in outcome[0]]
-            if not optional:
+            unpredicted = run.exact_parking and outcome[4] == NOT_PREDICTED
+            if not optional and not unpredicted:
                 break
-            print("  blocks %s come out optional" % ", ".join("%04X" % n for n in sorted(optional)))
+            if optional:
+                print("  blocks %s come out optional" % ", ".join("%04X" % n for n in sorted(optional)))
+            if unpredicted:
+                print("  the drops for want of a free slot are not predicted exactly")
         result = write_run(run, os.path.join(args.out, run.name), *outcome)
         total += result["lines"]
         sys.stdout.flush()

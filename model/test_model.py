@@ -3,7 +3,7 @@
 import random
 
 from degree_table import DEFAULT_TABLE, HIGH_TABLE, mean_degree
-from fec_model import (BlockDecoder, CRC_RESIDUE, LIST_CAPACITY, NeighbourCache, PACKET_BYTES,
+from fec_model import (BlockDecoder, CRC_RESIDUE, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES,
                        Receiver, SPAN, build_packet, crc_register, encode, interleaved_byte,
                        neighbours)
 
@@ -125,3 +125,43 @@ def test_two_ripple_entries_for_one_source():
     assert decoder.symbol[9] == sources[9]
     assert 1 in decoder.free and 1 not in decoder.slot_state
     assert decoder.slot_state == {0: "holding", 2: "holding"}
+
+
+def test_replay_lowest_slot_first():
+    named = {10: [0, 1], 15: [0, 1], 11: [0], 20: [2], 21: [3], 23: [0], 30: [1]}
+    sources = [100, 101, 102, 103]
+
+    def draw(seed):
+        return named[seed], 1
+
+    decoder = Decoder(4)
+    decoder.draw_cache[tuple(decoder.table)] = draw
+    for seed in (10, 15):
+        decoder.packet(1, seed, encode(seed, sources, draw), 0)
+
+    # Park one packet, then free a lower slot, then park another
+    assert decoder.packet(2, 20, encode(20, sources, draw), 1, busy=True) == "parked"
+    decoder.packet(1, 11, encode(11, sources, draw), 2, busy=True)
+    assert 1 not in decoder.current.slot_state
+    assert decoder.packet(2, 21, encode(21, sources, draw), 3, busy=True) == "parked"
+    assert decoder.parked == {2: (20, 102), 1: (21, 103)}
+
+    # Another block while parked is dropped, and counted
+    assert decoder.packet(3, 30, encode(30, sources, draw), 4, busy=True) == "park_block"
+    assert decoder.counts["park_block"] == 1
+
+    # The lowest slot is replayed first, a waiting packet of the new block goes ahead of the
+    # next parked slot, and no pop starts before the replay ends
+    decoder.change_block()
+    decoder.replay(1)
+    decoder.packet(2, 23, encode(23, sources, draw), 5)
+    state = decoder.current
+    intakes = [entry[1] for entry in state.trace if entry[0] == "intake"]
+    assert intakes[0] == 1 and intakes[1] not in (1, 2)
+    assert state.recovered == {}
+    decoder.replay()
+    intakes = [entry[1] for entry in state.trace if entry[0] == "intake"]
+    assert intakes[2] == 2
+    assert not decoder.replaying()
+    assert set(state.recovered) == {0, 2, 3}
+    assert all(state.symbol[j] == sources[j] for j in state.recovered)

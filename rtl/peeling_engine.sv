@@ -49,7 +49,6 @@ module peeling_engine #(
 
   localparam int SLOTS = 192;
   localparam int SOURCES = 128;
-  localparam int PARK_DEPTH = 8;
   localparam logic [7:0] K = 8'(SOURCE_SYMBOLS);
 
   localparam logic [2:0] SLOT_FREE = 3'd0;
@@ -159,9 +158,11 @@ module peeling_engine #(
   logic [2:0][SLOTS-1:0] state_plane;
   logic [5:0][SLOTS-1:0] degree_plane;
   logic [6:0][SLOTS-1:0] index_plane;
+  logic [2:0][SLOTS-1:0] seed_plane;
   logic [SLOTS-1:0] pending_vector;
   logic [SLOTS-1:0] holding_vector;
   logic [SLOTS-1:0] output_vector;
+  logic [SLOTS-1:0] parked_vector;
   logic [SLOTS-1:0] ripple;
 
   logic [4:0][SOURCES-1:0] use_plane;
@@ -182,6 +183,13 @@ module peeling_engine #(
   logic [7:0]   ripple_pick;
   logic         ripple_any;
   logic         ripple_present;
+  logic         park_pick_valid;
+  logic [7:0]   park_pick;
+  logic [SLOTS-1:0] park_pick_onehot;
+  logic         park_seed_valid;
+  logic [7:0]   park_seed_slot;
+  logic [2:0]   park_seed_high;
+  logic [15:0]  park_seed;
 
   logic [1:0]   generator_owner;
   logic         generator_start;
@@ -191,6 +199,8 @@ module peeling_engine #(
   logic         start_park_draw;
   logic         start_head_draw;
   logic         head_draw_wanted;
+  logic         park_draw_wanted;
+  logic [7:0]   draw_slot;
 
   logic [2:0]   intake_state;
   logic         intake_replay;
@@ -201,6 +211,7 @@ module peeling_engine #(
   logic [SOURCES-1:0] pick_onehot;
   logic [5:0]   intake_degree;
   logic [6:0]   intake_index;
+  logic [2:0]   intake_seed_high;
   logic [31:0]  accumulator [8];
   logic [3:0]   intake_word;
   logic         fold_active [3];
@@ -214,12 +225,8 @@ module peeling_engine #(
   logic [31:0]  fold_data [3];
   logic         folds_idle;
 
-  logic [15:0]  park_block [PARK_DEPTH];
-  logic [15:0]  park_seed [PARK_DEPTH];
-  logic [7:0]   park_slot [PARK_DEPTH];
-  logic [2:0]   park_head;
-  logic [2:0]   park_tail;
-  logic [3:0]   park_count;
+  logic         park_valid;
+  logic [15:0]  park_block;
 
   logic [1:0]   pop_state;
   logic [7:0]   pop_slot;
@@ -291,16 +298,17 @@ module peeling_engine #(
   logic         same_block;
   logic         newer_block;
   logic         compare_ready;
+  logic         park_match;
   logic         head_ready;
-  logic         park_room;
+  logic         park_ready;
   logic         take_head;
   logic         take_intake;
   logic         take_begin;
   logic         take_park;
+  logic         park_accept;
   logic         take_old;
   logic         replay_start;
   logic         replay_take;
-  logic         replay_drop;
   logic         replay_done;
   logic         block_end;
   logic         decode_now;
@@ -322,6 +330,7 @@ module peeling_engine #(
   logic         intake_write_request;
   logic         intake_write_grant;
   logic         finish_go;
+  logic         park_finish;
   logic         intake_busy;
   logic         pop_go;
   logic         commit;
@@ -348,8 +357,8 @@ module peeling_engine #(
   assign units_idle = unit_idle[0] & unit_idle[1] & unit_idle[2];
 
   // Compare block numbers by serial arithmetic, a cycle ahead of the decision
-  // The packet at the framer holds still until it is taken, and the current block changes only when a
-  // packet is taken or the replay starts, so the registered result is used only after such a cycle.
+  // The packet at the framer holds still until it is taken, and the current and parked blocks change only
+  // when a packet is taken or the replay starts, so the registered result is used only after such a cycle.
   assign block_difference = pkt_block - cur_block;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -357,15 +366,17 @@ module peeling_engine #(
       compare_ready <= 1'b0;
       same_block <= 1'b0;
       newer_block <= 1'b0;
+      park_match <= 1'b0;
     end else begin
       compare_ready <= pkt_valid & ~take_head & ~replay_start;
       same_block <= cur_valid & (block_difference == 16'd0);
       newer_block <= (block_difference != 16'd0) & ~block_difference[15];
+      park_match <= ~park_valid | (pkt_block == park_block);
     end
   end
 
   assign head_ready = (generator_owner == OWNER_HEAD) & generator_done;
-  assign park_room = (park_count != 4'(PARK_DEPTH)) & free_pick_valid;
+  assign park_ready = (generator_owner == OWNER_PARK) & generator_done & park_pick_valid & (draw_slot == park_pick);
 
   // Choose the next packet
   always_comb begin
@@ -375,18 +386,17 @@ module peeling_engine #(
     take_old = 1'b0;
     replay_start = 1'b0;
     replay_take = 1'b0;
-    replay_drop = 1'b0;
     replay_done = 1'b0;
     if (run && intake_state == INTAKE_IDLE) begin
       if (replay_active) begin
-        if (park_count == 4'd0) begin
+        if (pkt_valid && compare_ready && same_block) begin
+          take_intake = ~cur_done & head_ready;
+        end else if (!park_pick_valid) begin
           replay_done = 1'b1;
-        end else if (park_block[park_head] != cur_block) begin
-          replay_drop = 1'b1;
-        end else if (generator_owner == OWNER_PARK && generator_done) begin
-          replay_take = 1'b1;
+        end else begin
+          replay_take = park_ready;
         end
-      end else if (!work && park_count != 4'd0) begin
+      end else if (!work && park_valid) begin
         replay_start = 1'b1;
       end else if (pkt_valid && compare_ready) begin
         if (!cur_valid) begin
@@ -408,15 +418,21 @@ module peeling_engine #(
   assign pkt_ready = take_head;
   assign block_end = take_begin | replay_start;
 
+  // Park only with a free slot and only packets of one block
+  assign park_accept = take_park & free_pick_valid & park_match;
+
   // Draw neighbours ahead of the intake
-  // The oldest parked packet is drawn while the block still peels, so that the replay goes at intake speed.
-  assign head_draw_wanted = pkt_valid & compare_ready & (~cur_valid | same_block & ~cur_done
-                                         | (resync | pkt_resync | newer_block) & ~same_block & ~work);
-  assign start_park_draw = (park_count != 4'd0) & (generator_owner != OWNER_PARK) & ~replay_drop
-                         & (replay_active | ~head_draw_wanted);
-  assign start_head_draw = ~replay_active & head_draw_wanted & (generator_owner != OWNER_HEAD) & ~take_head;
+  // The lowest parked slot is drawn while the block still peels, so that the replay goes at intake speed.
+  // A lower slot parked later, or a packet of the current block at the framer, takes the draw over.
+  assign head_draw_wanted = pkt_valid & compare_ready
+                          & (same_block & ~cur_done
+                             | ~replay_active & (~cur_valid | (resync | pkt_resync | newer_block) & ~same_block & ~work));
+  assign park_draw_wanted = park_pick_valid & (intake_state != INTAKE_PARK)
+                          & ((generator_owner != OWNER_PARK) | (draw_slot != park_pick));
+  assign start_park_draw = park_draw_wanted & park_seed_valid & ~head_draw_wanted;
+  assign start_head_draw = head_draw_wanted & (generator_owner != OWNER_HEAD) & ~take_head;
   assign generator_start = start_park_draw | start_head_draw;
-  assign generator_seed = start_park_draw ? park_seed[park_head] : pkt_seed;
+  assign generator_seed = start_park_draw ? park_seed : pkt_seed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -427,8 +443,16 @@ module peeling_engine #(
       generator_owner <= OWNER_HEAD;
     end else if (take_head && generator_owner == OWNER_HEAD) begin
       generator_owner <= OWNER_NONE;
-    end else if ((replay_take || replay_drop) && generator_owner == OWNER_PARK) begin
+    end else if (replay_take) begin
       generator_owner <= OWNER_NONE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draw_slot <= 8'd0;
+    end else if (start_park_draw) begin
+      draw_slot <= park_seed_slot;
     end
   end
 
@@ -469,7 +493,7 @@ module peeling_engine #(
       end
       if (replay_start) begin
         cur_valid <= 1'b1;
-        cur_block <= park_block[park_head];
+        cur_block <= park_block;
         cur_done <= 1'b0;
       end
       if (take_begin || replay_start || take_intake) begin
@@ -508,52 +532,16 @@ module peeling_engine #(
     end
   end
 
-  // Parking queue
-
-  for (genvar i = 0; i < PARK_DEPTH; i++) begin : g_park
-    logic park_clock;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (take_park && park_room && park_tail == 3'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (park_clock)
-    );
-
-    logic [15:0] block;
-    logic [15:0] seed;
-    logic [7:0]  slot;
-
-    always_ff @(posedge park_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        block <= 16'd0;
-        seed <= 16'd0;
-        slot <= 8'd0;
-      end else begin
-        block <= pkt_block;
-        seed <= pkt_seed;
-        slot <= free_pick;
-      end
-    end
-
-    assign park_block[i] = block;
-    assign park_seed[i] = seed;
-    assign park_slot[i] = slot;
-  end
-
+  // Parked block
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      park_head <= 3'd0;
-      park_tail <= 3'd0;
-      park_count <= 4'd0;
-    end else begin
-      if (take_park && park_room) begin
-        park_tail <= park_tail + 3'd1;
-      end
-      if (replay_take || replay_drop) begin
-        park_head <= park_head + 3'd1;
-      end
-      park_count <= park_count + {3'd0, take_park & park_room} - {3'd0, replay_take | replay_drop};
+      park_valid <= 1'b0;
+      park_block <= 16'd0;
+    end else if (replay_start) begin
+      park_valid <= 1'b0;
+    end else if (park_accept) begin
+      park_valid <= 1'b1;
+      park_block <= pkt_block;
     end
   end
 
@@ -605,6 +593,7 @@ module peeling_engine #(
   assign intake_write_request = ((intake_state == INTAKE_WRITE) & run & folds_idle | (intake_state == INTAKE_PARK) & ~hold)
                               & ~intake_word[3];
   assign finish_go = (intake_state == INTAKE_FINISH) & ~update_valid & ~decode_pending;
+  assign park_finish = (intake_state == INTAKE_PARK) & intake_word[3] & ~update_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,6 +602,7 @@ module peeling_engine #(
       intake_slot <= 8'd0;
       intake_degree <= 6'd0;
       intake_index <= 7'd0;
+      intake_seed_high <= 3'd0;
       intake_word <= 4'd0;
     end else if (decode_now && intake_state != INTAKE_PARK) begin
       intake_state <= INTAKE_IDLE;
@@ -626,11 +616,16 @@ module peeling_engine #(
           if (replay_take) begin
             intake_state <= INTAKE_RULES;
             intake_replay <= 1'b1;
-            intake_slot <= park_slot[park_head];
+            intake_slot <= park_pick;
           end
-          if (take_park && park_room) begin
+
+          // Keep the seed until the payload is written, then store it in the slot's fields
+          if (park_accept) begin
             intake_state <= INTAKE_PARK;
             intake_slot <= free_pick;
+            intake_degree <= pkt_seed[5:0];
+            intake_index <= pkt_seed[12:6];
+            intake_seed_high <= pkt_seed[15:13];
             intake_word <= 4'd0;
           end
         end
@@ -675,7 +670,7 @@ module peeling_engine #(
           if (intake_write_grant) begin
             intake_word <= intake_word + 4'd1;
           end
-          if (intake_word[3]) begin
+          if (park_finish) begin
             intake_state <= INTAKE_IDLE;
           end
         end
@@ -1136,13 +1131,17 @@ module peeling_engine #(
     end
   end
 
+  // Select the lowest parked slot whenever no target or pop needs the select, to read its seed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       update_onehot <= '0;
+      park_seed_valid <= 1'b0;
+      park_seed_slot <= 8'd0;
     end else if (decode_now) begin
       update_valid <= 1'b0;
       update_onehot <= '0;
+      park_seed_valid <= 1'b0;
     end else begin
       update_valid <= update_load;
       if (update_load) begin
@@ -1150,8 +1149,10 @@ module peeling_engine #(
       end else if (pop_go) begin
         update_onehot <= pick_slot_onehot;
       end else begin
-        update_onehot <= '0;
+        update_onehot <= park_pick_onehot;
       end
+      park_seed_valid <= ~update_load & ~pop_go & park_pick_valid;
+      park_seed_slot <= park_pick;
     end
   end
 
@@ -1165,7 +1166,12 @@ module peeling_engine #(
     for (int b = 0; b < 7; b++) begin
       update_index[b] = |(index_plane[b] & update_onehot);
     end
+    for (int b = 0; b < 3; b++) begin
+      park_seed_high[b] = |(seed_plane[b] & update_onehot);
+    end
   end
+
+  assign park_seed = {park_seed_high, update_index, update_degree};
 
   assign update_next_degree = update_degree - 6'd1;
 
@@ -1174,7 +1180,6 @@ module peeling_engine #(
   logic [SLOTS-1:0] intake_onehot;
   logic [SLOTS-1:0] alloc_onehot;
   logic [SLOTS-1:0] pop_onehot;
-  logic [SLOTS-1:0] park_head_onehot;
   logic [SLOTS-1:0] output_free_onehot;
   logic [SLOTS-1:0] set_free;
   logic [SLOTS-1:0] set_pending;
@@ -1190,28 +1195,29 @@ module peeling_engine #(
   assign intake_onehot = decode_slot(intake_slot);
   assign alloc_onehot = decode_slot(free_pick);
   assign pop_onehot = decode_slot(pop_slot);
-  assign park_head_onehot = decode_slot(park_slot[park_head]);
+  assign park_pick_onehot = decode_slot(park_pick);
   assign output_free_onehot = free_valid ? decode_slot(free_slot) : '0;
   assign update_to_one = update_valid & (update_next_degree == 6'd1);
   assign update_to_zero = update_valid & (update_next_degree == 6'd0);
 
   assign set_free = ({SLOTS{rules_go & rules_list_full & intake_replay}} & intake_onehot)
-                  | ({SLOTS{replay_drop}} & park_head_onehot)
                   | ({SLOTS{discard && pop_degree == 6'd0}} & pop_onehot)
                   | ({SLOTS{update_to_zero}} & update_onehot & ~ripple)
                   | ({SLOTS{finish_go && intake_degree == 6'd0}} & intake_onehot)
                   | output_free_onehot;
   assign set_pending = ({SLOTS{rules_pass & ~intake_replay}} & alloc_onehot)
-                     | ({SLOTS{rules_pass & intake_replay}} & intake_onehot);
-  assign set_parked = {SLOTS{take_park & park_room}} & alloc_onehot;
+                     | ({SLOTS{replay_take}} & park_pick_onehot);
+  assign set_parked = {SLOTS{park_accept}} & alloc_onehot;
   assign set_holding = {SLOTS{commit}} & pop_onehot;
   assign set_ripple = ({SLOTS{update_to_one}} & update_onehot)
                     | ({SLOTS{finish_go && intake_degree == 6'd1}} & intake_onehot);
-  assign write_fields = ({SLOTS{update_valid}} & update_onehot) | ({SLOTS{finish_go}} & intake_onehot);
+  assign write_fields = ({SLOTS{update_valid}} & update_onehot) | ({SLOTS{finish_go | park_finish}} & intake_onehot);
   assign field_degree = update_valid ? update_next_degree : intake_degree;
   assign field_index = update_valid ? (update_index ^ pop_source) : intake_index;
 
-  // Write degree and index fields through one clock gate for each group of 16 slots
+  // Write degree, index and seed fields through one clock gate for each group of 16 slots
+  // A parked slot keeps its seed in all three, so the seed plane is meaningful only in parked slots and
+  // takes whatever the other writes bring.
   for (genvar g = 0; g < SLOTS / 16; g++) begin : g_fields
     logic        field_clock;
     logic [15:0] select;
@@ -1227,17 +1233,22 @@ module peeling_engine #(
 
     logic [5:0][15:0] degree;
     logic [6:0][15:0] index;
+    logic [2:0][15:0] seed;
 
     always_ff @(posedge field_clock or negedge rst_n) begin
       if (!rst_n) begin
         degree <= '0;
         index <= '0;
+        seed <= '0;
       end else begin
         for (int b = 0; b < 6; b++) begin
           degree[b] <= (degree[b] & ~select) | ({16{field_degree[b]}} & select);
         end
         for (int b = 0; b < 7; b++) begin
           index[b] <= (index[b] & ~select) | ({16{field_index[b]}} & select);
+        end
+        for (int b = 0; b < 3; b++) begin
+          seed[b] <= (seed[b] & ~select) | ({16{intake_seed_high[b]}} & select);
         end
       end
     end
@@ -1248,6 +1259,9 @@ module peeling_engine #(
     for (genvar b = 0; b < 7; b++) begin : g_index
       assign index_plane[b][16*g +: 16] = index[b];
     end
+    for (genvar b = 0; b < 3; b++) begin : g_seed
+      assign seed_plane[b][16*g +: 16] = seed[b];
+    end
   end
 
   // Decode slot states
@@ -1255,6 +1269,7 @@ module peeling_engine #(
   assign pending_vector = ~state_plane[2] & ~state_plane[1] & state_plane[0];
   assign holding_vector = ~state_plane[2] & state_plane[1] & ~state_plane[0];
   assign output_vector = state_plane[2] & ~state_plane[1] & ~state_plane[0];
+  assign parked_vector = ~state_plane[2] & state_plane[1] & state_plane[0];
 
   // Apply the state changes in order, so that the last one that applies to a slot wins
   logic [2:0][SLOTS-1:0] state_next;
@@ -1296,6 +1311,8 @@ module peeling_engine #(
       ripple_pick <= 8'd0;
       free_pick_valid <= 1'b0;
       free_pick <= 8'd0;
+      park_pick_valid <= 1'b0;
+      park_pick <= 8'd0;
     end else begin
       if (block_end || decode_now) begin
         ripple <= '0;
@@ -1309,8 +1326,10 @@ module peeling_engine #(
                   & (ripple_present | update_to_one | (finish_go & (intake_degree == 6'd1)));
       ripple_pick_valid <= ripple_present & ~pop_go & ~block_end & ~decode_now;
       ripple_pick <= first_slot(ripple);
-      free_pick_valid <= |free_vector & ~rules_pass & ~(take_park & park_room);
+      free_pick_valid <= |free_vector & ~rules_pass & ~park_accept;
       free_pick <= first_slot(free_vector);
+      park_pick_valid <= |parked_vector & ~replay_take;
+      park_pick <= first_slot(parked_vector);
     end
   end
 
@@ -1431,14 +1450,14 @@ module peeling_engine #(
     end else begin
       drop_no_slot <= rules_go & ~rules_list_full & ~rules_redundant & rules_no_slot;
       drop_list <= rules_go & rules_list_full;
-      drop_park <= (take_park & ~park_room) | replay_drop;
+      drop_park <= take_park & ~park_accept;
       drop_old <= take_old | (rules_go & ~rules_list_full & rules_redundant);
       blk_decoded <= decode_now;
       blk_failed <= block_end & cur_valid & ~cur_done;
     end
   end
 
-  assign dec_busy = pkt_valid | (intake_state != INTAKE_IDLE) | work | replay_active | (park_count != 4'd0)
+  assign dec_busy = pkt_valid | (intake_state != INTAKE_IDLE) | work | replay_active | park_valid
                   | decode_pending;
   assign quiet = ~unit_write[0] & ~unit_write[1] & ~unit_write[2] & ~buffer_capture
                & ~fold_capture[0] & ~fold_capture[1] & ~fold_capture[2]
@@ -1486,18 +1505,64 @@ module peeling_engine #(
     end
   end
 
+  // Remember whether a slot was free, as the registered free-slot pick saw it
+  logic free_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_seen <= 1'b0;
+    end else begin
+      free_seen <= free_vector != '0;
+    end
+  end
+
+  // Count the cycles that an output read waits for its port
+  logic [5:0] out_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_wait <= 6'd0;
+    end else if (!sym_rd_valid || hold || out_grant) begin
+      out_wait <= 6'd0;
+    end else if (out_wait != 6'd63) begin
+      out_wait <= out_wait + 6'd1;
+    end
+  end
+
   // Write the first XORed word within 7 cycles of the pop
   /* verilator lint_off SYNCASYNCNET */
   first_word_bound : assert property (@(posedge clk) disable iff (!rst_n)
     !(pop_age == 3'd7 && early_target && !walk_written && !bound_exempt && !hold) || first_write);
 
+  // Grant an output read within 12 cycles
+  // An intake write holds the port for 8 cycles, and a contending XOR unit yields every other
+  // read once its walk has written a first word, so 12 cycles leave a margin.
+  out_read_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    out_wait <= 6'd12);
+
   // Pop a pending ripple slot, allocate free slots, free output slots
   pop_from_ripple : assert property (@(posedge clk) disable iff (!rst_n)
     !pop_go || (ripple[ripple_pick] && pending_vector[ripple_pick]));
   allocate_free : assert property (@(posedge clk) disable iff (!rst_n)
-    !((rules_pass && !intake_replay) || (take_park && park_room)) || free_vector[free_pick]);
+    !((rules_pass && !intake_replay) || park_accept) || free_vector[free_pick]);
   free_output_only : assert property (@(posedge clk) disable iff (!rst_n)
     !free_valid || output_vector[free_slot]);
+
+  // Park packets of one block, and drop one only with no slot free or for another block
+  park_one_block : assert property (@(posedge clk) disable iff (!rst_n)
+    !park_accept || !park_valid || pkt_block == park_block);
+  park_drop_cause : assert property (@(posedge clk) disable iff (!rst_n)
+    !(take_park && !park_accept) || !free_seen || (park_valid && pkt_block != park_block));
+  parked_owned : assert property (@(posedge clk) disable iff (!rst_n)
+    parked_vector == '0 || park_valid || replay_active);
+
+  // Replay the lowest parked slot first, and pop only once no slot of the new block is parked
+  replay_lowest : assert property (@(posedge clk) disable iff (!rst_n)
+    !replay_take || (parked_vector[park_pick] && (parked_vector & ~({SLOTS{1'b1}} << park_pick)) == '0));
+  replay_complete : assert property (@(posedge clk) disable iff (!rst_n)
+    !replay_done || parked_vector == '0);
+  pop_after_replay : assert property (@(posedge clk) disable iff (!rst_n)
+    !pop_go || (!replay_active && (parked_vector == '0 || park_valid)));
 
   // Recover each source once per block
   recover_once : assert property (@(posedge clk) disable iff (!rst_n)

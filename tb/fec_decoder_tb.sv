@@ -134,6 +134,7 @@ module fec_decoder_tb;
   int line_count = 0;
   int info_blocks = 0;
   int info_packets = 0;
+  longint predicted_slot_drops = -1;
   int event_count = 0;
   int event_index [MAX_EVENTS];
   logic [31:0] event_action [MAX_EVENTS];
@@ -1401,6 +1402,8 @@ module fec_decoder_tb;
     line_count = int'(info_words[1]);
     info_blocks = int'(info_words[2]);
     info_packets = int'(info_words[3]);
+    if (info_words[4] !== 32'hFFFFFFFF)
+      predicted_slot_drops = longint'(info_words[4]);
     if (case_k < 96 || case_k > 128)
       error($sformatf("info.hex gives K %0d, outside 96..128", case_k));
     if (line_count <= 0 || line_count > MAX_LINES) begin
@@ -1754,6 +1757,7 @@ module fec_decoder_tb;
     real figure;
     longint busiest;
     longint framed;
+    longint taken_in;
     realtime drain_limit;
 
     for (int j = 0; j < 39; j++)
@@ -1840,19 +1844,23 @@ module fec_decoder_tb;
       busiest = end_counters[DI_BUSY] - window_counters[DI_BUSY];
       if (end_counters[DEC_BUSY] - window_counters[DEC_BUSY] > busiest)
         busiest = end_counters[DEC_BUSY] - window_counters[DEC_BUSY];
-      if (end_counters[PKT_OK] - window_counters[PKT_OK] <= 0) begin
-        error("no packet accepted in the figure window");
+
+      // Divide by the packets that the engine takes in. PKT_OK counts every packet handed over, and
+      // PARK those of them dropped at a block change. OVERRUN packets never reach PKT_OK.
+      taken_in = (end_counters[PKT_OK] - window_counters[PKT_OK]) - (end_counters[PARK] - window_counters[PARK]);
+      if (taken_in <= 0) begin
+        error("no packet taken in during the figure window");
       end else begin
-        figure = real'(busiest) / real'(end_counters[PKT_OK] - window_counters[PKT_OK]);
+        figure = real'(busiest) / real'(taken_in);
         $display("FIGURE cycles_per_packet %0.2f", figure);
         framed = 0;
-        for (int j = PKT_OK; j <= OLD; j++)
+        for (int j = PKT_OK; j <= OVERRUN; j++)
           framed += end_counters[j] - window_counters[j];
-        progress($sformatf("window: DI_BUSY %0.2f and DEC_BUSY %0.2f per accepted packet, DI_BUSY %0.2f per framed packet (%0d framed, %0d accepted)",
-                           real'(end_counters[DI_BUSY] - window_counters[DI_BUSY]) / real'(end_counters[PKT_OK] - window_counters[PKT_OK]),
-                           real'(end_counters[DEC_BUSY] - window_counters[DEC_BUSY]) / real'(end_counters[PKT_OK] - window_counters[PKT_OK]),
+        progress($sformatf("window: DI_BUSY %0.2f and DEC_BUSY %0.2f per packet taken in, DI_BUSY %0.2f per framed packet (%0d framed, %0d taken in)",
+                           real'(end_counters[DI_BUSY] - window_counters[DI_BUSY]) / real'(taken_in),
+                           real'(end_counters[DEC_BUSY] - window_counters[DEC_BUSY]) / real'(taken_in),
                            real'(end_counters[DI_BUSY] - window_counters[DI_BUSY]) / real'(framed),
-                           framed, end_counters[PKT_OK] - window_counters[PKT_OK]));
+                           framed, taken_in));
       end
     end
 
@@ -1905,6 +1913,16 @@ module fec_decoder_tb;
     end else if (end_counters[DECODED] > longint'(complete_blocks + cut_blocks + abandoned_blocks + 1)) begin
       error($sformatf("DECODED is %0d, more than the %0d blocks that came out", end_counters[DECODED],
                       complete_blocks + cut_blocks + abandoned_blocks));
+    end
+    // These runs send no third block during a final peel, so PARK counts only the drops for want of a
+    // free slot. One more than the model's count is a packet dropped while a slot was free.
+    if (figure_run) begin
+      $display("drops for want of a free slot: %0d, model %0d", end_counters[PARK], predicted_slot_drops);
+      if (predicted_slot_drops < 0)
+        error("case error: info.hex gives no count of drops for want of a free slot");
+      else if (end_counters[PARK] != predicted_slot_drops)
+        error($sformatf("PARK is %0d, but the model drops %0d packets for want of a free slot",
+                        end_counters[PARK], predicted_slot_drops));
     end
     reg_read(REG_STATUS, value);
     if (value[3] || value[2])
