@@ -181,3 +181,21 @@ views-commit: $(VIEW_STAMP)
 	cp $(VIEW_DIR)/lef/$(DESIGN).lef views/lef/
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/lib/$(DESIGN)_$(corner).lib) views/lib/
 	cp $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sdc/$(DESIGN)_$(mode).sdc) views/sdc/
+
+# Measure every tree in both modes at ss, tt and ff, and make the integration notes' table
+# The table is made even when a domain misses its targets, and the target fails afterwards.
+.PHONY: clock-figures
+clock-figures: $(FINAL_DB) $(TYPICAL_SPEF)
+	failed=0; \
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(BUILD_DIR)/final CLOCK_TYPICAL=1 \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl \
+	  > $(BUILD_DIR)/final/clock_func.log 2>&1 || failed=1; \
+	cat $(BUILD_DIR)/final/clock_func.log; \
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(BUILD_DIR)/final CLOCK_TYPICAL=1 CLOCK_MODE=shift \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl \
+	  > $(BUILD_DIR)/final/clock_shift.log 2>&1 || failed=1; \
+	cat $(BUILD_DIR)/final/clock_shift.log; \
+	$(PYTHON) scripts/clock_table.py $(BUILD_DIR)/final/clock_func.log $(BUILD_DIR)/final/clock_shift.log \
+	  > $(BUILD_DIR)/final/clock_table.rst || failed=1; \
+	cat $(BUILD_DIR)/final/clock_table.rst; \
+	exit $$failed

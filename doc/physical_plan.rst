@@ -225,8 +225,9 @@ builds the tree in these steps:
 
 1. A clkbuf_16 is placed at the core_clk pin and held there while the tree
    builder makes a tree over the ungated flops only.
-2. Every gate with nine or more flops gets a tree of its own below it. A gate
-   with fewer drives its flops directly.
+2. Every gate with nine or more flops gets a tree of its own below it, with
+   leaf clusters of at most 12 flops within 50 um. A gate with fewer drives
+   its flops directly.
 3. Each gate's own delay to its flops is measured. Gates whose own tree takes
    more than 0.9 ns are fed from clkbuf_16 buffers beside the pin, which hang
    on a root of their own, so that they do not load the pin.
@@ -237,7 +238,13 @@ builds the tree in these steps:
 5. Early gated branches and early leaves of the flop tree are padded with
    clock buffers or delay cells, and clock buffers left with more than
    0.5 ns of slew are upsized.
-6. The root, the first two levels of the flop tree and the feed nets are
+6. Register clock pins still over 0.18 ns of slew at ss on the placement
+   estimate are split off their leaf, in groups of up to eight within 50 um,
+   each group driven by a clkbuf_8 at its centre. Register clock pins must
+   see at most 150 ps at typical, which is about 0.25 ns at ss once routed,
+   and these pins hang on small gates with spread registers or on the upper
+   nets where gates were hung.
+7. The root, the first two levels of the flop tree and the feed nets are
    routed at double width and spacing on met3 and met4.
 
 rx_clk, host_clk and ring_clk are built by the tree builder and then delayed

@@ -4,26 +4,78 @@ source flow/config.tcl
 set database_file [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final/$design_name.odb"}]
 set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
 set sink_file [expr {[info exists ::env(CLOCK_SINKS)] ? $::env(CLOCK_SINKS) : ""}]
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+set typical [expr {[info exists ::env(CLOCK_TYPICAL)] ? $::env(CLOCK_TYPICAL) : 0}]
+if {$mode ni {func shift}} {
+  puts "Error: CLOCK_MODE is $mode, not func or shift"
+  exit 1
+}
+if {$typical ni {0 1}} {
+  puts "Error: CLOCK_TYPICAL is $typical, not 0 or 1"
+  exit 1
+}
 
 # Targets
 set skew_limit 0.6
 set insertion_limit {core_clk 3.5 rx_clk 4.0 host_clk 4.0 ring_clk 4.0}
 
-# Read the database and both corners
+# Read the database and the corners
 if {![file exists $database_file]} {
   puts "Error: $database_file does not exist"
   exit 1
 }
 puts "Reading $database_file"
 read_db $database_file
-source flow/corners.tcl
-set_flow_parasitics
+if {$typical} {
+  # Define the typical corner here, because the back-end stages load only ss and ff.
+  # The SRAMs' own typical view is read at every corner; its pin slew limits,
+  # which the flow's copies leave out, change no arrival.
+  set corner_slow ss_100C_1v60
+  set corner_typical tt_025C_1v80
+  set corner_fast ff_n40C_1v95
+  set corners [list $corner_slow $corner_typical $corner_fast]
+  define_corners {*}$corners
+  foreach corner $corners lib [list $lib_slow $lib_typical $lib_fast] {
+    read_liberty -corner $corner $lib
+    foreach sram $sram_lib {
+      read_liberty -corner $corner $sram
+    }
+  }
+  foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {via resistance} $via_rc {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  set_wire_rc -signal -layer $signal_rc_layer
+  set_wire_rc -clock -layer $clock_rc_layer
+} else {
+  source flow/corners.tcl
+  set corners [list $corner_slow $corner_fast]
+  set_flow_parasitics
+}
+puts "Corners: $corners"
+
+# Read the mode's constraints
+if {$mode eq "shift"} {
+  set sdc_file constraints/shift.sdc
+}
+if {![file exists $sdc_file]} {
+  puts "Error: $sdc_file does not exist"
+  exit 1
+}
+puts "Mode $mode from $sdc_file"
 set ::clock_tree_built 1
-read_flow_sdc
+tee -quiet -variable messages [list read_sdc $sdc_file]
+puts $messages
+if {[regexp {STA-\d+} $messages]} {
+  puts "Error: $sdc_file names objects that do not exist"
+  exit 1
+}
 
 # Annotate parasitics: extracted ones if given, else estimated from placement
 if {$spef_dir ne ""} {
-  foreach corner [list $corner_slow $corner_fast] {
+  foreach corner $corners {
     set spef_file $spef_dir/$corner.spef
     if {![file exists $spef_file]} {
       puts "Error: $spef_file does not exist"
@@ -61,7 +113,11 @@ set sinks [lsort -unique $sinks]
 puts "Sinks: [llength $sinks]"
 
 # Find the latest and earliest arrival of each clock's rising edge at each sink and corner
+# In shift mode scan_clk drives all four trees, so a sink's domain is the clock
+# pin at the root of its tree rather than the clock's name.
+set domain_pins {core_clk rx_clk host_clk ring_clk}
 set arrivals {}
+set roots {}
 foreach pin $sinks {
   set vertex [lindex [$pin vertices] 0]
   foreach transition {rise fall} {
@@ -71,6 +127,16 @@ foreach pin $sinks {
         set path [$paths next]
         if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
           continue
+        }
+        if {$mode eq "shift"} {
+          if {![dict exists $roots $pin]} {
+            dict set roots $pin [get_full_name [lindex [$path pins] end]]
+          }
+          set clock [dict get $roots $pin]
+          if {$clock ni $domain_pins} {
+            puts "Error: [get_full_name $pin] is clocked from $clock, not from a clock pin"
+            exit 1
+          }
         }
         set key [list $clock $corner $side [get_full_name $pin]]
         set time [expr {[$path arrival] * 1e9}]
@@ -91,6 +157,60 @@ if {$sink_file ne ""} {
     puts $channel [format "%s %.4f" $key $time]
   }
   close $channel
+}
+
+# Count the sinks that no domain's clock reaches
+set missing 0
+set reached {}
+dict for {key time} $arrivals {
+  if {[lindex $key 0] in $domain_pins} {
+    dict set reached [lindex $key 3] 1
+  }
+}
+if {[dict size $reached] != [llength $sinks]} {
+  puts "clock_report: [expr {[llength $sinks] - [dict size $reached]}] of [llength $sinks] sinks have no arrival in any domain"
+  incr missing
+}
+
+# Measure every domain at every corner
+# The mean is taken midway between each sink's early and late arrival.
+foreach clock $domain_pins {
+  foreach corner $corners {
+    set late {}
+    set early {}
+    dict for {key time} $arrivals {
+      lassign $key key_clock key_corner side
+      if {$key_clock ne $clock || $key_corner ne $corner} {
+        continue
+      }
+      if {$side eq "max"} {
+        lappend late $time
+      } else {
+        lappend early $time
+      }
+    }
+    if {[llength $late] == 0 || [llength $late] != [llength $early]} {
+      puts [format "FIGURE %-5s %-9s %-13s missing: %d late and %d early arrivals" $mode $clock $corner \
+        [llength $late] [llength $early]]
+      incr missing
+      continue
+    }
+    set skew [expr {max([tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late], \
+      [tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early])}]
+    set mean [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * [llength $late])}]
+    puts [format "FIGURE %-5s %-9s %-13s sinks %5d  skew %6.3f ns  insertion %6.3f ns  earliest %6.3f ns  mean %6.3f ns" \
+      $mode $clock $corner [llength $late] $skew [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] $mean]
+  }
+}
+
+# Stop here in shift mode, which has no targets of its own
+if {$mode eq "shift"} {
+  if {$missing > 0} {
+    puts "clock_report: $missing shift measurements failed"
+    exit 1
+  }
+  puts "clock_report: every shift figure measured"
+  exit 0
 }
 
 # Compare each domain with its targets
@@ -133,8 +253,14 @@ foreach clock [dict keys $insertion_limit] {
   }
 }
 
+if {$missing > 0} {
+  puts "clock_report: $missing measurements failed"
+}
 if {$failures > 0} {
   puts "clock_report: $failures of 8 domain and corner figures miss their targets"
+  exit 1
+}
+if {$missing > 0} {
   exit 1
 }
 puts "clock_report: every domain meets its skew and insertion targets"
