@@ -174,6 +174,15 @@ a long walk                          sources and releases it two packets before
                                      meet the walks that follow, and the RTL
                                      asserts that an output read waits at most
                                      12 core cycles for its port ("Output").
+output reads in one    backpressure  Block 0B0A is sent so that the sources
+SRAM during a walk                   that the output unit reads first lie in
+                                     symbol SRAM 1. The host holds it after
+                                     two sources while the fifteen pairs of
+                                     block 0B0B take slots in the same SRAM,
+                                     and lets it go one packet before the hub
+                                     packet of 0B0B, whose walk then writes
+                                     SRAM 1 while the output unit reads there.
+                                     The word spacing check below must hold.
 last walk              backpressure  Block 0B03 decodes only through a chain of
                                      40 walks, each of which leaves the ripple
                                      empty while it runs, and the next block's
@@ -189,6 +198,15 @@ ring reset sweep       reset_ring    Ring resets in 10 ns steps over five ring
 m_axis closing words   all           Assertions at the port: a word with tuser
                                      is zero and has tlast, and a zero word
                                      with tlast has tuser.
+m_axis word spacing    all           Inside a block, ``m_axis_tvalid`` may
+                                     stay low for at most 10 host cycles. A
+                                     read waits at most 12 core cycles for its
+                                     port ("Output") and takes one more, 165
+                                     ns in all, and 3 host cycles are allowed
+                                     for the crossing and the output unit's
+                                     own steps. A stop, a reset or test mode
+                                     voids the count, and a host stall keeps
+                                     tvalid high, so it never counts.
 =====================  ============  ==========================================
 
 Known weaknesses
@@ -230,17 +248,23 @@ These are known from probes and from reasoning, and are not yet covered.
 * While ``test_mode`` is high in reset_host, the deinterleaver SRAMs are
   deselected as bytes of the finished block arrive, so a few of those packets
   fail their CRC. The run checks no drop count there.
-* Four of the thirty mutants of the main draw and two of the twenty in
-  control logic survive. Two change only the order in which the XOR units,
-  the intake and the output unit share a symbol SRAM port, which moves no
-  figure that the specification bounds. One makes the ring half see the core
-  half's ``down_seen`` one ring cycle earlier after a ring reset, which only
-  speeds up the reconnection. Three remove the reset of registers that are
-  always loaded before they are used (the framer's assembly register, the
-  resynchronize flag of its second buffer and the output unit's word
-  counter). The ring run catches a stuck position bit in one ingress FIFO
-  entry only because its core stop places the restart mark in that entry,
-  so a change of one cycle in the ingress path can move it.
+* Four of the thirty mutants of the main draw and one of the twenty in control
+  logic survive. One makes the ring half see the core half's ``down_seen`` one
+  ring cycle earlier after a ring reset, which only speeds up the
+  reconnection, and the interface specification bounds the reconnection only
+  from above. One changes a compare of the intake state with a state that it
+  never meets there. Three remove the reset of registers that are always
+  loaded before they are used (the framer's assembly register, the
+  resynchronize flag of its second buffer and the output unit's word counter).
+  The ring run catches a stuck position bit in one ingress FIFO entry only
+  because its core stop places the restart mark in that entry, so a change of
+  one cycle in the ingress path can move it.
+* The word spacing check catches an XOR unit that does not yield to an
+  intake write by one host cycle only (11 idle cycles against 10), because
+  that fault delays an output read by at most the length of one intake. The
+  directed layout of block 0B0A rests on every slot being free when its
+  first packet arrives, 40 packets after block 0B09, which the ports do not
+  show.
 * The pop latency bound of 7 core cycles is an assertion in the RTL, which
   the ports cannot show. Whether the twin ripple entries of the directed
   cases really wait in the ripple together depends on the engine's timing,

@@ -817,6 +817,32 @@ def hub_block(run, number, prefix, spokes=15):
     return crafted_block(run, number, core, plain, prefix)
 
 
+def bank_blocks(run, number, spokes=15):
+    """A degree-one block laid out over two symbol SRAMs, and a hub block whose pairs share one of them.
+
+    With every slot free, the first block's packets take slots 0 to K - 1 in arrival order. Sources
+    K - 64 to K - 1 come first and fill SRAM 0, so sources 0 to K - 65, which the output unit reads
+    first, lie in SRAM 1. The second block's pairs come next and take the slots that the output unit
+    frees there, or slots K and up, all in SRAM 1. Its hub packet follows them, and its other sources
+    come last.
+    """
+    ones, twos = seed_sets(run)
+    order = list(range(run.k - 64, run.k)) + list(range(run.k - 64))
+    bank = crafted_block(run, number, [ones[j][0] for j in order], order, 0)
+
+    for hub in run.rng.sample(range(run.k), run.k):
+        partners = [j for j in range(run.k) if j != hub and frozenset((hub, j)) in twos]
+        if len(partners) >= spokes:
+            break
+    else:
+        raise RuntimeError("%s: no source with %d degree-two partners" % (run.name, spokes))
+    partners = partners[:spokes]
+    plain = [j for j in range(run.k) if j != hub and j not in partners]
+    core = [twos[frozenset((hub, j))][0] for j in partners] + [ones[hub][0]] + [ones[j][0] for j in plain]
+    spokes_block = crafted_block(run, number + 1, core, plain, 0, must=False)
+    return bank, spokes_block, spokes_block.starts[spokes]
+
+
 def twin_block(run, number, prefix):
     """Degree-one block in which two or three slots reduce to the same single source in one walk.
 
@@ -1179,9 +1205,22 @@ def backpressure(k):
     # the next block's hub packet, so that the held block's reads meet long walks.
     lead = singles_block(run, 0x0B08, next_prefix(restarted))
     hub = hub_block(run, 0x0B09, next_prefix(lead))
+
+    # After a gap that lets block 0B09 leave and free every slot, the host holds block 0B0A, whose
+    # first sources lie in symbol SRAM 1, while the pairs of block 0B0B take slots there. It lets
+    # the block go a packet before the hub packet, whose walk then writes SRAM 1 back to back while
+    # the output unit reads it.
+    run.filler_to(len(run.tx.stream) + 40 * PACKET_BYTES)
+    bank, _, bank_hub_start = bank_blocks(run, 0x0B0A)
+
     run.send_until(run.arrival(lead.starts[-1]))
     run.hold_at(lead.number, k // 3)
     run.send_until(run.arrival(hub.starts[-1]) - 2 * PACKET_BYTES)
+    run.release_hold(run.line())
+
+    run.send_until(run.arrival(bank.starts[-1]))
+    run.hold_at(bank.number, 2)
+    run.send_until(run.arrival(bank_hub_start) - PACKET_BYTES)
     run.release_hold(run.line())
     run.finish()
     return run

@@ -437,6 +437,32 @@ module fec_decoder_tb;
     end
   endtask
 
+  // Bound the idle cycles inside a block
+  // A symbol read waits at most 12 core cycles for its port and takes one more, 165 ns in all, and
+  // a block is read one word at a time. The limit adds 3 host cycles for the crossing and the output
+  // unit's own steps. A stop, a reset or test mode voids the count, and a host stall keeps tvalid
+  // high, so it never counts.
+  localparam int GAP_LIMIT = 10;
+  bit gap_judged = 1'b0;
+  int gap_cycles = 0;
+  int gap_longest = 0;
+
+  task automatic word_gap_check();
+    if (!block_open || m_axis_tvalid) begin
+      gap_cycles = 0;
+      gap_judged = 1'b1;
+    end else begin
+      gap_cycles++;
+    end
+    if (core_stop_req || core_clock_hold || !core_rst_n || !host_rst_n || test_mode)
+      gap_judged = 1'b0;
+    if (gap_judged && gap_cycles > gap_longest)
+      gap_longest = gap_cycles;
+    if (gap_judged && gap_cycles == GAP_LIMIT + 1)
+      error($sformatf("block 0x%04h: m_axis_tvalid low for more than %0d host cycles after data word %0d",
+                      block_header, GAP_LIMIT, block_words));
+  endtask
+
   always @(negedge host_clk) begin
     drive_tready();
     if (monitors_on) begin
@@ -473,6 +499,7 @@ module fec_decoder_tb;
           axis_pending = 1'b0;
         end
       end
+      word_gap_check();
     end
     host_reset_seen = 1'b0;
   end
@@ -1939,6 +1966,7 @@ module fec_decoder_tb;
       control_order_check(end_counters);
     ring_unlock();
 
+    progress($sformatf("longest m_axis_tvalid gap inside a block: %0d host cycles, limit %0d", gap_longest, GAP_LIMIT));
     progress($sformatf("summary: %0d complete blocks (%0d of %0d must), %0d cut short, %0d abandoned, resets rx %0d core %0d host %0d ring %0d",
                        complete_blocks, must_seen, must_count, cut_blocks, abandoned_blocks,
                        rx_resets, core_resets, host_resets, ring_resets));
