@@ -45,15 +45,17 @@ takes about four packet times, so it read the counter after the first packet
 of the third block had been dropped (PARK 1, expected 0). The parked block
 now sends eight packets and the check is issued after its third.
 
-The change is not in the RTL. The mutant draw of the changed RTL catches 25
-of 30 against the 26 required. Its survivors are three mutants that change
-nothing at the ports (the framer's assembly register and the output unit's
-word counter without a reset, and a bit of the intake state stuck in a
-comparison with a state code that the bit cannot reach), one that changes
-only the order in which an XOR unit and the output unit share a port, which
-the output FIFO hides at the ports, and the ring synchronizer's first stage
-without a reset. A read-wait assertion in the RTL catches the port-sharing
-mutant in simulation, but mutants run without assertions. A review of the
+The first mutant draw of the changed RTL caught 25 of 30 against the 26
+required. Its survivors were three mutants that change nothing at the ports
+(the framer's assembly register and the output unit's word counter without a
+reset, and a bit of the intake state stuck in a comparison with a state code
+that the bit cannot reach), one that changes only the order in which an XOR
+unit and the output unit share a port, and the ring synchronizer's first
+stage without a reset. A check of the m_axis word spacing inside a block, with
+a directed phase in the backpressure run whose hub walk writes the symbol SRAM
+that the output unit reads, catches the port-sharing mutant (words more than
+10 host cycles apart) and its twin in the control draw, so the draw
+now catches 26 of 30 and 19 of 20. A review of the
 change, given only the specification and the change, found no serious fault
 and four minor ones (a parked slot chosen from the registered free-slot pick,
 one cycle late; a parked slot taken ahead of a framer packet that arrived in
