@@ -199,3 +199,8 @@ clock-figures: $(FINAL_DB) $(TYPICAL_SPEF)
 	  > $(BUILD_DIR)/final/clock_table.rst || failed=1; \
 	cat $(BUILD_DIR)/final/clock_table.rst; \
 	exit $$failed
+
+# Prove the equivalent mutant survivors by induction
+.PHONY: prove-mutants
+prove-mutants:
+	$(PYTHON) scripts/prove_mutants.py

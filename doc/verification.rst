@@ -209,6 +209,81 @@ m_axis word spacing    all           Inside a block, ``m_axis_tvalid`` may
                                      tvalid high, so it never counts.
 =====================  ============  ==========================================
 
+Mutant proofs
+-------------
+
+Three survivors of the mutant check change no output, and
+``scripts/prove_mutants.py`` proves it. Run it from the repository root with
+``python3 scripts/prove_mutants.py``. It takes about 90 seconds, prints each
+step, and ends with ``PROOF PASS``. A proof that fails, stays undecided or runs
+past 300 seconds ends the run with ``PROOF FAIL`` and a non-zero exit code.
+
+Each proof places the module and a changed copy of it in one harness, with the
+same inputs, and proves by temporal induction in Yosys (``sat -tempinduct``)
+that every output agrees in every cycle. The registers that the change does
+not touch are merged, and the proof must show that their next values agree.
+The changed register is kept apart in each copy and tied to its twin by a
+relation, which is proved with the rest. Every proof closes at an induction
+length of one.
+
+The proofs rest on this model:
+
+* Every register of both copies starts at zero, as in the mutant check. Every
+  input is free in every cycle, resets included, unless the table holds it.
+* Each clock has its own free tick, so the two clocks of the output unit are
+  independent. An asynchronous reset acts in the cycle in which it is
+  asserted.
+* A clock gate loads its registers when its enable or its test enable is high
+  at the rising edge.
+* The SRAM macros are cut out. Both copies read the same free read data, and
+  the proof requires their other pins to agree.
+* Undefined values of the RTL, such as a read past the end of an array, read
+  as zero. The assertions of the RTL are left out.
+
+A lost reset is proved in both forms, with the register loading through reset
+and with the register holding its value.
+
+======  ==============================  ====================================  ======  ===========
+Mutant  Change                          Relation or condition                 Result  Time
+======  ==============================  ====================================  ======  ===========
+5       ``u_packet_framer.assembly``    The bytes of the packet in progress   proved  4 s and 3 s
+        is never reset                  agree, and all 36 once it is
+                                        complete. ``scan_en`` is held low.
+18      ``intake_state[1]`` stuck at 0  ``intake_state`` never holds 7, the   proved  42 s
+        in ``park_draw_wanted``         only code that the stuck bit
+                                        confuses with ``INTAKE_PARK``.
+28      ``u_output_unit.word`` is       ``word`` agrees unless the unit is    proved  2 s, 2 s
+        never reset                     idle with no read request.                    and 30 s
+                                        ``sym_rd_word`` is compared only
+                                        while ``sym_rd_valid`` is high.
+======  ==============================  ====================================  ======  ===========
+
+Mutant 28 takes two proofs, because ``sym_rd_word`` does differ during a core
+reset and in the cycle after it. The first shows that every other output of
+the output unit agrees, and that ``sym_rd_word`` agrees whenever
+``sym_rd_valid`` is high. The second shows that the outputs, SRAM pins and
+next state of the peeling engine do not depend on ``sym_rd_word`` while
+``sym_rd_valid`` is low. Together they show that the two designs stay in step.
+
+Mutant 5 is equivalent only in functional mode. With ``scan_en`` free, the
+script finds a counterexample (``scan5``). When ``scan_en`` is high during and
+after a reset, the open clock gates load the stale assembly register into a
+packet buffer, and ``pkt_payload`` differs while ``pkt_valid`` is low. The RTL
+has no scan multiplexers, and in the netlist ``scan_en`` selects scan data, so
+the difference never reaches functional operation.
+
+With ``--undefined free``, every undefined value is a free value in each copy
+and each cycle. The proofs of mutant 5 and the output unit's proofs of mutant
+28 hold in that model too. The two proofs on the peeling engine do not close
+in it, so they rest on undefined values reading as zero.
+
+To see the script fail, run ``python3 scripts/prove_mutants.py scan5 bad5
+bad28``. ``scan5`` gives the counterexample above. ``bad5`` removes the reset
+of a packet buffer and ``bad28`` compares ``sym_rd_word`` in every cycle.
+Neither is equivalent, and the induction does not close for either.
+``--bmc N`` searches N cycles for an output difference with no state merged,
+and prints the trace up to the cycle in which the outputs differ.
+
 Known weaknesses
 ----------------
 
@@ -256,6 +331,8 @@ These are known from probes and from reasoning, and are not yet covered.
   never meets there. Three remove the reset of registers that are always
   loaded before they are used (the framer's assembly register, the
   resynchronize flag of its second buffer and the output unit's word counter).
+  The first and the last of these are proved equivalent, as is the stuck bit
+  of ``intake_state`` (section Mutant proofs).
   The ring run catches a stuck position bit in one ingress FIFO entry only
   because its core stop places the restart mark in that entry, so a change of
   one cycle in the ingress path can move it.

@@ -106,20 +106,26 @@ set route_hold_margin 0.05
 set overflow [expr {max($overflow, [buffer_on_global_routes buffered])}]
 
 # Repair what the routes broke, then route the changed nets again
-# On run frozen-2 a repair on the global routes made no move on 608 setup
-# endpoints, and the incremental route after it stopped on congestion
-# (GRT-0232), so the repair runs only when ROUTE_REPAIR is set.
+# Setup on the parking change's netlist read -0.96 ns here against +0.19 ns
+# after the tree, on the lowest-source pick of the intake, and the repair took
+# it to -0.01 ns with 71 upsized cells and no overflow. On run frozen-2, with
+# 73 overflows, the same repair stopped the incremental route on congestion
+# (GRT-0232), so the repair's route is checked for overflow like the others.
+# ROUTE_REPAIR=0 leaves it out.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-set route_repair [expr {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR)}]
+set route_repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
 if {$route_repair && ($worst_setup < 0 || $worst_hold < 0)} {
   global_route -start_incremental
   if {$worst_setup < 0} {
     repair_timing -setup -setup_margin 0.0
   }
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement -max_displacement $max_displacement
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
+  tee -file $report_dir/global_route_repaired.log \
+    [list global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $report_dir/congestion_repaired.rpt]
+  set overflow [expr {max($overflow, [route_overflow global_route_repaired])}]
   estimate_parasitics -global_routing
   report_corner_slack $report_dir/slack.rpt repaired
 }
