@@ -124,3 +124,42 @@ then 2,335 diodes, against 5,007 diodes with diodes first. Both left the
 same 8 nets unrepaired. Detailed routing was not run, so how many jumps the
 router keeps, and the slew of the diode-loaded nets after it, are not known.
 This stage is in ``flow/route.tcl``.
+
+Leaf split (leaf-1)
+-------------------
+
+Run full-4 ended with 24 register clock pins at 157 ps at typical, against
+150 ps. All 24 hung on clkbuf_4 cells that the repair stage had added for up
+to eight pins within 100 um, and they read 0.255 ns at ss on the same
+extracted routes. On full-4's tree at placement, 2,334 register and gate
+clock pins were over 0.15 ns at ss: leaves of the gated trees with 20 sinks
+over 209 um, six-flop gates spread over 100 um, and gates hung on upper nets.
+
+The tree stage now builds the gated trees with leaf clusters of 12 sinks
+within 50 um, and splits every register clock pin still over 0.18 ns at ss
+off its leaf, in groups of up to eight within 50 um, each behind a clkbuf_8
+at the group's centre. On full-4's placement:
+
+==================================  ==================  ==================
+Figure at placement, ss             full-4              leaf-1
+==================================  ==================  ==================
+Clock pins over 0.15 ns             2,334               408 [1]
+Register pins split                 --                  225 on 62 nets
+core_clk skew / insertion           1.43 / 4.13 ns      1.21 / 4.20 ns
+Setup after the stage's repair      +0.315 ns           +0.375 ns
+==================================  ==================  ==================
+
+[1] Clock gates hung on upper nets, whose input slew no check bounds.
+
+Repair at global route (route-gr2)
+----------------------------------
+
+The parking change's netlist, with the leaf split, read +0.190 ns of setup
+at ss after the tree stage and -0.963 ns at global route, on the intake's
+lowest-source pick (``intake_remaining`` to ``pick_source``, 35 stages of
+two-input cells and eight placement buffers). ``repair_timing -setup`` on
+the global routes took it to -0.009 ns by upsizing 71 cells and moving none
+more than 5.5 um, with no overflow after the incremental route. The repair
+had been left out since run frozen-2, where it ran with 73 overflows and the
+incremental route stopped on congestion. It now runs by default.
+
