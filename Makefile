@@ -204,3 +204,17 @@ clock-figures: $(FINAL_DB) $(TYPICAL_SPEF)
 .PHONY: prove-mutants
 prove-mutants:
 	$(PYTHON) scripts/prove_mutants.py
+
+# Reset sweep and stop-restart regression on the RTL and the final netlist, outside the bench runs
+REGRESS_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+REGRESS_THREADS ?= 3
+
+.PHONY: regress regress-cases
+
+regress:
+	mkdir -p $(BUILD_DIR)/regress
+	$(PYTHON) scripts/regress.py --netlist $(REGRESS_NETLIST) --work $(BUILD_DIR)/regress --threads $(REGRESS_THREADS) 2>&1 | tee $(BUILD_DIR)/regress/regress.log
+
+# Regenerate the regression cases from the reference model
+regress-cases:
+	cd model && $(PYTHON) make_regress.py --out ../tests/cases

@@ -122,6 +122,75 @@ Every run ends with a snapshot of the counters and reads of ``STATUS`` and
 short once every required block has come out, ``m_axis`` has been quiet for
 30 us and no byte or event is left, which is where the drain would end.
 
+Regression
+----------
+
+Two regressions run outside the twelve bench runs, with ``make regress``. The
+testbench ``tb/regress_tb.sv`` plays cases that ``model/make_regress.py``
+writes into ``tests/cases/regress_*``, in the same file format as the bench
+and with the same port checks: every block on ``m_axis`` equals the model's,
+every required block comes out in order, the AXI4-Stream rule and the closing
+word hold, ring bytes are forwarded, and ``core_stop_ack`` follows the
+handshake. ``scripts/regress.py`` builds the RTL in Verilator and the final
+netlist in Icarus Verilog with the kit's cell models, runs each scenario,
+prints a verdict for each sweep and each scenario, and fails on any error,
+missing file or time-out. Set ``REGRESS_NETLIST`` to run another netlist.
+
+======================  =======  ============================================
+Scenario                Target   Content
+======================  =======  ============================================
+``regress_reset``       RTL      the reset sweep below
+``regress_stop``        RTL      ten blocks, each with an rx_clk stop
+                                 mid-packet, a core_clk stop through the
+                                 handshake, and a relock on every third
+                                 block, once while core_clk is stopped
+``regress_stop_gate``   netlist  three such blocks
+``regress_reset_gate``  netlist  the ingress and ring sweeps at four offsets
+                                 of each set
+======================  =======  ============================================
+
+The reset sweep starts after a block has decoded, so no domain is in its
+reset state. Each reset is held for 4 edges of its own clock, and the four
+are swept alone and all together. The sweep asserts them at offsets from an
+anchor edge, one in each 12 ns step at a random phase, so that every cycle of
+both clocks of a crossing is hit.
+
+============  =========================  =======  ==============================
+Crossing      Anchor edge                Window   Check after each point
+============  =========================  =======  ==============================
+ingress FIFO  rx_clk edge that samples   228 ns   bytes taken by the
+              a byte, in traffic                  deinterleaver (DI_BUSY / 2)
+                                                  and restart marks over the
+                                                  ring
+output FIFO   host_clk edge that takes   204 ns   a core reset closes the held
+              one word of a held block            block, a host reset presents
+                                                  the waiting block
+ring request  ring_clk edge that         1300 ns  the degree-table entry that
+              samples byte 4 of a                 the frame writes
+              degree-table write
+============  =========================  =======  ==============================
+
+Every point also checks each reset domain in its first cycle: a stop
+request after a core reset is acknowledged within 64 core cycles and a ring
+request 64 core cycles later is accepted, a ring frame after a ring reset is
+accepted within 64 ring cycles, and ``m_axis_tready`` is high in the first
+host cycle. The byte count of an ingress point is bounded by the 64-cycle
+rule. Every byte that follows the 64th rx_clk edge after the release (after
+a core reset, 64 rx_clk cycles after its release) must be taken, and exactly
+one restart mark is seen after an rx or core reset, none after a host or
+ring reset. After a core reset the open block must close within 120 host
+cycles, and after a host reset the waiting block must be presented within
+128 host cycles. After a ring reset the entry must read old or new, after an
+rx or host reset new, and after a core reset its default (interface
+specification, sections Resets and Requests that meet). A block placed in
+the stream just past the latest restart mark that the 64-cycle rule allows
+follows each set of the ingress sweep, so it decodes only if the mark came in
+time.
+
+The stop-restart scenarios check ``RESTART`` and ``PKT_BAD`` across each
+rx_clk stop, which must not restart or lose a packet, and place each block
+just past the latest restart mark after the core stop or relock before it.
+
 Directed cases
 --------------
 
@@ -309,14 +378,21 @@ These are known from probes and from reasoning, and are not yet covered.
 * The handover of a decoded block waits while the output unit still holds the
   previous one, and the decoder takes no packet meanwhile, so a host that
   holds ``m_axis_tready`` low makes the framer overrun.
-* The testbench covers a reset inside a crossing transfer only at the
-  offsets that the cases choose, not in every cycle of a FIFO transfer. It
-  checks the 64-cycle recovery of the ring and core domains by time-outs,
-  that of rx through the restart count, the required blocks and, after a
-  core reset in an rx_clk pause and a late restart after a relock, a block
-  placed just past the latest allowed mark, and only prints the host's. It
-  does not check bytes 2 and 3 of busy frames or the exact drop counts, and
-  it checks the whole of ``STATUS`` and ``BLOCK`` only at the end of a run.
+* The bench runs cover a reset inside a crossing transfer only at the
+  offsets that their cases choose. The reset sweep of the regression covers
+  every cycle of one transfer of each crossing, from one start state each.
+  The bench checks the 64-cycle recovery of the ring and core domains by
+  time-outs and that of rx through the restart count, the required blocks
+  and two blocks placed just past the latest allowed mark. It does not check
+  bytes 2 and 3 of busy frames or the exact drop counts, and it checks the
+  whole of ``STATUS`` and ``BLOCK`` only at the end of a run.
+* The reset sweep of the regression fails for a core reset asserted within
+  about 430 ns after the ring_clk edge that samples byte 4 of a register
+  write. The write is made after the reset, where the interface
+  specification (section Resets) says that it is lost. The run record
+  "Regression: reset sweep and stop-restart" gives the cause. Resets held
+  for one edge, or for none, pass every other swept case, so no case shows
+  that the 4-cycle minimum is needed.
 * The output unit's abandon of a block in its start and finish states, and
   its wait for a read in flight after an abandon, are not reached. Each lasts
   one to three core cycles, which no port event can be timed to.
