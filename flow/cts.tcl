@@ -269,6 +269,84 @@ foreach iterm $hung_pins {
 }
 update_arrivals
 
+# Split slow leaves
+# Register clock pins must see at most 150 ps at typical, which is about
+# 0.25 ns at ss once routed. Leaves that reach 0.15 ns at ss on the placement
+# estimate (small gates driving spread registers, leaves of the gated trees)
+# give their slow registers a clkbuf_8 for each group of up to eight within
+# 50 um, placed at the group's centre. The split runs before the gates' own
+# delays are measured, so that hanging allows for the added stage; split
+# after hanging, the small gates' registers arrived 1.3 ns after the flop
+# mean at ss on the routed run full-5.
+set leaf_slew 0.15
+set leaf_group_size 8
+set leaf_group_span 50000
+set split_index 0
+proc split_slow_leaves {label} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 2} {incr round} {
+    set slow_pins {}
+    foreach inst [$block getInsts] {
+      if {![regexp {__(sdf|df|dlxtn)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pin_name {CLK GATE_N} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set slew [get_property [get_pins [$iterm getName /]] slew_max]
+        if {$slew ne "" && $slew > $::leaf_slew} {
+          dict lappend slow_pins [[$iterm getNet] getName] $iterm
+        }
+      }
+    }
+    if {[dict size $slow_pins] == 0} {
+      break
+    }
+    set split_pins 0
+    dict for {net_name iterms} $slow_pins {
+      set groups {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+          lassign [[[lindex $groups $index 0] getInst] getLocation] first_x first_y
+          if {[llength [lindex $groups $index]] < $::leaf_group_size &&
+              abs($first_x - $x) + abs($first_y - $y) < $::leaf_group_span} {
+            lset groups $index [concat [lindex $groups $index] [list $iterm]]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          lappend groups [list $iterm]
+        }
+      }
+      foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set count [llength $group]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+          -load_pins [lmap iterm $group {get_pins [$iterm getName /]}] \
+          -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+          -buffer_name clkbuf_split_${::split_index} -net_name clknet_split_${::split_index}
+        incr ::split_index
+        incr split_pins $count
+      }
+    }
+    puts "Split $label, round $round: $split_pins register clock pins over $::leaf_slew ns on [dict size $slow_pins] nets"
+    update_arrivals
+  }
+}
+
+split_slow_leaves "at the nearest leaf"
+
 # Measure the flop mean and each hung pin's own delay to its sinks
 proc hung_sinks {iterm} {
   set output [expr {[is_clock_buffer [$iterm getInst]] ? "X" : "GCLK"}]
@@ -613,75 +691,8 @@ foreach other_clock {rx_clk host_clk ring_clk} {
     [mean_arrival $sinks $other_clock] $index $target]
 }
 
-# Split slow leaves
-# Register clock pins must see at most 150 ps at typical, which is about
-# 0.25 ns at ss once routed. Leaves that still reach 0.18 ns at ss on the
-# placement estimate (small gates driving spread registers, hung registers
-# on upper nets) give their slow registers a clkbuf_8 for each group of up
-# to eight within 50 um, placed at the group's centre.
-set leaf_slew 0.18
-set leaf_group_size 8
-set leaf_group_span 50000
-set split_index 0
-for {set round 0} {$round < 2} {incr round} {
-  set slow_pins {}
-  foreach inst [$block getInsts] {
-    if {![regexp {__(sdf|df|dlxtn)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach pin_name {CLK GATE_N} {
-      set iterm [$inst findITerm $pin_name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {[get_property [get_pins [$iterm getName /]] slew_max] > $leaf_slew} {
-        dict lappend slow_pins [[$iterm getNet] getName] $iterm
-      }
-    }
-  }
-  if {[dict size $slow_pins] == 0} {
-    break
-  }
-  set split_pins 0
-  dict for {net_name iterms} $slow_pins {
-    set groups {}
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] x y
-      set placed 0
-      for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [[[lindex $groups $index 0] getInst] getLocation] first_x first_y
-        if {[llength [lindex $groups $index]] < $leaf_group_size &&
-            abs($first_x - $x) + abs($first_y - $y) < $leaf_group_span} {
-          lset groups $index [concat [lindex $groups $index] [list $iterm]]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend groups [list $iterm]
-      }
-    }
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $group {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set count [llength $group]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-        -load_pins [lmap iterm $group {get_pins [$iterm getName /]}] \
-        -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
-        -buffer_name clkbuf_split_${split_index} -net_name clknet_split_${split_index}
-      incr split_index
-      incr split_pins $count
-    }
-  }
-  puts "Split round $round: $split_pins register clock pins over $leaf_slew ns on [dict size $slow_pins] nets"
-  update_arrivals
-}
-puts "Split slow leaves with $split_index buffers"
+# Split leaves that slowed down after hanging and padding
+split_slow_leaves "after padding"
 
 # Put the core_clk trunks on double width and spacing
 # The root, the first two levels of the flop tree and the feed nets run up

@@ -182,6 +182,13 @@ if {[file exists $pins_file]} {
       break
     }
   }
+
+  # Buffer the nets that upsizing leaves over the slew limit
+  # On run full-5, 87 pins stayed over 0.75 ns at ss, most of them the scan
+  # enable's branch into the register ring, whose driver was already at its
+  # largest size. The new buffers' nets are timed on wire-load estimates until
+  # they are routed below.
+  repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # Repair hold with margin over the new routes
