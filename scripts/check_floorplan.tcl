@@ -11,8 +11,10 @@ set target_utilization 0.48
 # The outline is sized for 48% from the synthesized cells as scan flops, with taps estimated to 0.1 point.
 # Port buffers, slew repair and timing-driven sizing then add up to about 3 points before the placed check.
 # A routed database also holds the clock trees, hold buffers and later repairs, so it gets 2 points more.
+# The parking change after the freeze kept the frozen outline and added 3,153 cells (about 0.25 point
+# of the core before repair), so the placed band is half a point wider than on the frozen netlist.
 set utilization_below 0.01
-set utilization_above {placed 0.03 routed 0.05}
+set utilization_above {placed 0.035 routed 0.05}
 set target_aspect 1.6
 # Sites and rows round the outline by under one row height.
 set aspect_tolerance 0.01
@@ -117,7 +119,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used_area / $core_area}]
 set above [dict get $utilization_above $stage]
-check [format "utilization 48%% (-1, +%.0f when %s)" [expr {100 * $above}] $stage] \
+check [format "utilization 48%% (-1, +%.1f when %s)" [expr {100 * $above}] $stage] \
   [expr {$utilization >= $target_utilization - $utilization_below && $utilization <= $target_utilization + $above}] \
   [format "%.2f%% of %.0f um2" [expr {100 * $utilization}] $core_area]
 set core_width [expr {$core_x1 - $core_x0}]
