@@ -111,14 +111,16 @@ set overflow [expr {max($overflow, [buffer_on_global_routes buffered])}]
 # it to -0.01 ns with 71 upsized cells and no overflow. On run frozen-2, with
 # 73 overflows, the same repair stopped the incremental route on congestion
 # (GRT-0232), so the repair's route is checked for overflow like the others.
-# ROUTE_REPAIR=0 leaves it out.
+# ROUTE_REPAIR=0 leaves it out. Repaired to -0.009 ns with no margin, setup
+# read -0.333 ns on the extracted routes of run final-1, so the repair keeps
+# 0.3 ns of margin for detailed routing.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 set route_repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
 if {$route_repair && ($worst_setup < 0 || $worst_hold < 0)} {
   global_route -start_incremental
   if {$worst_setup < 0} {
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin 0.3
   }
   repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement -max_displacement $max_displacement
