@@ -2,17 +2,16 @@ Regression: reset sweep and stop-restart
 ========================================
 
 The reset sweep and the stop-restart regression ran with ``make regress`` on
-commit 06b8037 with the regression files added (generator,
-cases, testbench and script), outside the twelve bench runs. The RTL ran in
-Verilator 5.046, and the final netlist of the parking RTL (89,728 kit cell
+commit ea6e159, outside the twelve bench runs. The RTL ran in Verilator 5.046,
+and the final netlist of run final-1 (commit 9a5dab9, 89,754 kit cell
 instances) in Icarus Verilog 13.0 with the kit's cell models and
 ``-DFUNCTIONAL -DUNIT_DELAY=#1``::
 
-    make regress
+    make regress REGRESS_NETLIST=<final-1 build>/final/fec_decoder.v
 
 The netlist scenarios were developed on a final netlist from before the
-parking change (86,176 kit cell instances), which gave the same results. Their
-cases have no block change during a final peel, so parking does not arise.
+parking change, which gave the same results. Their cases have no block change
+during a final peel, so parking does not arise.
 
 Results
 -------
@@ -20,15 +19,16 @@ Results
 =======  =======================  ======  =========  =========  ===========
 Target   Scenario                 Result  Simulated  Wall time  Content
 =======  =======================  ======  =========  =========  ===========
-RTL      ``regress_reset``        FAIL    53.54 ms   58 s       725 points
-RTL      ``regress_stop``         PASS    8.12 ms    8 s        10 blocks
-netlist  ``regress_stop_gate``    PASS    2.40 ms    578 s      3 blocks
-netlist  ``regress_reset_gate``   FAIL    2.63 ms    489 s      40 points
+RTL      ``regress_reset``        FAIL    53.54 ms   148 s      725 points
+RTL      ``regress_stop``         PASS    8.12 ms    24 s       10 blocks
+netlist  ``regress_stop_gate``    PASS    2.40 ms    670 s      3 blocks
+netlist  ``regress_reset_gate``   FAIL    2.63 ms    596 s      40 points
 =======  =======================  ======  =========  =========  ===========
 
-The Verilator build took 66 s and the Icarus compile 6 s, and the whole
-target 10 min 46 s with three scenarios at once. The netlist simulates at
-4 to 6 us a second, against 750 to 940 us a second for the RTL.
+The Verilator build took 201 s and the Icarus compile 24 s, with three
+scenarios at once on a machine shared with a layout run, and the whole target
+about 15 minutes. The netlist simulates at about 4 us a second, against about
+360 us a second for the RTL under that load.
 
 =============  ==========================  ========  ========  ======  ======
 Crossing       Reset set                   RTL       Errors    Gates   Errors
