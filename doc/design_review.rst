@@ -302,6 +302,18 @@ check, which was run on the design as it stood.
      - Open. The specification is to state each outcome.
      - none yet
      - open
+   * - R24
+     - A core reset asserted within about 430 ns after the ring_clk edge that
+       samples the last byte of a register write leaves the write made after
+       the reset, where the interface specification says that the reset
+       wins. The core half's synchronizer of the ring half's ``up`` signal is
+       reset with the core domain, so the core half reconnects without the
+       ring half flushing its raised request, and the request is made again.
+     - major
+     - Open. The request crossing must flush on a core reset before it
+       reconnects. Found by the reset sweep of the regression.
+     - ``make regress``, ring sweep with a core reset
+     - open
 
 Where the specification settles a finding differently
 -----------------------------------------------------

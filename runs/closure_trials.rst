@@ -163,3 +163,47 @@ more than 5.5 um, with no overflow after the incremental route. The repair
 had been left out since run frozen-2, where it ran with 73 overflows and the
 incremental route stopped on congestion. It now runs by default.
 
+
+Runs full-5 and final-1
+-----------------------
+
+Run full-5 took the parking change's netlist through the whole flow with the
+leaf split (the content of commit f330d87), and run final-1 is one
+``make signoff`` from a clean checkout of commit 9a5dab9, which adds the setup
+repair on the global routes. Both were deterministic up to the global route.
+
+============================  ================  ================
+Figure                        full-5            final-1
+============================  ================  ================
+Setup at ss, global route     -0.987 ns         -0.009 ns
+Setup at ss, routed           -0.395 ns         -0.333 ns
+Setup at ss, sign-off         -0.094 ns         +0.096 ns
+Hold at ff, sign-off          +0.034 ns         +0.034 ns
+Clock pins over 150 ps at tt  1 (194.9 ps)      1 (194.8 ps)
+Shift port skew at ss         1.291 ns          1.276 ns
+Slew pins over 0.75 ns, ss    87                86
+Antenna nets                  0                 1
+core_clk skew / insertion     2.17 / 5.07 ns    2.15 / 5.05 ns
+============================  ================  ================
+
+The sign-off of full-5 also failed its mutant bar, since its bench predates
+the word spacing check, and its record check, since runs/signoff.csv held
+full-4's figures.
+
+The repair on the global routes reached -0.009 ns with no margin, and
+detailed routing then lost 0.32 ns, so it now keeps 0.3 ns of margin. The
+repair on the extracted routes took final-1 from -0.333 to +0.150 ns by
+upsizing 220 cells, and the reroute of their nets left +0.096 ns.
+
+The shift port skew is new in these runs. The split of slow leaves came
+after the six-register gates of the fold queues and XOR units had been hung at
+their measured delay, so it put their registers one clkbuf_8 stage later,
+4.81 ns against a mean of 3.53 ns at ss. The one slow clock pin at typical
+hangs on a host_clk gated-tree leaf of 13 registers over 187 um, which read
+under the split's threshold of 0.18 ns at ss on the placement estimate. The
+86 slew pins are the scan enable's branch into the register ring, whose
+driver is already at its largest size. Commit 8ead166 moves the split ahead of
+the hanging at 0.15 ns and buffers such nets in the repair stage; on full-5's
+placement it left the core_clk skew at 1.58 ns and the insertion at 4.60 ns at
+the tree stage (full-5: 1.68 and 4.56 ns), so the gates' branches still need
+work.

@@ -26,6 +26,10 @@ htree-1    none     tree [8]   +0.284    0.00      +0.098     --        --      
 htree-2    none     tree [8]   +0.286    0.00      +0.099     --        --      skew 2.61 ns at ss
 htree-3    none     tree [8]   +0.400    0.00      +0.100     --        --      flop mean 3.91 ns
 route-gr1  none     route [9]  -0.313    -19.19    +0.052     0         --      0 slew violators
+leaf-1     none     tree [8]   +0.375    0.00      +0.100     --        --      skew 1.21 ns at ss
+full-5     f330d87  final [7]  -0.094    -0.407    +0.034     --        0       SIGNOFF FAIL, 25 passed
+route-gr2  none     GR [10]    -0.009    -0.010    +0.050     0         --      setup repair at GR
+final-1    9a5dab9  final [7]  +0.096    0.00      +0.034     --        0       SIGNOFF FAIL, 26 passed
 =========  =======  =========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -59,7 +63,10 @@ after the stage's repair; the clock figures are in ``closure_trials.rst``.
 [9] Buffering on the global routes of full-4's tree database; global-route
 parasitics, hold at ff_n40C_1v95.
 
-Records: ``closure_trials.rst`` (htree-1 to htree-3, route-gr1 and the parking change), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[10] Setup repair on the global routes of run full-5's tree database (the
+parking change's netlist); global-route parasitics, hold at ff_n40C_1v95.
+
+Records: ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5 and final-1), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

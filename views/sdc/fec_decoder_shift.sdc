@@ -16,198 +16,198 @@ create_clock -name scan_clk -period 40.0000 \
 set_clock_uncertainty -setup 1.2000 scan_clk
 set_clock_uncertainty -hold 0.0500 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {core_rst_n}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {core_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {core_stop_req}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {core_stop_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {host_rst_n}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {host_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_strobe}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_in_strobe}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[0]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[1]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[2]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[3]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[4]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[5]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[6]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[7]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_erasure}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_erasure}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_rst_n}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_valid}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {rx_valid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_en}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {test_mode}]
-set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {test_mode}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {core_stop_ack}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {core_stop_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tuser}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tuser}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_strobe}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {ring_out_strobe}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_output_unit.g_entry[2].data[23]_reg/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {core_rst_n}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {core_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {core_stop_req}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {core_stop_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {host_rst_n}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {host_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_strobe}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_in_strobe}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[0]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[1]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[2]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[3]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[4]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[5]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[6]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[7]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_erasure}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_erasure}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_rst_n}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_valid}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {rx_valid}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_en}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {test_mode}]
+set_input_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {test_mode}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {core_stop_ack}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {core_stop_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tuser}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tuser}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_strobe}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {ring_out_strobe}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 12.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_peeling_engine.state_plane[531]_reg/CLK}] [get_ports {scan_out[9]}]
 set_false_path\
     -to [list [get_pins {u_core_reset.stage_1_reg/D}]\
            [get_pins {u_core_reset.stage_2_reg/D}]\
@@ -1976,6 +1976,14 @@ set_false_path\
            [get_pins {u_peeling_engine.cur_done_reg/D}]\
            [get_pins {u_peeling_engine.cur_valid_reg/D}]\
            [get_pins {u_peeling_engine.decode_pending_reg/D}]\
+           [get_pins {u_peeling_engine.draw_slot[0]_reg/D}]\
+           [get_pins {u_peeling_engine.draw_slot[1]_reg/D}]\
+           [get_pins {u_peeling_engine.draw_slot[2]_reg/D}]\
+           [get_pins {u_peeling_engine.draw_slot[3]_reg/D}]\
+           [get_pins {u_peeling_engine.draw_slot[4]_reg/D}]\
+           [get_pins {u_peeling_engine.draw_slot[5]_reg/D}]\
+           [get_pins {u_peeling_engine.draw_slot[6]_reg/D}]\
+           [get_pins {u_peeling_engine.draw_slot[7]_reg/D}]\
            [get_pins {u_peeling_engine.drop_list_reg/D}]\
            [get_pins {u_peeling_engine.drop_no_slot_reg/D}]\
            [get_pins {u_peeling_engine.drop_old_reg/D}]\
@@ -2873,6 +2881,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[0].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[0].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[0].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[0].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[10].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[10].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[10].degree[11]_reg/D}]\
@@ -3081,6 +3137,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[10].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[10].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[10].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[10].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[11].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[11].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[11].degree[11]_reg/D}]\
@@ -3289,6 +3393,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[11].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[11].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[11].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[11].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[1].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[1].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[1].degree[11]_reg/D}]\
@@ -3497,6 +3649,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[1].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[1].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[1].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[1].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[2].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[2].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[2].degree[11]_reg/D}]\
@@ -3705,6 +3905,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[2].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[2].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[2].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[2].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[3].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[3].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[3].degree[11]_reg/D}]\
@@ -3913,6 +4161,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[3].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[3].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[3].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[3].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[4].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[4].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[4].degree[11]_reg/D}]\
@@ -4121,6 +4417,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[4].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[4].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[4].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[4].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[5].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[5].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[5].degree[11]_reg/D}]\
@@ -4329,6 +4673,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[5].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[5].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[5].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[5].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[6].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[6].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[6].degree[11]_reg/D}]\
@@ -4537,6 +4929,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[6].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[6].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[6].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[6].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[7].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[7].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[7].degree[11]_reg/D}]\
@@ -4745,6 +5185,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[7].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[7].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[7].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[7].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[8].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[8].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[8].degree[11]_reg/D}]\
@@ -4953,6 +5441,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[8].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[8].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[8].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[8].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[9].degree[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[9].degree[10]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[9].degree[11]_reg/D}]\
@@ -5161,6 +5697,54 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fields[9].index[98]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[9].index[99]_reg/D}]\
            [get_pins {u_peeling_engine.g_fields[9].index[9]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[0]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[10]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[11]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[12]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[13]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[14]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[15]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[16]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[17]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[18]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[19]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[1]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[20]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[21]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[22]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[23]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[24]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[25]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[26]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[27]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[28]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[29]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[2]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[30]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[31]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[32]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[33]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[34]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[35]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[36]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[37]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[38]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[39]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[3]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[40]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[41]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[42]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[43]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[44]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[45]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[46]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[47]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[4]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[5]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[6]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[7]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[8]_reg/D}]\
+           [get_pins {u_peeling_engine.g_fields[9].seed[9]_reg/D}]\
            [get_pins {u_peeling_engine.g_fold[0].g_queue[0].slot[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fold[0].g_queue[0].slot[1]_reg/D}]\
            [get_pins {u_peeling_engine.g_fold[0].g_queue[0].slot[2]_reg/D}]\
@@ -5245,326 +5829,6 @@ set_false_path\
            [get_pins {u_peeling_engine.g_fold[2].queue_head[1]_reg/D}]\
            [get_pins {u_peeling_engine.g_fold[2].queue_tail[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_fold[2].queue_tail[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].block[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].seed[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].slot[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].slot[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].slot[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].slot[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].slot[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].slot[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].slot[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[0].slot[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].block[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].seed[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].slot[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].slot[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].slot[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].slot[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].slot[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].slot[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].slot[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[1].slot[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].block[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].seed[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].slot[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].slot[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].slot[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].slot[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].slot[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].slot[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].slot[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[2].slot[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].block[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].seed[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].slot[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].slot[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].slot[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].slot[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].slot[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].slot[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].slot[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[3].slot[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].block[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].seed[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].slot[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].slot[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].slot[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].slot[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].slot[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].slot[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].slot[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[4].slot[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].block[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].seed[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].slot[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].slot[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].slot[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].slot[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].slot[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].slot[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].slot[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[5].slot[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].block[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].seed[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].slot[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].slot[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].slot[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].slot[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].slot[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].slot[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].slot[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[6].slot[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].block[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[10]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[11]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[12]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[13]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[14]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[15]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[7]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[8]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].seed[9]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].slot[0]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].slot[1]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].slot[2]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].slot[3]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].slot[4]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].slot[5]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].slot[6]_reg/D}]\
-           [get_pins {u_peeling_engine.g_park[7].slot[7]_reg/D}]\
            [get_pins {u_peeling_engine.g_unit[0].u_unit.count[0]_reg/D}]\
            [get_pins {u_peeling_engine.g_unit[0].u_unit.count[1]_reg/D}]\
            [get_pins {u_peeling_engine.g_unit[0].u_unit.count[2]_reg/D}]\
@@ -5863,6 +6127,9 @@ set_false_path\
            [get_pins {u_peeling_engine.intake_remaining[99]_reg/D}]\
            [get_pins {u_peeling_engine.intake_remaining[9]_reg/D}]\
            [get_pins {u_peeling_engine.intake_replay_reg/D}]\
+           [get_pins {u_peeling_engine.intake_seed_high[0]_reg/D}]\
+           [get_pins {u_peeling_engine.intake_seed_high[1]_reg/D}]\
+           [get_pins {u_peeling_engine.intake_seed_high[2]_reg/D}]\
            [get_pins {u_peeling_engine.intake_slot[0]_reg/D}]\
            [get_pins {u_peeling_engine.intake_slot[1]_reg/D}]\
            [get_pins {u_peeling_engine.intake_slot[2]_reg/D}]\
@@ -5884,16 +6151,42 @@ set_false_path\
            [get_pins {u_peeling_engine.out_read_macro[1]_reg/D}]\
            [get_pins {u_peeling_engine.out_read_macro_valid_reg/D}]\
            [get_pins {u_peeling_engine.output_table_busy_reg/D}]\
-           [get_pins {u_peeling_engine.park_count[0]_reg/D}]\
-           [get_pins {u_peeling_engine.park_count[1]_reg/D}]\
-           [get_pins {u_peeling_engine.park_count[2]_reg/D}]\
-           [get_pins {u_peeling_engine.park_count[3]_reg/D}]\
-           [get_pins {u_peeling_engine.park_head[0]_reg/D}]\
-           [get_pins {u_peeling_engine.park_head[1]_reg/D}]\
-           [get_pins {u_peeling_engine.park_head[2]_reg/D}]\
-           [get_pins {u_peeling_engine.park_tail[0]_reg/D}]\
-           [get_pins {u_peeling_engine.park_tail[1]_reg/D}]\
-           [get_pins {u_peeling_engine.park_tail[2]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[0]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[10]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[11]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[12]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[13]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[14]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[15]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[1]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[2]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[3]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[4]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[5]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[6]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[7]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[8]_reg/D}]\
+           [get_pins {u_peeling_engine.park_block[9]_reg/D}]\
+           [get_pins {u_peeling_engine.park_match_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick[0]_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick[1]_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick[2]_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick[3]_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick[4]_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick[5]_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick[6]_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick[7]_reg/D}]\
+           [get_pins {u_peeling_engine.park_pick_valid_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_slot[0]_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_slot[1]_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_slot[2]_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_slot[3]_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_slot[4]_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_slot[5]_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_slot[6]_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_slot[7]_reg/D}]\
+           [get_pins {u_peeling_engine.park_seed_valid_reg/D}]\
+           [get_pins {u_peeling_engine.park_valid_reg/D}]\
            [get_pins {u_peeling_engine.pick_onehot[0]_reg/D}]\
            [get_pins {u_peeling_engine.pick_onehot[100]_reg/D}]\
            [get_pins {u_peeling_engine.pick_onehot[101]_reg/D}]\

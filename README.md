@@ -9,20 +9,33 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Routed layout (run full-4, commit f837624)](runs/full_layout.png)
+![Routed layout (run final-1, commit 9a5dab9)](runs/full_layout.png)
 
-The design is not signed off. The layout figures below come from run full-4
-(commit f837624), whose netlist predates the parking change of the peeling
-engine (see RTL freeze). Run full-4 gives SIGNOFF OPEN, 27 checks passed: it
-meets setup and hold in both modes at every corner, and its open items are
-the clock-pin slew at typical (157 ps on 24 pins against 150 ps), 94 signal
-pins over the slew limit, one SRAM output over its capacitance limit, and the
-core_clk skew and insertion targets of the project's clock report. It reused
-the tree and routing stages of run full-1, the last `make signoff` from a
-clean checkout (commit 777eb55). No `make signoff` has yet run on the changed
-netlist, so every layout figure below is of the netlist before the change.
-`signoff/pending` lists the open items with their figures and causes, and
-`runs/second_full_pass.rst` and `runs/closure_trials.rst` record the runs.
+The design is not signed off. Run final-1 is one `make signoff` from a clean
+checkout of commit 9a5dab9, which holds the parking change of the peeling
+engine, and it gives SIGNOFF FAIL with 26 checks passed. It meets setup, hold,
+recovery and removal in both modes at every corner, DRC, LVS, routing, IR
+drop, the crossings, gate simulation, equivalence, coverage and the mutant
+bars. What fails or stays open:
+
+* One register clock pin at 194.8 ps at typical against 150 ps.
+* The shift-mode port skew of scan_clk, 1.276 ns at ss against 1.2 ns, on 11
+  fold-queue registers behind small clock gates.
+* One net over the antenna ratio (511 against 400) after three repair rounds.
+* 86 pins over the 0.75 ns slew limit at ss, on the scan enable's branch into
+  the register ring, and one SRAM data output at 28.3 fF against 27.56 fF.
+* The core_clk skew and insertion targets of the project's clock report
+  (2.15 ns and 5.05 ns at ss against 0.6 ns and 3.5 ns).
+* The reset sweep of `make regress` finds that a core reset during the last
+  cycles of a ring write leaves the write made, where the interface
+  specification says that the reset wins (`runs/regression.rst`).
+
+The sign-off's rebuilt check failed in run final-1 only because the committed
+views were still those of run full-4; they were then replaced by run
+final-1's views, and `signoff run signoff/fec_decoder.toml --only rebuilt`
+on that build passes. `signoff/pending` lists the open items with their
+figures and causes. `runs/runs.rst` is the table of runs, and
+`runs/closure_trials.rst` records the trials that led to run final-1.
 
 ## RTL freeze
 
@@ -50,60 +63,52 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-Figures from run full-4 (commit f837624: `make signoff` in the checkout of
-full-1 with the tree and routing stages of full-1 reused, see
-`runs/second_full_pass.rst`), unless the row names another run.
+Figures from run final-1 (`make signoff` on a clean checkout of commit
+9a5dab9, 176 minutes on 8 threads), unless the row names another run.
 
-| Target | Specification | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Setup, func, ss | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.159 ns (core_clk); ff +3.58 ns | full-4, f837624 | met |
-| Hold, func and shift, ss / ff | 0 ns | +0.233 / +0.061 ns in func, +0.423 / +0.061 ns in shift | full-4, f837624 | met |
-| Setup, shift | 0 ns at 40 ns | +13.18 ns at ss | full-4, f837624 | met |
-| Recovery and removal | 0 ns | met in both modes | full-4, f837624 | met |
-| Port skew | 3% of the period or 500 ps of the mean, per mode | within every limit in func; 0.79 ns in shift at ss against 1.2 ns | full-4, f837624 | met |
-| Clock skew per domain | 0.6 ns | core 1.43 ns at ss (0.51 at ff); rx 0.13, host 0.04, ring 0.10 ns (full-1) | full-4, f837624 | open (core_clk at ss) |
-| Insertion delay | 3.5 ns core, 4.0 ns others | core 4.45 ns at ss; rx 3.51, host 3.27, ring 3.43 ns (full-1) | full-4, f837624 | open (core_clk at ss) |
-| Clock-pin slew at tt | 150 ps | 157 ps on 24 pins | full-4, f837624 | open |
-| rx input hold from the clock pin | 0 ns | met at ss and ff | full-4, f837624 | met |
-| Slew, capacitance, fanout | Liberty and 0.75 ns | 94 slew pins at ss (worst 1.21 ns); one SRAM output at 28.4 fF against 27.6 fF | full-4, f837624 | open |
-| Utilization, aspect | 48%, 1.6:1 | 48% at the outline; 50.8% placed, 52% final; 1.60 | full-1, 777eb55 | met |
-| Routing | no violation, met1 to met5 | 0 router violations, 6.07 m of wire | full-4, f837624 | met |
-| Antennas | no violation | 0 nets | full-4, f837624 | met |
-| DRC and LVS | no error | 0 DRC errors, LVS clean | full-4, f837624 | met |
-| Static IR drop | 3% per rail | 0.30% (5.4 mV) at 136.9 mW, fed at the met5 strap ends | full-4, f837624 | met |
-| Clock-domain crossings | every crossing listed and structured | pass; synchronizers kept whole in the scan chains | full-4, f837624 | met |
-| Gate simulation, equivalence | all runs on both netlists | pass | full-4, f837624 | met |
-| Scan shift (own script) | twelve chains shift | 849 and 850 flops, patterns intact, 816 unknowns for 816 flops without reset | full-4, f837624 | met |
-| Four-state run (own script) | no unknown control output | pass | full-4, f837624 | met |
-| Outline (own script) | frozen outline, macros as planned | pass, 52% on the final database | full-4, f837624 | met |
-| Stop-restart regression | every decodable block, 64-cycle recovery | 12 of 12 testbench runs pass | full-4, f837624 | met on RTL and netlists |
-| Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | bench on the working tree after the parking change | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | full-4, f837624 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | full-4, f837624 | met |
-| Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,765 cells after the parking change (64,612 before, full-4) | synthesis of the working tree | within the ceiling |
-| Macro area | at least 2,601,500 um2 | 2,601,589 um2 | full-4, f837624 | met |
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.096 ns at ss (core_clk), +2.58 ns at tt, +3.54 ns at ff | met |
+| Hold, func and shift | 0 ns | +0.185 / +0.089 / +0.034 ns at ss / tt / ff in func; +0.280 / +0.089 / +0.034 ns in shift | met |
+| Setup, shift | 0 ns at 40 ns | +13.14 ns at ss | met |
+| Recovery and removal | 0 ns | recovery +4.76 ns, removal +0.082 ns at ff in func; removal +0.234 ns at ff in shift | met |
+| Port skew, func | 3% of the period or 500 ps of the mean | within every limit at every corner | met |
+| Port skew, shift | 1.2 ns | 1.276 ns at ss on 11 of 9,674 scan port registers | open |
+| Clock-pin slew at tt | 150 ps | 194.8 ps on 1 of 10,503 pins (157 ps on 24 pins in run full-4) | open |
+| Clock skew per domain (own script) | 0.6 ns | core 2.15 ns at ss, 0.74 ns at ff; rx 0.16, host 0.36, ring 0.51 ns at ss | open (core_clk) |
+| Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 5.05 ns at ss; rx 3.56, host 3.79, ring 3.86 ns at ss | open (core_clk) |
+| Slew, capacitance, fanout | Liberty and 0.75 ns | 86 slew pins at ss (worst 0.93 ns; 94 in run full-4); one SRAM output at 28.3 fF at tt against 27.56 fF | open |
+| Antennas | no violation | 1 net at a ratio of 511 against 400 | open |
+| Routing | no violation, met1 to met5 | 0 violations, 0 opens, 6.51 m of wire | met |
+| DRC and LVS | no error | 0 DRC errors, LVS clean (594,492 instances) | met |
+| Static IR drop | 3% per rail | 0.31% (5.6 mV) at 137.8 mW, fed at the met5 strap ends | met |
+| Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.3% on the final database; 1.60 | met |
+| Clock-domain crossings | every crossing listed and structured | pass | met |
+| Gate simulation, equivalence | all runs on both netlists | pass | met |
+| Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,489 in all, patterns intact | met |
+| Four-state run (own script) | no unknown control output | pass | met |
+| Outline (own script) | frozen outline, macros as planned | pass | met |
+| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | stop-restart passes on the RTL and on run final-1's netlist; the reset sweep fails 36 of 109 core-reset points in a ring write (2 of 4 on the netlist), all others pass (`runs/regression.rst`, commit ea6e159) | open |
+| Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
+| Bench run time | twelve runs under 40 s together | 34.9 s in run final-1; 43 s on the same files with two layout runs sharing the machine | met at sign-off, over under load |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; three survivors proved equivalent by `make prove-mutants` | met |
+| Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count (67,765 in the synthesis log) | within the ceiling |
+| Macro and die area | at least 2,601,500 um2 of macros; die at most 6,909,612 um2 | 2,601,589 um2; 6,909,611 um2 | met |
 
 The core_clk tree is built by script (`doc/physical_plan.rst`, section Clock
-trees). It halved the skew and took 2.4 ns off the insertion of the stock
-tree, but the SRAM clock buffers and the smallest gates still arrive up to
-0.7 ns after the flop mean at ss. The repair stage after routing sizes cells
-only, so that every net keeps its extracted wires, and leaves the nets that
-need a buffer. It gives register clock pins over 0.2 ns of slew at ss a clock
-buffer of their own, which took the worst clock-pin slew at typical from
-272 ps (full-3, whose buffers went in without loads) to 157 ps; 24 pins stay
-just over 150 ps.
-
-Run full-1 is the one `make signoff` from a clean checkout. Runs full-2 to
-full-4 reuse its tree and routing stages (`make -o` on their databases), since
-the only change upstream of the repair stage, the rx pin entry's maximum in
-the func SDC, binds no path in them.
+trees). The tree stage now splits register clock pins that are slow on the
+placement estimate behind clkbuf_8 buffers, which brought the clock-pin slew
+at typical from 24 pins to one. Three trunk and H-tree trials did not improve
+on the scripted tree (`runs/closure_trials.rst`), and the split adds a stage
+on the leaves it touches, which is what now breaks the shift port skew. The
+split was moved ahead of the hanging of the gates in commit 8ead166, but no
+run has finished on that change yet.
 
 Slack on the SRAM read paths rests on the macros' typical-only timing view,
-which sign-off derates by 10%, so those figures are estimates. runs/ holds
-the table of runs and a record of each run that decided something. The
+which sign-off derates by 10%, so those figures are estimates. The
 verification plan (section Known weaknesses) lists what the testbench and
-the model do not yet cover, and `signoff/pending` lists each sign-off item that
-is not met yet.
+the model do not yet cover.
 
 ## Hand-off views
 
@@ -114,18 +119,17 @@ is not met yet.
 | Abstract | `views/lef/fec_decoder.lef` | 40 kB | committed |
 | Timing models (ss, tt, ff) | `views/lib/fec_decoder_ss_100C_1v60.lib` and the tt and ff files | 81 kB each | committed |
 | Constraints, func mode | `views/sdc/fec_decoder_func.sdc` | 42 kB | committed |
-| Constraints, shift mode | `views/sdc/fec_decoder_shift.sdc` | 681 kB | committed |
+| Constraints, shift mode | `views/sdc/fec_decoder_shift.sdc` | 702 kB | committed |
 | Netlist | `build/views/netlist/fec_decoder.v` | 12 MB | built |
 | Netlist with supplies, taps and decaps | `build/views/netlist/fec_decoder.pwr.v` | 23 MB | built |
 | Parasitics (ss, tt, ff) | `build/views/spef/CORNER.spef` | 119 to 123 MB each | built |
 | Layout | `build/views/gds/fec_decoder.gds` | 170 MB | built |
 
-`make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths. The models read input setup and hold up to 0.38 ns better than the layout at ss, because a model leaves out the early and late spread of the block's own clock latency, so you should keep that margin at the integrating level.
+`make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths. The models read input setup and hold up to 0.36 ns better than the layout at ss in run final-1, because a model leaves out the early and late spread of the block's own clock latency, so you should keep that margin at the integrating level.
 
-The committed views were built from run full-4's final database (commit
-f837624), whose netlist predates the parking change, so they do not yet
-match the current RTL. They are rebuilt and compared with the committed
-copies once the next `make signoff` from a clean checkout has run.
+The committed views were built from run final-1's final database (commit
+9a5dab9). `make signoff` builds the views again before the sign-off, and the
+sign-off's rebuilt check compares them with the committed copies.
 
 ## Using the repository
 
@@ -143,6 +147,10 @@ the databases before you start.
 | `signoff run signoff/fec_decoder.toml --only design,bench` | the testbench's twelve runs on the RTL |
 | `python3 scripts/xcheck.py` | the four-state Icarus run of the RTL with traffic |
 | `python3 scripts/scan_shift.py` | shifts a pattern through the twelve chains of the final netlist in Icarus |
+| `make views` | builds the hand-off views from the final database (`make views-commit` copies the committed ones) |
+| `make clock-figures` | measures every clock tree in both modes at ss, tt and ff for the integration notes |
+| `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (about 15 minutes) |
+| `make prove-mutants` | proves three surviving mutants equivalent by induction (about 90 seconds) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. Only a `SIGNOFF PASS` from `signoff run signoff/fec_decoder.toml`
