@@ -207,3 +207,28 @@ the hanging at 0.15 ns and buffers such nets in the repair stage; on full-5's
 placement it left the core_clk skew at 1.58 ns and the insertion at 4.60 ns at
 the tree stage (full-5: 1.68 and 4.56 ns), so the gates' branches still need
 work.
+
+Run final-2 (stopped)
+---------------------
+
+Run final-2 is ``make signoff`` from a clean checkout of commit 8ead166, moved
+to commit ea6e159 before its route stage (the two differ only in the route
+stage's repair margin and the floorplan check). It was stopped in the repair
+stage on the routed database, so it has no sign-off figures.
+
+=================================  ==============  ==============
+Figure at ss                       final-1         final-2
+=================================  ==============  ==============
+Setup after the tree stage         +0.190 ns       +0.297 ns
+Setup at global route, repaired    -0.009 ns       -0.005 ns
+Setup on the extracted routes      -0.333 ns       -0.283 ns
+Setup after the repair's sizing    +0.150 ns       +0.143 ns
+Register pins sharpened            20              18
+=================================  ==============  ==============
+
+The 0.3 ns margin did not take setup on the global routes above -0.005 ns,
+and the earlier split left 18 register pins over 0.2 ns at ss for the repair
+stage to sharpen. The repair stage's new ``repair_design`` found only 2 slew
+violations on the flow's own extraction, against the 86 pins that sign-off
+reported on run final-1, so the scan enable's branch into the register ring
+needs its own check of where the two extractions differ.
