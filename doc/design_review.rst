@@ -310,10 +310,13 @@ check, which was run on the design as it stood.
        reset with the core domain, so the core half reconnects without the
        ring half flushing its raised request, and the request is made again.
      - major
-     - Open. The request crossing must flush on a core reset before it
-       reconnects. Found by the reset sweep of the regression.
+     - The core half's synchronizer of ``up`` resets high, so after a core
+       reset the core half keeps ``ack`` and ``down_seen`` low until it has
+       seen ``up`` fall. The ring half sees ``ack`` low, flushes its request
+       and drops ``up``, and the halves then connect again. Found by the reset
+       sweep of the regression; the change to the register ring is its fix.
      - ``make regress``, ring sweep with a core reset
-     - open
+     - pass (109 points, RTL)
 
 Where the specification settles a finding differently
 -----------------------------------------------------

@@ -411,8 +411,9 @@ order.
      - A word written before the reset is either taken unchanged or not at
        all, never partly. The reader takes at most three more words
        (bytes on the west, m_axis words on the east) before it flushes. A
-       ring request is made whole or not at all. Which of these happens
-       depends on the clock phase and is free.
+       ring request is made whole or not at all, and a ring request raised
+       before a core reset is never made after it (see the next row). Which
+       of these happens depends on the clock phase and is free.
    * - A ring write to a register and a core reset
      - The reset wins. Registers and the degree table return to their reset
        values whether or not the write was made.

@@ -422,6 +422,15 @@ a two-flop synchroniser:
   ``ack`` and clears ``down_seen`` when it sees ``up`` high after that.
 * A half whose own reset asserts drops its signals at once. A writer that sees
   ``ack`` fall while ``up`` is high flushes and drops ``up``.
+* A reader must not connect again after its reset until the writer has
+  flushed. In the ring request crossing the writer needs two ring_clk cycles
+  (200 ns or more) to see ``ack`` fall, longer than a core reset and the core
+  half's reconnection take, and a request still raised then would be taken
+  after the reset. The core half's synchroniser of ``up`` therefore resets
+  high: after a core reset the core half raises neither ``ack`` nor
+  ``down_seen`` until it has seen ``up`` fall, and the ring half drops ``up``
+  on the edge where it flushes its request. The reset sweep of the regression
+  asserts each reset in every cycle of each crossing's transfer.
 
 Data moves only while the writer's ``up`` and the reader's ``ack`` are both
 seen high. A flush clears the pointers and the handshake state, never the

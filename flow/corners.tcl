@@ -43,6 +43,20 @@ proc set_flow_parasitics {} {
   set_wire_rc -clock -layer $::clock_rc_layer
 }
 
+# Run a script with scan_en and test_mode free of case analysis
+# The func SDC holds both at 0, and the timer then computes no slew on the
+# scan enable's nets, so the repairers and the flow's electrical reports
+# skipped its whole buffer tree after placement. Sign-off's electrical check
+# sees those nets: on run final-1 it found 86 pins over the slew limit on the
+# scan enable's branch into the register ring, where the flow's repair on
+# the routed wires had found two.
+proc with_scan_free {script} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set code [catch {uplevel 1 $script} result options]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return -options $options $result
+}
+
 # Read the SDC and fail on any name that matches nothing
 proc read_flow_sdc {} {
   tee -quiet -variable messages [list read_sdc $::sdc_file]

@@ -736,7 +736,7 @@ report_clock_skew -setup > $report_dir/clock_skew.rpt
 report_clock_latency > $report_dir/clock_latency.rpt
 
 # Repair slew and capacitance on signal nets
-repair_design -slew_margin 10 -cap_margin 10
+with_scan_free {repair_design -slew_margin 10 -cap_margin 10}
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 report_corner_slack $report_dir/slack.rpt design
@@ -766,7 +766,7 @@ foreach corner [list $corner_slow $corner_fast] {
   report_checks -path_delay max -scenes $corner -fields {slew capacitance fanout} -digits 3 >> $report_dir/setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -digits 3 >> $report_dir/hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+with_scan_free {report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt}
 tee -file $report_dir/area.rpt {report_design_area}
 
 # Save

@@ -48,7 +48,7 @@ if {[file exists $pins_file]} {
     read_spef -corner $corner $out_dir/$corner.spef
   }
   report_corner_slack $report_dir/slack.rpt routed
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_routed.rpt
+  with_scan_free {report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_routed.rpt}
 
   # Note each cell's master and place
   remove_fillers
@@ -144,6 +144,8 @@ if {[file exists $pins_file]} {
       }
     }
   }
+  # The scan enable's nets are sized and buffered with the rest (with_scan_free).
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set upsize_slew 0.65
   for {set round 0} {$round < 5} {incr round} {
     set upsized 0
@@ -185,10 +187,11 @@ if {[file exists $pins_file]} {
 
   # Buffer the nets that upsizing leaves over the slew limit
   # On run full-5, 87 pins stayed over 0.75 ns at ss, most of them the scan
-  # enable's branch into the register ring, whose driver was already at its
-  # largest size. The new buffers' nets are timed on wire-load estimates until
-  # they are routed below.
+  # enable's branch into the register ring, which the flow did not see while
+  # scan_en was held constant. The new buffers' nets are timed on wire-load
+  # estimates until they are routed below.
   repair_design -slew_margin 0 -cap_margin 0
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # Repair hold with margin over the new routes

@@ -64,5 +64,5 @@ foreach corner [list $corner_slow $corner_fast] {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format end > $report_dir/setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format end > $report_dir/hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+with_scan_free {report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt}
 tee -file $report_dir/area.rpt {report_design_area}

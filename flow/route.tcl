@@ -54,7 +54,7 @@ puts "Global route overflow: $overflow"
 # Report timing and electrical limits on the global routes
 estimate_parasitics -global_routing
 report_corner_slack $report_dir/slack.rpt global_route
-report_check_types -scenes $corner_slow -max_slew -max_capacitance -violators > $report_dir/electrical_global_route.rpt
+with_scan_free {report_check_types -scenes $corner_slow -max_slew -max_capacitance -violators > $report_dir/electrical_global_route.rpt}
 
 # Buffer and legalize on the global routes
 # Unchanged cells are locked around legalization, so that only new and
@@ -67,7 +67,7 @@ proc buffer_on_global_routes {label} {
   }
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  with_scan_free {repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin}
   if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin $::route_hold_margin
   }
@@ -92,7 +92,7 @@ proc buffer_on_global_routes {label} {
       -congestion_report_file $::report_dir/congestion_$label.rpt]
   estimate_parasitics -global_routing
   report_corner_slack $::report_dir/slack.rpt $label
-  report_check_types -scenes $::corner_slow -max_slew -max_capacitance -violators > $::report_dir/electrical_$label.rpt
+  with_scan_free {report_check_types -scenes $::corner_slow -max_slew -max_capacitance -violators > $::report_dir/electrical_$label.rpt}
   return [route_overflow global_route_$label]
 }
 

@@ -387,7 +387,14 @@ module register_ring
   logic [15:0]               degree [DEGREE_ENTRIES];
 
   // Synchronise the ring half's signals
-  sync_bit u_up_sync (
+  // The up level resets high. After a core reset the reader half then holds ack and
+  // down_seen low until the writer half has seen ack drop, flushed its request and
+  // lowered up; only then does the handshake connect again. A synchroniser reset low
+  // would let the reader half acknowledge again before a slow ring_clk had sampled the
+  // drop, and a request raised before the reset would be performed after it.
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_up_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (link_up),

@@ -1,6 +1,9 @@
 // Two-flop synchroniser
+// RESET_VALUE is the level that both stages take during reset.
 
-module sync_bit (
+module sync_bit #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -12,8 +15,8 @@ module sync_bit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_1 <= 1'b0;
-      stage_2 <= 1'b0;
+      stage_1 <= RESET_VALUE;
+      stage_2 <= RESET_VALUE;
     end else begin
       stage_1 <= d;
       stage_2 <= stage_1;

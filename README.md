@@ -52,6 +52,14 @@ Parking is now limited only by free slots: each parked slot keeps its own
 seed, and the parked slots are taken in ascending slot number (specification,
 section Block end and parking). The change adds 3,153 cells (67,765 in
 synthesis, +0.5% of area with the macros), and the outline stays as frozen.
+A second change followed, in the register ring, for a failing test: the
+reset sweep of `make regress` found that a core reset in the last cycles of a
+ring write left the write made after the reset, where the interface
+specification says that the reset wins. The core half's synchroniser of the
+ring half's `up` level now resets high, so the core half connects again only
+after the ring half has flushed its request (specification, section
+Crossings). It changes two flops from reset to set.
+
 The outline is computed from 48% utilization (cells as scan flops, taps and
 macros over the core) at 1.6:1 on the frozen netlist:
 
