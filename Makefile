@@ -200,6 +200,13 @@ clock-figures: $(FINAL_DB) $(TYPICAL_SPEF)
 	cat $(BUILD_DIR)/final/clock_table.rst; \
 	exit $$failed
 
+# Draw the clock trees of the final database (runs/clock_tree.png is a copy)
+.PHONY: tree-picture
+tree-picture: $(FINAL_DB)
+	TREE_DB=$(FINAL_DB) TREE_OUT=$(BUILD_DIR)/final/clock_tree.txt \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree_dump.tcl
+	$${PYTHON_EXE:-python3} scripts/tree_image.py $(BUILD_DIR)/final/clock_tree.txt $(BUILD_DIR)/final/clock_tree.png
+
 # Prove the equivalent mutant survivors by induction
 .PHONY: prove-mutants
 prove-mutants:

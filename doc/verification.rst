@@ -386,13 +386,10 @@ These are known from probes and from reasoning, and are not yet covered.
   and two blocks placed just past the latest allowed mark. It does not check
   bytes 2 and 3 of busy frames or the exact drop counts, and it checks the
   whole of ``STATUS`` and ``BLOCK`` only at the end of a run.
-* The reset sweep of the regression fails for a core reset asserted within
-  about 430 ns after the ring_clk edge that samples byte 4 of a register
-  write. The write is made after the reset, where the interface
-  specification (section Resets) says that it is lost. The run record
-  "Regression: reset sweep and stop-restart" gives the cause. Resets held
-  for one edge, or for none, pass every other swept case, so no case shows
-  that the 4-cycle minimum is needed.
+* Resets held for one edge, or for none, pass every swept case of the reset
+  sweep as well, so no case shows that the 4-cycle minimum is needed. The
+  sweep found one fault, a ring write made after a core reset, which the
+  register ring's change fixed (design review, row R24).
 * The output unit's abandon of a block in its start and finish states, and
   its wait for a read in flight after an abandon, are not reached. Each lasts
   one to three core cycles, which no port event can be timed to.

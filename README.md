@@ -157,6 +157,7 @@ the databases before you start.
 | `python3 scripts/scan_shift.py` | shifts a pattern through the twelve chains of the final netlist in Icarus |
 | `make views` | builds the hand-off views from the final database (`make views-commit` copies the committed ones) |
 | `make clock-figures` | measures every clock tree in both modes at ss, tt and ff for the integration notes |
+| `make tree-picture` | draws the four clock trees of the final database into `build/final/clock_tree.png` (`scripts/clock_tree_dump.tcl`, `scripts/tree_image.py`) |
 | `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (about 15 minutes) |
 | `make prove-mutants` | proves three surviving mutants equivalent by induction (about 90 seconds) |
 
