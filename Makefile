@@ -101,19 +101,30 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
 	echo "antenna rounds did not finish in 10 sessions"; exit 1
 
 # Repair on the extracted routes, then antenna rounds again for the rerouted nets
+# Two rounds: the second extracts the first's rerouted nets and new buffers.
+# With one round, run final-3 ended 0.011 ns short of setup at ss and with 27
+# slew pins on buffers sized before their nets had wires; a second round on
+# that database (trial eco-2) left +0.217 ns and 3 pins at 0.77 ns.
+ECO_ROUNDS ?= 2
 $(ECO_STAMP): $(ROUTE_DB) flow/eco.tcl flow/extract.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
-	rm -f $(BUILD_DIR)/route/reports/eco_no_access_pins.txt $(BUILD_DIR)/route/reports/antenna_round.txt \
-	  $(BUILD_DIR)/route/reports/no_access_pins.txt $(BUILD_DIR)/route/eco.log
-	for session in 1 2 3 4 5 6; do \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/eco.log && exit 0; \
-	  [ $$? -eq 3 ] || exit 1; \
-	done; \
-	echo "the repair did not finish in 6 sessions"; exit 1
-	for session in 1 2 3 4 5 6 7 8 9 10; do \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/antenna_eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/eco.log && exit 0; \
-	  [ $$? -eq 3 ] || exit 1; \
-	done; \
-	echo "antenna rounds did not finish in 10 sessions"; exit 1
+	rm -f $(BUILD_DIR)/route/eco.log
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  echo "repair round $$round" | tee -a $(BUILD_DIR)/route/eco.log; \
+	  rm -f $(BUILD_DIR)/route/reports/eco_no_access_pins.txt $(BUILD_DIR)/route/reports/antenna_round.txt \
+	    $(BUILD_DIR)/route/reports/no_access_pins.txt; \
+	  done_repair=0; \
+	  for session in 1 2 3 4 5 6; do \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/eco.log && { done_repair=1; break; }; \
+	    [ $$? -eq 3 ] || exit 1; \
+	  done; \
+	  [ $$done_repair = 1 ] || { echo "the repair did not finish in 6 sessions"; exit 1; }; \
+	  done_antenna=0; \
+	  for session in 1 2 3 4 5 6 7 8 9 10; do \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/antenna_eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/eco.log && { done_antenna=1; break; }; \
+	    [ $$? -eq 3 ] || exit 1; \
+	  done; \
+	  [ $$done_antenna = 1 ] || { echo "antenna rounds did not finish in 10 sessions"; exit 1; }; \
+	done
 	touch $@
 
 $(FINAL_DB): $(ECO_STAMP) flow/finish.tcl flow/gds.py flow/routed_image.py $(BACKEND_COMMON)

@@ -192,6 +192,22 @@ if {[file exists $pins_file]} {
   # estimates until they are routed below.
   repair_design -slew_margin 0 -cap_margin 0
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Give the new buffers the drive of a buf_8 at least
+  # The repairer sizes them for nets that have no wires yet. On run final-3
+  # such buffers drove their routed nets with up to 3.5 ns of slew at ss.
+  set strengthened 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || [string match clkbuf_sharp_* [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_([0-9]+)$} [[$inst getMaster] getName] -> family size] &&
+        $size < 8} {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_8]
+      incr strengthened
+    }
+  }
+  puts "Gave $strengthened new buffers the drive of a buf_8"
   repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
   # Repair hold with margin over the new routes
