@@ -316,7 +316,7 @@ check, which was run on the design as it stood.
        and drops ``up``, and the halves then connect again. Found by the reset
        sweep of the regression; the change to the register ring is its fix.
      - ``make regress``, ring sweep with a core reset
-     - pass (109 points, RTL)
+     - pass (109 points on the RTL, 4 on run final-3's netlist)
 
 Where the specification settles a finding differently
 -----------------------------------------------------

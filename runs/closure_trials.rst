@@ -232,3 +232,70 @@ stage to sharpen. The repair stage's new ``repair_design`` found only 2 slew
 violations on the flow's own extraction, against the 86 pins that sign-off
 reported on run final-1, so the scan enable's branch into the register ring
 needs its own check of where the two extractions differ.
+
+Run final-3
+-----------
+
+Run final-3 is one ``make signoff`` from a clean checkout of commit 9b9e038
+on 8 threads. It holds the register ring's change for the reset sweep's fault
+and a flow change: scan_en and test_mode are freed of case analysis around
+every design-rule repair and electrical report after placement. With them
+held at 0, the timer computed no slew on the scan enable's buffer tree, which
+is why the repair stage of final-2 found 2 slew violations where sign-off had
+found 86. The machine was about half as fast as for final-1 (placement
+4,106 s against 1,906 s).
+
+=================================  ==============  ==============
+Figure at ss                       final-1         final-3
+=================================  ==============  ==============
+Setup after the tree stage         +0.190 ns       +0.320 ns
+Slew misses on the global routes   --              314, then 0
+Setup at global route, repaired    -0.009 ns       +0.238 ns
+Setup on the extracted routes      -0.333 ns       -0.172 ns
+Slew misses on the extracted routes  --            288
+Drivers upsized in the repair      --              258
+Setup after the repair's sizing    +0.150 ns       +0.210 ns
+Register pins sharpened            20              16
+Setup on the final database        +0.096 ns       -0.011 ns
+=================================  ==============  ==============
+
+The tree stage split 427 register clock pins on 82 nets ahead of the hanging.
+Sign-off's clock check now passes: no register clock pin over 150 ps at tt,
+and the shift port skew within 1.2 ns. The antenna check passes too (274 nets
+after routing, 7 after one round, 0 after two; 19 after the repair stage, 0
+after one more round). The slew and capacitance misses that remain are all
+on five buffers that the repair stage's ``repair_design`` inserted (27 pins,
+worst 3.50 ns at ss), sized while their nets had no wires, and on one SRAM
+data output at 31.7 fF. The one setup miss, -0.011 ns at ss on a degree field
+of the peeling engine, comes from rerouting the repair's changed nets, 131
+hold buffers and 22 diodes, which took 0.22 ns from the path after sizing.
+
+Second repair round (eco-2)
+---------------------------
+
+On a copy of final-3's routed database after its repair stage, the repair
+stage ran once more with one change: buffers that ``repair_design`` inserts
+get at least a buf_8's drive. Then antenna rounds and the final stage ran as
+in the flow, on 4 threads.
+
+=================================  ==============  ==============
+Figure on the final database       final-3         eco-2
+=================================  ==============  ==============
+Setup at ss                        -0.011 ns       +0.217 ns
+Hold at ff                         +0.053 ns       +0.082 ns
+Flow's slew misses at ss           27              3 (0.77 ns)
+Flow's capacitance misses          3               1 (SRAM output)
+=================================  ==============  ==============
+
+The second round upsized 17 drivers, among them the five buffers, and
+inserted one buffer; one antenna net followed and was repaired. The three
+pins left at 0.77 ns lie on one net whose driver is a nor2_8, the largest of
+its family, and the SRAM output g_symbol[0] dout1[31] was not buffered, because
+the repairer does not treat a macro output as a driver to repair; it needs a
+buffer placed beside the pin. ``signoff run --only slack,electrical,antenna,clocks`` on eco-2's final
+database passed all 48 slack items (setup +0.217 ns, hold +0.082 ns), the
+clock checks and the antenna check; electrical kept the three pins at
+0.7665 ns at ss and the SRAM output at 31.69 fF at ss and 30.25 fF at tt,
+against 27.56 fF. The flow's repair stage now runs two
+rounds, with that minimum drive, and no run has yet been made with it from a
+clean checkout.
