@@ -242,8 +242,9 @@ and a flow change: scan_en and test_mode are freed of case analysis around
 every design-rule repair and electrical report after placement. With them
 held at 0, the timer computed no slew on the scan enable's buffer tree, which
 is why the repair stage of final-2 found 2 slew violations where sign-off had
-found 86. The machine was about half as fast as for final-1 (placement
-4,106 s against 1,906 s).
+found 86. A layout run of an older commit on 4 threads shared the machine
+throughout, so the stage times (placement 4,106 s against 1,906 s in
+final-1) are not comparable.
 
 =================================  ==============  ==============
 Figure at ss                       final-1         final-3

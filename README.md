@@ -79,7 +79,8 @@ macros over the core) at 1.6:1 on the frozen netlist:
 ## Targets and results
 
 Figures from run final-3 (`make signoff` on a clean checkout of commit
-9b9e038, on 8 threads of a machine about half as fast as run final-1's), unless
+9b9e038, on 8 threads of a machine shared with another layout run on 4
+threads, so its stage times are not comparable with run final-1's), unless
 the row names another run.
 
 | Target | Specification | Measured | State |
@@ -106,7 +107,7 @@ the row names another run.
 | Outline (own script) | frozen outline, macros as planned | pass | met |
 | Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-3's netlist (40 points, 3 blocks) (`runs/regression.rst`, commit 9b9e038) | met |
 | Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
-| Bench run time | twelve runs under 40 s together | 70 s in run final-3 on the slower machine, alongside the sign-off's other checks; 34.9 s in run final-1 | over in run final-3 |
+| Bench run time | twelve runs under 40 s together | 70 s in run final-3, on the shared machine alongside the sign-off's other checks; 34.9 s in run final-1 | over in run final-3 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; three survivors proved equivalent by `make prove-mutants` | met |
 | Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count and the synthesis summary (63,281 without buffers and ties) | within the ceiling |
