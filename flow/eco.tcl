@@ -84,6 +84,7 @@ if {[file exists $pins_file]} {
     }
   }
   set sharpen_index 0
+  set sharpen_count 0
   dict for {net_name iterms} $slow_pins {
     set groups {}
     foreach iterm $iterms {
@@ -111,10 +112,15 @@ if {[file exists $pins_file]} {
       }
       set count [llength $group]
       set load_pins [lmap iterm $group {get_pins [$iterm getName /]}]
+      # A second repair round finds the first round's buffers
+      while {[$block findInst clkbuf_sharp_$sharpen_index] ne "NULL"} {
+        incr sharpen_index
+      }
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $load_pins \
         -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
         -buffer_name clkbuf_sharp_${sharpen_index} -net_name clknet_sharp_${sharpen_index}
       incr sharpen_index
+      incr sharpen_count
     }
   }
 
@@ -128,7 +134,7 @@ if {[file exists $pins_file]} {
       }
     }
   }
-  puts "Sharpened the clock edge of [llength [concat {*}[dict values $slow_pins]]] register pins with $sharpen_index buffers"
+  puts "Sharpened the clock edge of [llength [concat {*}[dict values $slow_pins]]] register pins with $sharpen_count buffers"
 
   # Upsize the drivers of nets over the slew limit, and size for setup
   # Buffers that a repair adds make nets without extracted parasitics, which
@@ -184,6 +190,72 @@ if {[file exists $pins_file]} {
       break
     }
   }
+
+  # Put a buffer beside drivers that cannot drive their routed nets
+  # repair_design does not buffer a net that a macro drives, and it left a
+  # nor2_8, the largest size, driving 0.13 pF of routed wire with 0.77 ns of
+  # slew at ss (trial eco-2). An SRAM data output there drove 29 fF of wire to
+  # a buffer 100 um away, against its Liberty limit of 27.56 fF. Such a net
+  # gets a buf_8 at its driver's pin, which takes every load; the driver then
+  # sees one short wire, and the buffer's new nets are routed below. A macro
+  # output is buffered from 80% of its limit, since the reroute of a changed
+  # neighbour can add a few fF; any other driver from the upsizing threshold,
+  # after the upsizing above has found no larger size. A buffer or inverter
+  # driver is left to repair_design, which splits its loads, since a buf_8
+  # behind it would drive the same net.
+  # In the session, the driver's net keeps its extracted wire until it is
+  # routed again below, so the repairers still see it long.
+  set macro_cap_limit 0.02756e-12
+  set macro_cap_share 0.8
+  set scene_slow [sta::find_scene $corner_slow]
+  set pin_buffers 0
+  set pin_index 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+      set slew [get_property [get_pins [$iterm getName /]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$driver eq "" || $loads eq "" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      set capacitance [[get_nets [$net getName]] capacitance $scene_slow max]
+      if {$capacitance <= $macro_cap_share * $macro_cap_limit} {
+        continue
+      }
+      set reason [format "%.2f fF" [expr {$capacitance * 1e15}]]
+    } elseif {$worst > $upsize_slew &&
+              ![regexp {__(buf|clkbuf|inv|clkinv)_} [$master getName]]} {
+      set reason [format "%.3f ns" $worst]
+    } else {
+      continue
+    }
+    while {[$block findInst pinbuf_$pin_index] ne "NULL"} {
+      incr pin_index
+    }
+    lassign [$driver getAvgXY] found x y
+    set load_pins [lmap iterm $loads {get_pins [$iterm getName /]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load_pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name pinbuf_$pin_index -net_name pinnet_$pin_index
+    puts "Buffered [$net getName] at [$driver getName /] ([$master getName], $reason, [llength $loads] loads)"
+    incr pin_buffers
+  }
+  puts "Put $pin_buffers buffers beside drivers that cannot drive their routed nets"
 
   # Buffer the nets that upsizing leaves over the slew limit
   # On run full-5, 87 pins stayed over 0.75 ns at ss, most of them the scan
