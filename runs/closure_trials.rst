@@ -300,3 +300,28 @@ clock checks and the antenna check; electrical kept the three pins at
 against 27.56 fF. The flow's repair stage now runs two
 rounds, with that minimum drive, and no run has yet been made with it from a
 clean checkout.
+
+Buffers beside drivers (eco-3)
+------------------------------
+
+``repair_design`` does not repair a net that a macro drives, and it left the
+nor2_8 net of eco-2 at 0.77 ns: a nor2_8 is the largest of its family and
+drove 0.13 pF of routed wire to two loads 430 um apart. The SRAM output
+g_symbol[0] dout1[31] drove 29 fF of wire to a buffer 100 um away. The repair
+stage of commit 0224c83 puts a buf_8 at the driver's pin, taking every load,
+for SRAM outputs over 80% of their 27.56 fF limit at ss and for drivers other
+than buffers and inverters still over 0.65 ns after upsizing; the driver then
+sees one short wire. One round of that stage ran on a copy of eco-2's final
+database, then antenna rounds and the final stage, on 4 threads beside
+another layout run (repair and antenna rounds 55 minutes, final stage 7).
+
+It buffered 27 nets: 18 logic gates at their largest size (0.65 to
+0.77 ns at ss, one to 12 loads), three scan flops' outputs (sdfrtp_4, 0.65 to
+0.71 ns) and six SRAM data outputs (22.4 to 31.7 fF). The 152 changed nets routed with no
+violation, and four antenna nets after them were repaired in two rounds.
+``signoff run --only electrical,slack,antenna`` on eco-3's final database
+passed every electrical item (no pin over the slew limit, no output over its
+capacitance limit), all 48 slack items (setup +0.190 ns at ss, hold
++0.080 ns at ff) and the antenna check; it failed only on the pending rows of
+final-3, which nothing under them fails any more.
+
