@@ -259,6 +259,29 @@ Hold and removal in shift are repaired in a session of their own with the
 shift SDC (flow/shift_hold.tcl), since the func SDC does not time the reset
 pins of the synchronizers, which the reset port reaches directly in shift.
 
+Repair on the routed wires
+--------------------------
+
+Long nets are buffered on the global routes, between the incremental global
+routing calls, before detailed routing (flow/route.tcl). What the detailed
+routes add is repaired on their extraction in two rounds of the repair stage
+(flow/eco.tcl, ``make eco``), each followed by antenna rounds:
+
+1. Register clock pins over 0.2 ns of slew at ss get a clkbuf_4 of their own.
+2. Drivers of nets over 0.65 ns of slew at ss are upsized, up to the largest
+   size of their family.
+3. A buf_8 is placed at the pin of each driver that still cannot drive its
+   routed net, and takes all of its loads: SRAM data outputs over 80% of
+   their 27.56 fF limit, which no repairer buffers, and gates at their
+   largest size still over 0.65 ns.
+4. repair_design buffers the nets left over the limits; its new buffers get
+   at least a buf_8's drive, since it sizes them for nets without wires.
+5. Setup is sized with 0.3 ns of margin, hold is repaired with 0.08 ns, and
+   the nets of every new, resized or moved cell are routed again.
+
+The second round extracts the first round's new nets, which the first round
+times only on estimates.
+
 Reset trees
 -----------
 
