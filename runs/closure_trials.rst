@@ -325,3 +325,45 @@ capacitance limit), all 48 slack items (setup +0.190 ns at ss, hold
 +0.080 ns at ff) and the antenna check; it failed only on the pending rows of
 final-3, which nothing under them fails any more.
 
+Run final-4
+-----------
+
+Run final-4 is one build from a clean checkout on 8 threads, on a machine
+that no other layout run shared. The checkout was made at commit f97ae18 and
+moved to commit 0224c83, whose only change is the repair stage's buffers
+beside drivers (flow/eco.tcl), while placement ran, before any stage read
+that file; the views that the build made were then committed and the
+sign-off ran on the same build (see the README). Every figure up to the
+repair stage equals final-3's, since the files that those stages read are
+the same: setup on the extracted routes was -0.172 ns at ss in both.
+
+=================================  ==============  ==============
+Figure at ss                       final-3         final-4
+=================================  ==============  ==============
+Setup on the extracted routes      -0.172 ns       -0.172 ns
+Register pins sharpened            16              16 (11 buffers)
+Drivers upsized, round 1           258             258
+Buffers beside drivers, round 1    --              34
+Hold buffers, round 1              131             131
+Nets routed again, round 1         --              1,501
+Setup on the extracted routes,     --              -0.009 ns
+round 2
+Drivers upsized, round 2           --              14
+Buffers beside drivers, round 2    --              3
+Cells sized for setup, round 2     --              16
+Hold buffers, round 2              --              17
+Setup on the final database        -0.011 ns       +0.223 ns
+Hold at ff on the final database   +0.053 ns       +0.082 ns
+Flow's slew and capacitance        30              0
+misses on the final database
+=================================  ==============  ==============
+
+The first round buffered 34 nets at their driver's pin: 27 logic gates and
+scan flops at their largest size (0.65 to 0.90 ns at ss) and 7 SRAM data
+outputs (22.1 to 31.7 fF, g_symbol[0] dout1[31] among them); the second
+round buffered one gate at 0.65 ns and two SRAM outputs at 22.2 and 22.7 fF. Antennas: 23
+nets after the first round and none after one antenna round; none after the
+second. Stage times: placement 4,215 s (with trial eco-3 on 4 threads beside
+it for its first hour), tree 1,197 s, routing 3,683 s, the two repair rounds
+with their antenna rounds about 85 minutes, final stage about 7 minutes.
+

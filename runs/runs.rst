@@ -33,6 +33,7 @@ final-1    9a5dab9  final [7]  +0.096    0.00      +0.034     --        0       
 final-3    9b9e038  final [7]  -0.011    -0.011    +0.053     --        0       SIGNOFF FAIL, 25 passed
 eco-2      none     final [11] +0.217    0.00      +0.082     --        --      second repair round
 eco-3      0224c83  final [12] +0.190    0.00      +0.080     --        --      pin buffers
+final-4    0224c83  final [13] +0.223    0.00      +0.082     --        0       see [13]
 =========  =======  =========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -79,7 +80,12 @@ database, then antenna rounds and the final stage; slack from
 ``signoff run --only electrical,slack,antenna`` on its final database, hold at
 ff_n40C_1v95.
 
-Records: ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-3, eco-2 and eco-3), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[13] ``make signoff`` on 8 threads from a clean checkout (moved from
+f97ae18 to 0224c83 during placement; the views that it built committed in
+3e9a463 before its sign-off ran); sign-off's extracted figures, hold at
+ff_n40C_1v95.
+
+Records: ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).
