@@ -1,13 +1,16 @@
 Regression: reset sweep and stop-restart
 ========================================
 
-The reset sweep and the stop-restart regression ran with ``make regress`` on
-commit 9b9e038, outside the twelve bench runs. The RTL ran in Verilator 5.046,
-and the final netlist of run final-3 (commit 9b9e038, 89,766 kit cell
-instances) in Icarus Verilog 13.0 with the kit's cell models and
-``-DFUNCTIONAL -DUNIT_DELAY=#1``::
+The reset sweep and the stop-restart regression ran with ``make regress`` in
+run final-4's checkout (commit 3e9a463; the RTL is that of commit 9b9e038),
+outside the twelve bench runs. The RTL ran in Verilator 5.046, and the final
+netlist of run final-4 (89,822 kit cell instances) in Icarus Verilog 13.0
+with the kit's cell models and ``-DFUNCTIONAL -DUNIT_DELAY=#1``::
 
-    make regress REGRESS_NETLIST=<final-3 build>/final/fec_decoder.v
+    make regress
+
+Run final-3's netlist (89,766 instances) passed the same scenarios with the
+same results before.
 
 The netlist scenarios have no block change during a final peel, so parking
 does not arise in them.
@@ -18,15 +21,15 @@ Results
 =======  =======================  ======  =========  =========  ===========
 Target   Scenario                 Result  Simulated  Wall time  Content
 =======  =======================  ======  =========  =========  ===========
-RTL      ``regress_reset``        PASS    53.40 ms   158 s      725 points
-RTL      ``regress_stop``         PASS    8.12 ms    21 s       10 blocks
-netlist  ``regress_stop_gate``    PASS    2.40 ms    2,553 s    3 blocks
-netlist  ``regress_reset_gate``   PASS    2.62 ms    2,481 s    40 points
+RTL      ``regress_reset``        PASS    53.40 ms   118 s      725 points
+RTL      ``regress_stop``         PASS    8.12 ms    17 s       10 blocks
+netlist  ``regress_stop_gate``    PASS    2.40 ms    2,439 s    3 blocks
+netlist  ``regress_reset_gate``   PASS    2.62 ms    2,707 s    40 points
 =======  =======================  ======  =========  =========  ===========
 
-The Verilator build took 94 s and the Icarus compile 12 s. The machine was
-shared with a layout run and its sign-off, so the wall times are long; the
-netlist simulates at about 1 us a second under that load.
+The Verilator build took 150 s and the Icarus compile 11 s. The regression
+ran beside run final-4's sign-off, so the wall times are long; the netlist
+simulates at about 1 us a second under that load.
 
 =============  ==========================  ========  ========  ======  ======
 Crossing       Reset set                   RTL       Errors    Gates   Errors
@@ -67,8 +70,8 @@ still raised when the core half had connected again, and the core half took
 it after the reset. Commit 9b9e038 makes that synchroniser reset high: the
 core half then waits until it has seen ``up`` fall, which the ring half does
 on the edge where it flushes its request (specification, section
-Crossings). Every point of the sweep passes on the RTL and on run final-3's
-netlist since.
+Crossings). Every point of the sweep passes on the RTL and on the netlists of
+runs final-3 and final-4 since.
 
 Failure checks
 --------------
