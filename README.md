@@ -9,40 +9,36 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Routed layout (run final-3, commit 9b9e038)](runs/full_layout.png)
+![Routed layout (run final-4, commit 3e9a463)](runs/full_layout.png)
 
-The design is not signed off. Run final-3 is one `make signoff` from a clean
-checkout of commit 9b9e038, which holds the parking change of the peeling
-engine and the register ring's reset change, and it gives SIGNOFF FAIL with 25 checks passed. It
-meets hold, recovery and removal in both modes at every corner, the clock
-checks (clock-pin slew at typical and the shift-mode port skew, both open in
-run final-1), antennas, DRC, LVS, routing, IR drop, the crossings, gate
-simulation, equivalence, coverage and the mutant bars. What fails or stays
-open:
+Run final-4 is one `make signoff` of commit 3e9a463 on 8 threads, and the
+installed sign-off gives SIGNOFF PASS with 30 checks passed and nothing
+pending in its terms (frozen, levels, faults and record not applicable; the
+run renewed `runs/signoff.csv`). The build began from a clean checkout
+of commit f97ae18, which moved to 0224c83 while placement ran, before any
+stage read the one changed file (the repair stage's flow/eco.tcl); the
+views that the build made were committed as 3e9a463, and the sign-off ran on
+that checkout and build. No stage was skipped or taken from another run, and
+every stage input of 3e9a463 equals 0224c83's
+(`runs/closure_trials.rst`, section Run final-4).
 
-* Setup at ss misses by 0.011 ns on one endpoint, after the repair stage's
-  rerouting, hold buffers and diodes.
-* 27 pins over the 0.75 ns slew limit at ss and two buffer outputs over their
-  capacitance limit, all on five buffers that the repair stage inserted and
-  sized before their nets had wires, and one SRAM data output at 31.7 fF
-  against 27.56 fF.
-* The core_clk skew and insertion targets of the project's clock report
-  (1.82 ns and 4.88 ns at ss against 0.6 ns and 3.5 ns), and ring_clk's skew
-  at ss (0.68 ns).
-* The committed views were final-1's while the run ran, so its rebuilt check
-  failed; they are now final-3's, and `signoff run signoff/fec_decoder.toml
-  --only rebuilt` on that build passes.
+What stays open is the project's own clock report: core_clk skew 1.82 ns and
+insertion 4.88 ns at ss (0.64 ns skew at ff) against 0.6 ns and 3.5 ns, and
+ring_clk skew 0.68 ns at ss, after three tree trials (`signoff/pending`), so
+`make signoff` ends with that step failed. The project's scan shift,
+four-state and outline scripts pass on final-4's build; they ran in a second
+checkout of 3e9a463 beside the sign-off, because the session's stop came
+before `make signoff` reached them. The release 1.0 has not been made.
 
-A second round of the repair stage on final-3's database (trial eco-2,
-`runs/closure_trials.rst`) passed sign-off's slack check at every mode and
-corner (+0.217 ns at ss) and left three slew pins at 0.77 ns and the SRAM
-output. The repair stage now runs two rounds (commit 0a763a4), but no clean
-run has been made with it, so the figures below are final-3's. The reset
-sweep's fault of run final-1 is fixed, and `make regress` passes on the RTL
-and on final-3's netlist (`runs/regression.rst`). `signoff/pending` lists the
-open items with their figures and causes. `runs/runs.rst` is the table of
-runs, and `runs/closure_trials.rst` records the trials and runs since full-4.
-`runs/clock_tree.png` draws final-3's clock trees (`make tree-picture`).
+The repair stage on the routed wires (`doc/physical_plan.rst`, section
+Repair on the routed wires) now puts a buffer beside each driver that cannot
+drive its routed net, SRAM data outputs among them, and runs two rounds: that
+closed setup at ss (+0.223 ns) and the slew and capacitance limits, which run
+final-3 missed. The reset sweep and stop-restart regression pass on the RTL
+(`runs/regression.rst`). `signoff/pending` lists what stays open, with its
+figures and causes. `runs/runs.rst` is the table of runs, and
+`runs/closure_trials.rst` records the trials and runs since full-4.
+`runs/clock_tree.png` draws final-4's clock trees (`make tree-picture`).
 
 ## RTL freeze
 
@@ -78,36 +74,34 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-Figures from run final-3 (`make signoff` on a clean checkout of commit
-9b9e038, on 8 threads of a machine shared with another layout run on 4
-threads, so its stage times are not comparable with run final-1's), unless
-the row names another run.
+Figures from run final-4 (`make signoff` of commit 3e9a463, on 8 threads; the
+regression ran beside its sign-off), unless the row names another run.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | -0.011 ns at ss on 1 of 22,316 endpoints (core_clk), +2.52 ns at tt, +3.48 ns at ff; +0.217 ns at ss in trial eco-2 | open |
-| Hold, func and shift | 0 ns | +0.151 / +0.145 / +0.053 ns at ss / tt / ff in func; +0.418 / +0.145 / +0.053 ns in shift | met |
-| Setup, shift | 0 ns at 40 ns | +13.07 ns at ss | met |
+| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.223 ns at ss (-0.011 ns in run final-3), +2.54 ns at tt, +3.50 ns at ff | met |
+| Hold, func and shift | 0 ns | +0.151 / +0.157 / +0.082 ns at ss / tt / ff in func; +0.418 / +0.157 / +0.082 ns in shift | met |
+| Setup, shift | 0 ns at 40 ns | +13.13 ns at ss | met |
 | Recovery and removal | 0 ns | recovery +5.19 ns, removal +0.145 ns at ff in func; removal +0.217 ns at ff in shift | met |
 | Port skew, func | 3% of the period or 500 ps of the mean | within every limit at every corner | met |
-| Port skew, shift | 1.2 ns | 1.108 ns at ss over 9,674 scan port registers (1.276 ns in run final-1) | met |
-| Clock-pin slew at tt | 150 ps | 96.5 ps worst of 10,497 pins (194.8 ps in run final-1) | met |
-| Clock skew per domain (own script) | 0.6 ns | core 1.82 ns at ss, 0.64 ns at ff; rx 0.28, host 0.28, ring 0.68 ns at ss | open (core_clk, ring_clk) |
+| Port skew, shift | 1.2 ns | 1.110 ns at ss over 9,674 scan port registers (1.276 ns in run final-1) | met |
+| Clock-pin slew at tt | 150 ps | 96.7 ps worst (194.8 ps in run final-1) | met |
+| Clock skew per domain (own script) | 0.6 ns | core 1.82 ns at ss, 0.64 ns at ff; rx 0.28, host 0.28, ring 0.68 ns at ss | open (core_clk, ring_clk), pending after three tree trials |
 | Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 4.88 ns at ss; rx 3.72, host 3.49, ring 3.86 ns at ss | open (core_clk) |
-| Slew, capacitance, fanout | Liberty and 0.75 ns | 27 slew pins at ss (worst 3.50 ns) and 2 buffer outputs over capacitance, on five buffers of the repair stage; one SRAM output at 31.7 fF at ss against 27.56 fF; 3 pins at 0.77 ns and the SRAM output in trial eco-2 | open |
+| Slew, capacitance, fanout | Liberty and 0.75 ns | no pin over its limit at any corner in either mode (run final-3: 27 slew pins and 3 outputs over capacitance, one an SRAM output at 31.7 fF) | met |
 | Antennas | no violation | 0 nets (1 in run final-1) | met |
-| Routing | no violation, met1 to met5 | 0 violations, 0 opens, 6.47 m of wire | met |
-| DRC and LVS | no error | 0 DRC errors, LVS clean (595,076 instances) | met |
+| Routing | no violation, met1 to met5 | 0 violations, 0 of 86,526 signal nets open, 6.47 m of wire | met |
+| DRC and LVS | no error | 0 DRC errors, LVS clean | met |
 | Static IR drop | 3% per rail | 0.31% (5.63 mV) at 137.9 mW, fed at the met5 strap ends | met |
-| Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.25% on the final database; 1.60 | met |
+| Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.40% on the final database (sign-off's figure); 1.60 | met |
 | Clock-domain crossings | every crossing listed and structured | pass | met |
 | Gate simulation, equivalence | all runs on both netlists | pass | met |
 | Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,489 in all, patterns intact | met |
 | Four-state run (own script) | no unknown control output | pass | met |
 | Outline (own script) | frozen outline, macros as planned | pass | met |
-| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-3's netlist (40 points, 3 blocks) (`runs/regression.rst`, commit 9b9e038) | met |
+| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-4's netlist (40 points, 3 blocks) (`runs/regression.rst`) | met |
 | Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
-| Bench run time | twelve runs under 40 s together | 70 s in run final-3, on the shared machine alongside the sign-off's other checks; 34.9 s in run final-1 | over in run final-3 |
+| Bench run time | twelve runs under 40 s together | 69 s in run final-4, with the netlist regression and the sign-off's other checks beside it; 34.9 s in run final-1 | over in run final-4 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; three survivors proved equivalent by `make prove-mutants` | met |
 | Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count and the synthesis summary (63,281 without buffers and ties) | within the ceiling |
@@ -116,8 +110,8 @@ the row names another run.
 The core_clk tree is built by script (`doc/physical_plan.rst`, section Clock
 trees). The tree stage splits register clock pins that are slow on the
 placement estimate behind clkbuf_8 buffers before the clock gates are hung,
-which in run final-3 met the clock-pin slew at typical on every pin and the
-shift port skew. Three trunk and H-tree trials did not improve on the
+which in runs final-3 and final-4 met the clock-pin slew at typical on
+every pin and the shift port skew. Three trunk and H-tree trials did not improve on the
 scripted tree (`runs/closure_trials.rst`), so the core_clk skew and insertion
 targets of the clock report stay open.
 
@@ -143,9 +137,10 @@ the model do not yet cover.
 
 `make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths. The models read input setup and hold up to 0.36 ns better than the layout at ss in run final-1, because a model leaves out the early and late spread of the block's own clock latency, so you should keep that margin at the integrating level.
 
-The committed views were built from run final-3's final database (commit
-9b9e038). `make signoff` builds the views again before the sign-off, and the
-sign-off's rebuilt check compares them with the committed copies.
+The committed views were built from run final-4's final database and
+committed as 3e9a463 (the LEF and constraint files equal final-3's). `make
+signoff` builds the views again before the sign-off, and the sign-off's
+rebuilt check compares them with the committed copies.
 
 ## Using the repository
 
