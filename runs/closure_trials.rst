@@ -365,5 +365,7 @@ round buffered one gate at 0.65 ns and two SRAM outputs at 22.2 and 22.7 fF. Ant
 nets after the first round and none after one antenna round; none after the
 second. Stage times: placement 4,215 s (with trial eco-3 on 4 threads beside
 it for its first hour), tree 1,197 s, routing 3,683 s, the two repair rounds
-with their antenna rounds about 85 minutes, final stage about 7 minutes.
+with their antenna rounds about 85 minutes, final stage about 7 minutes,
+sign-off 87 minutes (DRC most of it, beside the netlist regression). The
+sign-off gave SIGNOFF PASS, 30 checks passed.
 
