@@ -281,11 +281,12 @@ m_axis word spacing    all           Inside a block, ``m_axis_tvalid`` may
 Mutant proofs
 -------------
 
-Three survivors of the mutant check change no output, and
+Four survivors of the mutant check change no output, and
 ``scripts/prove_mutants.py`` proves it. Run it from the repository root with
-``python3 scripts/prove_mutants.py``. It takes about 90 seconds, prints each
+``python3 scripts/prove_mutants.py``. It takes about 17 minutes, prints each
 step, and ends with ``PROOF PASS``. A proof that fails, stays undecided or runs
-past 300 seconds ends the run with ``PROOF FAIL`` and a non-zero exit code.
+past its time limit (300 seconds, and 1,800 seconds for proof 100c) ends the
+run with ``PROOF FAIL`` and a non-zero exit code.
 
 Each proof places the module and a changed copy of it in one harness, with the
 same inputs, and proves by temporal induction in Yosys (``sat -tempinduct``)
@@ -325,6 +326,10 @@ Mutant  Change                          Relation or condition                 Re
         never reset                     idle with no read request.                    and 30 s
                                         ``sym_rd_word`` is compared only
                                         while ``sym_rd_valid`` is high.
+100     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  2 s, 2 s
+        .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 798 s
+                                        compared only while ``pkt_valid`` is
+                                        high.
 ======  ==============================  ====================================  ======  ===========
 
 Mutant 28 takes two proofs, because ``sym_rd_word`` does differ during a core
@@ -333,6 +338,17 @@ the output unit agrees, and that ``sym_rd_word`` agrees whenever
 ``sym_rd_valid`` is high. The second shows that the outputs, SRAM pins and
 next state of the peeling engine do not depend on ``sym_rd_word`` while
 ``sym_rd_valid`` is low. Together they show that the two designs stay in step.
+
+Mutant 100 is proved the same way. ``pkt_resync`` is the flag of the buffer at
+the head, and differs while that buffer is empty and ``pkt_valid`` is low,
+since the flag is loaded only with the buffer's contents. Proof 100a removes
+the reset of the second buffer's flag in the netlist, and proof 100b lets both
+buffers' flags hold through reset in the RTL; each shows that every output of
+the framer agrees, with ``pkt_resync`` compared only while ``pkt_valid`` is
+high. Proof 100c shows that the outputs, SRAM pins and next state of the
+peeling engine do not depend on ``pkt_resync`` while ``pkt_valid`` is low.
+It took 798 and 900 seconds in two runs, on 1.6 million variables at the
+induction step, so it has a time limit of its own.
 
 Mutant 5 is equivalent only in functional mode. With ``scan_en`` free, the
 script finds a counterexample (``scan5``). When ``scan_en`` is high during and
@@ -347,9 +363,10 @@ and each cycle. The proofs of mutant 5 and the output unit's proofs of mutant
 in it, so they rest on undefined values reading as zero.
 
 To see the script fail, run ``python3 scripts/prove_mutants.py scan5 bad5
-bad28``. ``scan5`` gives the counterexample above. ``bad5`` removes the reset
-of a packet buffer and ``bad28`` compares ``sym_rd_word`` in every cycle.
-Neither is equivalent, and the induction does not close for either.
+bad28 bad100``. ``scan5`` gives the counterexample above. ``bad5`` removes the
+reset of a packet buffer, ``bad28`` compares ``sym_rd_word`` in every cycle
+and ``bad100`` compares ``pkt_resync`` in every cycle. None is equivalent,
+and the induction does not close for any of them.
 ``--bmc N`` searches N cycles for an output difference with no state merged,
 and prints the trace up to the cycle in which the outputs differ.
 
@@ -404,8 +421,11 @@ These are known from probes and from reasoning, and are not yet covered.
   never meets there. Three remove the reset of registers that are always
   loaded before they are used (the framer's assembly register, the
   resynchronize flag of its second buffer and the output unit's word counter).
-  The first and the last of these are proved equivalent, as is the stuck bit
-  of ``intake_state`` (section Mutant proofs).
+  These three are proved equivalent, as is the stuck bit of
+  ``intake_state`` (section Mutant proofs). The ring synchroniser's mutant
+  has no test and no proof: the interface specification bounds the
+  reconnection after a ring reset only from above, so a run that fails on
+  the earlier reconnection would check more than the specification states.
   The ring run catches a stuck position bit in one ingress FIFO entry only
   because its core stop places the restart mark in that entry, so a change of
   one cycle in the ingress path can move it.

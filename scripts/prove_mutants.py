@@ -72,6 +72,18 @@ WORD_RELATION = """\
 
 WORD_COMPARE = {"sym_rd_word": "~gold_sym_rd_valid | (gold_sym_rd_word == gate_sym_rd_word)"}
 
+# A buffer's resynchronize flag is compared only while the buffer is full,
+# since it is loaded with the buffer's contents. pkt_resync is compared only
+# while pkt_valid is high.
+RESYNC_RELATION = """\
+  assign relation = (~gold.buffer_full[1] | (gold.g_buffer[1].resync == gate.g_buffer[1].resync));
+"""
+RESYNC_BOTH_RELATION = """\
+  assign relation = (~gold.buffer_full[0] | (gold.g_buffer[0].resync == gate.g_buffer[0].resync))
+                  & (~gold.buffer_full[1] | (gold.g_buffer[1].resync == gate.g_buffer[1].resync));
+"""
+RESYNC_COMPARE = {"pkt_resync": "~gold_pkt_valid | (gold_pkt_resync == gate_pkt_resync)"}
+
 # Each proof compares the module (gold) with a changed copy (gate).
 #   edits      text replacements in the copy, each matching exactly once
 #   lost_reset register of the copy whose reset is removed in the netlist
@@ -106,6 +118,32 @@ PROOFS = {
         "edits": [("assign park_draw_wanted = park_pick_valid & (intake_state != INTAKE_PARK)",
                    "assign park_draw_wanted = park_pick_valid & ({intake_state[2], 1'b0, intake_state[0]} != INTAKE_PARK)")],
         "relation": "  assign relation = gold.intake_state != 3'd7;\n",
+    },
+    "100a": {
+        "mutant": "100",
+        "title": "packet_framer second buffer's resync loses its reset",
+        "module": "packet_framer",
+        "lost_reset": "g_buffer[1].resync",
+        "apart": ["g_buffer[1].resync"],
+        "relation": RESYNC_RELATION,
+        "compare": RESYNC_COMPARE,
+    },
+    "100b": {
+        "mutant": "100",
+        "title": "packet_framer buffers' resync flags hold through reset",
+        "module": "packet_framer",
+        "edits": [("        contents <= '0;\n        resync <= 1'b0;\n", "        contents <= '0;\n")],
+        "apart": ["g_buffer[0].resync", "g_buffer[1].resync"],
+        "relation": RESYNC_BOTH_RELATION,
+        "compare": RESYNC_COMPARE,
+    },
+    "100c": {
+        "mutant": "100",
+        "title": "peeling_engine ignores pkt_resync while pkt_valid is low",
+        "module": "peeling_engine",
+        "gate_input": {"pkt_resync": "pkt_valid ? pkt_resync : pkt_resync_idle"},
+        "extra": {"pkt_resync_idle": 1},
+        "timeout": 1800,
     },
     "28a": {
         "mutant": "28",
@@ -162,6 +200,13 @@ BAD = {
         "lost_reset": "word",
         "apart": ["word"],
         "relation": WORD_RELATION,
+    },
+    "bad100": {
+        "title": "packet_framer second buffer's resync loses its reset, without the mask on pkt_resync (not equivalent)",
+        "module": "packet_framer",
+        "lost_reset": "g_buffer[1].resync",
+        "apart": ["g_buffer[1].resync"],
+        "relation": RESYNC_RELATION,
     },
     "scan5": {
         "title": "packet_framer assembly loses its reset, with scan_en free",
@@ -629,7 +674,7 @@ def prove(name, proof, build):
     else:
         say(name, f"temporal induction from all registers at zero, at most {MAX_STEPS} steps, inputs held: {assumed}")
     log_path = os.path.join(folder, "prove.log")
-    code, output = run_yosys(script, log_path, TIMEOUT_SECONDS)
+    code, output = run_yosys(script, log_path, proof.get("timeout", TIMEOUT_SECONDS))
     log = open(log_path).read()
     elapsed = time.time() - started
     if code == 0 and "Induction step proven: SUCCESS!" in log:
@@ -653,7 +698,7 @@ def prove(name, proof, build):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove surviving mutants equivalent to the RTL")
-    parser.add_argument("proofs", nargs="*", help="proof names (default: all mutants); bad5, bad18, bad28, free18 and scan5 must fail")
+    parser.add_argument("proofs", nargs="*", help="proof names (default: all mutants); bad5, bad18, bad28, bad100, free18 and scan5 must fail")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "prove_mutants"))
     parser.add_argument("--undefined", choices=["zero", "free"], default="zero",
                         help="undefined values of the RTL read as zero (default), or as a free value in each copy and cycle")

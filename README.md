@@ -103,7 +103,7 @@ regression ran beside its sign-off), unless the row names another run.
 | Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
 | Bench run time | twelve runs under 40 s together | 69 s in run final-4, with the netlist regression and the sign-off's other checks beside it; 34.9 s in run final-1 | over in run final-4 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; three survivors proved equivalent by `make prove-mutants` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; four of the five survivors proved equivalent by `make prove-mutants`; the fifth (the ring synchroniser's first stage) reconnects earlier, which the interface specification allows, and has no test | met |
 | Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count and the synthesis summary (63,281 without buffers and ties) | within the ceiling |
 | Macro and die area | at least 2,601,500 um2 of macros; die at most 6,909,612 um2 | 2,601,589 um2; 6,909,611 um2 | met |
 
