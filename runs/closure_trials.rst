@@ -253,7 +253,7 @@ Setup after the tree stage         +0.190 ns       +0.320 ns
 Slew misses on the global routes   --              314, then 0
 Setup at global route, repaired    -0.009 ns       +0.238 ns
 Setup on the extracted routes      -0.333 ns       -0.172 ns
-Slew misses on the extracted routes  --            288
+Slew misses, extracted routes      --              288
 Drivers upsized in the repair      --              258
 Setup after the repair's sizing    +0.150 ns       +0.210 ns
 Register pins sharpened            20              16

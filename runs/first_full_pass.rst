@@ -66,7 +66,7 @@ core_clk tree                                           Skew (ns)  Insertion
 ======================================================  =========  =========
 stock, SRAM pins hung on the flop tree                  2.06       5.64
 macro clusters of 8 within 150 um                       3.32       6.35
-macro clusters of 4 within 100 um, buffers every 250 um 4.01       6.82
+macro clusters of 4 in 100 um, buffers every 250 um     4.01       6.82
 -no_insertion_delay (gates taken as plain sinks)        2.62       5.16
 flop tree alone from a fixed root buffer at the pin,    1.47       3.63
 gates hung by measured arrival

@@ -7,34 +7,35 @@ placement parasitics. Runs before commit 88765d6 were made on the working tree
 while the RTL was being integrated. Figures on the SRAM read paths rest on the
 macros' typical-only timing view, so they are estimates.
 
-=========  =======  =========  ========  ========  =========  ========  ======  ===================
-Run        Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Cells, utilization
-=========  =======  =========  ========  ========  =========  ========  ======  ===================
-trial-1    none     placement  -1.62     -1049     --         1.16 [1]  --      58,165 cells
-trial-2    none     placement  +0.28     0.00      --         --        --      54,809 cells, 50.4%
-trial-3    none     placement  +0.62     0.00      --         1.18 [1]  --      54,284 cells, 50%
-trial-4    88765d6  placement  -0.02     -0.02     --         1.15 [1]  --      62,002 cells, 50.7%
-backend-1  none     route [2]  -1.27     -2.43     -0.16      1,456     35,574  from trial-3
-frozen-1   7dbeb8b  route [3]  -3.81     -4042     -0.07      901       99,470  64,622 cells, 50.1%
-frozen-2   d4e1c2d  route [4]  -0.65     -108.8    +0.04      73        0       from 0.4 density
-frozen-3   28eb35d  route [5]  -0.65     -61.4     +0.07      0         --      cells padded
-full-1     777eb55  route [6]  -0.34     -20.4     +0.03      0         0       scripted tree
-full-2     f9f3f14  final [7]  -0.045    -0.045    -0.032     --        0       repair on the routes
-full-3     44b8524  final [7]  +0.110    0.00      +0.081     --        0       52% final
-full-4     f837624  final [7]  +0.159    0.00      +0.061     --        0       SIGNOFF OPEN
-htree-1    none     tree [8]   +0.284    0.00      +0.098     --        --      flop mean 4.46 ns
-htree-2    none     tree [8]   +0.286    0.00      +0.099     --        --      skew 2.61 ns at ss
-htree-3    none     tree [8]   +0.400    0.00      +0.100     --        --      flop mean 3.91 ns
-route-gr1  none     route [9]  -0.313    -19.19    +0.052     0         --      0 slew violators
-leaf-1     none     tree [8]   +0.375    0.00      +0.100     --        --      skew 1.21 ns at ss
-full-5     f330d87  final [7]  -0.094    -0.407    +0.034     --        0       SIGNOFF FAIL, 25 passed
-route-gr2  none     GR [10]    -0.009    -0.010    +0.050     0         --      setup repair at GR
-final-1    9a5dab9  final [7]  +0.096    0.00      +0.034     --        0       SIGNOFF FAIL, 26 passed
-final-3    9b9e038  final [7]  -0.011    -0.011    +0.053     --        0       SIGNOFF FAIL, 25 passed
-eco-2      none     final [11] +0.217    0.00      +0.082     --        --      second repair round
-eco-3      0224c83  final [12] +0.190    0.00      +0.080     --        --      pin buffers
-final-4    0224c83  final [13] +0.223    0.00      +0.082     --        0       see [13]
-=========  =======  =========  ========  ========  =========  ========  ======  ===================
+=========  =======  ==========  ========  ========  =========  ========  ======  ===================
+Run        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Cells, utilization
+=========  =======  ==========  ========  ========  =========  ========  ======  ===================
+trial-1    none     placement   -1.62     -1049     --         1.16 [1]  --      58,165 cells
+trial-2    none     placement   +0.28     0.00      --         --        --      54,809 cells, 50.4%
+trial-3    none     placement   +0.62     0.00      --         1.18 [1]  --      54,284 cells, 50%
+trial-4    88765d6  placement   -0.02     -0.02     --         1.15 [1]  --      62,002 cells, 50.7%
+backend-1  none     route [2]   -1.27     -2.43     -0.16      1,456     35,574  from trial-3
+frozen-1   7dbeb8b  route [3]   -3.81     -4042     -0.07      901       99,470  64,622 cells, 50.1%
+frozen-2   d4e1c2d  route [4]   -0.65     -108.8    +0.04      73        0       from 0.4 density
+frozen-3   28eb35d  route [5]   -0.65     -61.4     +0.07      0         --      cells padded
+full-1     777eb55  route [6]   -0.34     -20.4     +0.03      0         0       scripted tree
+full-2     f9f3f14  final [7]   -0.045    -0.045    -0.032     --        0       repair on the routes
+full-3     44b8524  final [7]   +0.110    0.00      +0.081     --        0       52% final
+full-4     f837624  final [7]   +0.159    0.00      +0.061     --        0       SIGNOFF OPEN
+htree-1    none     tree [8]    +0.284    0.00      +0.098     --        --      flop mean 4.46 ns
+htree-2    none     tree [8]    +0.286    0.00      +0.099     --        --      skew 2.61 ns at ss
+htree-3    none     tree [8]    +0.400    0.00      +0.100     --        --      flop mean 3.91 ns
+route-gr1  none     route [9]   -0.313    -19.19    +0.052     0         --      0 slew violators
+leaf-1     none     tree [8]    +0.375    0.00      +0.100     --        --      skew 1.21 ns at ss
+full-5     f330d87  final [7]   -0.094    -0.407    +0.034     --        0       SIGNOFF FAIL, 25 passed
+route-gr2  none     GR [10]     -0.009    -0.010    +0.050     0         --      setup repair at GR
+final-1    9a5dab9  final [7]   +0.096    0.00      +0.034     --        0       SIGNOFF FAIL, 26 passed
+final-3    9b9e038  final [7]   -0.011    -0.011    +0.053     --        0       SIGNOFF FAIL, 25 passed
+eco-2      none     final [11]  +0.217    0.00      +0.082     --        --      second repair round
+eco-3      0224c83  final [12]  +0.190    0.00      +0.080     --        --      pin buffers
+final-4    0224c83  final [13]  +0.223    0.00      +0.082     --        0       see [13]
+final-5    0572c28  final [14]  +0.223    0.00      +0.082     --        0       release 1.0
+=========  =======  ==========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
 of tiles.
@@ -85,7 +86,11 @@ f97ae18 to 0224c83 during placement; the views that it built committed in
 3e9a463 before its sign-off ran); sign-off's extracted figures, hold at
 ff_n40C_1v95.
 
-Records: ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[14] ``make signoff`` on 8 threads from a clean checkout of 0572c28, with
+nothing moved or skipped; SIGNOFF PASS, and ``--release`` on its build (run
+rel-2) SIGNOFF PASS. Final netlist and DEF equal final-4's.
+
+Records: ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

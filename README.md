@@ -9,26 +9,27 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Routed layout (run final-4, commit 3e9a463)](runs/full_layout.png)
+![Routed layout (run final-4, commit 3e9a463; run final-5's layout is the same)](runs/full_layout.png)
 
-Run final-4 is one `make signoff` of commit 3e9a463 on 8 threads, and the
-installed sign-off gives SIGNOFF PASS with 30 checks passed and nothing
-pending in its terms (frozen, levels, faults and record not applicable; the
-run renewed `runs/signoff.csv`). The build began from a clean checkout
-of commit f97ae18, which moved to 0224c83 while placement ran, before any
-stage read the one changed file (the repair stage's flow/eco.tcl); the
-views that the build made were committed as 3e9a463, and the sign-off ran on
-that checkout and build. No stage was skipped or taken from another run, and
-every stage input of 3e9a463 equals 0224c83's
-(`runs/closure_trials.rst`, section Run final-4).
+Release 1.0 is commit 0572c28 (`runs/release-1.0.rst`). Run final-5 is one
+`make signoff` of that commit from a clean checkout (a new clone and an empty
+build folder, 8 threads): every stage from synthesis to GDS, the views and
+the installed sign-off, which gives SIGNOFF PASS with 30 checks passed and
+nothing pending in its terms (frozen, levels, faults and record not
+applicable; `--record` left `runs/signoff.csv` unchanged). Run rel-2,
+`signoff run signoff/fec_decoder.toml --release` on run final-5's build,
+gives SIGNOFF PASS with 31 checks passed. Run final-5's final netlist and DEF
+are byte for byte those of run final-4, whose flow it repeats. Commits after
+0572c28 change only documents, `runs/` and the mutant proof script.
 
 What stays open is the project's own clock report: core_clk skew 1.82 ns and
 insertion 4.88 ns at ss (0.64 ns skew at ff) against 0.6 ns and 3.5 ns, and
 ring_clk skew 0.68 ns at ss, after three tree trials (`signoff/pending`), so
-`make signoff` ends with that step failed. The project's scan shift,
-four-state and outline scripts pass on final-4's build; they ran in a second
-checkout of 3e9a463 beside the sign-off, because the session's stop came
-before `make signoff` reached them. The release 1.0 has not been made.
+`make signoff` ends with that step failed. The ring_clk figure comes from one
+clock gate whose 16 flops arrive 0.68 ns after the ungated ring flops; the
+tree stage balances gated branches on core_clk only. The project's scan
+shift, four-state and outline scripts pass in run final-5. The twelve bench
+runs took 63 s with other checks beside them, over the 40 s target.
 
 The repair stage on the routed wires (`doc/physical_plan.rst`, section
 Repair on the routed wires) now puts a buffer beside each driver that cannot
@@ -38,7 +39,7 @@ final-3 missed. The reset sweep and stop-restart regression pass on the RTL
 (`runs/regression.rst`). `signoff/pending` lists what stays open, with its
 figures and causes. `runs/runs.rst` is the table of runs, and
 `runs/closure_trials.rst` records the trials and runs since full-4.
-`runs/clock_tree.png` draws final-4's clock trees (`make tree-picture`).
+`runs/clock_tree.png` draws final-4's clock trees, which are final-5's (`make tree-picture`).
 
 ## RTL freeze
 
@@ -74,8 +75,9 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-Figures from run final-4 (`make signoff` of commit 3e9a463, on 8 threads; the
-regression ran beside its sign-off), unless the row names another run.
+Figures from run final-5 (`make signoff` of commit 0572c28 from a clean
+checkout, on 8 threads; run rel-2 ran beside its sign-off), unless the row
+names another run. Run final-4's figures are the same.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -99,9 +101,9 @@ regression ran beside its sign-off), unless the row names another run.
 | Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,489 in all, patterns intact | met |
 | Four-state run (own script) | no unknown control output | pass | met |
 | Outline (own script) | frozen outline, macros as planned | pass | met |
-| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-4's netlist (40 points, 3 blocks) (`runs/regression.rst`) | met |
+| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-4's netlist, which equals run final-5's (40 points, 3 blocks) (`runs/regression.rst`) | met |
 | Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
-| Bench run time | twelve runs under 40 s together | 69 s in run final-4, with the netlist regression and the sign-off's other checks beside it; 34.9 s in run final-1 | over in run final-4 |
+| Bench run time | twelve runs under 40 s together | 63 s in run final-5, with the sign-off's other checks and run rel-2 beside it; 34.9 s in run final-1 | over in run final-5 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; four of the five survivors proved equivalent by `make prove-mutants`; the fifth (the ring synchroniser's first stage) reconnects earlier, which the interface specification allows, and has no test | met |
 | Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count and the synthesis summary (63,281 without buffers and ties) | within the ceiling |
@@ -140,7 +142,8 @@ the model do not yet cover.
 The committed views were built from run final-4's final database and
 committed as 3e9a463 (the LEF and constraint files equal final-3's). `make
 signoff` builds the views again before the sign-off, and the sign-off's
-rebuilt check compares them with the committed copies.
+rebuilt check compares them with the committed copies; in run final-5 they
+were equal.
 
 ## Using the repository
 
@@ -162,7 +165,7 @@ the databases before you start.
 | `make clock-figures` | measures every clock tree in both modes at ss, tt and ff for the integration notes |
 | `make tree-picture` | draws the four clock trees of the final database into `build/final/clock_tree.png` (`scripts/clock_tree_dump.tcl`, `scripts/tree_image.py`) |
 | `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (about 15 minutes) |
-| `make prove-mutants` | proves three surviving mutants equivalent by induction (about 90 seconds) |
+| `make prove-mutants` | proves four surviving mutants equivalent by induction (about 17 minutes) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. Only a `SIGNOFF PASS` from `signoff run signoff/fec_decoder.toml`
