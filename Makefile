@@ -82,7 +82,7 @@ eco: $(ECO_STAMP)
 final: $(FINAL_DB)
 layout: cts route final
 
-$(CTS_DB): $(PLACE_DB) $(SDC_FILE) constraints/common.sdc constraints/shift.sdc flow/cts.tcl flow/shift_hold.tcl $(BACKEND_COMMON)
+$(CTS_DB): $(PLACE_DB) $(SDC_FILE) constraints/common.sdc constraints/shift.sdc flow/cts.tcl flow/clock_tree.tcl flow/shift_hold.tcl $(BACKEND_COMMON)
 	mkdir -p $(BUILD_DIR)/cts
 	$(call TIME,cts) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts/cts.log
 	cat $(BUILD_DIR)/cts/time.txt

@@ -217,43 +217,54 @@ west column's northern macro and the east column's northern corner, lie about
 is the bound that shapes that tree. The other three trees are local to their
 edge. In shift mode the same four trees carry scan_clk.
 
-The core_clk tree is built by script (flow/cts.tcl) rather than left to the
-tree builder, which treats the 71 clock gates as macro sinks, gives them a
-tree of their own and pads the ungated flops' tree to match them. That gave
-6.7 ns of insertion and 3.2 ns of skew at ss on run frozen-3. The script
-builds the tree in these steps:
+The four trees are built by script (flow/clock_tree.tcl, called from
+flow/cts.tcl) rather than by the tree builder. The builder treats the clock
+gates as sinks, gives each gate a tree of its own and pads the ungated flops'
+tree to match (6.7 ns of insertion and 3.2 ns of skew at ss on run
+frozen-3). A later script that hung each gate on the builder's flop tree at
+the level its own tree needed still gave 4.88 ns and 1.82 ns on run final-5:
+a gate with hundreds of registers across the die needs a tree as deep as the
+flop tree below it, and each of the builder's clkbuf_16 stages takes 0.37 to
+0.46 ns at ss. The script builds each tree in these steps:
 
-1. A clkbuf_16 is placed at the core_clk pin and held there while the tree
-   builder makes a tree over the ungated flops only.
-2. Every gate with nine or more flops gets a tree of its own below it, with
-   leaf clusters of at most 12 flops within 50 um. A gate with fewer drives
-   its flops directly.
-3. Each gate's own delay to its flops is measured. Gates whose own tree takes
-   more than 0.9 ns are fed from clkbuf_16 buffers beside the pin, which hang
-   on a root of their own, so that they do not load the pin.
-4. Each other gate, and a clkbuf_8 beside each SRAM clock pin, is hung on the
-   flop tree net whose arrival best matches the flop mean less its own delay,
-   within 250 um (400 um for an SRAM). A pin more than 100 um away is tapped
-   through a buffer beside the net.
-5. Early gated branches and early leaves of the flop tree are padded with
-   clock buffers or delay cells, and clock buffers left with more than
-   0.5 ns of slew are upsized.
-6. Register clock pins still over 0.18 ns of slew at ss on the placement
+1. Leaves. The clock's registers are cut into groups by repeated halving
+   along the wider side of their spread, until a group holds at most eight
+   registers and an estimated load of 0.033 pF (gated) or 0.038 pF (free).
+   Each group of a gate's registers gets its own copy of the gate at the
+   group's centre, with the gate's enable and test enable; each group of free
+   registers gets a clkbuf_4. Every register is then one cell below the upper
+   tree, gated or not. A copy of a gate gates its group exactly as the gate
+   did, and sign-off's equivalence check proves clock gates as enables.
+2. Upper tree. The leaf drivers are halved again, level by level, and each
+   part gets a clkinv_16 at the centre of the parts below it, so that every
+   leaf sits at the same depth. The lowest one or two levels split in four,
+   where wires are short. A clkinv_16 takes 0.19 ns into 0.1 pF at ss, half
+   of a clkbuf_16 (two inverters in one cell). One clkinv_16 at the pin feeds
+   the top, and the number of levels is odd, so each path holds an even
+   number of inverters. On the final-5 placement core_clk has 2,618 leaves
+   (1,852 gate copies) under seven levels with fan-outs 2, 2, 2, 2, 4 and 4.
+3. SRAM clock pins lie at the macros' corners, up to 700 um from any
+   register. Each gets a clkbuf_16 beside it, hung on the nearest bottom
+   inverter after the tree is built; kept in the halving, the west column's
+   pins gave one inverter 600 um of wire and its leaves the latest arrivals.
+4. Balance. A leaf more than 0.1 ns after the 95th percentile of its clock's
+   leaves moves to the earliest bottom inverter within 400 um, allowing
+   0.1 ns for each 100 um of new wire. A leaf more than 0.25 ns before the
+   99th percentile less 0.05 ns gets a clkbuf_1 or a delay cell ahead of its
+   driver.
+5. Register clock pins still over 0.2 ns of slew at ss on the placement
    estimate are split off their leaf, in groups of up to eight within 50 um,
-   each group driven by a clkbuf_8 at its centre. Register clock pins must
-   see at most 150 ps at typical, which is about 0.25 ns at ss once routed,
-   and these pins hang on small gates with spread registers or on the upper
-   nets where gates were hung.
-7. The root, the first two levels of the flop tree and the feed nets are
-   routed at double width and spacing on met3 and met4.
+   each driven by a clkbuf_8. Register clock pins must see at most 150 ps at
+   typical, which is about 0.25 ns at ss once routed.
+6. The core_clk trunk and its top three levels are routed at double width
+   and spacing on met3 and met4.
 
-rx_clk, host_clk and ring_clk are built by the tree builder and then delayed
-at their pins, with a clkbuf_8 driving each root and delay cells ahead of it,
-to the mean arrival of core_clk. In shift the tester drives all four pins
-together, and every scan flop is a port register of scan_en, so the four trees
-must arrive within the port skew limit of one mean. The other domains' port
-budgets count from their own mean arrival, so the added insertion costs them
-nothing in func.
+rx_clk, host_clk and ring_clk are then delayed at their pins, with a clkbuf_8
+driving each trunk and delay cells ahead of it, to the mean arrival of
+core_clk. In shift the tester drives all four pins together, and every scan
+flop is a port register of scan_en, so the four trees must arrive within the
+port skew limit of one mean. The other domains' port budgets count from their
+own mean arrival, so the added insertion costs them nothing in func.
 
 Hold and removal in shift are repaired in a session of their own with the
 shift SDC (flow/shift_hold.tcl), since the func SDC does not time the reset

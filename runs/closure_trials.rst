@@ -369,3 +369,62 @@ with their antenna rounds about 85 minutes, final stage about 7 minutes,
 sign-off 87 minutes (DRC most of it, beside the netlist regression). The
 sign-off gave SIGNOFF PASS, 30 checks passed.
 
+
+Designed clock trees (tree-4)
+-----------------------------
+
+The tree stage was rebuilt (``flow/clock_tree.tcl``; ``doc/physical_plan.rst``,
+section Clock trees) and judged on run final-5's placement, with working
+copies of the tree scripts. Figures are placement estimates at ss_100C_1v60,
+over core_clk's 9,982 register and SRAM clock pins, from the tree stage's own
+report (latest rising arrival at each pin) before any balancing. Run final-5's
+own tree stage gave 3.07 to 3.73 ns over its 2,995 ungated flops alone, with
+its gated branches up to 0.83 ns off their mean.
+
+==========  ===========================================  ======  ===========================
+Working     Leaves and levels                            Leaves  Arrivals min / median / max
+copy
+==========  ===========================================  ======  ===========================
+t2          gate or clkbuf_2, then clkbuf_16; eight       1,342   2.95 / 3.23 / 3.69 ns
+            binary levels and two trunk inverters
+t5          as t2; seven binary levels, heavy bottom      1,268   2.84 / 3.13 / 3.64 ns
+            inverters halved
+t6          as t5; four-way upper levels (2 4 4 4)        1,268   2.92 / 3.20 / 3.84 ns
+t8          gate copy or clkbuf_4 alone; fan-outs         2,313   2.77 / 3.02 / 3.56 ns
+            2 2 2 2 4 4; 693 pins split for slew
+t9          as t8, cut at the middle of the spread        2,638   2.75 / 3.35 / 3.69 ns
+            instead of the median
+t10         as t8, smaller leaves (no split)              2,638   2.77 / 3.02 / 3.63 ns
+t11         as t10, SRAM buffers hung after the tree      2,638   2.70 / 3.01 / 3.43 ns
+==========  ===========================================  ======  ===========================
+
+Leaves of two stages cost 0.6 ns (a gate at 0.32 to 0.36 ns and a clkbuf_16
+at 0.25 ns) against 0.45 ns for a gate copy that drives its registers itself.
+Four-way splits at the upper levels gave one inverter 0.4 pF of wire. Cut at
+the middle of their spread, dense areas got bottom inverters with many
+leaves. The latest leaves of t10 lay in the channel between the west SRAM
+column and the flag SRAM, under an inverter whose group also held the west
+column's SRAM clock pins, which lie at the macros' corners; hung after the
+tree, those pins no longer load the halving (t11).
+
+Trial tree-4 is t11 with the balancing of the committed script: 21 late
+leaves moved to earlier bottom inverters and 609 early leaves padded. The
+project's clock report on the tree stage's database (placement estimates):
+
+=========  ==================  ==================  =================
+Clock      Skew ss / ff        Insertion ss        Mean ss
+=========  ==================  ==================  =================
+core_clk   0.475 / 0.215 ns    3.410 ns            2.903 ns
+rx_clk     0.179 / 0.057 ns    2.923 ns            2.744 ns
+host_clk   0.081 / 0.037 ns    2.918 ns            2.753 ns
+ring_clk   0.128 / 0.034 ns    3.109 ns            2.913 ns
+=========  ==================  ==================  =================
+
+Every domain meets its skew and insertion targets there. The core_clk tree
+has 1,852 gate copies, 703 clkbuf_4 leaves, 20 SRAM clkbuf_16, 354 clkinv_16
+and 609 pads; no register clock pin passed 0.2 ns of slew at ss, so none was
+split. After the stage's repairs, setup was +0.260 ns at ss and hold
++0.116 ns at ff (run final-5's tree stage: +0.320 and +0.097 ns). At global
+route, after its setup repair, setup was +0.288 ns at ss and
+hold +0.128 ns at ff with no overflow (run final-5: +0.238 and +0.051 ns), and
+detailed routing on 14 threads took 22 minutes and ended with no violation.

@@ -31,6 +31,19 @@ tree stage balances gated branches on core_clk only. The project's scan
 shift, four-state and outline scripts pass in run final-5. The twelve bench
 runs took 63 s with other checks beside them, over the 40 s target.
 
+Since release 1.0 the tree stage builds all four clock trees by script
+(`flow/clock_tree.tcl`; `doc/physical_plan.rst`, section Clock trees): each
+group of up to eight nearby registers has its own driver, a copy of its clock
+gate or a clock buffer, and the drivers hang at one depth under a tree of
+clock inverters, which take half the delay of the builder's clock buffers.
+Trial tree-4 ran this tree stage on run final-5's placement: the project's
+clock report on the tree stage's placement estimates passes every domain
+(core_clk 0.475 ns skew and 3.41 ns insertion at ss, 0.215 ns skew at ff),
+and detailed routing ended with no violation (`runs/closure_trials.rst`,
+section Designed clock trees). No clean `make signoff` has run this flow
+yet, so the figures below still come from run final-5, whose tree stage is
+the older one.
+
 The repair stage on the routed wires (`doc/physical_plan.rst`, section
 Repair on the routed wires) now puts a buffer beside each driver that cannot
 drive its routed net, SRAM data outputs among them, and runs two rounds: that
