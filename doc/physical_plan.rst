@@ -238,25 +238,30 @@ flop tree below it, and each of the builder's clkbuf_16 stages takes 0.37 to
 2. Upper tree. The leaf drivers are halved again, level by level, and each
    part gets a clkinv_16 at the centre of the parts below it, so that every
    leaf sits at the same depth. The lowest one or two levels split in four,
-   where wires are short. A clkinv_16 takes 0.19 ns into 0.1 pF at ss, half
-   of a clkbuf_16 (two inverters in one cell). One clkinv_16 at the pin feeds
-   the top, and the number of levels is odd, so each path holds an even
-   number of inverters. On the final-5 placement core_clk has 2,618 leaves
-   (1,852 gate copies) under seven levels with fan-outs 2, 2, 2, 2, 4 and 4.
+   where wires are short, and every tree has at least three levels (ring_clk
+   and host_clk have three). A clkinv_16 takes 0.19 ns into 0.1 pF at ss,
+   half of a clkbuf_16 (two inverters in one cell). One clkinv_16 at the pin
+   feeds the top, and the number of levels is odd, so each path holds an
+   even number of inverters. On the final-5 placement core_clk has 2,618
+   leaves (1,852 gate copies) under seven levels with fan-outs 2, 2, 2, 2, 4
+   and 4.
 3. SRAM clock pins lie at the macros' corners, up to 700 um from any
    register. Each gets a clkbuf_16 beside it, hung on the nearest bottom
    inverter after the tree is built; kept in the halving, the west column's
    pins gave one inverter 600 um of wire and its leaves the latest arrivals.
-4. Balance. A leaf more than 0.1 ns after the 95th percentile of its clock's
-   leaves moves to the earliest bottom inverter within 400 um, allowing
-   0.1 ns for each 100 um of new wire. A leaf more than 0.25 ns before the
-   99th percentile less 0.05 ns gets a clkbuf_1 or a delay cell ahead of its
+4. The repair stage gives each register or clock gate clock pin over 0.2 ns
+   of slew at ss a clkbuf_4 of its own, which makes its registers late. A bottom inverter whose leaf
+   inputs see more than 0.15 ns at ss on the placement estimate hands its
+   farthest leaves, up to half, each to the nearest bottom inverter within
+   300 um whose leaves see at most 0.12 ns. This runs twice.
+5. Balance. A leaf more than 0.25 ns before the 99th percentile of its
+   clock's leaves, less 0.05 ns, gets a clkbuf_1 or a delay cell ahead of its
    driver.
-5. Register clock pins still over 0.2 ns of slew at ss on the placement
+6. Register clock pins still over 0.2 ns of slew at ss on the placement
    estimate are split off their leaf, in groups of up to eight within 50 um,
    each driven by a clkbuf_8. Register clock pins must see at most 150 ps at
    typical, which is about 0.25 ns at ss once routed.
-6. The core_clk trunk and its top three levels are routed at double width
+7. The core_clk trunk and its top three levels are routed at double width
    and spacing on met3 and met4.
 
 rx_clk, host_clk and ring_clk are then delayed at their pins, with a clkbuf_8

@@ -18,8 +18,8 @@
 #   the pin feeds the top, and the level count is odd, so every path holds
 #   an even number of inverters.
 # - SRAM clock buffers hang on the nearest bottom inverter.
-# - Late leaves move to an earlier bottom inverter nearby, and early leaves
-#   get a delay cell ahead of their driver.
+# - Bottom inverters whose leaves see a slow edge hand their farthest leaves
+#   to a neighbour, and early leaves get a delay cell ahead of their driver.
 #
 # A clkinv_16 at the slow corner takes 0.19 ns into 0.1 pF, where a
 # clkbuf_16 (two inverters inside) takes 0.38 ns; with the builder's
@@ -338,7 +338,7 @@ proc ct_build {clock} {
   # leaves under one bottom inverter near ct_bottom_fanout.
   set needed [expr {([llength $items] + $::ct_bottom_fanout - 1) / $::ct_bottom_fanout}]
   set depth 0
-  while {(1 << ($depth + 2)) < $needed || $depth % 2 == 1} {
+  while {(1 << ($depth + min($depth, 2))) < $needed || $depth % 2 == 1} {
     incr depth
   }
   set ::ct_fanouts [lrepeat $depth 2]
@@ -443,71 +443,6 @@ proc net_driver {net} {
   return ""
 }
 
-# Move late leaves to an earlier bottom inverter nearby
-# Where leaves are sparse, as between the SRAM columns, a bottom inverter
-# drives long wires and its leaves arrive up to 0.5 ns after the rest. Each
-# leaf later than the 95th percentile by more than ct_late_margin ns moves to
-# the bottom inverter within ct_rehang_reach um whose output is earliest,
-# allowing 0.1 ns for each 100 um of new wire, if that gains 0.05 ns. Each
-# inverter takes three moved leaves at most.
-set ct_late_margin 0.1
-set ct_rehang_reach 400.0
-proc ct_leaf_arrival {input clock} {
-  set inst [$input getInst]
-  set output [$inst findITerm [expr {[ct_is_gate $inst] ? "GCLK" : "X"}]]
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [clock_arrival $iterm $clock]
-    }
-  }
-  return ""
-}
-proc ct_rehang {clock depth} {
-  set bottom_nets [dict get $::ct_level_nets "$clock $depth"]
-  set net_arrival {}
-  foreach net $bottom_nets {
-    set driver [net_driver $net]
-    dict set net_arrival $net [list [clock_arrival $driver $clock] {*}[[$driver getInst] getLocation]]
-  }
-  set arrivals {}
-  foreach input [dict get $::ct_leaves $clock] {
-    lappend arrivals [list $input [ct_leaf_arrival $input $clock]]
-  }
-  set times [lsort -real [lmap item $arrivals {lindex $item 1}]]
-  set limit [expr {[lindex $times [expr {[llength $times] * 95 / 100}]] + $::ct_late_margin}]
-  set moved 0
-  set added {}
-  foreach item $arrivals {
-    lassign $item input time
-    if {$time <= $limit} {
-      continue
-    }
-    set current [$input getNet]
-    lassign [dict get $net_arrival $current] current_arrival
-    lassign [[$input getInst] getLocation] x y
-    set best ""
-    dict for {net info} $net_arrival {
-      lassign $info arrival net_x net_y
-      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
-      if {$distance > $::ct_rehang_reach || ([dict exists $added $net] && [dict get $added $net] >= 3)} {
-        continue
-      }
-      set cost [expr {$arrival + 0.001 * $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {$best ne "" && $best ne $current && $best_cost < $current_arrival - 0.05} {
-      $input disconnect
-      $input connect $best
-      dict incr added $best
-      incr moved
-    }
-  }
-  puts [format "%s: moved %d leaves later than %.3f ns to earlier bottom inverters" $clock $moved $limit]
-  update_arrivals
-}
 
 # Hang each SRAM clock buffer on the nearest bottom inverter
 # The SRAM clock pins lie at the macros' corners, up to 700 um from any
@@ -532,4 +467,77 @@ proc ct_hang_srams {clock depth} {
     }
     $input connect $best
   }
+}
+
+# Relieve bottom inverters whose leaves see a slow edge
+# The repair stage gives each register or clock gate clock pin over 0.2 ns
+# at ss on the routed wires a clkbuf_4 of its own, which on trial tree-4 put 52 gate copies and
+# their registers 0.7 ns after the rest. A bottom inverter whose leaf inputs
+# see more than ct_leaf_input_slew ns at ss on the placement estimate hands
+# its farthest leaves, up to half of them, each to the nearest other bottom
+# inverter within ct_relieve_reach um whose leaves see at most 0.12 ns,
+# three at most to each. It runs twice. A second inverter on the same parent
+# instead (trial t12) slowed the parents and put the 95th percentile
+# 0.13 ns later.
+set ct_leaf_input_slew 0.15
+set ct_relieve_reach 300.0
+proc ct_net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+    }
+  }
+  return $worst
+}
+proc ct_relieve {clock depth} {
+  set nets [dict get $::ct_level_nets "$clock $depth"]
+  set slow {}
+  set fast {}
+  foreach net $nets {
+    set slew [ct_net_slew $net]
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    if {$slew > $::ct_leaf_input_slew} {
+      lappend slow [list $net $x $y]
+    } elseif {$slew <= 0.12} {
+      lappend fast [list $net $x $y]
+    }
+  }
+  set moved 0
+  set taken {}
+  foreach item $slow {
+    lassign $item net x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [ct_xy $iterm] load_x load_y
+        lappend loads [list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+      }
+    }
+    set loads [lsort -integer -decreasing -index 1 $loads]
+    foreach load [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
+      lassign $load iterm - load_x load_y
+      set best ""
+      foreach candidate $fast {
+        lassign $candidate other other_x other_y
+        set distance [expr {(abs($other_x - $load_x) + abs($other_y - $load_y)) / 1000.0}]
+        if {$distance > $::ct_relieve_reach || ([dict exists $taken $other] && [dict get $taken $other] >= 3)} {
+          continue
+        }
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        dict incr taken $best
+        incr moved
+      }
+    }
+  }
+  puts [format "%s: %d bottom inverters over %.2f ns at their leaves, %d leaves moved to others" \
+    $clock [llength $slow] $::ct_leaf_input_slew $moved]
+  update_arrivals
 }

@@ -206,7 +206,8 @@ proc split_slow_leaves {label} {
 split_slow_leaves "as built"
 set ct_pad_index 0
 foreach clock {core_clk rx_clk host_clk ring_clk} {
-  ct_rehang $clock [dict get $ct_depth $clock]
+  ct_relieve $clock [dict get $ct_depth $clock]
+  ct_relieve $clock [dict get $ct_depth $clock]
   ct_balance $clock
   report_sink_spread [tree_sinks [$block findNet $clock]] $clock "$clock sinks after padding"
 }

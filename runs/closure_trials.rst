@@ -428,3 +428,64 @@ split. After the stage's repairs, setup was +0.260 ns at ss and hold
 route, after its setup repair, setup was +0.288 ns at ss and
 hold +0.128 ns at ff with no overflow (run final-5: +0.238 and +0.051 ns), and
 detailed routing on 14 threads took 22 minutes and ended with no violation.
+
+Trial tree-4 was then carried through routing, both repair rounds and the
+final stage on 14 threads (``make final`` in its own build folder, from run
+final-5's placement; the tree stage took 865 s, routing with its antenna
+rounds 2,283 s, the two repair rounds about 40 minutes and the final stage
+257 s). Setup on the extracted routes was -0.062 ns at ss before the first
+repair round (run final-5: -0.172 ns), and the final database gave +0.248 ns
+at ss and +0.043 ns of hold at ff (run final-5: +0.223 and +0.082 ns). The
+project's clock report on the final database with its extracted parasitics:
+
+=========  ==================  ==================  =================
+Clock      Skew ss / ff        Insertion ss        Run final-5
+=========  ==================  ==================  =================
+core_clk   1.017 / 0.366 ns    4.050 ns            1.824 / 0.638 ns,
+                                                   4.881 ns
+rx_clk     0.181 / 0.052 ns    2.939 ns            0.279 / 0.100 ns
+host_clk   0.086 / 0.037 ns    2.928 ns            0.281 / 0.106 ns
+ring_clk   0.899 / 0.310 ns    3.787 ns            0.681 / 0.228 ns
+=========  ==================  ==================  =================
+
+core_clk's pins lie between 3.03 and 3.36 ns at ss up to the 95th percentile
+(median 3.18 ns), 0.15 ns after the tree stage's estimate. The late 156 pins,
+up to 4.05 ns, and ring_clk's late 48 are registers behind gate copies whose
+clock inputs the repair stage found over 0.2 ns of slew at ss on the routed
+wires and gave a clkbuf_4 of their own, in both rounds: 52 and then 35 pins,
+with 12 and 5 buffers, each 0.25 to 0.45 ns. The gates' clock inputs sit on
+bottom inverters with many leaves over long wires, and ring_clk's 24 leaves
+hung on its single top inverter (0.27 pF), since the level count allowed no
+level for 24 leaves.
+
+Three working copies then judged fixes at the tree stage, on the same
+placement (placement estimates at ss; pins over 0.2 ns counts register and
+clock gate clock pins):
+
+=======  ============================================  ============  ==============  ==============
+Copy     Change                                        Pins over     core_clk skew   ring_clk skew
+                                                       0.2 ns        / insertion
+=======  ============================================  ============  ==============  ==============
+tree-4   as committed in the previous flow             62            0.475 / 3.410   0.128
+t12      a second inverter on the same parent for      --            max 3.547       --
+         each bottom inverter over 0.15 ns, twice;
+         at least three levels for small clocks
+t13      each slow bottom inverter hands its farthest  19            0.481 / 3.410   0.286
+         leaves to a neighbour; three levels
+t14      as t13, twice, without moving late leaves     18            0.469 / 3.422   0.286
+=======  ============================================  ============  ==============  ==============
+
+t12 slowed the parents of the split inverters and put the 95th percentile of
+core_clk's leaves at 3.31 ns, 0.15 ns later, so after balancing its latest
+pin stood at 3.55 ns. The committed tree stage is t14. Its 18 pins over
+0.2 ns are clock gate copies on three bottom inverters: six of
+g_fields[10] and six of the framer at 0.20 ns, and eight of the register
+ring's degree gate at 0.35 ns, on one inverter that no neighbour within
+300 um could relieve. ring_clk's three levels raise its skew at the tree
+stage but keep its 24 leaves off one inverter. t14 has not been routed; a
+clean ``make signoff`` of the flow will show what the repair stage still
+sharpens.
+
+The sign-off command ran on trial tree-4's final database too, in its own
+build folder (views not rebuilt, so its rebuilt check compares the release
+views with another layout).

@@ -36,11 +36,21 @@ Since release 1.0 the tree stage builds all four clock trees by script
 group of up to eight nearby registers has its own driver, a copy of its clock
 gate or a clock buffer, and the drivers hang at one depth under a tree of
 clock inverters, which take half the delay of the builder's clock buffers.
-Trial tree-4 ran this tree stage on run final-5's placement: the project's
-clock report on the tree stage's placement estimates passes every domain
-(core_clk 0.475 ns skew and 3.41 ns insertion at ss, 0.215 ns skew at ff),
-and detailed routing ended with no violation (`runs/closure_trials.rst`,
-section Designed clock trees). No clean `make signoff` has run this flow
+Trial tree-4 ran that tree stage on run final-5's placement and went on
+through routing, both repair rounds and the final stage
+(`runs/closure_trials.rst`, section Designed clock trees). Its clock report
+passed every domain on the tree stage's placement estimates (core_clk
+0.475 ns skew and 3.41 ns insertion at ss). On the final database core_clk
+fell to 1.02 ns skew and 4.05 ns insertion at ss from run final-5's 1.82 and
+4.88 ns, and passed at ff (0.37 ns); 95% of its pins lie between 3.03 and
+3.36 ns. The late pins, and ring_clk's 0.90 ns of skew, are registers behind
+gate copies whose clock inputs the repair stage found over 0.2 ns of slew and
+gave a clock buffer in series. The committed tree stage hands leaves from
+such bottom inverters to their neighbours and gives small clocks three levels
+(trial t14: 18 slow pins at placement instead of 62); it has not been routed.
+The installed sign-off on tree-4's final database passed slack, clocks,
+crossings, structure, routing, LVS and IR drop, and missed one SRAM data
+input's slew by 6 ps (0.7563 ns). No clean `make signoff` has run this flow
 yet, so the figures below still come from run final-5, whose tree stage is
 the older one.
 
