@@ -487,5 +487,16 @@ clean ``make signoff`` of the flow will show what the repair stage still
 sharpens.
 
 The sign-off command ran on trial tree-4's final database too, in its own
-build folder (views not rebuilt, so its rebuilt check compares the release
-views with another layout).
+build folder. It passed lock, design, bench, structure, coverage, crossings,
+placement, antenna, grid, mutants, parasitics, slack (48 of 48: setup
++0.248 ns at ss, hold +0.008 ns at worst), corners, power (146.05 mW),
+constrained, clocks (19 of 19, clock-pin slew and port skew among them), sdc,
+exceptions, rtl, routing, IR drop, LVS and DRC. Electrical failed on one pin,
+an SRAM data input (g_symbol[0] din0[29]) at 0.7563 ns of slew against
+0.75 ns, in both modes at ss. The rest failed on the trial folder, not the
+layout: it had no synthesis netlist or views, and the SRAM LEF copies were
+not made, so equiv, size, gatesim, rebuilt and macros could not run, and
+record found the figures of another layout. With final-5's synthesis netlist
+linked in, ``signoff run --only equiv,size,gatesim`` in a folder of its own
+passed equiv (6 of 6: the gate copies are proved equal to the synthesised
+gates) and size.

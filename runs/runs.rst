@@ -35,6 +35,7 @@ eco-2      none     final [11]  +0.217    0.00      +0.082     --        --     
 eco-3      0224c83  final [12]  +0.190    0.00      +0.080     --        --      pin buffers
 final-4    0224c83  final [13]  +0.223    0.00      +0.082     --        0       see [13]
 final-5    0572c28  final [14]  +0.223    0.00      +0.082     --        0       release 1.0
+tree-4     823366f  final [15]  +0.248    0.00      +0.008     0         0       from final-5's placement
 =========  =======  ==========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -90,7 +91,14 @@ ff_n40C_1v95.
 nothing moved or skipped; SIGNOFF PASS, and ``--release`` on its build (run
 rel-2) SIGNOFF PASS. Final netlist and DEF equal final-4's.
 
-Records: ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[15] Trial of the designed clock trees: the tree stage of 823366f (working
+copy) on run final-5's placement, then ``make final`` on 14 threads in its
+own build folder; slack from the sign-off command on its final database
+(hold is the worst of every mode and corner), which failed only on one SRAM
+input's slew (0.7563 ns) and on files that the trial's folder lacks
+(``runs/closure_trials.rst``, section Designed clock trees).
+
+Records: ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).
