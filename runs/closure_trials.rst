@@ -499,4 +499,5 @@ not made, so equiv, size, gatesim, rebuilt and macros could not run, and
 record found the figures of another layout. With final-5's synthesis netlist
 linked in, ``signoff run --only equiv,size,gatesim`` in a folder of its own
 passed equiv (6 of 6: the gate copies are proved equal to the synthesised
-gates) and size.
+gates), size, and gatesim (24 of 24: the bench on the synthesised and the
+final netlist).

@@ -49,8 +49,9 @@ gave a clock buffer in series. The committed tree stage hands leaves from
 such bottom inverters to their neighbours and gives small clocks three levels
 (trial t14: 18 slow pins at placement instead of 62); it has not been routed.
 The installed sign-off on tree-4's final database passed slack, clocks,
-crossings, structure, routing, DRC, LVS, IR drop and equivalence (the gate
-copies are proved equal to the synthesised gates), and missed one SRAM data
+crossings, structure, routing, DRC, LVS, IR drop, gate simulation and
+equivalence (the gate copies are proved equal to the synthesised gates), and
+missed one SRAM data
 input's slew by 6 ps (0.7563 ns). No clean `make signoff` has run this flow
 yet, so the figures below still come from run final-5, whose tree stage is
 the older one.
