@@ -249,8 +249,10 @@ flop tree below it, and each of the builder's clkbuf_16 stages takes 0.37 to
    register. Each gets a clkbuf_16 beside it, hung on the nearest bottom
    inverter after the tree is built; kept in the halving, the west column's
    pins gave one inverter 600 um of wire and its leaves the latest arrivals.
-4. The repair stage gives each register or clock gate clock pin over 0.2 ns
-   of slew at ss a clkbuf_4 of its own, which makes its registers late. A bottom inverter whose leaf
+4. Relief. The repair stage gives each register clock pin over 0.2 ns of
+   slew at ss a clkbuf_4 of its own, which makes that register late; on trial
+   tree-4, which still did so for clock gates too, it made the registers of 87
+   gate copies the latest of core_clk. A bottom inverter whose leaf
    inputs see more than 0.15 ns at ss on the placement estimate hands its
    farthest leaves, up to half, each to the nearest bottom inverter within
    300 um whose leaves see at most 0.12 ns. This runs twice.
@@ -283,14 +285,21 @@ routing calls, before detailed routing (flow/route.tcl). What the detailed
 routes add is repaired on their extraction in two rounds of the repair stage
 (flow/eco.tcl, ``make eco``), each followed by antenna rounds:
 
-1. Register clock pins over 0.2 ns of slew at ss get a clkbuf_4 of their own.
+1. Register clock pins (flip-flops and latches) over 0.2 ns of slew at ss get
+   a clkbuf_4 of their own. A clock gate's clock input is left slow, since the
+   limit of 150 ps at typical binds register pins and a slow edge at a gate
+   only adds to its delay; sharpened gate copies were the late pins of trial
+   tree-4. On that trial, register pins at up to 0.191 ns at ss saw at most
+   0.113 ns at typical.
 2. Drivers of nets over 0.65 ns of slew at ss are upsized, up to the largest
    size of their family.
 3. A buf_8 is placed at the pin of each driver that still cannot drive its
    routed net, and takes all of its loads: SRAM data outputs over 80% of
    their 27.56 fF limit, which no repairer buffers, and gates at their
    largest size still over 0.65 ns.
-4. repair_design buffers the nets left over the limits; its new buffers get
+4. repair_design buffers the nets left over 90% of the limits (a buf_16 that
+   a repair at the full limit passed drove an SRAM data input at 0.756 ns
+   once routed again, on trial tree-4); its new buffers get
    at least a buf_8's drive, since it sizes them for nets without wires.
 5. Setup is sized with 0.3 ns of margin, hold is repaired with 0.08 ns, and
    the nets of every new, resized or moved cell are routed again.

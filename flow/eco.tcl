@@ -67,10 +67,16 @@ if {[file exists $pins_file]} {
   # hung gates leave some register pins on long upper-level nets, so pins
   # within 100 um of each other on one net whose slew at ss is over 0.2 ns
   # get a clkbuf_4 of their own.
+  # Only flip-flops and latches are sharpened. The limit binds register clock
+  # pins, and a clock gate's own clock input is not one: a slow edge there only
+  # adds to the gate's delay. Trial tree-4 sharpened 52 and then 35 gate-copy
+  # inputs, and the clkbuf_4 in series made their registers the latest of
+  # core_clk by up to 0.6 ns (skew 1.02 ns at ss). On that trial, register
+  # pins at up to 0.191 ns at ss saw at most 0.113 ns at typical.
   set sharpen_slew 0.2
   set slow_pins {}
   foreach inst [$block getInsts] {
-    if {![regexp {__(sdf|df|dlxtn|sdlclkp|dlclkp)} [[$inst getMaster] getName]]} {
+    if {![regexp {__(sdf|df|dlxtn)} [[$inst getMaster] getName]]} {
       continue
     }
     foreach pin_name {CLK GATE_N} {
@@ -261,8 +267,10 @@ if {[file exists $pins_file]} {
   # On run full-5, 87 pins stayed over 0.75 ns at ss, most of them the scan
   # enable's branch into the register ring, which the flow did not see while
   # scan_en was held constant. The new buffers' nets are timed on wire-load
-  # estimates until they are routed below.
-  repair_design -slew_margin 0 -cap_margin 0
+  # estimates until they are routed below. Nets are repaired from 10% under the
+  # limit: on trial tree-4 a buf_16 that this repair passed drove an SRAM data
+  # input at 0.756 ns at ss once its net was routed again with diodes.
+  repair_design -slew_margin 10 -cap_margin 0
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
   # Give the new buffers the drive of a buf_8 at least

@@ -47,7 +47,9 @@ fell to 1.02 ns skew and 4.05 ns insertion at ss from run final-5's 1.82 and
 gate copies whose clock inputs the repair stage found over 0.2 ns of slew and
 gave a clock buffer in series. The committed tree stage hands leaves from
 such bottom inverters to their neighbours and gives small clocks three levels
-(trial t14: 18 slow pins at placement instead of 62); it has not been routed.
+(trial t14: 18 slow pins at placement instead of 62), and the repair stage
+now sharpens register clock pins only, since the clock-slew limit binds those
+and not a gate's clock input, and repairs nets from 90% of the slew limit.
 The installed sign-off on tree-4's final database passed slack, clocks,
 crossings, structure, routing, DRC, LVS, IR drop, gate simulation and
 equivalence (the gate copies are proved equal to the synthesised gates), and
