@@ -105,7 +105,11 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
 # With one round, run final-3 ended 0.011 ns short of setup at ss and with 27
 # slew pins on buffers sized before their nets had wires; a second round on
 # that database (trial eco-2) left +0.217 ns and 3 pins at 0.77 ns.
-ECO_ROUNDS ?= 2
+# Three rounds: on run final-6 the second round's repair_design put two new
+# buffers on nets that no later round extracted, and 25 pins ended at up to
+# 0.89 ns at ss; a third round on that database (trial round-3) upsized the
+# two buffers, added no buffer, and left no pin over the limits.
+ECO_ROUNDS ?= 3
 $(ECO_STAMP): $(ROUTE_DB) flow/eco.tcl flow/extract.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
 	rm -f $(BUILD_DIR)/route/eco.log
 	for round in $$(seq $(ECO_ROUNDS)); do \
