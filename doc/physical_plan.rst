@@ -282,7 +282,7 @@ Repair on the routed wires
 
 Long nets are buffered on the global routes, between the incremental global
 routing calls, before detailed routing (flow/route.tcl). What the detailed
-routes add is repaired on their extraction in two rounds of the repair stage
+routes add is repaired on their extraction in three rounds of the repair stage
 (flow/eco.tcl, ``make eco``), each followed by antenna rounds:
 
 1. Register clock pins (flip-flops and latches) over 0.2 ns of slew at ss get
@@ -304,8 +304,12 @@ routes add is repaired on their extraction in two rounds of the repair stage
 5. Setup is sized with 0.3 ns of margin, hold is repaired with 0.08 ns, and
    the nets of every new, resized or moved cell are routed again.
 
-The second round extracts the first round's new nets, which the first round
-times only on estimates.
+Each round extracts the previous round's new nets, which that round times
+only on estimates. On run final-6 the second round's repair_design put two
+buffers on nets between 90% and 100% of the slew limit; routed, their nets
+reached 0.89 ns at ss (25 pins), and no round was left to see them. A third
+round on that database (trial round-3) upsized the two buffers to a buf_16,
+inserted none, and left no pin over a limit, so the stage now runs three.
 
 Reset trees
 -----------

@@ -9,64 +9,60 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Routed layout (run final-4, commit 3e9a463; run final-5's layout is the same)](runs/full_layout.png)
+![Routed layout (trial round-3, the database of commit 197c79c's flow)](runs/full_layout.png)
 
-Release 1.0 is commit 0572c28 (`runs/release-1.0.rst`). Run final-5 is one
-`make signoff` of that commit from a clean checkout (a new clone and an empty
-build folder, 8 threads): every stage from synthesis to GDS, the views and
-the installed sign-off, which gives SIGNOFF PASS with 30 checks passed and
-nothing pending in its terms (frozen, levels, faults and record not
-applicable; `--record` left `runs/signoff.csv` unchanged). Run rel-2,
-`signoff run signoff/fec_decoder.toml --release` on run final-5's build,
-gives SIGNOFF PASS with 31 checks passed. Run final-5's final netlist and DEF
-are byte for byte those of run final-4, whose flow it repeats. Commits after
-0572c28 change only documents, `runs/` and the mutant proof script.
+State: run final-6, one `make signoff` of commit 8b29be7 from a clean
+checkout (a new clone and an empty build folder, 14 threads), built the
+designed clock trees through GDS, and the project's clock report passes
+every domain on its final database for the first time: core_clk 0.433 ns
+skew and 3.467 ns insertion at ss (0.179 ns skew at ff), rx_clk 0.179,
+host_clk 0.144 and ring_clk 0.383 ns at ss, against 0.6 ns and 3.5 / 4.0 ns.
+Its sign-off gave SIGNOFF FAIL with 28 checks passed and two failed:
 
-What stays open is the project's own clock report: core_clk skew 1.82 ns and
-insertion 4.88 ns at ss (0.64 ns skew at ff) against 0.6 ns and 3.5 ns, and
-ring_clk skew 0.68 ns at ss, after three tree trials (`signoff/pending`), so
-`make signoff` ends with that step failed. The ring_clk figure comes from one
-clock gate whose 16 flops arrive 0.68 ns after the ungated ring flops; the
-tree stage balances gated branches on core_clk only. The project's scan
-shift, four-state and outline scripts pass in run final-5. The twelve bench
-runs took 63 s with other checks beside them, over the 40 s target.
+- rebuilt: the committed views were still run final-5's, built on the older
+  tree, and a new tree changes every clock figure of the timing models.
+- electrical: 25 pins over 0.75 ns of slew at ss (worst 0.888 ns), on two
+  nets behind buffers that the second repair round inserted and no later
+  round extracted.
 
-Since release 1.0 the tree stage builds all four clock trees by script
-(`flow/clock_tree.tcl`; `doc/physical_plan.rst`, section Clock trees): each
-group of up to eight nearby registers has its own driver, a copy of its clock
-gate or a clock buffer, and the drivers hang at one depth under a tree of
-clock inverters, which take half the delay of the builder's clock buffers.
-Trial tree-4 ran that tree stage on run final-5's placement and went on
-through routing, both repair rounds and the final stage
-(`runs/closure_trials.rst`, section Designed clock trees). Its clock report
-passed every domain on the tree stage's placement estimates (core_clk
-0.475 ns skew and 3.41 ns insertion at ss). On the final database core_clk
-fell to 1.02 ns skew and 4.05 ns insertion at ss from run final-5's 1.82 and
-4.88 ns, and passed at ff (0.37 ns); 95% of its pins lie between 3.03 and
-3.36 ns. The late pins, and ring_clk's 0.90 ns of skew, are registers behind
-gate copies whose clock inputs the repair stage found over 0.2 ns of slew and
-gave a clock buffer in series. The committed tree stage hands leaves from
-such bottom inverters to their neighbours and gives small clocks three levels
-(trial t14: 18 slow pins at placement instead of 62), and the repair stage
-now sharpens register clock pins only, since the clock-slew limit binds those
-and not a gate's clock input, and repairs nets from 90% of the slew limit.
-The installed sign-off on tree-4's final database passed slack, clocks,
-crossings, structure, routing, DRC, LVS, IR drop, gate simulation and
-equivalence (the gate copies are proved equal to the synthesised gates), and
-missed one SRAM data
-input's slew by 6 ps (0.7563 ns). No clean `make signoff` has run this flow
-yet, so the figures below still come from run final-5, whose tree stage is
-the older one.
+Trial round-3 ran one more repair round on run final-6's database, as
+`ECO_ROUNDS = 3` runs it, then the final stage and the views. Commit 197c79c
+makes the third round part of the flow and commits the trial's views, with an
+empty pending list. The installed sign-off in a checkout of 197c79c on the
+trial's build gives SIGNOFF PASS with 30 checks passed and nothing pending
+(frozen, levels, faults and record not applicable), and the project's four scripts pass
+(scan shift, four-state run, clock report, outline). The figures below come
+from trial round-3 unless a row names another run (`runs/final-6.rst`).
 
-The repair stage on the routed wires (`doc/physical_plan.rst`, section
-Repair on the routed wires) now puts a buffer beside each driver that cannot
-drive its routed net, SRAM data outputs among them, and runs two rounds: that
-closed setup at ss (+0.223 ns) and the slew and capacitance limits, which run
-final-3 missed. The reset sweep and stop-restart regression pass on the RTL
-(`runs/regression.rst`). `signoff/pending` lists what stays open, with its
-figures and causes. `runs/runs.rst` is the table of runs, and
-`runs/closure_trials.rst` records the trials and runs since full-4.
-`runs/clock_tree.png` draws final-4's clock trees, which are final-5's (`make tree-picture`).
+Open: no `make signoff` from a clean checkout of 197c79c or a later commit
+has run, so the block is not signed off by one clean run of its final
+commit. Such a run repeats run final-6 to the end of its second repair round
+and then reads what trial round-3 read, and the flow has repeated itself
+byte for byte at a pinned thread count before (run final-5 equals run
+final-4), but that it reproduces round-3 is not shown. It takes about 4.8
+hours on 14 threads. The twelve bench runs took 57 s (trial round-3) and
+59 s (run final-6) with the sign-off's other checks beside them, over the
+40 s target.
+
+Since release 1.0 (commit 0572c28, `runs/release-1.0.rst`, run final-5) the
+tree stage builds all four clock trees by script (`flow/clock_tree.tcl`;
+`doc/physical_plan.rst`, section Clock trees): each group of up to eight
+nearby registers has its own driver, a copy of its clock gate or a clock
+buffer, and the drivers hang at one depth under a tree of clock inverters,
+which take half the delay of the builder's clock buffers. Run final-5 gave
+core_clk 1.82 ns skew and 4.88 ns insertion at ss; trial tree-4 took the new
+tree through routing and gave 1.02 and 4.05 ns, all of the excess on gate
+copies whose clock inputs the repair stage sharpened with a clock buffer in
+series. The repair stage now sharpens register clock pins only, since the
+clock-slew limit binds those and not a gate's clock input (run final-6: no
+pin sharpened, worst register clock pin 114.3 ps at tt), and repairs nets
+from 90% of the slew limit, which cleared the SRAM data input that tree-4
+left at 0.7563 ns. Its three rounds (`doc/physical_plan.rst`, section Repair
+on the routed wires) each extract the previous round's new nets. The reset
+sweep and stop-restart regression pass on the RTL (`runs/regression.rst`).
+`runs/runs.rst` is the table of runs, and `runs/closure_trials.rst` records
+the trials and runs from full-4 to tree-4. `runs/clock_tree.png` draws trial
+round-3's clock trees (`make tree-picture`).
 
 ## RTL freeze
 
@@ -102,47 +98,42 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-Figures from run final-5 (`make signoff` of commit 0572c28 from a clean
-checkout, on 8 threads; run rel-2 ran beside its sign-off), unless the row
-names another run. Run final-4's figures are the same.
+Figures from trial round-3 (`runs/final-6.rst`): run final-6's database
+after a third repair round, signed off in a checkout of commit 197c79c,
+unless the row names another run. Trial round-3 is not a clean run of a
+commit (see the state above).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.223 ns at ss (-0.011 ns in run final-3), +2.54 ns at tt, +3.50 ns at ff | met |
-| Hold, func and shift | 0 ns | +0.151 / +0.157 / +0.082 ns at ss / tt / ff in func; +0.418 / +0.157 / +0.082 ns in shift | met |
-| Setup, shift | 0 ns at 40 ns | +13.13 ns at ss | met |
-| Recovery and removal | 0 ns | recovery +5.19 ns, removal +0.145 ns at ff in func; removal +0.217 ns at ff in shift | met |
-| Port skew, func | 3% of the period or 500 ps of the mean | within every limit at every corner | met |
-| Port skew, shift | 1.2 ns | 1.110 ns at ss over 9,674 scan port registers (1.276 ns in run final-1) | met |
-| Clock-pin slew at tt | 150 ps | 96.7 ps worst (194.8 ps in run final-1) | met |
-| Clock skew per domain (own script) | 0.6 ns | core 1.82 ns at ss, 0.64 ns at ff; rx 0.28, host 0.28, ring 0.68 ns at ss | open (core_clk, ring_clk), pending after three tree trials |
-| Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 4.88 ns at ss; rx 3.72, host 3.49, ring 3.86 ns at ss | open (core_clk) |
-| Slew, capacitance, fanout | Liberty and 0.75 ns | no pin over its limit at any corner in either mode (run final-3: 27 slew pins and 3 outputs over capacitance, one an SRAM output at 31.7 fF) | met |
-| Antennas | no violation | 0 nets (1 in run final-1) | met |
-| Routing | no violation, met1 to met5 | 0 violations, 0 of 86,526 signal nets open, 6.47 m of wire | met |
+| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.159 ns at ss (+0.179 ns in run final-6), +2.67 ns at tt, +3.67 ns at ff | met |
+| Hold, func and shift | 0 ns | +0.498 / +0.198 / +0.087 ns at ss / tt / ff in func; +0.228 / +0.068 / +0.020 ns in shift | met |
+| Setup, shift | 0 ns at 40 ns | +13.18 ns at ss | met |
+| Recovery and removal | 0 ns | recovery +4.42 ns at ss, removal +0.163 ns at ff in func; removal +0.054 ns at ff in shift | met |
+| Port skew, func | 3% of the period or 500 ps of the mean | within every limit at every corner (core_clk 0.110 ns at ss) | met |
+| Port skew, shift | 1.2 ns | 0.411 ns at ss over 9,674 scan port registers (1.110 ns in run final-5) | met |
+| Clock-pin slew at tt | 150 ps | 114.3 ps worst, with no register pin sharpened | met |
+| Clock skew per domain (own script) | 0.6 ns | core 0.433 ns at ss, 0.179 ns at ff; rx 0.179, host 0.144, ring 0.383 ns at ss (run final-5: core 1.82, ring 0.68 ns) | met in run final-6 and trial round-3 |
+| Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 3.466 ns at ss (3.467 ns in run final-6); rx 2.94, host 3.14, ring 3.22 ns at ss | met, 34 ps inside the core_clk limit |
+| Slew, capacitance, fanout | Liberty and 0.75 ns | no pin over its limit at any corner in either mode (run final-6: 25 pins at up to 0.888 ns at ss, on two second-round buffers) | met |
+| Antennas | no violation | 0 nets | met |
+| Routing | no violation, met1 to met5 | 0 violations, 0 of 87,885 signal nets open, 6.55 m of wire | met |
 | DRC and LVS | no error | 0 DRC errors, LVS clean | met |
-| Static IR drop | 3% per rail | 0.31% (5.63 mV) at 137.9 mW, fed at the met5 strap ends | met |
-| Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.40% on the final database (sign-off's figure); 1.60 | met |
+| Static IR drop | 3% per rail | 0.337% (6.07 mV) at 146.4 mW, fed at the met5 strap ends | met |
+| Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.63% on the final database (sign-off's figure); 1.60 | met |
 | Clock-domain crossings | every crossing listed and structured | pass | met |
-| Gate simulation, equivalence | all runs on both netlists | pass | met |
+| Gate simulation, equivalence | all runs on both netlists | pass (the gate copies are proved equal to the synthesised gates) | met |
+| Hand-off views | committed views equal the built ones | equal (run final-6, on run final-5's committed views: 5 of 6 differ) | met |
 | Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,489 in all, patterns intact | met |
 | Four-state run (own script) | no unknown control output | pass | met |
 | Outline (own script) | frozen outline, macros as planned | pass | met |
-| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-4's netlist, which equals run final-5's (40 points, 3 blocks) (`runs/regression.rst`) | met |
+| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-4's netlist (40 points, 3 blocks) (`runs/regression.rst`); not run on the netlist of the new clock trees | met on the RTL; the netlist run is older |
 | Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
-| Bench run time | twelve runs under 40 s together | 63 s in run final-5, with the sign-off's other checks and run rel-2 beside it; 34.9 s in run final-1 | over in run final-5 |
+| Bench run time | twelve runs under 40 s together | 57 s with the sign-off's other checks and run final-6's sign-off beside it; 34.9 s in run final-1 | over |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; four of the five survivors proved equivalent by `make prove-mutants`; the fifth (the ring synchroniser's first stage) reconnects earlier, which the interface specification allows, and has no test | met |
 | Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count and the synthesis summary (63,281 without buffers and ties) | within the ceiling |
 | Macro and die area | at least 2,601,500 um2 of macros; die at most 6,909,612 um2 | 2,601,589 um2; 6,909,611 um2 | met |
-
-The core_clk tree is built by script (`doc/physical_plan.rst`, section Clock
-trees). The tree stage splits register clock pins that are slow on the
-placement estimate behind clkbuf_8 buffers before the clock gates are hung,
-which in runs final-3 and final-4 met the clock-pin slew at typical on
-every pin and the shift port skew. Three trunk and H-tree trials did not improve on the
-scripted tree (`runs/closure_trials.rst`), so the core_clk skew and insertion
-targets of the clock report stay open.
+| One clean `make signoff` of the final commit | SIGNOFF PASS and every own script | run final-6 of 8b29be7: SIGNOFF FAIL (rebuilt, electrical), own scripts pass; no clean run of 197c79c yet | open |
 
 Slack on the SRAM read paths rests on the macros' typical-only timing view,
 which sign-off derates by 10%, so those figures are estimates. The
@@ -166,11 +157,13 @@ the model do not yet cover.
 
 `make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths. The models read input setup and hold up to 0.36 ns better than the layout at ss in run final-1, because a model leaves out the early and late spread of the block's own clock latency, so you should keep that margin at the integrating level.
 
-The committed views were built from run final-4's final database and
-committed as 3e9a463 (the LEF and constraint files equal final-3's). `make
-signoff` builds the views again before the sign-off, and the sign-off's
-rebuilt check compares them with the committed copies; in run final-5 they
-were equal.
+The committed views were built from trial round-3's final database and
+committed in 197c79c (the LEF equals run final-5's). `make signoff` builds
+the views again before the sign-off, and the sign-off's rebuilt check
+compares them with the committed copies: equal on trial round-3's build; run
+final-6, whose build had no third repair round, met run final-5's views and
+failed the check. A change to the flow that moves the layout changes the
+views, so the committed views hold only after a run of the same flow.
 
 ## Using the repository
 
