@@ -122,7 +122,7 @@ commit (see the state above).
 | Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.63% on the final database (sign-off's figure); 1.60 | met |
 | Clock-domain crossings | every crossing listed and structured | pass | met |
 | Gate simulation, equivalence | all runs on both netlists | pass (the gate copies are proved equal to the synthesised gates) | met |
-| Hand-off views | committed views equal the built ones | equal (run final-6, on run final-5's committed views: 5 of 6 differ) | met |
+| Hand-off views | committed views equal the built ones | equal on trial round-3's build (run final-6 met run final-5's committed views, and 5 of 6 differed) | met on round-3 |
 | Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,489 in all, patterns intact | met |
 | Four-state run (own script) | no unknown control output | pass | met |
 | Outline (own script) | frozen outline, macros as planned | pass | met |
