@@ -444,6 +444,6 @@ These are known from probes and from reasoning, and are not yet covered.
   uses its own SRAM model, and skips the RTL's concurrent assertions. The
   scan shift run (``scripts/scan_shift.py``) has no delays, so it shows
   neither lockup-latch timing nor a missing lockup latch.
-* The twelve runs take about 30 s together on a lightly loaded machine, but
-  about 45 s when other flows keep every core busy, against a budget of
-  40 s.
+* The twelve runs take about 30 s together on a lightly loaded machine
+  (34.9 s in run final-1), but 57 to 61 s beside the sign-off's other checks
+  (runs final-6 and final-7, and trial round-3), against a budget of 40 s.

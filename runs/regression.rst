@@ -12,6 +12,25 @@ with the kit's cell models and ``-DFUNCTIONAL -DUNIT_DELAY=#1``::
 Run final-3's netlist (89,766 instances) passed the same scenarios with the
 same results before.
 
+The netlist of the designed clock trees, trial round-3's final netlist
+(91,294 kit cell instances), which run final-7 rebuilt byte for byte from
+commit 94353f0, passed the netlist scenarios again. They ran with
+``scripts/regress.py --only netlist --threads 2 --netlist-timeout 16000``
+at the lowest scheduling priority beside run final-7's layout stages; the
+RTL scenarios were not rerun, since the RTL and the cases are unchanged
+since run final-4's checkout:
+
+=======  =======================  ======  =========  =========  ===========
+Target   Scenario                 Result  Simulated  Wall time  Content
+=======  =======================  ======  =========  =========  ===========
+netlist  ``regress_stop_gate``    PASS    2.40 ms    3,945 s    3 blocks
+netlist  ``regress_reset_gate``   PASS    2.62 ms    4,260 s    40 points
+=======  =======================  ======  =========  =========  ===========
+
+The sweep's ten sets (ingress and ring request, each for rx, core, host,
+ring and all four resets) had 4 points each and 0 errors, as on run
+final-4's netlist.
+
 The netlist scenarios have no block change during a final peel, so parking
 does not arise in them.
 
@@ -71,7 +90,7 @@ it after the reset. Commit 9b9e038 makes that synchroniser reset high: the
 core half then waits until it has seen ``up`` fall, which the ring half does
 on the edge where it flushes its request (specification, section
 Crossings). Every point of the sweep passes on the RTL and on the netlists of
-runs final-3 and final-4 since.
+runs final-3, final-4 and final-7 since.
 
 Failure checks
 --------------

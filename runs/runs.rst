@@ -38,6 +38,7 @@ final-5    0572c28  final [14]  +0.223    0.00      +0.082     --        0      
 tree-4     823366f  final [15]  +0.248    0.00      +0.008     0         0       from final-5's placement
 final-6    8b29be7  final [16]  +0.179    0.00      +0.020     --        0       SIGNOFF FAIL, 28 passed
 round-3    197c79c  final [17]  +0.159    0.00      +0.020     --        0       SIGNOFF PASS, 30 passed
+final-7    94353f0  final [18]  +0.159    0.00      +0.020     --        0       SIGNOFF PASS, 30 passed
 =========  =======  ==========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -111,7 +112,13 @@ its two rounds, then the final stage and the views, as ``ECO_ROUNDS = 3``
 runs them; signed off in a checkout of 197c79c, which commits the third
 round and the trial's views. Not a clean run of a commit (``final-6.rst``).
 
-Records: ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[18] ``make signoff`` on 14 threads from a clean checkout of 94353f0, with
+nothing moved or skipped, recorded with ``--record``; sign-off's extracted
+figures, hold the worst of every mode and corner (shift at ff). SIGNOFF
+PASS with nothing pending, and the own scripts pass; the final netlist, DEF
+and database equal round-3's (``final-7.rst``).
+
+Records: ``final-7.rst`` (final-7), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

@@ -9,40 +9,25 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Routed layout (trial round-3, the database of commit 197c79c's flow)](runs/full_layout.png)
+![Routed layout (run final-7, make signoff of commit 94353f0)](runs/full_layout.png)
 
-State: run final-6, one `make signoff` of commit 8b29be7 from a clean
-checkout (a new clone and an empty build folder, 14 threads), built the
-designed clock trees through GDS, and the project's clock report passes
-every domain on its final database for the first time: core_clk 0.433 ns
-skew and 3.467 ns insertion at ss (0.179 ns skew at ff), rx_clk 0.179,
-host_clk 0.144 and ring_clk 0.383 ns at ss, against 0.6 ns and 3.5 / 4.0 ns.
-Its sign-off gave SIGNOFF FAIL with 28 checks passed and two failed:
+State: signed off. Run final-7, one `make signoff` of commit 94353f0 from a
+clean checkout (a new clone and an empty build folder, 14 threads, recorded
+with `--record`), built every stage from synthesis to GDS and the hand-off
+views, and the installed sign-off gave SIGNOFF PASS with 30 checks passed
+and nothing pending (frozen, levels, faults and record not applicable). The
+project's four scripts pass on its final database (scan shift, four-state
+run, clock report, outline). Its final netlist, DEF and database equal trial
+round-3's byte for byte, and its GDS differs from round-3's only in date
+stamps (`runs/final-7.rst`). Commits
+after 94353f0 change only documents and `runs/`, which no build stage and
+no sign-off check reads. The figures below come from run final-7.
 
-- rebuilt: the committed views were still run final-5's, built on the older
-  tree, and a new tree changes every clock figure of the timing models.
-- electrical: 25 pins over 0.75 ns of slew at ss (worst 0.888 ns), on two
-  nets behind buffers that the second repair round inserted and no later
-  round extracted.
-
-Trial round-3 ran one more repair round on run final-6's database, as
-`ECO_ROUNDS = 3` runs it, then the final stage and the views. Commit 197c79c
-makes the third round part of the flow and commits the trial's views, with an
-empty pending list. The installed sign-off in a checkout of 197c79c on the
-trial's build gives SIGNOFF PASS with 30 checks passed and nothing pending
-(frozen, levels, faults and record not applicable), and the project's four scripts pass
-(scan shift, four-state run, clock report, outline). The figures below come
-from trial round-3 unless a row names another run (`runs/final-6.rst`).
-
-Open: no `make signoff` from a clean checkout of 197c79c or a later commit
-has run, so the block is not signed off by one clean run of its final
-commit. Such a run repeats run final-6 to the end of its second repair round
-and then reads what trial round-3 read, and the flow has repeated itself
-byte for byte at a pinned thread count before (run final-5 equals run
-final-4), but that it reproduces round-3 is not shown. It takes about 4.8
-hours on 14 threads. The twelve bench runs took 57 s (trial round-3) and
-59 s (run final-6) with the sign-off's other checks beside them, over the
-40 s target.
+Open, listed with their reasons in the table and in the verification plan
+(section Known weaknesses): the twelve bench runs took 59 s with the
+sign-off's other checks beside them, over the 40 s target; core_clk's
+insertion at ss is 3.466 ns against 3.5 ns, 34 ps of margin; one surviving
+mutant of the register ring has no test.
 
 Since release 1.0 (commit 0572c28, `runs/release-1.0.rst`, run final-5) the
 tree stage builds all four clock trees by script (`flow/clock_tree.tcl`;
@@ -59,10 +44,11 @@ pin sharpened, worst register clock pin 114.3 ps at tt), and repairs nets
 from 90% of the slew limit, which cleared the SRAM data input that tree-4
 left at 0.7563 ns. Its three rounds (`doc/physical_plan.rst`, section Repair
 on the routed wires) each extract the previous round's new nets. The reset
-sweep and stop-restart regression pass on the RTL (`runs/regression.rst`).
+sweep and stop-restart regression pass on the RTL and on run final-7's
+netlist (`runs/regression.rst`).
 `runs/runs.rst` is the table of runs, and `runs/closure_trials.rst` records
-the trials and runs from full-4 to tree-4. `runs/clock_tree.png` draws trial
-round-3's clock trees (`make tree-picture`).
+the trials and runs from full-4 to tree-4. `runs/clock_tree.png` draws run
+final-7's clock trees (`make tree-picture`).
 
 ## RTL freeze
 
@@ -98,23 +84,21 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-Figures from trial round-3 (`runs/final-6.rst`): run final-6's database
-after a third repair round, signed off in a checkout of commit 197c79c,
-unless the row names another run. Trial round-3 is not a clean run of a
-commit (see the state above).
+Figures from run final-7 (`runs/final-7.rst`), one `make signoff` of commit
+94353f0 from a clean checkout, unless the row names another run.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.159 ns at ss (+0.179 ns in run final-6), +2.67 ns at tt, +3.67 ns at ff | met |
+| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.159 ns at ss, +2.67 ns at tt, +3.67 ns at ff | met |
 | Hold, func and shift | 0 ns | +0.498 / +0.198 / +0.087 ns at ss / tt / ff in func; +0.228 / +0.068 / +0.020 ns in shift | met |
 | Setup, shift | 0 ns at 40 ns | +13.18 ns at ss | met |
 | Recovery and removal | 0 ns | recovery +4.42 ns at ss, removal +0.163 ns at ff in func; removal +0.054 ns at ff in shift | met |
 | Port skew, func | 3% of the period or 500 ps of the mean | within every limit at every corner (core_clk 0.110 ns at ss) | met |
 | Port skew, shift | 1.2 ns | 0.411 ns at ss over 9,674 scan port registers (1.110 ns in run final-5) | met |
 | Clock-pin slew at tt | 150 ps | 114.3 ps worst, with no register pin sharpened | met |
-| Clock skew per domain (own script) | 0.6 ns | core 0.433 ns at ss, 0.179 ns at ff; rx 0.179, host 0.144, ring 0.383 ns at ss (run final-5: core 1.82, ring 0.68 ns) | met in run final-6 and trial round-3 |
-| Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 3.466 ns at ss (3.467 ns in run final-6); rx 2.94, host 3.14, ring 3.22 ns at ss | met, 34 ps inside the core_clk limit |
-| Slew, capacitance, fanout | Liberty and 0.75 ns | no pin over its limit at any corner in either mode (run final-6: 25 pins at up to 0.888 ns at ss, on two second-round buffers) | met |
+| Clock skew per domain (own script) | 0.6 ns | core 0.433 ns at ss, 0.179 ns at ff; rx 0.179, host 0.144, ring 0.383 ns at ss (run final-5: core 1.82, ring 0.68 ns) | met |
+| Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 3.466 ns at ss; rx 2.94, host 3.14, ring 3.22 ns at ss | met, 34 ps inside the core_clk limit |
+| Slew, capacitance, fanout | Liberty and 0.75 ns | no pin over its limit at any corner in either mode (run final-6, with two repair rounds: 25 pins at up to 0.888 ns at ss, on two second-round buffers) | met |
 | Antennas | no violation | 0 nets | met |
 | Routing | no violation, met1 to met5 | 0 violations, 0 of 87,885 signal nets open, 6.55 m of wire | met |
 | DRC and LVS | no error | 0 DRC errors, LVS clean | met |
@@ -122,18 +106,18 @@ commit (see the state above).
 | Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.63% on the final database (sign-off's figure); 1.60 | met |
 | Clock-domain crossings | every crossing listed and structured | pass | met |
 | Gate simulation, equivalence | all runs on both netlists | pass (the gate copies are proved equal to the synthesised gates) | met |
-| Hand-off views | committed views equal the built ones | equal on trial round-3's build (run final-6 met run final-5's committed views, and 5 of 6 differed) | met on round-3 |
+| Hand-off views | committed views equal the built ones | all six equal the views that run final-7 built | met |
 | Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,489 in all, patterns intact | met |
 | Four-state run (own script) | no unknown control output | pass | met |
 | Outline (own script) | frozen outline, macros as planned | pass | met |
-| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-4's netlist (40 points, 3 blocks) (`runs/regression.rst`); not run on the netlist of the new clock trees | met on the RTL; the netlist run is older |
+| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-7's netlist (40 points, 3 blocks) (`runs/regression.rst`) | met |
 | Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
-| Bench run time | twelve runs under 40 s together | 57 s with the sign-off's other checks and run final-6's sign-off beside it; 34.9 s in run final-1 | over |
+| Bench run time | twelve runs under 40 s together | 59 s with the sign-off's other checks beside it; 34.9 s in run final-1 | over |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; four of the five survivors proved equivalent by `make prove-mutants`; the fifth (the ring synchroniser's first stage) reconnects earlier, which the interface specification allows, and has no test | met |
 | Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count and the synthesis summary (63,281 without buffers and ties) | within the ceiling |
 | Macro and die area | at least 2,601,500 um2 of macros; die at most 6,909,612 um2 | 2,601,589 um2; 6,909,611 um2 | met |
-| One clean `make signoff` of the final commit | SIGNOFF PASS and every own script | run final-6 of 8b29be7: SIGNOFF FAIL (rebuilt, electrical), own scripts pass; no clean run of 197c79c yet | open |
+| One clean `make signoff` of the final commit | SIGNOFF PASS and every own script | run final-7 of 94353f0: SIGNOFF PASS, 30 passed, nothing pending; own scripts pass | met |
 
 Slack on the SRAM read paths rests on the macros' typical-only timing view,
 which sign-off derates by 10%, so those figures are estimates. The
@@ -155,15 +139,15 @@ the model do not yet cover.
 | Parasitics (ss, tt, ff) | `build/views/spef/CORNER.spef` | 119 to 123 MB each | built |
 | Layout | `build/views/gds/fec_decoder.gds` | 170 MB | built |
 
-`make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths. The models read input setup and hold up to 0.36 ns better than the layout at ss in run final-1, because a model leaves out the early and late spread of the block's own clock latency, so you should keep that margin at the integrating level.
+`make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths. The models read port timing up to 0.357 ns away from the layout at ss in run final-7 (0.186 ns at tt, 0.121 ns at ff, over 132 port checks each), and input setup and hold better than the layout, because a model leaves out the early and late spread of the block's own clock latency, so you should keep that margin at the integrating level.
 
 The committed views were built from trial round-3's final database and
 committed in 197c79c (the LEF equals run final-5's). `make signoff` builds
 the views again before the sign-off, and the sign-off's rebuilt check
-compares them with the committed copies: equal on trial round-3's build; run
-final-6, whose build had no third repair round, met run final-5's views and
-failed the check. A change to the flow that moves the layout changes the
-views, so the committed views hold only after a run of the same flow.
+compares them with the committed copies: run final-7 built views equal to
+them, from a final database equal to round-3's. A change to the flow that
+moves the layout changes the views, so the committed views hold only after
+a run of the same flow.
 
 ## Using the repository
 
@@ -184,7 +168,7 @@ the databases before you start.
 | `make views` | builds the hand-off views from the final database (`make views-commit` copies the committed ones) |
 | `make clock-figures` | measures every clock tree in both modes at ss, tt and ff for the integration notes |
 | `make tree-picture` | draws the four clock trees of the final database into `build/final/clock_tree.png` (`scripts/clock_tree_dump.tcl`, `scripts/tree_image.py`) |
-| `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (about 15 minutes) |
+| `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (the RTL in about 5 minutes with its build; the netlist scenarios took 45 to 71 minutes beside other runs in runs final-4 and final-7) |
 | `make prove-mutants` | proves four surviving mutants equivalent by induction (about 17 minutes) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
