@@ -1,11 +1,12 @@
-Run final-7
-===========
+Run final-7 and release run rel-3
+=================================
 
 Run final-7 is one ``make signoff`` from a clean checkout of commit 94353f0,
 the flow of commit 197c79c with the designed clock trees and three repair
 rounds (``doc/physical_plan.rst``, sections Clock trees and Repair on the
-routed wires). Commits after 94353f0 change only documents and
-``runs/``, which no build stage and no sign-off check reads.
+routed wires). Run rel-3 is the installed sign-off's release bars on its
+build. Commits after 94353f0 change only documents and ``runs/``, which no
+build stage and no sign-off check reads.
 
 Run final-7: make signoff of 94353f0
 ------------------------------------
@@ -19,8 +20,7 @@ The run took about 17,460 s (4.85 hours) from the start of synthesis to
 the end of the last own script. Beside it ran the netlist scenarios of the
 regression at the lowest scheduling priority (two simulator processes,
 until early in the tree stage; ``runs/regression.rst``) and, from four
-minutes into its sign-off, a second sign-off run of the release bars on its
-build.
+minutes into its sign-off, run rel-3.
 
 ==========================  =========  =====================================
 Stage                       Time (s)   Result
@@ -215,6 +215,62 @@ into its state plane; at ff the worst setup is the half-cycle SRAM read of
 the symbol store, whose figure rests on the macro's typical-only view. The
 least hold margin, +0.020 ns in shift at ff, is the scan input port into the
 first flop of chain 3.
+
+Release run rel-3
+-----------------
+
+Run rel-3 ran the release bars on run final-7's finished build, in a second
+clone of commit 94353f0 whose ``build/`` links to run final-7's, from four
+minutes into run final-7's sign-off, at a lower scheduling priority, with
+four jobs and its own log folder::
+
+    signoff run signoff/fec_decoder.toml --release -j 4 --out OUT -v
+
+It took 6,262 s beside run final-7's sign-off and own scripts. Its lines
+(notes and items left out):
+
+::
+
+    signoff 1.6d: fec_decoder (block, sky130hd)
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 5 s
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 151 s
+    PASS  equiv        6 of 6 items passed, 574 s
+    PASS  crossings    9 of 9 items passed, 662 s
+    PASS  placement    4 of 4 items passed, 700 s
+    PASS  grid         7 of 7 items passed, 1030 s
+    PASS  bench        18 of 18 items passed, 1034 s
+    PASS  antenna      1 of 1 items passed, 1162 s
+    PASS  coverage     3 of 3 items passed, 1488 s
+    PASS  power        6 of 6 items passed, 2439 s
+    PASS  parasitics   3 of 3 items passed, 2967 s
+    PASS  electrical   19 of 19 items passed, 2968 s
+    PASS  slack        48 of 48 items passed, 2970 s
+    PASS  corners      12 of 12 items passed, 2974 s
+    PASS  lvs          11 of 11 items passed, 3022 s
+    PASS  clocks       19 of 19 items passed, 3591 s
+    PASS  sdc          23 of 23 items passed, 3591 s
+    PASS  constrained  19 of 19 items passed, 3591 s
+    PASS  exceptions   3 of 3 items passed, 3591 s
+    PASS  macros       11 of 11 items passed, 3759 s
+    PASS  ir           2 of 2 items passed, 4230 s
+    PASS  drc          3 of 3 items passed, 4337 s
+    PASS  routing      6 of 6 items passed, 4358 s
+    PASS  rtl          6 of 6 items passed, 5150 s
+    PASS  gatesim      24 of 24 items passed, 5848 s
+    PASS  mutants      2 of 2 items passed, 6242 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fec_decoder: 31 passed; not applicable: frozen, levels, faults
+
+Its record check compared the 14 figures of ``runs/signoff.csv`` (written
+by run final-7's ``--record``) with its own and found each equal. Its bench
+note gives 61 s for the twelve runs.
 
 What stays open
 ---------------

@@ -116,9 +116,11 @@ round and the trial's views. Not a clean run of a commit (``final-6.rst``).
 nothing moved or skipped, recorded with ``--record``; sign-off's extracted
 figures, hold the worst of every mode and corner (shift at ff). SIGNOFF
 PASS with nothing pending, and the own scripts pass; the final netlist, DEF
-and database equal round-3's (``final-7.rst``).
+and database equal round-3's. The release bars on its build, in a second
+checkout of 94353f0 (run rel-3), gave SIGNOFF PASS with 31 checks passed
+(``final-7.rst``).
 
-Records: ``final-7.rst`` (final-7), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+Records: ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

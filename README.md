@@ -19,7 +19,9 @@ and nothing pending (frozen, levels, faults and record not applicable). The
 project's four scripts pass on its final database (scan shift, four-state
 run, clock report, outline). Its final netlist, DEF and database equal trial
 round-3's byte for byte, and its GDS differs from round-3's only in date
-stamps (`runs/final-7.rst`). Commits
+stamps. The release bars (`signoff run --release`, run rel-3) gave SIGNOFF
+PASS with 31 checks passed on the same build, in a second checkout of
+94353f0 (`runs/final-7.rst`). Commits
 after 94353f0 change only documents and `runs/`, which no build stage and
 no sign-off check reads. The figures below come from run final-7.
 
