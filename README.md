@@ -21,15 +21,17 @@ run, clock report, outline). Its final netlist, DEF and database equal trial
 round-3's byte for byte, and its GDS differs from round-3's only in date
 stamps. The release bars (`signoff run --release`, run rel-3) gave SIGNOFF
 PASS with 31 checks passed on the same build, in a second checkout of
-94353f0 (`runs/final-7.rst`). Commits
-after 94353f0 change only documents and `runs/`, which no build stage and
-no sign-off check reads. The figures below come from run final-7.
+94353f0 (`runs/final-7.rst`). Commit 94353f0 is release 1.1. Commits
+after it change only documents and `runs/`, which no build stage and no
+sign-off check reads. The figures below come from run final-7.
 
 Open, listed with their reasons in the table and in the verification plan
 (section Known weaknesses): the twelve bench runs took 59 s with the
 sign-off's other checks beside them, over the 40 s target; core_clk's
 insertion at ss is 3.466 ns against 3.5 ns, 34 ps of margin; one surviving
-mutant of the register ring has no test.
+mutant of the register ring has no test. Design review rows R19, R20, R22 and
+R23, minor faults found in the review of the parking change, are open as well
+(design review, section Second review).
 
 Since release 1.0 (commit 0572c28, `runs/release-1.0.rst`, run final-5) the
 tree stage builds all four clock trees by script (`flow/clock_tree.tcl`;
@@ -51,6 +53,24 @@ netlist (`runs/regression.rst`).
 `runs/runs.rst` is the table of runs, and `runs/closure_trials.rst` records
 the trials and runs from full-4 to tree-4. `runs/clock_tree.png` draws run
 final-7's clock trees (`make tree-picture`).
+
+## Releases
+
+Releases 1.0 and 1.1 are each one commit, signed off by a clean
+`make signoff` of that commit and by the release bars
+(`signoff run --release`) on the same build.
+
+| Release | Commit | Runs | State | Record |
+|---|---|---|---|---|
+| 1.0 | 0572c28 | final-5, rel-2 | SIGNOFF PASS in both runs, but the project's clock report failed on core_clk and ring_clk | `runs/release-1.0.rst` |
+| 1.1 | 94353f0 | final-7, rel-3 | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.1.rst` |
+| 1.2 | in preparation | in preparation | in preparation | in preparation |
+
+Release 1.1 differs from release 1.0 in its clock trees and its repair rounds
+on the routed wires, and its RTL and constraints are unchanged. Release 1.2
+is an ECO on the database of release 1.1 that is to fix design review row
+R19, where a packet can be dropped for want of a slot in the cycle after a
+slot was freed.
 
 ## RTL freeze
 
