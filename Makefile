@@ -164,7 +164,8 @@ $(TYPICAL_SPEF): $(FINAL_DB) flow/extract.tcl
 	EXTRACT_CORNER=tt_025C_1v80 EXTRACT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/final/extract_tt.log
 
-# Each timing model is written in a session of its own, after the constraints it reads
+# Each timing model is written in a session of its own, after the constraints it reads,
+# then padded to the derated layout in a short session on the written model
 $(VIEW_STAMP): $(FINAL_DB) $(TYPICAL_SPEF) constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_SCRIPTS)
 	mkdir -p $(VIEW_DIR)/work $(VIEW_DIR)/gds $(VIEW_DIR)/spef
 	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_layout.tcl 2>&1 | tee $(VIEW_DIR)/work/layout.log
@@ -173,6 +174,7 @@ $(VIEW_STAMP): $(FINAL_DB) $(TYPICAL_SPEF) constraints/func.sdc constraints/shif
 	done
 	for corner in $(VIEW_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_lib.tcl 2>&1 | tee $(VIEW_DIR)/work/lib_$$corner.log || exit 1; \
+	  HANDOFF_PART=pad HANDOFF_CORNER=$$corner $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_lib.tcl 2>&1 | tee -a $(VIEW_DIR)/work/lib_$$corner.log || exit 1; \
 	  cp $(BUILD_DIR)/final/$$corner.spef $(VIEW_DIR)/spef/ || exit 1; \
 	done
 	cp $(BUILD_DIR)/final/$(DESIGN).gds $(VIEW_DIR)/gds/

@@ -59,39 +59,53 @@ if {[info exists ::env(HANDOFF_PART)] && $::env(HANDOFF_PART) eq "model"} {
     fail "model session: $line"
   }
 
+  # Time the model's own arcs as written
+  # The boundary keeps the block's derates for the port drivers, and the model
+  # already carries the block's own derates in its arcs.
+  set model_cell [get_lib_cells $design_name\_$corner/$design_name]
+  foreach type {cell_delay cell_check} {
+    set_timing_derate -$type -early 1.0 $model_cell
+    set_timing_derate -$type -late 1.0 $model_cell
+  }
+
   # Compare each port's worst slack with the layout's
-  # The model's input checks leave out the early and late spread of the block's own
-  # clock latency, about 10% of it, so a port may differ by 3% of its clock's period.
+  # The chip is closed on the models, so a model slack above the layout's by more
+  # than 0.5 ps fails, which is what the rounding of the Liberty values and of the
+  # recorded slacks allows. A model slack below the layout's by more than 0.5 ps
+  # fails too, since the models are meant to be exact and it marks a wrong arc.
+  set optimism_limit 0.0005
+  set pessimism_limit 0.0005
   set channel [open $work_dir/port_slack_$corner.txt r]
   set compared 0
-  set largest 0.0
+  set most_optimistic 0.0
+  set most_pessimistic 0.0
   while {[gets $channel line] >= 0} {
     lassign $line port_name side layout_slack
     set port [get_ports $port_name]
     set direction [expr {[lsearch [all_inputs] $port] >= 0 ? "-from" : "-to"}]
     set slacks {}
-    set periods {}
     foreach path_end [find_timing_paths $direction $port -path_delay $side -group_path_count 1] {
       lappend slacks [get_property $path_end slack]
-      set clock [get_property $path_end [expr {$direction eq "-from" ? "endpoint_clock" : "startpoint_clock"}]]
-      lappend periods [get_property $clock period]
     }
     if {![llength $slacks]} {
       fail "model: no $side path at $port_name"
       continue
     }
     set slack [tcl::mathfunc::min {*}$slacks]
-    set limit [expr {0.03 * [tcl::mathfunc::min {*}$periods]}]
     set difference [expr {$slack - $layout_slack}]
-    puts [format "handoff check: %-18s %s model %9.4f layout %9.4f difference %7.4f limit %.3f" $port_name $side $slack $layout_slack $difference $limit]
-    if {abs($difference) > $limit} {
-      fail [format "model slack at %s %s differs from the layout's by %.4f ns" $port_name $side $difference]
+    puts [format "handoff check: %-18s %s model %10.5f layout %10.5f difference %8.5f" $port_name $side $slack $layout_slack $difference]
+    if {$difference > $optimism_limit} {
+      fail [format "model slack at %s %s is %.5f ns above the layout's" $port_name $side $difference]
+    } elseif {-$difference > $pessimism_limit} {
+      fail [format "model slack at %s %s is %.5f ns below the layout's" $port_name $side [expr {-$difference}]]
     }
-    set largest [expr {max($largest, abs($difference))}]
+    set most_optimistic [expr {max($most_optimistic, $difference)}]
+    set most_pessimistic [expr {max($most_pessimistic, -$difference)}]
     incr compared
   }
   close $channel
-  puts [format "handoff check: %d port checks compared, largest difference %.4f ns" $compared $largest]
+  puts [format "handoff check: %d port checks compared, model above layout by at most %.5f ns, below by at most %.5f ns" \
+    $compared $most_optimistic $most_pessimistic]
   if {!$compared} {
     fail "model: no port paths compared"
   }
@@ -199,8 +213,9 @@ foreach side {max min} {
 
 # Record port paths for the timing model check
 # The model session has no clock tree, so each budget that counts from a register's
-# clock pin is moved by that pin's arrival at this corner. An input takes the late
-# arrival for -max and an output the early one, as the launch and capture clocks do.
+# clock pin is moved by that pin's arrival at this corner. The timer takes the late
+# arrival for every -max delay and the early one for every -min delay, inputs and
+# outputs alike, so the boundary does the same.
 if {$mode eq "func" && !$failures} {
   set excepted {}
   foreach command $commands {
@@ -216,10 +231,9 @@ if {$mode eq "func" && !$failures} {
       set sides [expr {[regexp -- {-max} $options] ? "max" : [regexp -- {-min} $options] ? "min" : "max min"}]
       regsub -- {-(max|min) } $options {} options
       foreach side $sides {
-        set clock_side [expr {$name eq "set_input_delay" ? $side : $side eq "max" ? "min" : "max"}]
         set vertex [lindex [[get_pins $reference] vertices] 0]
         set arrivals {}
-        set paths [$vertex path_iterator rise $clock_side]
+        set paths [$vertex path_iterator rise $side]
         while {[$paths has_next]} {
           set path [$paths next]
           if {[regexp {clock prop} [$path tag]]} {
@@ -227,11 +241,15 @@ if {$mode eq "func" && !$failures} {
           }
         }
         $paths finish
-        set arrival [tcl::mathfunc::$clock_side {*}$arrivals]
+        if {![llength $arrivals]} {
+          fail "no clock arrival at $reference"
+          continue
+        }
+        set arrival [tcl::mathfunc::$side {*}$arrivals]
         set shifted [expr {$name eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
-        puts $boundary [format "%s %.4f %s -%s %s" $name $shifted $options $side $ports]
+        puts $boundary [format "%s %.5f %s -%s %s" $name $shifted $options $side $ports]
       }
-    } elseif {![regexp {get_pins|get_cells|get_nets|get_lib_cells|^set_timing_derate|^current_design} $unbraced]} {
+    } elseif {![regexp {get_pins|get_cells|get_nets|get_lib_cells|^current_design} $unbraced]} {
       puts $boundary $command
     }
   }
@@ -249,7 +267,7 @@ if {$mode eq "func" && !$failures} {
         lappend slacks [get_property $path_end slack]
       }
       if {[llength $slacks]} {
-        puts $channel [format "%s %s %.4f" $port_name $side [tcl::mathfunc::min {*}$slacks]]
+        puts $channel [format "%s %s %.5f" $port_name $side [tcl::mathfunc::min {*}$slacks]]
       }
     }
   }

@@ -46,25 +46,54 @@ puts -nonewline $channel $header$body
 close $channel
 puts "Wrote $view"
 
-# Drop the port drivers for the timing models
+# Replace the port drivers with their slews for the timing models
 # write_timing_model counts a clock port's driving cell into every arc, which the
-# integrating level would count again from its own clock buffers.
+# integrating level would count again from its own clock buffers. Each port keeps the
+# slew that its driver gives at that corner, so the clock trees and first stages in the
+# models are timed as in the block. The drivers and the block's derates go to a file of
+# their own, with which the model sessions time the ports as the layout is timed.
 if {$mode eq "func"} {
-  set model_sdc $work_dir/$design_name\_$mode.model.sdc
-  set channel [open $model_sdc w]
+  set commands {}
   set command ""
   foreach line [split $body "\n"] {
     append command $line\n
-    if {[string index $line end] eq "\\"} {
-      continue
+    if {[string index $line end] ne "\\"} {
+      lappend commands $command
+      set command ""
     }
-    if {![string match "set_driving_cell *" $command]} {
+  }
+  set drivers_sdc $work_dir/$design_name\_$mode.drivers.sdc
+  set channel [open $drivers_sdc w]
+  foreach command $commands {
+    if {[string match "set_driving_cell *" $command] || [regexp {^set_timing_derate [^\[]*$} $command]} {
       puts -nonewline $channel $command
     }
-    set command ""
   }
   close $channel
-  puts "Wrote $model_sdc"
+  puts "Wrote $drivers_sdc"
+  foreach corner [dict keys $corner_libs] {
+    set scene [list [sta::find_scene $corner]]
+    set model_sdc $work_dir/$design_name\_$mode\_$corner.model.sdc
+    set channel [open $model_sdc w]
+    foreach command $commands {
+      if {![string match "set_driving_cell *" $command]} {
+        puts -nonewline $channel $command
+      } elseif {[regexp {\[get_ports \{([^\}]+)\}\]\s*$} $command -> port_name]} {
+        set vertex [lindex [[sta::get_port_pin [get_ports $port_name]] vertices] 0]
+        foreach rf {rise fall} {
+          set slew [$vertex slew_scenes_string $rf $scene max 0 5]
+          if {![string is double -strict $slew]} {
+            error "handoff: no $rf slew at $port_name for $corner"
+          }
+          puts $channel [format {set_input_transition -%s %s [get_ports {%s}]} $rf $slew $port_name]
+        }
+      } else {
+        error "handoff: driver on more than one port: [string range $command 0 120]"
+      }
+    }
+    close $channel
+    puts "Wrote $model_sdc"
+  }
 }
 
 # Record the flow's worst slack at each corner for the view checks
