@@ -23,15 +23,17 @@ SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB = $(BUILD_DIR)/floorplan/$(DESIGN).odb
 SCAN_DB = $(BUILD_DIR)/scan/$(DESIGN).odb
 PLACE_DB = $(BUILD_DIR)/place/$(DESIGN).odb
+GLOBAL_DB = $(BUILD_DIR)/place_global/$(DESIGN).odb
 
-.PHONY: synth floorplan scan place ci-flow check-floorplan clean ci cases
+.PHONY: synth floorplan scan place global-place ci-flow check-floorplan clean ci cases
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 place: $(PLACE_DB)
+global-place: $(GLOBAL_DB)
 
-ci-flow: place check-floorplan
+ci-flow: global-place check-floorplan
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.tcl
 	mkdir -p $(BUILD_DIR)/synth
@@ -53,8 +55,15 @@ $(PLACE_DB): $(SCAN_DB) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(FLOW_C
 	$(call TIME,place) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place/place.log
 	cat $(BUILD_DIR)/place/time.txt
 
-check-floorplan: $(PLACE_DB)
-	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/place/check_floorplan.log
+# Stop placement after global placement and the scan stitch, for CI
+# The stitch writes build/scan/chains.txt again, as make place does.
+$(GLOBAL_DB): $(SCAN_DB) $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD_DIR)/place_global
+	PLACE_STOP=global $(call TIME,place_global) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place_global/place.log
+	cat $(BUILD_DIR)/place_global/time.txt
+
+check-floorplan: $(GLOBAL_DB)
+	CHECK_DB=$(GLOBAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/place_global/check_floorplan.log
 
 clean:
 	find $(BUILD_DIR)/ -mindepth 1 -delete
@@ -143,7 +152,7 @@ clock-report: $(FINAL_DB)
 # Full sign-off: every check of the installed command, then the project's own scripts
 # Each step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
-signoff: $(FINAL_DB)
+signoff: $(FINAL_DB) $(ECO1_FINAL_DB)
 	bash scripts/signoff_all
 
 # Hand-off views: abstract, timing models, netlists, parasitics and constraints
@@ -242,3 +251,121 @@ regress:
 # Regenerate the regression cases from the reference model
 regress-cases:
 	cd model && $(PYTHON) make_regress.py --out ../tests/cases
+
+# ECO 1: the fix of review row R19 on release 1.1's final database
+# The patch in eco/ is applied to a copy of the committed source, which is
+# synthesised as it stands. eco/patch_cones.py compares that netlist with the
+# release's final netlist and writes the gate changes, and eco/eco1.tcl makes
+# them on the release's database. The release's build is read, never written.
+ECO1_DIR = $(BUILD_DIR)/eco1
+ECO1_SOURCE = $(ECO1_DIR)/src/.applied
+ECO1_SYNTH = $(ECO1_DIR)/synth/$(DESIGN).v
+ECO1_CELLS = $(ECO1_DIR)/patch/eco1_cells.tcl
+ECO1_ROUTE_DB = $(ECO1_DIR)/route/$(DESIGN).odb
+ECO1_STAMP = $(ECO1_DIR)/route/antenna.stamp
+ECO1_FINAL_DB = $(ECO1_DIR)/final/$(DESIGN).odb
+ECO1_SOURCE_FILES := $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.tcl $(wildcard tb/*.sv tb/*.svh model/*.py) \
+  doc/specification.rst doc/interface.rst doc/design_review.rst
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref
+ECO1_LIBERTY = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(KIT_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $(KIT_LIB)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+
+.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-layout eco1-views eco1-signoff eco1-regress
+
+eco1: $(ECO1_FINAL_DB)
+eco1-source: $(ECO1_SOURCE)
+eco1-synth: $(ECO1_SYNTH)
+eco1-patch: $(ECO1_CELLS)
+eco1-layout: $(ECO1_FINAL_DB)
+
+# Copy the committed source, apply the patch and make the test cases from its model
+# The copy is refreshed by checksum, so an input of the ECO's synthesis keeps
+# its date unless the patch or the source changed its content.
+ECO1_SYNTH_INPUTS = $(addprefix $(ECO1_DIR)/src/,$(RTL_FILES) design.json flow/synth.tcl flow/config.tcl)
+$(ECO1_SOURCE): eco/eco1.patch eco/design_json.py $(ECO1_SOURCE_FILES)
+	rm -rf $(ECO1_DIR)/staging
+	mkdir -p $(ECO1_DIR)/staging $(ECO1_DIR)/src
+	git ls-files | grep -v '^runs/\|^views/\|\.png$$' | tar -c -T - | tar -x -C $(ECO1_DIR)/staging
+	patch -d $(ECO1_DIR)/staging -p1 --no-backup-if-mismatch < eco/eco1.patch
+	cd $(ECO1_DIR)/staging && $(PYTHON) model/make_cases.py --out tests/cases
+	rsync -rc --delete --exclude .applied $(ECO1_DIR)/staging/ $(ECO1_DIR)/src/
+	rm -rf $(ECO1_DIR)/staging
+	$(PYTHON) eco/design_json.py $(ECO1_DIR)/src/design.json $(ECO1_DIR)/src > $(ECO1_DIR)/design.json
+	touch $@
+
+$(ECO1_SYNTH_INPUTS): $(ECO1_SOURCE) ;
+
+# Synthesise the patched RTL with the release's script
+$(ECO1_SYNTH): $(ECO1_SYNTH_INPUTS)
+	$(MAKE) --no-print-directory -C $(ECO1_DIR)/src synth BUILD_DIR=$(abspath $(ECO1_DIR))
+
+# Write the gate changes
+$(ECO1_CELLS): $(ECO1_SYNTH) $(FINAL_DB) eco/patch_cones.py eco/eco1.json
+	mkdir -p $(ECO1_DIR)/patch
+	$(PYTHON) eco/patch_cones.py --old $(BUILD_DIR)/final/$(DESIGN).v --new $(ECO1_SYNTH) \
+	  --liberty $(ECO1_LIBERTY) --config eco/eco1.json --out $@ --report $(ECO1_DIR)/patch/eco1_report.json \
+	  2>&1 | tee $(ECO1_DIR)/patch/patch.log
+
+# Make the changes on the release's database, place and route them
+$(ECO1_ROUTE_DB): $(ECO1_CELLS) $(FINAL_DB) eco/eco1.tcl $(BACKEND_COMMON)
+	mkdir -p $(ECO1_DIR)/route/reports
+	rm -f $(ECO1_DIR)/route/reports/eco_no_access_pins.txt $(ECO1_DIR)/route/reports/antenna_round.txt $(ECO1_DIR)/route/eco1.log
+	for session in 1 2 3 4 5 6; do \
+	  ECO_RELEASE_DIR=$(BUILD_DIR)/final BUILD_DIR=$(ECO1_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/eco1.tcl \
+	    2>&1 | tee -a $(ECO1_DIR)/route/eco1.log && exit 0; \
+	  [ $$? -eq 3 ] || exit 1; \
+	done; \
+	echo "the ECO's routing did not finish in 6 sessions"; exit 1
+
+# Repair the change's nets on the extracted wires, then check antennas on every rerouted net
+$(ECO1_STAMP): $(ECO1_ROUTE_DB) flow/antenna_eco.tcl eco/eco1_repair.tcl flow/extract.tcl
+	BUILD_DIR=$(ECO1_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/eco1_repair.tcl \
+	  2>&1 | tee -a $(ECO1_DIR)/route/eco1.log
+	rm -f $(ECO1_DIR)/route/reports/antenna_round.txt $(ECO1_DIR)/route/reports/no_access_pins.txt
+	for session in 1 2 3 4 5 6 7 8 9 10; do \
+	  BUILD_DIR=$(ECO1_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/antenna_eco.tcl \
+	    2>&1 | tee -a $(ECO1_DIR)/route/eco1.log && exit 0; \
+	  [ $$? -eq 3 ] || exit 1; \
+	done; \
+	echo "antenna rounds did not finish in 10 sessions"; exit 1
+	touch $@
+
+# Write the ECO's database, DEF, netlist, GDS and parasitics with the release's finishing script
+$(ECO1_FINAL_DB): $(ECO1_STAMP) flow/finish.tcl flow/gds.py flow/routed_image.py eco/eco1_image.py $(BACKEND_COMMON)
+	mkdir -p $(ECO1_DIR)/final
+	BUILD_DIR=$(ECO1_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl 2>&1 | tee $(ECO1_DIR)/final/finish.log
+	$${PYTHON_EXE:-python3} eco/eco1_image.py $(ECO1_DIR)/final/$(DESIGN).gds $(ECO1_DIR)/route/reports/new_cells.txt \
+	  $(ECO1_DIR)/route/reports/removed_cells.txt $(ECO1_DIR)/final/eco1_changes.png
+
+# Build the ECO's hand-off views with the release's recipe, from its final database alone
+eco1-views: $(ECO1_FINAL_DB)
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO1_DIR) -o $(ECO1_FINAL_DB)
+
+# Run the regression on the ECO's netlist, with the patched source's testbench
+eco1-regress: $(ECO1_FINAL_DB)
+	mkdir -p $(ECO1_DIR)/regress
+	cd $(ECO1_DIR)/src && $(PYTHON) scripts/regress.py --netlist $(abspath $(ECO1_DIR))/final/$(DESIGN).v \
+	  --work $(abspath $(ECO1_DIR))/regress --threads $(REGRESS_THREADS) 2>&1 | tee $(abspath $(ECO1_DIR))/regress/regress.log
+
+# Run the R19 cases on the released RTL with only the fix's two drop assertions added
+# The sign-off's bench stops the limits run at the first assertion, so the
+# run is repeated with a higher error limit to count every drop of both kinds.
+# The target passes only when both assertions fire, which shows that the cases
+# reach the defect at the drop rules and at parking.
+eco1-before: $(ECO1_SOURCE)
+	rm -rf $(ECO1_DIR)/before
+	cp -a $(ECO1_DIR)/src $(ECO1_DIR)/before
+	cp rtl/*.sv $(ECO1_DIR)/before/rtl/
+	patch -d $(ECO1_DIR)/before -p1 --no-backup-if-mismatch < eco/eco1_before.patch
+	$(PYTHON) eco/design_json.py $(ECO1_DIR)/before/design.json $(ECO1_DIR)/before > $(ECO1_DIR)/before.json
+	signoff run signoff/fec_decoder_eco1.toml -D design_json=$(ECO1_DIR)/before.json --only design,bench \
+	  --out $(ECO1_DIR)/before_bench 2>&1 | tee $(ECO1_DIR)/before_bench.log || true
+	$(ECO1_DIR)/before_bench/bench/obj/bench +verilator+seed+1 +test=limits +cases=$(ECO1_DIR)/before/tests/cases \
+	  +period_ns=12.66 +verilator+error+limit+100 > $(ECO1_DIR)/before_limits.log 2>&1 || true
+	grep -E "Assertion failed|BENCH" $(ECO1_DIR)/before_limits.log
+	grep -q "^SIGNOFF FAIL" $(ECO1_DIR)/before_bench.log && \
+	  grep -q "Assertion failed in [^ ]*no_slot_drop_full" $(ECO1_DIR)/before_limits.log && \
+	  grep -q "Assertion failed in [^ ]*park_drop_full" $(ECO1_DIR)/before_limits.log || \
+	  { echo "eco1-before: the R19 cases did not fail on the released RTL"; exit 1; }
+	echo "eco1-before: both drop assertions fail on the released RTL"

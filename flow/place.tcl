@@ -54,6 +54,15 @@ foreach tie_pin {sky130_fd_sc_hd__conb_1/HI sky130_fd_sc_hd__conb_1/LO} {
 # Stitch scan chains by placement
 source flow/scan_stitch.tcl
 
+# Stop here for CI when PLACE_STOP is global
+# The database then holds the taps, pins, grid, fixed macros and stitched chains, and the cells are not legalized yet.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  set global_dir $build_dir/place_global
+  file mkdir $global_dir
+  write_db $global_dir/$design_name.odb
+  exit
+}
+
 # Repair slew, capacitance and fanout, then legalize
 # The SDC holds scan_en and test_mode by case analysis, and the repairer skips constant nets, so both are released while it runs.
 unset_case_analysis [get_ports {scan_en test_mode}]

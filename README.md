@@ -180,7 +180,7 @@ the databases before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the early sign-off run and the floorplan and scan check |
+| `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the early sign-off run and the floorplan and scan check |
 | `make synth floorplan scan place cts route eco final` | the flow stage by stage, each saving its database under `build/` (`eco` is the repair on the extracted routes) |
 | `make signoff` | builds every stage to GDS, then runs `signoff run signoff/fec_decoder.toml` and the project's own scripts (`scripts/signoff_all`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -194,8 +194,17 @@ the databases before you start.
 | `make prove-mutants` | proves four surviving mutants equivalent by induction (about 17 minutes) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
-it needs. Only a `SIGNOFF PASS` from `signoff run signoff/fec_decoder.toml`
-signs the design off.
+it needs, with the flow pinned to 6 threads. CI runs the flow only through
+global placement and the scan stitch (`make global-place`, which runs
+`flow/place.tcl` with `PLACE_STOP=global` and saves
+`build/place_global/fec_decoder.odb`). The commands of `make place` are the
+same up to that point, and the release's placement is built only by
+`make place`. The early sign-off run and the floorplan and scan check read
+the global placement. The sign-off's macro and grid checks read the scan
+database instead, because global placement leaves cells off their rows and
+over the SRAMs, so the checks of macro overlap and rail connection cannot
+pass before detailed placement. Only a `SIGNOFF PASS` from
+`signoff run signoff/fec_decoder.toml` signs the design off.
 
 ## Contents
 
