@@ -271,7 +271,7 @@ ECO1_LIBERTY = $(KIT_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib 
   $(KIT_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $(KIT_LIB)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 
-.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-layout eco1-views eco1-signoff eco1-regress
+.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-layout eco1-views eco1-views-commit eco1-regress eco1-before
 
 eco1: $(ECO1_FINAL_DB)
 eco1-source: $(ECO1_SOURCE)
@@ -341,6 +341,11 @@ $(ECO1_FINAL_DB): $(ECO1_STAMP) flow/finish.tcl flow/gds.py flow/routed_image.py
 # Build the ECO's hand-off views with the release's recipe, from its final database alone
 eco1-views: $(ECO1_FINAL_DB)
 	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO1_DIR) -o $(ECO1_FINAL_DB)
+
+# Copy the ECO's timing models over its committed ones; its abstract and constraints are the release's
+eco1-views-commit: eco1-views
+	mkdir -p views/eco1/lib
+	cp $(ECO1_DIR)/views/lib/*.lib views/eco1/lib/
 
 # Run the regression on the ECO's netlist, with the patched source's testbench
 eco1-regress: $(ECO1_FINAL_DB)
