@@ -286,6 +286,12 @@ INPUTS = {}
 
 
 ONE_WORDS = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
+
+# Draw each word of patterns with its own chance of a one, the same for every leaf
+# With even chances a wide OR of rarely set bits is always 1: the OR of 192
+# slots' free flags read as a constant, and a release net equal to the pick's
+# valid flag alone was taken for the wait condition, which also needs a free slot.
+WORD_BIAS = np.resize(np.array([0.5, 0.5, 0.1, 0.9, 0.02, 0.98, 0.005, 0.995]), WORDS)
 ZERO_WORDS = np.zeros(WORDS, dtype=np.uint64)
 
 
@@ -306,8 +312,8 @@ def make_leaf_values(seed, held):
                 value = ~base & ONE_WORDS
             else:
                 generator = np.random.default_rng([seed, zlib.crc32(flat.encode()), len(flat)])
-                value = generator.integers(0, 2 ** 63, size=WORDS, dtype=np.uint64) * np.uint64(2) \
-                    + generator.integers(0, 2, size=WORDS, dtype=np.uint64)
+                bits = generator.random((WORDS, 64)) < WORD_BIAS[:, None]
+                value = np.packbits(bits, axis=1, bitorder="little").view(np.uint64).reshape(WORDS)
         cache[key] = value
         return value
 
