@@ -34,6 +34,25 @@ final-4's netlist.
 The netlist scenarios have no block change during a final peel, so parking
 does not arise in them.
 
+ECO 1 (release 1.2) was run with ``make eco1-regress``: the regression of
+the patched source copy, whose testbench reads the ID value 0xFEC2, on the
+RTL of the copy and on the ECO's final netlist (91,341 kit cell
+instances), beside run eco1-1's sign-off:
+
+=======  =======================  ======  =========  =========  ===========
+Target   Scenario                 Result  Simulated  Wall time  Content
+=======  =======================  ======  =========  =========  ===========
+RTL      ``regress_reset``        PASS    53.40 ms   94 s       725 points
+RTL      ``regress_stop``         PASS    8.12 ms    15 s       10 blocks
+netlist  ``regress_stop_gate``    PASS    2.40 ms    4,836 s    3 blocks
+netlist  ``regress_reset_gate``   PASS    2.62 ms    5,143 s    40 points
+=======  =======================  ======  =========  =========  ===========
+
+Every sweep set had 0 errors, on the RTL and on the netlist. That netlist
+is run eco1-1's, whose wait condition leaves out the check for a free slot
+(see the ECO's record); no scenario of the regression showed the
+difference.
+
 Results
 -------
 

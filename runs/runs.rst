@@ -39,6 +39,7 @@ tree-4     823366f  final [15]  +0.248    0.00      +0.008     0         0      
 final-6    8b29be7  final [16]  +0.179    0.00      +0.020     --        0       SIGNOFF FAIL, 28 passed
 round-3    197c79c  final [17]  +0.159    0.00      +0.020     --        0       SIGNOFF PASS, 30 passed
 final-7    94353f0  final [18]  +0.159    0.00      +0.020     --        0       release 1.1
+eco1-1     6b4a1d1  eco [19]    +0.159    0.00      +0.020     --        0       SIGNOFF FAIL (equiv)
 =========  =======  ==========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -120,7 +121,16 @@ and database equal round-3's. The release bars on its build, in a second
 checkout of 94353f0 (run rel-3), gave SIGNOFF PASS with 31 checks passed
 (``final-7.rst``). The two runs make release 1.1 (``release-1.1.rst``).
 
-Records: ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[19] ECO 1 on release 1.1's final database (``eco-1.rst``): ``make eco1``
+and ``SIGNOFF_RECORD=eco1 make signoff`` on 8 threads in the main checkout,
+with run final-7's release stages and the ECO built afresh. The release
+configuration passed (31 checks). The ECO's sign-off at the release bars,
+run again after the power workload's run name was corrected (commit
+66074e8), failed equivalence on 2,331 registers: the gate patch had reused a
+release net equal to the pick's valid flag for the wait condition. Not a
+release.
+
+Records: ``eco-1.rst`` (ECO 1 and run eco1-1), ``timing_models.rst`` (the timing-model check), ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

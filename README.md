@@ -11,27 +11,37 @@ macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
 ![Routed layout (run final-7, make signoff of commit 94353f0)](runs/full_layout.png)
 
-State: signed off. Run final-7, one `make signoff` of commit 94353f0 from a
-clean checkout (a new clone and an empty build folder, 14 threads, recorded
-with `--record`), built every stage from synthesis to GDS and the hand-off
-views, and the installed sign-off gave SIGNOFF PASS with 30 checks passed
-and nothing pending (frozen, levels, faults and record not applicable). The
-project's four scripts pass on its final database (scan shift, four-state
-run, clock report, outline). Its final netlist, DEF and database equal trial
-round-3's byte for byte, and its GDS differs from round-3's only in date
-stamps. The release bars (`signoff run --release`, run rel-3) gave SIGNOFF
-PASS with 31 checks passed on the same build, in a second checkout of
-94353f0 (`runs/final-7.rst`). Commit 94353f0 is release 1.1. Commits
-after it change only documents and `runs/`, which no build stage and no
-sign-off check reads. The figures below come from run final-7.
+State: release 1.1 is signed off, and release 1.2 (ECO 1) is not yet.
+Release 1.1 is commit 94353f0, signed off by run final-7 (one `make signoff`
+from a clean checkout, 14 threads, SIGNOFF PASS with 30 checks passed and
+nothing pending, every own script passing) and by the release bars in run
+rel-3 (`runs/final-7.rst`, `runs/release-1.1.rst`). In run eco1-1 its
+configuration passed again with the new timing models (SIGNOFF PASS, 31
+passed). ECO 1 fixes design review row R19 (a packet dropped for want of a
+slot in the cycle after a slot was freed) on release 1.1's routed database.
+Run eco1-1 built it (78 cells added, 31 removed, none moved, 263 nets routed
+again; setup, hold, wire length and the clock report as in release 1.1, and
+every own script passing), but the sign-off's equivalence check found 2,331
+registers of the ECO's netlist different from the patched synthesis, and its
+gate simulation of the limits run saw no PARK drop where three are due: the
+gate patch had taken a release net equal to the free-slot pick's valid flag
+for the wait condition, which also needs a free slot. The cone copier is
+fixed (commit 6fcc45b), and the ECO is to be built and signed off again
+(`runs/eco-1.rst`). The figures below come from run final-7.
+
+![ECO 1 of run eco1-1: added cells in green, removed cells in red](runs/eco1_changes.png)
 
 Open, listed with their reasons in the table and in the verification plan
-(section Known weaknesses): the twelve bench runs took 59 s with the
-sign-off's other checks beside them, over the 40 s target; core_clk's
-insertion at ss is 3.466 ns against 3.5 ns, 34 ps of margin; one surviving
-mutant of the register ring has no test. Design review rows R19, R20, R22 and
-R23, minor faults found in the review of the parking change, are open as well
-(design review, section Second review).
+(section Known weaknesses): ECO 1 is to be built and signed off again, so
+design review row R19 is fixed only in its patch; the twelve bench runs take about 49 s with the
+patched testbench against the 40 s target, and the time now goes to the RTL
+and the SRAM models; core_clk's insertion at ss is 3.466 ns against 3.5 ns,
+34 ps of margin; one surviving mutant of the register ring (the first stage of
+the ring's down_seen synchroniser never reset) cannot be seen at the ports at
+the specified clock ratio and has no proof; CI takes about 52 minutes against
+the 20 minute aim, nearly all of it in global placement with its
+timing-driven repair. Design review rows R20 and R21 stay open, and R22 is
+fixed in its assertion with no run reaching the case.
 
 Since release 1.0 (commit 0572c28, `runs/release-1.0.rst`, run final-5) the
 tree stage builds all four clock trees by script (`flow/clock_tree.tcl`;
@@ -64,7 +74,7 @@ Releases 1.0 and 1.1 are each one commit, signed off by a clean
 |---|---|---|---|---|
 | 1.0 | 0572c28 | final-5, rel-2 | SIGNOFF PASS in both runs, but the project's clock report failed on core_clk and ring_clk | `runs/release-1.0.rst` |
 | 1.1 | 94353f0 | final-7, rel-3 | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.1.rst` |
-| 1.2 | in preparation | in preparation | in preparation | in preparation |
+| 1.2 | not yet | eco1-1 | ECO 1 built; SIGNOFF FAIL on equivalence (a wrongly reused net in the gate patch), cone copier fixed, to be rebuilt and signed off | `runs/eco-1.rst` |
 
 Release 1.1 differs from release 1.0 in its clock trees and its repair rounds
 on the routed wires, and its RTL and constraints are unchanged. Release 1.2
@@ -128,13 +138,13 @@ Figures from run final-7 (`runs/final-7.rst`), one `make signoff` of commit
 | Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.63% on the final database (sign-off's figure); 1.60 | met |
 | Clock-domain crossings | every crossing listed and structured | pass | met |
 | Gate simulation, equivalence | all runs on both netlists | pass (the gate copies are proved equal to the synthesised gates) | met |
-| Hand-off views | committed views equal the built ones | all six equal the views that run final-7 built | met |
+| Hand-off views | committed views equal the built ones; no model check more optimistic than the layout | all six equal the views built from run final-7's database; the padded timing models agree with the layout within 0.02 ps at all 132 port checks (`runs/timing_models.rst`) | met |
 | Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,489 in all, patterns intact | met |
 | Four-state run (own script) | no unknown control output | pass | met |
 | Outline (own script) | frozen outline, macros as planned | pass | met |
 | Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-7's netlist (40 points, 3 blocks) (`runs/regression.rst`) | met |
 | Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
-| Bench run time | twelve runs under 40 s together | 59 s with the sign-off's other checks beside it; 34.9 s in run final-1 | over |
+| Bench run time | twelve runs under 40 s together | 59 s with the sign-off's other checks beside them (run final-7); ECO 1's testbench, with event waits, 48 to 50 s alone; the time is in the RTL and the SRAM models (`runs/bench_runtime.rst`) | over |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; four of the five survivors proved equivalent by `make prove-mutants`; the fifth (the ring synchroniser's first stage) reconnects earlier, which the interface specification allows, and has no test | met |
 | Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count and the synthesis summary (63,281 without buffers and ties) | within the ceiling |
@@ -180,9 +190,12 @@ the databases before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the early sign-off run and the floorplan and scan check |
+| `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ECO's patched copy under `signoff run signoff/fec_decoder_eco1.toml --only lock,design,bench`, the flow through global placement, the early sign-off run and the floorplan and scan check |
 | `make synth floorplan scan place cts route eco final` | the flow stage by stage, each saving its database under `build/` (`eco` is the repair on the extracted routes) |
-| `make signoff` | builds every stage to GDS, then runs `signoff run signoff/fec_decoder.toml` and the project's own scripts (`scripts/signoff_all`) |
+| `make signoff` | builds every stage of release 1.1 and of ECO 1 to GDS, then signs both off side by side (`scripts/signoff_all`): `signoff run signoff/fec_decoder.toml`, `signoff run signoff/fec_decoder_eco1.toml --release`, and the project's own scripts on both databases; `SIGNOFF_RECORD=eco1` (or `release`, or both) renews the recorded figures |
+| `make eco1` | ECO 1 alone: copies the source, applies `eco/eco1.patch`, synthesises the copy, writes the gate patch (`eco/patch_cones.py`) and makes it on release 1.1's final database (`eco/eco1.tcl`, `eco/eco1_repair.tcl`), all under `build/eco1/` |
+| `make eco1-before` | runs the R19 cases on the released RTL with the fix's two drop assertions added, and passes only if both assertions fail |
+| `make eco1-views`, `make eco1-regress` | the ECO's hand-off views, and the regression on its netlist with the patched testbench |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `signoff run signoff/fec_decoder.toml --only design,bench` | the testbench's twelve runs on the RTL |
 | `python3 scripts/xcheck.py` | the four-state Icarus run of the RTL with traffic |
@@ -218,5 +231,6 @@ pass before detailed placement. Only a `SIGNOFF PASS` from
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement and later stages |
 | `scripts/` | the project's own checks and CI steps |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.1 and of ECO 1, and the specification's limits |
+| `eco/` | ECO 1: the patch of the source, the gate-patch writer and the scripts on the routed database |
 | `runs/` | run table, run records and the layout picture |
