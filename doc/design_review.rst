@@ -255,11 +255,19 @@ check, which was run on the design as it stood.
        The registered free-slot pick still offers slot 20, or drops the
        packet as PARK when slot 20 is taken, although slot 5 is free.
      - minor
-     - Open. The same one-cycle lag applies to the current block's intake.
-       The specification should state it, or the pick should see the freed
-       slot. A different slot changes the replay order.
-     - none yet
-     - open
+     - The pick stays registered, because the slot state update has only
+       0.16 ns of setup margin at ss (run final-7). A packet at the framer
+       or at the drop rules waits one cycle when a slot is free and the pick
+       offers none, so it is dropped as PARK or no slot only with no slot
+       free. A packet still takes the lowest slot that was free in the
+       previous cycle (slot 20 in the case above), so the slots taken and
+       the replay order do not change where the pick offers a slot. The
+       specification states the rule (sections Slots, Taking a packet, and
+       Block end and parking).
+     - limits (slot freed at intake, slot freed at parking), RTL
+       assertions that no drop for want of a slot happens while a slot is
+       free and that a wait lasts one cycle, in every run
+     - pass
    * - R20
      - Parking change. The replay starts in the cycle in which a packet of the
        parked block first reaches the framer. The comparison of that packet is
@@ -286,10 +294,13 @@ check, which was run on the design as it stood.
        accumulator two cycles later, when the replay starts, and the RTL
        assertion that a block ends idle fires although no data is harmed.
      - minor
-     - Open. Predates the change; the assertion should ignore a cancelled
-       fold.
-     - none yet
-     - open
+     - The assertion now ignores fold data that reaches the accumulator in
+       the cycle after a decode, since the decode cancelled the intake that
+       it served. No logic changed, because the next packet taken loads the
+       accumulator whole and a replay does not use it.
+     - RTL assertion at block end, in every run. No run reaches the case
+       yet.
+     - fixed, not reached
    * - R23
      - The specification is silent on five outcomes that the RTL fixes: a
        replay after a restart mark consumes the resynchronize flag; a packet
@@ -299,9 +310,11 @@ check, which was run on the design as it stood.
        after a replay; and which degree table a parked packet uses after a
        table write depends on when it is drawn.
      - minor
-     - Open. The specification is to state each outcome.
-     - none yet
-     - open
+     - The specification states each outcome (sections Degree table, Block
+       numbers, and Block end and parking). The degree table of a parked
+       packet whose parking and replay straddle a table write is free.
+     - none (specification text)
+     - stated
    * - R24
      - A core reset asserted within about 430 ns after the ring_clk edge that
        samples the last byte of a register write leaves the write made after

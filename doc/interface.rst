@@ -172,7 +172,7 @@ earliest), and is cleared by ``core_rst_n`` and by bit 1 of ``CONTROL``.
 =========  ========  ====  ===================================================
 Address    Name      Type  Content
 =========  ========  ====  ===================================================
-0x00       ID        RO    ``0xFEC1``
+0x00       ID        RO    release identifier, ``0xFEC2`` (see below)
 0x01       CONTROL   WO    bit 0: take a snapshot of the counters. Bit 1:
                            clear the counters (after the snapshot when both).
                            Reads as zero
@@ -212,6 +212,17 @@ reads.
 
 A request is never made while a stop is requested, so ``STATUS`` bit 3, which
 carries ``core_stop_ack``, always reads as zero.
+
+Software can tell release 1.2 from earlier releases by ``ID``. Releases 1.0
+and 1.1 read the same value.
+
+=======  ==========
+Release  ``ID``
+=======  ==========
+1.0      ``0xFEC1``
+1.1      ``0xFEC1``
+1.2      ``0xFEC2``
+=======  ==========
 
 Cycles per packet is the larger of DI_BUSY and DEC_BUSY, divided by PKT_OK less
 PARK, all counted from the same clear. Clear the counters after the first
@@ -290,7 +301,15 @@ After release:
 * The ring forwards bytes from the 3rd rising edge of ``ring_clk`` (the 4th
   when ``ring_rst_n`` rises within the recovery window of the first edge). It
   decodes the first frame that follows a cycle with the strobe low, and
-  accepts requests within 64 ring cycles.
+  accepts requests within 64 ring cycles. After a ring reset alone, with
+  ``core_clk`` running and no stop requested, the edges below hold for every
+  ``core_clk`` phase. The earliest frame that is decoded has byte 0 on the
+  4th edge and is accepted. The request crossing connects again on the 8th
+  edge, the one that takes that frame's byte 4, so its request is made
+  without waiting. A read frame whose byte 1 comes on the 14th edge or
+  earlier finds that request still busy, and one whose byte 1 comes on the
+  15th edge or later returns its result. Each of these edges is one later
+  when ``ring_rst_n`` rises within the recovery window of the first edge.
 
 A reset of one domain while ``rx_clk`` or ``core_clk`` is stopped is taken by
 the stopped domain when its clock restarts, and the 64 cycles then count from

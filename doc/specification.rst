@@ -152,6 +152,15 @@ The reference model computes both tables (``model/degree_table.py``). A write
 to the table applies to every packet whose degree is drawn after the write has
 completed on core_clk.
 
+A packet that is taken from the framer is drawn while it waits at the head of
+the framer, before its drop rules. A packet that is parked is not drawn then.
+The lowest parked slot is drawn while the current block still peels, and is
+drawn again when a lower slot is parked or a packet at the framer takes the
+generator. The replay uses the last of these draws, which can start at any
+time between the parking and the replay. When a table write completes between
+the parking and the replay of a packet, either table can therefore be used for
+it, and the testbench must accept both.
+
 Receive path
 ------------
 
@@ -223,6 +232,14 @@ when it lies in 32768..65535. After a core reset, and after each restart mark,
 a resynchronize flag is set, and the next packet taken makes its block current
 whatever the comparison says. The flag then clears.
 
+A replay of parked slots (see Block end and parking) also clears the flag when
+it begins, because the parked block becomes current. When a restart mark comes
+while packets of block *p* are parked and the current block still has work,
+every later packet of a block other than *p* and the current block is dropped
+as PARK until the replay begins. From then on such a packet is compared with
+*p* by serial arithmetic, and it is dropped as old when its block reads as
+older than *p*.
+
 Slots
 ~~~~~
 
@@ -246,6 +263,20 @@ it (0 to 16), and an edge list of up to 16 slot numbers in an edge-list SRAM
 (source *j* in macro *j* / 64, entry *e* at address 16 (*j* mod 64) + *e*). A
 source is recovered once a slot holds it.
 
+Free slots are allocated through a registered pick. In each core cycle the
+pick offers the lowest slot that was free in the previous cycle. It offers
+none when no slot was free then, or when a packet or a replayed slot passed
+its drop rules then or a packet was parked then. A slot that is freed in one
+cycle (by the output unit, a discard, a degree update to zero, an intake of
+degree zero, a list-full drop of a replayed slot, a block end, a decode or an
+abandoned output block) is free from the next cycle on, but the pick offers it
+one cycle later still. A decision that can take a slot therefore waits one
+cycle when a slot is free and the pick offers none (see Taking a packet, and
+Block end and parking). The pick offers a slot in the next cycle, so such a
+wait never lasts longer, and the RTL asserts this. A packet that takes a slot
+gets the lowest slot that was free in the cycle before its allocation, and a
+lower slot freed in that cycle is left for a later packet.
+
 Taking a packet
 ~~~~~~~~~~~~~~~
 
@@ -257,7 +288,8 @@ that applies decides.
 2. If every source that it names is recovered, it is dropped and counted as
    redundant.
 3. If no slot is free, it is dropped and counted as no slot.
-4. Otherwise it takes the lowest-numbered free slot, which becomes pending.
+4. Otherwise it takes the slot that the pick offers (see Slots), which becomes
+   pending.
    For each named source, in draw order, the use count rises by one. A source
    that is not recovered gets the slot appended to its list and counts towards
    the slot's degree. The symbol of a source that is recovered is XORed into
@@ -266,6 +298,14 @@ that applies decides.
 
 The use count also rises for recovered sources, so rule 1 depends only on the
 packets taken for the block and never on decoding progress.
+
+The rules are applied in a cycle in which no pop recovers a source. They are
+not applied in the first cycle after a block begins, so that they see the
+slots that the ended block freed, nor in a cycle in which a slot is free but
+the pick offers none. A packet is therefore dropped as no slot only when no
+slot is free in the cycle in which its rules are applied, and the RTL asserts
+this. A parked slot that is replayed waits in the same cycles, although it
+keeps its own slot.
 
 Peeling
 ~~~~~~~
@@ -309,9 +349,15 @@ packet, or the payload write of a parked packet, are complete. A block
 therefore never ends with an insertion, an XOR or a degree update of it still
 outstanding, and the RTL asserts this.
 
+Outside a replay, the packet at the framer is also not decided in a cycle in
+which a slot is free but the free-slot pick offers none (see Slots). It waits
+one cycle and is then decided with the block state of that cycle, which can
+call for a block change where the previous cycle called for parking.
+
 * When K sources are recovered, the block is decoded. Work still queued for it
   is discarded, its K holding slots become output slots, and its pending
-  slots are freed. The block number is remembered as finished.
+  slots are freed. The block number is remembered as finished while the
+  block stays current.
 * The decode waits while the output unit still holds the previous block,
   which it does from the handover until it has read the last word of source
   K - 1, or abandoned the block after a host reset, and freed its slots.
@@ -326,25 +372,38 @@ outstanding, and the RTL asserts this.
   share a lookup.
 * A packet of a newer block that arrives while the current block has work is
   parked, and so is a packet of any other block while the resynchronize flag
-  is set. Its payload is written to the lowest free slot (state parked), and
-  its seed is kept in that slot's degree and index fields, which a parked slot
-  does not use, together with three bits of its own. The block number of the
-  first parked packet is held once for all of them. Parking is limited only by
-  free slots.
+  is set. Its payload is written to the slot that the pick offers (state
+  parked), and its seed is kept in that slot's degree and index fields, which
+  a parked slot does not use, together with three bits of its own. The block
+  number of the first parked packet is held once for all of them. Parking is
+  limited only by free slots.
 * A packet that would be parked is dropped and counted as PARK when no slot is
-  free, or when it belongs to another block than the packets already parked.
-  PARK counts nothing else.
+  free in the cycle in which it is decided, or when it belongs to another
+  block than the packets already parked. PARK counts nothing else. The RTL
+  asserts that no packet is dropped as PARK for want of a slot while a slot is
+  free.
 * A packet of a newer block that arrives while the current block has no work
-  ends the current block. A block that ends undecoded is counted as failed,
-  and its slots are freed.
+  and no slot is parked ends the current block and begins its own. While the
+  resynchronize flag is set, a packet of any other block does the same, and
+  is not parked. A block that ends undecoded is counted as failed, and its
+  slots are freed.
 * When the current block has no work and a slot is parked, the current block
   ends and the parked block becomes current. The parked slots are then taken
   in ascending slot number, the lowest first, each in place with the drop
   rules and appends of a new packet. A packet of the new block that waits at
   the framer meanwhile is taken ahead of the next parked slot. No pop of the
   new block starts until every parked slot has been taken. A packet of any
-  other block waits at the framer until then.
-* Packets of an older or finished block are dropped and counted as old.
+  other block waits at the framer until then, and this includes a packet of
+  an older block, which is dropped as old only once the replay has ended.
+* Outside a replay, packets of an older or finished block are dropped and
+  counted as old.
+* Once another block has become current, by a replay or by a packet that
+  begins its block, the finished block's number is no longer kept. A later
+  packet of that block is compared with the new current block like any other
+  packet. It is dropped as old when it reads as older, which holds unless the
+  new block was parked or begun while the resynchronize flag was set. In that
+  case the packet is parked, or begins the finished block again, as a packet
+  of a newer block would.
 
 Output
 ~~~~~~

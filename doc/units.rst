@@ -115,9 +115,11 @@ work or a parked block), ``cur_valid``, ``cur_block[15:0]``, ``resync_pending``.
 ``drop_park`` pulses only for a packet that would be parked and finds no free
 slot, or belongs to neither the current block nor the parked block.
 
-The engine parks a packet of a new block in the lowest free slot (state
-parked) and keeps its 16-bit seed in that slot's degree, index and seed
-fields, which are otherwise idle while the slot is parked. One register holds
+The engine parks a packet of a new block in the lowest slot that was free in
+the previous cycle (state parked). When a slot is free but the registered
+free-slot pick does not show it yet, the packet waits one cycle. The engine
+keeps the packet's 16-bit seed in that slot's degree, index and seed fields,
+which are otherwise idle while the slot is parked. One register holds
 the parked block's number. Once the current block has no work, it ends, the
 parked block becomes current, and the parked slots are replayed in ascending
 slot index. A packet of the new block that waits at the framer is taken ahead

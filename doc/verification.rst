@@ -40,9 +40,10 @@ Each run reads the files of one folder ``tests/cases/RUN/``, all in
     09    all four resets together, each at its minimum length    offset ns
     0A    rx reset while core_clk is stopped                      rx cycles
     0B    check a counter: bits 23..20 the kind (1 at least,      see left
-          2 at most, 3 record, 4 unchanged since the record),
-          bits 19..16 the counter in register order, bits 15..0
-          the value
+          2 at most, 3 record, 4 unchanged since the record, 5
+          grown by exactly the value since the record), bits
+          19..16 the counter in register order, bits 15..0 the
+          value
     10    pause rx_clk and reset the core inside the pause, with  ns
           tready toggling over the held block
     11    rx reset while core_clk is stopped, with core_clk       rx cycles
@@ -52,6 +53,10 @@ Each run reads the files of one folder ``tests/cases/RUN/``, all in
           sources, bits 15..0 the block
     13    release the hold of code 12                             none
     14    ring resets in 10 ns steps across degree-table writes   none
+    15    while tready is held low (code 07 or 12), raise it a    see left
+          delay after the event until the host has taken a
+          number of words: bits 23..16 the words, bits 15..0
+          the delay in ns
     ====  ======================================================  ==========
 
 ``table.hex``
@@ -102,8 +107,9 @@ reset_core          core reset alone at several stream positions, block
 reset_host          host reset alone with tready low, an access in the first
                     cycle after, then a stop request and a few cycles of
                     ``test_mode`` while the host stalls the last block
-reset_ring          ring reset alone during a register write, core resets
-                    while the ring crossing reconnects
+reset_ring          ring reset alone during a register write, both bounds of
+                    the reconnection after a ring reset, core resets while
+                    the ring crossing reconnects
 resets_together     all resets together at minimum length, swept across the
                     cycles of crossing transfers
 ring                register reads and writes, snapshot, busy status, stop
@@ -113,7 +119,8 @@ backpressure        host holds block N while block N+1 recovers sources,
                     and the directed decoder and pause cases below
 limits              all-degree-one block with packets of an older block
                     amid it, full lists, packets of a third block dropped at
-                    a block change, slot exhaustion
+                    a block change, slot exhaustion, single slots freed by
+                    the host at the drop rules and at parking
 ==================  ==========================================================
 
 Every run ends with a snapshot of the counters and reads of ``STATUS`` and
@@ -264,6 +271,51 @@ ring reset sweep       reset_ring    Ring resets in 10 ns steps over five ring
                                      block that decodes afterwards, and the
                                      sweep must see writes both performed and
                                      not performed.
+ring reconnection      reset_ring    After a ring reset alone, a read whose
+                                     byte 0 comes on the 4th ring_clk edge
+                                     must be accepted. A second read must
+                                     find that request busy when its byte 1
+                                     comes on the 14th edge, and must return
+                                     ``ID`` with its data when byte 1 comes
+                                     on the 15th (interface specification,
+                                     section Resets). Each bound is tested
+                                     after six ring resets, which start after
+                                     different numbers of ring_clk cycles and
+                                     so meet core_clk at different phases.
+slot freed at intake   limits        The host holds block 0C05 after two of
+                                     its sources, and the block keeps 92
+                                     slots. Block 0C06 has only degree-two
+                                     packets, so it never peels, and its
+                                     first 102 packets fill the other slots
+                                     with two to spare. Twelve trials of two
+                                     packets follow. Two bytes before each
+                                     trial packet's last byte, an event
+                                     (code 15) lets the host take 8 words a
+                                     delay later, which frees one slot. The
+                                     delay starts at 150 ns and grows by 4 ns
+                                     a trial. Each trial starts with no slot
+                                     free and one of its packets takes the
+                                     freed slot, so ``NO_SLOT`` must grow by
+                                     exactly 12 over the sweep. The RTL
+                                     asserts that no packet is dropped as no
+                                     slot while a slot is free ("Slots",
+                                     "Taking a packet").
+slot freed at parking  limits        Block 0C07 takes 96 slots and frees none
+                                     while it peels, because each of its
+                                     packets recovers a source of its own and
+                                     its degree-one packet comes last. The
+                                     packets of block 0C08 arrive during its
+                                     long final peel. The first 18 park in
+                                     the slots that are left, with two to
+                                     spare, and twelve trials as above
+                                     follow, with delays from 52 ns.
+                                     ``PARK`` must grow by exactly 12 over
+                                     the sweep. The host then releases block
+                                     0C05, and all six required blocks of the
+                                     run must come out. The RTL asserts that
+                                     no packet is dropped as PARK for want of
+                                     a slot while a slot is free ("Block end
+                                     and parking").
 m_axis closing words   all           Assertions at the port: a word with tuser
                                      is zero and has tlast, and a zero word
                                      with tlast has tuser.
@@ -414,18 +466,21 @@ These are known from probes and from reasoning, and are not yet covered.
   deselected as bytes of the finished block arrive, so a few of those packets
   fail their CRC. The run checks no drop count there.
 * Four of the thirty mutants of the main draw and one of the twenty in control
-  logic survive. One makes the ring half see the core half's ``down_seen`` one
-  ring cycle earlier after a ring reset, which only speeds up the
-  reconnection, and the interface specification bounds the reconnection only
-  from above. One changes a compare of the intake state with a state that it
-  never meets there. Three remove the reset of registers that are always
-  loaded before they are used (the framer's assembly register, the
-  resynchronize flag of its second buffer and the output unit's word counter).
-  These three are proved equivalent, as is the stuck bit of
-  ``intake_state`` (section Mutant proofs). The ring synchroniser's mutant
-  has no test and no proof: the interface specification bounds the
-  reconnection after a ring reset only from above, so a run that fails on
-  the earlier reconnection would check more than the specification states.
+  logic survive. One (mutant 12) leaves the first stage of the ring half's
+  ``down_seen`` synchroniser without reset. One changes a compare of the
+  intake state with a state that it never meets there. Three remove the reset
+  of registers that are always loaded before they are used (the framer's
+  assembly register, the resynchronize flag of its second buffer and the
+  output unit's word counter). These three are proved equivalent, as is the
+  stuck bit of ``intake_state`` (section Mutant proofs). Mutant 12 has no
+  test and no proof. After a ring reset it makes the request crossing connect
+  on the 7th ring_clk edge instead of the 8th, but the earliest frame's byte 4
+  is also taken on the 8th edge, so its request is made on the 9th edge in
+  both designs. The same holds in test mode, and a stop or a core reset only
+  delays the connection. At the specified clock ratio the mutant therefore
+  cannot be seen at the ports. It would show only with core_clk slower than
+  about 30 MHz, and a proof that assumes at least three core_clk edges in each
+  ring_clk cycle would settle it.
   The ring run catches a stuck position bit in one ingress FIFO entry only
   because its core stop places the restart mark in that entry, so a change of
   one cycle in the ingress path can move it.
@@ -439,6 +494,21 @@ These are known from probes and from reasoning, and are not yet covered.
   the ports cannot show. Whether the twin ripple entries of the directed
   cases really wait in the ripple together depends on the engine's timing,
   which the ports do not show either.
+* The counters cannot show that a packet is dropped for want of a slot only
+  while no slot is free. Each trial of the freed-slot sweeps drops one packet
+  whether or not the engine sees the freed slot in time, so an engine that
+  breaks the rule, or one with a cycle more latency on the free path, gives
+  the same counts. The exact check is the pair of RTL assertions
+  ``no_slot_drop_full`` and ``park_drop_full`` in the peeling engine, which
+  the sweeps drive, with ``pick_wait_once`` asserting that a wait for the pick
+  lasts one cycle. With the wait taken out at both the framer and the drop
+  rules and the assertions kept, the limits run stops on
+  ``no_slot_drop_full`` at 2,288,208 ns, in the third trial of the first
+  sweep. With the wait taken out at the framer alone, it stops on
+  ``park_drop_full`` at 2,477,564 ns, in the fourth trial of the second
+  sweep. The sweep delays are set from the engine's present timing, so a
+  later timing change can move the cycles that the sweeps hit, while the
+  assertions stay exact.
 * The four-state Icarus run (``scripts/xcheck.py``) simulates a copy of the
   peeling engine with six textual rewrites that Icarus Verilog 13 can read,
   uses its own SRAM model, and skips the RTL's concurrent assertions. The
@@ -447,3 +517,5 @@ These are known from probes and from reasoning, and are not yet covered.
 * The twelve runs take about 30 s together on a lightly loaded machine
   (34.9 s in run final-1), but 57 to 61 s beside the sign-off's other checks
   (runs final-6 and final-7, and trial round-3), against a budget of 40 s.
+  These totals predate the freed-slot sweeps, which lengthen the limits run
+  alone from about 3.2 s to 5.4 to 5.9 s of wall time.

@@ -33,12 +33,14 @@ RELOCK_LATE = 0x11
 HOLD_AT_SOURCE = 0x12
 RELEASE_HOLD = 0x13
 RING_RESET_SWEEP = 0x14
+HOST_WORDS = 0x15
 
 # counter checks: kind in bits 23..20, counter in bits 19..16, value in 15..0
 AT_LEAST = 1
 AT_MOST = 2
 RECORD = 3
 UNCHANGED = 4
+GROWN_BY = 5
 PKT_OK = 2
 PKT_BAD = 3
 NO_SLOT = 5
@@ -62,6 +64,17 @@ SLOW_SCALE = 1.5
 
 # Estimate of one replay, from the draw to the last append
 REPLAY_CYCLES = 40
+
+# Freed-slot sweeps: words that free one slot, trials, bytes before a trial packet's last byte, and the
+# host's delays in ns. Each sweep crosses the delay at which the slot is freed in the cycle before the
+# packet is decided, as measured on the engine's timing, which the ports do not show.
+SLOT_WORDS = 8
+SWEEP_TRIALS = 12
+SWEEP_GAP = 4
+SWEEP_LEAD = 2
+SWEEP_STEP_NS = 4
+INTAKE_SWEEP_NS = 150
+PARK_SWEEP_NS = 52
 
 
 def core_lines(cycles):
@@ -384,6 +397,10 @@ class Run:
         self.holds.append((self.hold_start, self.line()))
         self.risk(risk_from, self.line() + OUTPUT_LINES + MARGIN_LINES, "handover waits for the host")
         self.hold_start = None
+
+    def host_words(self, words, nanoseconds):
+        """Let the host take a number of words, a delay after this line, while tready is held low."""
+        self.event(HOST_WORDS, (words << 16) | nanoseconds)
 
     def valid_bytes(self):
         return sum(1 for line in self.lines if line & 0x200)
@@ -930,6 +947,66 @@ def late_twins(run, plan):
     return source, len(cascade)
 
 
+def perfect_block(run, number):
+    """Block of K packets in which each packet recovers its own source, so no slot is freed while it peels.
+
+    In a random peeling order, each packet names one source that no packet before it in that order names.
+    Of the packets that fit each place, the widest within the list capacity is taken, so that the walks
+    are long. The degree-one packet of the first source comes last.
+    """
+    draw = run.draw()
+    ones, _ = seed_sets(run)
+    order = run.rng.sample(range(run.k), run.k)
+    place = {j: t for t, j in enumerate(order)}
+    fits = {}
+    for seed in range(65536):
+        named = draw(seed)[0]
+        if len(named) >= 2:
+            fits.setdefault(max(place[j] for j in named), []).append(seed)
+    uses = [0] * run.k
+    uses[order[0]] = 1
+    core = []
+    for t in range(1, run.k):
+        widest = sorted(fits.get(t, []), key=lambda seed: (-len(draw(seed)[0]), seed))
+        seed = next((s for s in widest if all(uses[j] < LIST_CAPACITY for j in draw(s)[0])), None)
+        if seed is None:
+            raise RuntimeError("%s: no packet fits place %d of block %04X" % (run.name, t, number))
+        core.append(seed)
+        for j in draw(seed)[0]:
+            uses[j] += 1
+    run.rng.shuffle(core)
+    core.append(ones[order[0]][0])
+
+    decoder = trial(run, number, core)
+    if any(entry[0] in ("free", "discard") for entry in decoder.trace):
+        raise RuntimeError("%s: block %04X frees a slot while it peels" % (run.name, number))
+    return crafted_block(run, number, core, list(range(run.k)), 0)
+
+
+def sweep_packets(run, plan, fill):
+    """Add a block's packets with a gap of filler before and after its trial packets, for counter checks."""
+    starts = run.add_packets(plan.number, plan.seeds[:fill])
+    run.filler_to(len(run.tx.stream) + SWEEP_GAP * PACKET_BYTES)
+    starts += run.add_packets(plan.number, plan.seeds[fill:fill + 2 * SWEEP_TRIALS])
+    run.filler_to(len(run.tx.stream) + SWEEP_GAP * PACKET_BYTES)
+    return starts + run.add_packets(plan.number, plan.seeds[fill + 2 * SWEEP_TRIALS:])
+
+
+def freed_slot_sweep(run, plan, fill, first_ns, counter):
+    """One slot of the held block freed near each trial packet's decision, the delay stepping each time.
+
+    Every slot is taken when the sweep starts. The packet after each trial packet takes the slot when
+    the trial packet was dropped, so every trial starts with no slot free and drops exactly one packet.
+    """
+    run.send_until(run.arrival(plan.starts[fill - 1]) + PACKET_BYTES)
+    run.check_counter(RECORD, counter)
+    for trial in range(SWEEP_TRIALS):
+        run.send_until(run.arrival(plan.starts[fill + 2 * trial]) - SWEEP_LEAD)
+        run.host_words(SLOT_WORDS, first_ns + SWEEP_STEP_NS * trial)
+    run.send_until(run.arrival(plan.starts[fill + 2 * SWEEP_TRIALS - 1]) + PACKET_BYTES)
+    run.check_counter(GROWN_BY, counter, SWEEP_TRIALS)
+
+
 # Runs
 
 def workload(k):
@@ -1247,7 +1324,8 @@ def spanning_tree(run, root, pairs, branching=3):
 
 
 def limits(k):
-    run = Run("limits", k, 112, "all-degree-one block, full lists, a third block during a final peel, slot exhaustion")
+    run = Run("limits", k, 112, "all-degree-one block, full lists, a third block during a final peel, slot exhaustion, "
+              "slots freed against the drop rules and parking")
     run.idle(START_IDLE)
     draw = run.draw()
     pool = run.rng.sample(range(65536), 65536)
@@ -1321,6 +1399,39 @@ def limits(k):
     run.check_counter(AT_MOST, PARK, 0)
     run.send_until(run.arrival(following.starts[2]) + 1)
     run.check_counter(AT_LEAST, PARK, 3)
+
+    # Slots that the output unit frees one at a time, against packets decided around the same cycle.
+    # The host holds block 0C05 after two sources, and the output path reads ahead a little over two
+    # more, so the block keeps 92 slots until the host takes words again.
+    held = singles_block(run, 0x0C05, next_prefix(following))
+    run.send_until(run.arrival(held.starts[0]))
+    run.hold_at(held.number, 2)
+    kept = run.k - 4
+
+    # A block of degree-two packets never peels. It fills the other slots, with two packets to spare,
+    # and then its packets meet the freed slots at the drop rules.
+    used = set(ones.seeds) | set(stuck.seeds) | set(lists.seeds) | set(held.seeds)
+    fill = SLOTS - kept + 2
+    stalled = BlockPlan(0x0C06, [seed for seed, _ in pairs[210:] if seed not in used][:fill + 2 * SWEEP_TRIALS], 0)
+    stalled.starts = sweep_packets(run, stalled, fill)
+    run.plans.append(stalled)
+
+    # A block that frees no slot while it peels takes 96 slots, and packets of the next block arrive
+    # during its long final peel. They fill the slots left, then meet the freed slots as parked packets.
+    peeling = perfect_block(run, 0x0C07)
+    fill_parked = SLOTS - (kept - SWEEP_TRIALS) - run.k + 2
+    window = fill_parked + 2 * SWEEP_TRIALS + math.ceil((OUTPUT_LINES + MARGIN_LINES) / PACKET_BYTES) + 4
+    parked = run.design(0x0C08, max(window, next_prefix(peeling)), 4)
+    parked.starts = sweep_packets(run, parked, fill_parked)
+    run.plans.append(parked)
+    run.designed_must.add(parked.number)
+
+    freed_slot_sweep(run, stalled, fill, INTAKE_SWEEP_NS, NO_SLOT)
+    run.send_until(run.arrival(parked.starts[0]))
+    risk_from = run.line()
+    freed_slot_sweep(run, parked, fill_parked, PARK_SWEEP_NS, PARK)
+    run.send_until(run.arrival(parked.starts[fill_parked + 2 * SWEEP_TRIALS]))
+    run.release_hold(risk_from)
     run.finish()
     run.check_counter(AT_LEAST, LIST, len(victims))
     run.check_counter(AT_LEAST, NO_SLOT, len(stuck.seeds) - 192)

@@ -378,6 +378,15 @@ module peeling_engine #(
   assign head_ready = (generator_owner == OWNER_HEAD) & generator_done;
   assign park_ready = (generator_owner == OWNER_PARK) & generator_done & park_pick_valid & (draw_slot == park_pick);
 
+  // A slot freed in the previous cycle is not yet in the registered pick, so the packet waits a cycle
+  logic pick_behind;
+  (* keep *) logic compare_go;
+  (* keep *) logic rules_hold;
+
+  assign pick_behind = ~free_pick_valid & (free_vector != '0);
+  assign compare_go = compare_ready & ~(pick_behind & ~replay_active & (intake_state == INTAKE_IDLE));
+  assign rules_hold = block_started | pick_behind;
+
   // Choose the next packet
   always_comb begin
     take_intake = 1'b0;
@@ -389,7 +398,7 @@ module peeling_engine #(
     replay_done = 1'b0;
     if (run && intake_state == INTAKE_IDLE) begin
       if (replay_active) begin
-        if (pkt_valid && compare_ready && same_block) begin
+        if (pkt_valid && compare_go && same_block) begin
           take_intake = ~cur_done & head_ready;
         end else if (!park_pick_valid) begin
           replay_done = 1'b1;
@@ -398,7 +407,7 @@ module peeling_engine #(
         end
       end else if (!work && park_valid) begin
         replay_start = 1'b1;
-      end else if (pkt_valid && compare_ready) begin
+      end else if (pkt_valid && compare_go) begin
         if (!cur_valid) begin
           take_begin = head_ready;
         end else if (same_block) begin
@@ -424,7 +433,7 @@ module peeling_engine #(
   // Draw neighbours ahead of the intake
   // The lowest parked slot is drawn while the block still peels, so that the replay goes at intake speed.
   // A lower slot parked later, or a packet of the current block at the framer, takes the draw over.
-  assign head_draw_wanted = pkt_valid & compare_ready
+  assign head_draw_wanted = pkt_valid & compare_go
                           & (same_block & ~cur_done
                              | ~replay_active & (~cur_valid | (resync | pkt_resync | newer_block) & ~same_block & ~work));
   assign park_draw_wanted = park_pick_valid & (intake_state != INTAKE_PARK)
@@ -560,7 +569,7 @@ module peeling_engine #(
     end
   end
 
-  assign rules_go = (intake_state == INTAKE_RULES) & ~commit & ~decode_pending & ~block_started;
+  assign rules_go = (intake_state == INTAKE_RULES) & ~commit & ~decode_pending & ~rules_hold;
   assign list_full = use_plane[4];
   assign rules_list_full = |(intake_remaining & list_full);
   assign rules_redundant = ~intake_replay & ~|(intake_remaining & ~recovered);
@@ -1516,6 +1525,28 @@ module peeling_engine #(
     end
   end
 
+  // Remember a wait for the free-slot pick
+  logic pick_waited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_waited <= 1'b0;
+    end else begin
+      pick_waited <= pick_behind;
+    end
+  end
+
+  // Allow a cancelled fold at a block end
+  // A decode cancels the intake, but a fold read captured in the decode cycle still reaches the accumulator in
+  // the next cycle, when blk_decoded is high. It is harmless because the next packet taken loads the
+  // accumulator whole and a replay does not use it.
+  logic folds_settled;
+
+  assign folds_settled = folds_idle
+                       | blk_decoded & ~fold_lookup_valid & ~fold_found_valid
+                         & ~fold_active[0] & ~fold_active[1] & ~fold_active[2]
+                         & ~fold_capture[0] & ~fold_capture[1] & ~fold_capture[2];
+
   // Count the cycles that an output read waits for its port
   logic [5:0] out_wait;
 
@@ -1556,6 +1587,14 @@ module peeling_engine #(
   parked_owned : assert property (@(posedge clk) disable iff (!rst_n)
     parked_vector == '0 || park_valid || replay_active);
 
+  // Drop for want of a slot only while no slot is free, and wait for the pick one cycle at most
+  park_drop_full : assert property (@(posedge clk) disable iff (!rst_n)
+    !(take_park && !park_accept) || free_vector == '0 || (park_valid && pkt_block != park_block));
+  no_slot_drop_full : assert property (@(posedge clk) disable iff (!rst_n)
+    !(rules_go && !rules_list_full && !rules_redundant && rules_no_slot) || free_vector == '0);
+  pick_wait_once : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pick_waited && pick_behind));
+
   // Replay the lowest parked slot first, and pop only once no slot of the new block is parked
   replay_lowest : assert property (@(posedge clk) disable iff (!rst_n)
     !replay_take || (parked_vector[park_pick] && (parked_vector & ~({SLOTS{1'b1}} << park_pick)) == '0));
@@ -1570,7 +1609,7 @@ module peeling_engine #(
 
   // End a block only with no pop, walk, intake or ripple entry of it left
   block_end_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !block_end || (pop_state == POP_IDLE && intake_state == INTAKE_IDLE && ripple == '0 && folds_idle
+    !block_end || (pop_state == POP_IDLE && intake_state == INTAKE_IDLE && ripple == '0 && folds_settled
                    && units_idle && !update_valid && !list_capture && !entry_valid));
 
   // Hand a block over only after the output unit has freed the previous one

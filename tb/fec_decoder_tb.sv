@@ -24,7 +24,7 @@ module fec_decoder_tb;
   localparam logic [6:0] REG_STATUS = 7'h04;
   localparam logic [6:0] REG_COUNTERS = 7'h10;
   localparam logic [6:0] REG_DEGREE = 7'h40;
-  localparam logic [15:0] ID_VALUE = 16'hFEC1;
+  localparam logic [15:0] ID_VALUE = 16'hFEC2;
 
   // counters in register order
   localparam int COUNTERS = 12;
@@ -119,6 +119,7 @@ module fec_decoder_tb;
   // run state
   string test_name = "";
   string case_dir = "";
+  string case_root = "";
   int error_count = 0;
   string first_error = "";
   bit monitors_on = 1'b0;
@@ -318,11 +319,12 @@ module fec_decoder_tb;
   bit tready_hold = 1'b0;
   bit tready_always = 1'b1;
   bit tready_force = 1'b0;
+  int tready_credit = 0;
   logic [15:0] tready_lfsr = 16'hACE1;
 
   task automatic drive_tready();
     tready_lfsr = {tready_lfsr[14:0], tready_lfsr[15] ^ tready_lfsr[13] ^ tready_lfsr[12] ^ tready_lfsr[10]};
-    if (tready_force)
+    if (tready_force || tready_credit > 0)
       m_axis_tready = 1'b1;
     else if (tready_hold)
       m_axis_tready = 1'b0;
@@ -491,6 +493,8 @@ module fec_decoder_tb;
         end
         if (m_axis_tvalid && m_axis_tready) begin
           axis_pending = 1'b0;
+          if (tready_credit > 0)
+            tready_credit--;
           take_word(m_axis_tdata, m_axis_tlast, m_axis_tuser);
         end else if (m_axis_tvalid) begin
           axis_pending = 1'b1;
@@ -1020,7 +1024,10 @@ module fec_decoder_tb;
 
   initial begin
     forever begin
-      wait (scheduled_go);
+      // Sleep on changes of the flag. This simulator resumes a process that
+      // is held in a wait on every pass of its scheduler.
+      while (!scheduled_go)
+        @(scheduled_go);
       scheduled_go = 1'b0;
       @(posedge ring_clk);
       repeat (scheduled_delay) @(posedge ring_clk);
@@ -1086,6 +1093,48 @@ module fec_decoder_tb;
       ring_accept_probe($sformatf("core reset %0d ns after a ring reset", 50 * offset));
     end
     table_read_check("degree table after ring and core resets");
+  endtask
+
+  // Reconnection bounds after a ring reset alone, at several core_clk phases. The earliest frame
+  // has byte 0 on the 4th edge and is accepted. A read whose byte 1 comes on the 14th edge must
+  // still find that request busy, and one whose byte 1 comes on the 15th must return its result.
+  localparam int RING_FIRST_FRAME_EDGE = 4;
+  localparam int RING_LAST_BUSY_EDGE = 14;
+
+  task automatic ring_read_from_edge(input int first_edge, output logic [15:0] read_data,
+                                     output logic [7:0] status, output bit whole);
+    if (ring_edges > first_edge - 2)
+      error($sformatf("case error: ring edge %0d already passed for a frame from edge %0d", ring_edges, first_edge));
+    while (ring_edges < first_edge - 2) begin
+      @(posedge ring_clk);
+      #0.5;
+    end
+    ring_access(1'b0, REG_ID, 16'h0, 0, read_data, status, whole);
+  endtask
+
+  task automatic ring_reconnect_bounds();
+    logic [15:0] read_data;
+    logic [7:0] status;
+    bit whole;
+    progress("ring: reconnection bounds after a ring reset");
+    for (int step = 0; step < 6; step++) begin
+      for (int second = RING_LAST_BUSY_EDGE; second <= RING_LAST_BUSY_EDGE + 1; second++) begin
+        repeat (step + 3) @(posedge ring_clk);
+        ring_reset_pulse(4);
+        ring_read_from_edge(RING_FIRST_FRAME_EDGE, read_data, status, whole);
+        if (!whole || status != 8'h01)
+          error($sformatf("ring reset: the read with byte 0 on edge %0d came back %0s with status 0x%02h, expected accepted",
+                          RING_FIRST_FRAME_EDGE, whole ? "whole" : "cut", status));
+        ring_read_from_edge(second - 1, read_data, status, whole);
+        if (second == RING_LAST_BUSY_EDGE && (!whole || status != 8'h04))
+          error($sformatf("ring reset: the read with byte 1 on edge %0d returned status 0x%02h, expected busy",
+                          second, status));
+        if (second > RING_LAST_BUSY_EDGE && (!whole || status != 8'h03 || read_data != ID_VALUE))
+          error($sformatf("ring reset: the read with byte 1 on edge %0d returned 0x%04h with status 0x%02h, expected ID accepted with read data",
+                          second, read_data, status));
+        repeat (RING_GAP) @(posedge ring_clk);
+      end
+    end
   endtask
 
   // In test mode the reset synchronisers are bypassed, so the ring stage
@@ -1263,7 +1312,7 @@ module fec_decoder_tb;
     kind = int'(argument[23:20]);
     counter = int'(argument[19:16]);
     value = longint'(argument[15:0]);
-    if (counter >= COUNTERS || !(kind inside {1, 2, 3, 4})) begin
+    if (counter >= COUNTERS || !(kind inside {1, 2, 3, 4, 5})) begin
       error($sformatf("case error: counter check 0x%06h at line %0d", argument, line));
       return;
     end
@@ -1281,6 +1330,9 @@ module fec_decoder_tb;
       4: if (seen != recorded_counters[counter])
            error($sformatf("%s changed from %0d to %0d by line %0d, where it must hold", counter_name[counter],
                            recorded_counters[counter], seen, line));
+      5: if (seen != recorded_counters[counter] + value)
+           error($sformatf("%s grew from %0d to %0d by line %0d, expected exactly %0d more", counter_name[counter],
+                           recorded_counters[counter], seen, line, value));
     endcase
     progress($sformatf("counter check at line %0d: %s %0d", line, counter_name[counter], seen));
   endtask
@@ -1353,7 +1405,7 @@ module fec_decoder_tb;
           counter_check(action[23:0], line);
         join_none
       end
-      8'h10, 8'h11, 8'h12, 8'h13, 8'h14: begin
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15: begin
         review_event(action, line);
       end
       default: begin
@@ -1716,9 +1768,12 @@ module fec_decoder_tb;
   bit side_figure = 1'b0;
 
   initial begin
-    wait (side_start);
+    // Sleep on changes, not in a wait, which this simulator polls
+    while (!side_start)
+      @(side_start);
     if (side_figure || test_name == "ring") begin
-      wait (window_open || stream_done);
+      while (!(window_open || stream_done))
+        @(window_open or stream_done);
       ring_lock();
       if (side_figure) begin
         progress("figure window opens");
@@ -1795,7 +1850,10 @@ module fec_decoder_tb;
     end
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 12.66;
-    case_dir = {"tests/cases/", test_name};
+    // Read the cases of a patched copy when its runs give their folder
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    case_dir = {case_root, "/", test_name};
     figure_run = test_name == "workload" || test_name == "workload_high";
     tready_always = figure_run;
     if (!(test_name inside {"workload", "workload_high", "erasures", "stop_restart", "reset_rx", "reset_core",
@@ -1833,6 +1891,7 @@ module fec_decoder_tb;
       ring_register_checks();
     end
     if (test_name == "reset_ring") begin
+      ring_reconnect_bounds();
       ring_core_reset_sweep();
       ring_reset_sweep();
     end

@@ -147,7 +147,9 @@
 
   initial begin
     forever begin
-      wait (sweep_go);
+      // Sleep on changes, not in a wait, which this simulator polls
+      while (!sweep_go)
+        @(sweep_go);
       sweep_go = 1'b0;
       @(posedge ring_clk);
       repeat (sweep_delay) @(posedge ring_clk);
@@ -219,7 +221,24 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // Event codes 10 to 14
+  // Host words on demand while tready is held low
+
+  // The output unit reads one word for each word that the host takes from a full
+  // output path, so eight words free exactly one slot.
+  task automatic host_take_words(input int words, input int nanoseconds, input int line);
+    if (!tready_hold)
+      error($sformatf("case error: host words at line %0d while tready is not held low", line));
+    progress($sformatf("host to take %0d words %0d ns after line %0d", words, nanoseconds, line));
+    fork
+      begin
+        #(nanoseconds);
+        tready_credit += words;
+      end
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Event codes 10 to 15
 
   task automatic review_event(input logic [31:0] action, input int line);
     case (action[31:24])
@@ -228,6 +247,7 @@
       8'h12: hold_at_source(int'(action[15:0]), int'(action[23:16]), line);
       8'h13: release_armed_hold(line);
       8'h14: ring_reset_fine_sweep(line);
+      8'h15: host_take_words(int'(action[23:16]), int'(action[15:0]), line);
       default: error($sformatf("case error: unknown event 0x%08h at line %0d", action, line));
     endcase
   endtask
