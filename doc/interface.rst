@@ -85,8 +85,14 @@ The port follows AXI4-Stream. A word is transferred on a rising edge of
 Once ``m_axis_tvalid`` is high, it stays high, and ``m_axis_tdata``,
 ``m_axis_tlast`` and ``m_axis_tuser`` stay unchanged, until the word is taken.
 Only ``host_rst_n`` clears a word that is presented. ``m_axis_tready`` may be
-held low for any time. The block then fills its output FIFO and stops decoding,
-and good packets that arrive meanwhile are dropped and counted in OVERRUN.
+held low for any time. The output FIFO then fills, and the block being sent
+keeps its output slots. The next block takes its packets into the slots that
+are left, and while too few are left for it to decode, a packet that finds no
+free slot is dropped as NO_SLOT (or PARK, for one that would be parked), and a
+block that cannot decode ends as FAILED when a newer block arrives. Once the
+next block has decoded, its handover waits for the output unit (specification,
+section Block end and parking), so packets wait in the framer, and good packets
+that find both framer buffers full are dropped as OVERRUN.
 
 A decoded block has 1 + 8K words:
 
