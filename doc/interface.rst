@@ -161,7 +161,10 @@ by a request and acknowledge handshake. The register access is made on one
 ``core_clk`` edge, the third on which the core side sees the request. While
 ``core_clk`` runs at 79 MHz and no stop is requested, the request completes 6
 or 7 ring cycles after byte 4, so a frame to this block that follows the
-previous one after at least 6 cycles with the strobe low is never busy. While
+previous one after at least 6 cycles with the strobe low is never busy. A
+frame to this block whose byte 1 comes on the 6th ``ring_clk`` edge after byte
+4 of the previous request, or earlier, returns busy. One whose byte 1 comes on
+the 8th edge or later is accepted, and on the 7th either can happen. While
 ``core_stop_req`` or ``core_stop_ack`` is high, or ``core_clk`` is stopped, a
 request waits in the crossing and later frames return busy. It is made after
 the stop ends.
