@@ -120,7 +120,8 @@ block forwards every byte to ``ring_out_data``, with its strobe on
 ``ring_out_strobe``, one ``ring_clk`` cycle later. A frame is five strobed
 bytes in consecutive cycles after at least one cycle with the strobe low. A
 run of strobed bytes longer than five is not decoded past its fifth byte, and
-a run shorter than five makes no request.
+a run shorter than five makes no request and changes neither the held read
+result nor bit 1.
 
 ====  ========================================================================
 Byte  Content
