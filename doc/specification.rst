@@ -230,7 +230,9 @@ Block numbers compare by serial arithmetic on 16 bits: block *a* is newer than
 the current block *c* when (*a* - *c*) mod 65536 lies in 1..32767, and older
 when it lies in 32768..65535. After a core reset, and after each restart mark,
 a resynchronize flag is set, and the next packet taken makes its block current
-whatever the comparison says. The flag then clears.
+whatever the comparison says. The flag then clears. A packet of the current
+block, once it has decoded, is dropped as old even while the flag is set, and
+the flag stays set.
 
 A replay of parked slots (see Block end and parking) also clears the flag when
 it begins, because the parked block becomes current. When a restart mark comes
