@@ -254,7 +254,7 @@ Clock stop
    resumes on that edge where it stopped.
 
 If ``core_stop_req`` falls before ``core_stop_ack`` has risen, the stop is
-cancelled and work resumes. A ``core_clk`` stop longer than about 0.5 us,
+cancelled and work resumes. A ``core_clk`` stop longer than about 0.4 us,
 counted from the raised request, overflows the west port's FIFO and ends in a
 restart. An ``rx_clk`` stop without a reset is a pause. After every stop,
 each domain accepts again within 64 of its own cycles. ``host_clk`` and
@@ -410,9 +410,12 @@ order.
        then holds ``m_axis_tvalid`` low until ``core_clk`` runs again. The
        block stays open and is not closed with a tuser word.
    * - A stop request while bytes arrive
-     - The west port keeps writing into the FIFO. After 16 bytes it fills,
-       the next byte is lost, and the first byte written after the restart
-       carries a restart mark.
+     - The west port keeps writing into the FIFO. It takes at least 15
+       bytes, counted from the first ``core_clk`` edge that samples
+       ``core_stop_req`` high until 4 ``rx_clk`` cycles after the edge that
+       samples it low, because a byte written just before the request can
+       still be in the FIFO. A 16th byte in that time can be lost, and the
+       first byte written after a lost byte carries a restart mark.
    * - A core reset during a stop
      - ``core_stop_ack`` falls at once, even while ``core_clk`` is stopped.
        If ``core_stop_req`` is still high after the reset ends,

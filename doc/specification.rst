@@ -209,7 +209,7 @@ satisfies *p* mod 40 = 32.
 
 A restart therefore costs one interleaver span, 15,872 bytes or about 397
 packets, which the code absorbs as lost packets. While core_clk is stopped, the
-ingress FIFO fills within 16 bytes, so every stop longer than about 0.5 us ends
+ingress FIFO fills within 16 bytes, so every stop longer than about 0.4 us ends
 in a restart.
 
 Packet framer
