@@ -282,8 +282,10 @@ rx_rst_n     The west port takes nothing and the stream position returns to
              block and resynchronizes. No other port changes.
 core_rst_n   ``core_stop_ack`` falls at once. The decoder, the framer, the
              counters, the snapshot and the degree table are cleared (the
-             table to its default). A ring request that was accepted and not
-             completed is lost. A frame accepted after that waits until the
+             table to its default). A ring request that was taken at byte 4
+             before the reset and not completed is lost (for byte 4 after
+             the reset, see Requests that meet). A frame accepted after the
+             reset waits until the
              crossing reconnects, and later frames return busy. On m_axis, the host side completes the
              word it presents, may present up to three more words of the
              block that were in the FIFO, unchanged, and then closes an open
@@ -445,11 +447,15 @@ order.
        all, never partly. The reader takes at most three more words
        (bytes on the west, m_axis words on the east) before it flushes. A
        ring request is made whole or not at all, and a ring request raised
-       before a core reset is never made after it (see the next row). Which
+       before a core reset is never made after it, and one whose byte 4
+       comes after the reset is lost or made after the reconnection (see the
+       next row). Which
        of these happens depends on the clock phase and is free.
    * - A ring write to a register and a core reset
      - The reset wins. Registers and the degree table return to their reset
-       values whether or not the write was made.
+       values whether or not the write was made. A frame accepted before the
+       reset whose byte 4 comes after it is either lost or made after the
+       reconnection. Which one happens is free.
    * - Two reads of the two halves of a counter around a snapshot
      - A snapshot between the two reads gives halves from two instants. Take
        the snapshot first, then read both halves.
