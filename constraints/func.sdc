@@ -34,10 +34,11 @@ set_input_delay {*}$outside -min 1.0 $rx_inputs
 # The demodulator launches its data with the clock that it forwards, so the data
 # also changes 1 ns after the edge at the rx_clk pin, ahead of the tree's delay.
 # Hold is therefore checked from the pin as well, and met with delay on the
-# inputs. The pin entry's maximum of 18 ns is the 13 ns budget plus the rx_clk
-# tree's 4 ns insertion limit and 1 ns of margin, so that setup stays bound by
-# the mean-arrival entry. At 16 ns it read 12.71 ns against the mean once the
-# tree was delayed to core_clk's arrival.
+# inputs. The pin entries use the mean-arrival entries' clock and edge, so the
+# timer keeps only the pin entries, and the hand-off constraints carry only
+# their 1 ns and 18 ns. The 18 ns maximum is the 13 ns budget plus the rx_clk
+# tree's 4 ns insertion limit and 1 ns of margin, so setup is checked against
+# a later arrival than the budget allows.
 set_input_delay -clock rx_clk -min 1.0 -add_delay $rx_inputs
 set_input_delay -clock rx_clk -max 18.0 -add_delay $rx_inputs
 
