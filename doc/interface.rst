@@ -85,8 +85,14 @@ The port follows AXI4-Stream. A word is transferred on a rising edge of
 Once ``m_axis_tvalid`` is high, it stays high, and ``m_axis_tdata``,
 ``m_axis_tlast`` and ``m_axis_tuser`` stay unchanged, until the word is taken.
 Only ``host_rst_n`` clears a word that is presented. ``m_axis_tready`` may be
-held low for any time. The block then fills its output FIFO and stops decoding,
-and good packets that arrive meanwhile are dropped and counted in OVERRUN.
+held low for any time. The output FIFO then fills, and the block being sent
+keeps its output slots. The next block takes its packets into the slots that
+are left, and while too few are left for it to decode, a packet that finds no
+free slot is dropped as NO_SLOT (or PARK, for one that would be parked), and a
+block that cannot decode ends as FAILED when a newer block arrives. Once the
+next block has decoded, its handover waits for the output unit (specification,
+section Block end and parking), so packets wait in the framer, and good packets
+that find both framer buffers full are dropped as OVERRUN.
 
 A decoded block has 1 + 8K words:
 
@@ -114,7 +120,8 @@ block forwards every byte to ``ring_out_data``, with its strobe on
 ``ring_out_strobe``, one ``ring_clk`` cycle later. A frame is five strobed
 bytes in consecutive cycles after at least one cycle with the strobe low. A
 run of strobed bytes longer than five is not decoded past its fifth byte, and
-a run shorter than five makes no request.
+a run shorter than five makes no request and changes neither the held read
+result nor bit 1.
 
 ====  ========================================================================
 Byte  Content
@@ -155,7 +162,10 @@ by a request and acknowledge handshake. The register access is made on one
 ``core_clk`` edge, the third on which the core side sees the request. While
 ``core_clk`` runs at 79 MHz and no stop is requested, the request completes 6
 or 7 ring cycles after byte 4, so a frame to this block that follows the
-previous one after at least 6 cycles with the strobe low is never busy. While
+previous one after at least 6 cycles with the strobe low is never busy. A
+frame to this block whose byte 1 comes on the 6th ``ring_clk`` edge after byte
+4 of the previous request, or earlier, returns busy. One whose byte 1 comes on
+the 8th edge or later is accepted, and on the 7th either can happen. While
 ``core_stop_req`` or ``core_stop_ack`` is high, or ``core_clk`` is stopped, a
 request waits in the crossing and later frames return busy. It is made after
 the stop ends.
@@ -244,7 +254,7 @@ Clock stop
    resumes on that edge where it stopped.
 
 If ``core_stop_req`` falls before ``core_stop_ack`` has risen, the stop is
-cancelled and work resumes. A ``core_clk`` stop longer than about 0.5 us,
+cancelled and work resumes. A ``core_clk`` stop longer than about 0.4 us,
 counted from the raised request, overflows the west port's FIFO and ends in a
 restart. An ``rx_clk`` stop without a reset is a pause. After every stop,
 each domain accepts again within 64 of its own cycles. ``host_clk`` and
@@ -272,8 +282,10 @@ rx_rst_n     The west port takes nothing and the stream position returns to
              block and resynchronizes. No other port changes.
 core_rst_n   ``core_stop_ack`` falls at once. The decoder, the framer, the
              counters, the snapshot and the degree table are cleared (the
-             table to its default). A ring request that was accepted and not
-             completed is lost. A frame accepted after that waits until the
+             table to its default). A ring request that was taken at byte 4
+             before the reset and not completed is lost (for byte 4 after
+             the reset, see Requests that meet). A frame accepted after the
+             reset waits until the
              crossing reconnects, and later frames return busy. On m_axis, the host side completes the
              word it presents, may present up to three more words of the
              block that were in the FIFO, unchanged, and then closes an open
@@ -327,7 +339,8 @@ Scan and test
 There are two modes, func and shift. In shift mode the chip drives all four
 clock pins from one 25 MHz ``scan_clk``, so the block has no clock multiplexer.
 Every flop is a scan flop in one of twelve chains, from ``scan_in[i]`` to
-``scan_out[i]``, of 849 or 850 flops each. Each chain begins and ends on a
+``scan_out[i]``, of 874 or 875 flops each (10,489 scan flops). Each chain
+begins and ends on a
 ``core_clk`` flop and passes into another domain only through a lockup latch.
 
 =============  ==============================================================
@@ -399,9 +412,12 @@ order.
        then holds ``m_axis_tvalid`` low until ``core_clk`` runs again. The
        block stays open and is not closed with a tuser word.
    * - A stop request while bytes arrive
-     - The west port keeps writing into the FIFO. After 16 bytes it fills,
-       the next byte is lost, and the first byte written after the restart
-       carries a restart mark.
+     - The west port keeps writing into the FIFO. It takes at least 15
+       bytes, counted from the first ``core_clk`` edge that samples
+       ``core_stop_req`` high until 4 ``rx_clk`` cycles after the edge that
+       samples it low, because a byte written just before the request can
+       still be in the FIFO. A 16th byte in that time can be lost, and the
+       first byte written after a lost byte carries a restart mark.
    * - A core reset during a stop
      - ``core_stop_ack`` falls at once, even while ``core_clk`` is stopped.
        If ``core_stop_req`` is still high after the reset ends,
@@ -431,11 +447,15 @@ order.
        all, never partly. The reader takes at most three more words
        (bytes on the west, m_axis words on the east) before it flushes. A
        ring request is made whole or not at all, and a ring request raised
-       before a core reset is never made after it (see the next row). Which
+       before a core reset is never made after it, and one whose byte 4
+       comes after the reset is lost or made after the reconnection (see the
+       next row). Which
        of these happens depends on the clock phase and is free.
    * - A ring write to a register and a core reset
      - The reset wins. Registers and the degree table return to their reset
-       values whether or not the write was made.
+       values whether or not the write was made. A frame accepted before the
+       reset whose byte 4 comes after it is either lost or made after the
+       reconnection. Which one happens is free.
    * - Two reads of the two halves of a counter around a snapshot
      - A snapshot between the two reads gives halves from two instants. Take
        the snapshot first, then read both halves.
