@@ -9,6 +9,7 @@ module async_fifo #(
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
   output logic             wr_connected,
+  output logic             wr_empty,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   output logic             rd_valid,
@@ -111,6 +112,7 @@ module async_fifo #(
 
   // Write pointer, cleared while disconnected
   assign full = (wr_gray == {~rd_gray_synced[4:3], rd_gray_synced[2:0]});
+  assign wr_empty = (wr_gray == rd_gray_synced);
   assign wr_ready = wr_connected & ~full;
   assign write = wr_valid & wr_ready;
   assign wr_binary_next = wr_binary + 5'd1;

@@ -90,6 +90,7 @@ module ingress (
     .wr_data      (wr_data),
     .wr_ready     (wr_ready),
     .wr_connected (wr_connected),
+    .wr_empty     (),
     .rd_clk       (core_clk),
     .rd_rst_n     (core_rst_n),
     .rd_valid     (rd_valid),

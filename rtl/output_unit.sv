@@ -65,11 +65,15 @@ module output_unit #(
   logic        last_source;
   logic        request_room;
   logic        abandon;
+  logic        drained;
 
   logic        wr_valid;
   logic        wr_ready;
   logic [33:0] wr_data;
   logic        wr_connected;
+  logic        fifo_empty;
+  logic        port_idle;
+  logic        port_idle_seen;
 
   logic        entry_clk;
   logic [31:0] entry_data [BUFFER_DEPTH];
@@ -96,6 +100,7 @@ module output_unit #(
   assign committed = buffer_count + {2'b00, inflight} + {2'b00, request_valid};
   assign request_room = (committed < 3'(BUFFER_DEPTH));
   assign abandon = ~wr_connected & ((state == START) | (state == READ) | (state == FINISH));
+  assign drained = port_idle_seen & fifo_empty & (buffer_count == 3'd0);
 
   assign quiet = ~request_valid & ~inflight & ~free_valid & ~blk_taken & ~blk_done;
 
@@ -134,11 +139,13 @@ module output_unit #(
       end
 
       case (state)
+        // Take a block only once the host has taken every word of the previous one. A host
+        // reset then abandons only the block at the port, never one queued behind its last word.
         IDLE: begin
           table_source <= 7'h00;
           source <= 8'h00;
           word <= 3'd0;
-          if (blk_valid && wr_connected && !hold) begin
+          if (blk_valid && wr_connected && drained && !hold) begin
             blk_taken <= 1'b1;
             block_number <= blk_number;
             wait_count <= 2'd2;
@@ -290,6 +297,7 @@ module output_unit #(
     .wr_data      (wr_data),
     .wr_ready     (wr_ready),
     .wr_connected (wr_connected),
+    .wr_empty     (fifo_empty),
     .rd_clk       (host_clk),
     .rd_rst_n     (host_rst_n),
     .rd_valid     (rd_valid),
@@ -297,6 +305,16 @@ module output_unit #(
     .rd_ready     (rd_ready),
     .rd_connected (rd_connected),
     .scan_en      (scan_en)
+  );
+
+  // Pass the idle flag to the core side
+  // Its two flops are one fewer than the read pointer's, so the core side sees the port busy
+  // no later than it sees the FIFO empty of the word that the port took.
+  sync_bit port_idle_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (port_idle),
+    .q     (port_idle_seen)
   );
 
   // ---------------------------------------------------------------------------
@@ -364,6 +382,16 @@ module output_unit #(
     end
   end
 
+  // Flag a port with no word presented
+  // The flag is low during a host reset, so the core side starts no block that the reset would abandon.
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      port_idle <= 1'b0;
+    end else if (port_free) begin
+      port_idle <= ~close_block & ~(skid_valid & rd_connected) & ~fifo_take;
+    end
+  end
+
   // Hold a word taken from the FIFO while the port is stalled
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
@@ -378,5 +406,10 @@ module output_unit #(
       skid_word <= rd_data;
     end
   end
+
+  // Read no word of a later block while a tlast word waits at the port
+  /* verilator lint_off SYNCASYNCNET */
+  tlast_alone : assert property (@(posedge host_clk) disable iff (!host_rst_n)
+    !(fifo_take && m_axis_tvalid && m_axis_tlast));
 
 endmodule
