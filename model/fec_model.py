@@ -224,7 +224,12 @@ class Receiver:
 # Peeling decoder of one block
 
 class BlockDecoder:
-    """Decoder state for one block, with pops done at once after every intake."""
+    """Decoder state for one block, with pops done at once after every intake.
+
+    A packet dropped for want of a slot restarts the peel once the peel is done. Every pending slot is
+    freed and every use count returns to zero, which empties the edge lists, while recovered sources keep
+    their holding slots. During a replay the peel restart waits for the replay and the pops after it.
+    """
 
     def __init__(self, number, k, draw, redundancy_rule=True, slots_free=SLOTS, parked=()):
         self.number = number
@@ -242,6 +247,8 @@ class BlockDecoder:
         self.free = [slot for slot in range(SLOTS) if slot not in parked]
         self.reserved = SLOTS - slots_free
         self.deferred = False
+        self.peel_restart_pending = False
+        self.peel_restarts = 0
         self.ripple = []
         self.in_ripple = set()
         self.counts = {"taken": 0, "list": 0, "redundant": 0, "no_slot": 0}
@@ -275,6 +282,10 @@ class BlockDecoder:
             self.trace.append(("drop", outcome, steps))
             if slot is not None:
                 self.release(slot)
+            if outcome == "no_slot":
+                self.peel_restart_pending = True
+                if not self.deferred:
+                    self.restart_peel()
             return outcome
 
         if slot is None:
@@ -308,9 +319,23 @@ class BlockDecoder:
         return "taken"
 
     def resume(self):
-        """End a replay: pops held back since the block change may start."""
+        """End a replay: pops held back since the block change may start, then a peel restart held back."""
         self.deferred = False
         self.peel()
+        if self.peel_restart_pending:
+            self.restart_peel()
+
+    def restart_peel(self):
+        """Free every pending slot and clear every use count, unless the block is decoded."""
+        self.peel_restart_pending = False
+        if self.decoded:
+            return
+        for slot in sorted(s for s, state in self.slot_state.items() if state == "pending"):
+            self.release(slot)
+        self.use_count = [0] * self.k
+        self.lists = [[] for _ in range(self.k)]
+        self.peel_restarts += 1
+        self.trace.append(("peel_restart",))
 
     def peel(self):
         while self.ripple and not self.decoded:
@@ -366,7 +391,7 @@ class Decoder:
         self.decoded_blocks = []
         self.failed_blocks = []
         self.counts = {"taken": 0, "list": 0, "redundant": 0, "no_slot": 0, "old": 0,
-                       "park_slot": 0, "park_block": 0}
+                       "park_slot": 0, "park_block": 0, "peel_restart": 0}
 
     def reset(self):
         self.current = None
@@ -393,6 +418,7 @@ class Decoder:
         if self.current is not None:
             for name in ("taken", "list", "redundant", "no_slot"):
                 self.counts[name] += self.current.counts[name]
+            self.counts["peel_restart"] += self.current.peel_restarts
         self.current = None
 
     def start(self, number):
@@ -463,8 +489,9 @@ class Decoder:
 
     def packet(self, block, seed, payload, line, busy=False, slot_free=True):
         self.line = line
-        if self.replaying() and block != self.current.number:
-            # Another block's packet waits at the framer until the replay is done
+        if self.replaying() and (block != self.current.number or self.current.peel_restart_pending):
+            # Another block's packet, or any packet while a peel restart waits, waits at the framer until the
+            # replay is done
             self.replay()
         elif not busy and self.parked:
             self.change_block()

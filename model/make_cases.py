@@ -2,6 +2,7 @@
 """Test case generator"""
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -983,27 +984,76 @@ def perfect_block(run, number):
     return crafted_block(run, number, core, list(range(run.k)), 0)
 
 
-def sweep_packets(run, plan, fill):
+def stalled_block(run, number, kept):
+    """Block that never decodes and, with the held block, fills every slot before each sweep trial.
+
+    Degree-one packets recover most sources and hold their slots. The other slots are pending, each
+    with a packet that names two of four sources that are never recovered. A trial packet names two of
+    them as well. Since a drop for want of a slot frees every pending slot, a trial goes on with a
+    degree-one packet of a new source, sent twice, and then fills the pending slots again. Either the
+    trial packet or the first degree-one packet is dropped, and either way the trial ends with every
+    slot taken and one more source recovered. Returns the plan, the fill and the packets of a trial.
+    """
+    ones, twos = seed_sets(run)
+    order = run.rng.sample(range(run.k), run.k)
+    never = []
+    for j in order:
+        if len(never) < 4 and all(frozenset((i, j)) in twos for i in never):
+            never.append(j)
+    rest = [j for j in order if j not in never]
+    trial_sources = rest[:SWEEP_TRIALS]
+    held = rest[SWEEP_TRIALS:SWEEP_TRIALS + min(run.k - 4 - SWEEP_TRIALS, SLOTS - kept - 4)]
+    pending = SLOTS - kept - len(held)
+    pairs = [twos[frozenset(pair)][0] for pair in itertools.combinations(never, 2)]
+    refill = [pairs[n % len(pairs)] for n in range(pending)]
+
+    seeds = [ones[j][0] for j in held] + refill
+    fill = len(seeds)
+    for index, j in enumerate(trial_sources):
+        seeds += [pairs[index % len(pairs)], ones[j][0], ones[j][-1]] + refill
+    stride = 3 + pending
+
+    # Check both outcomes of every trial: the slot freed before or after the trial packet's rules
+    draw = run.draw()
+    sources = run.new_sources(number)
+    for late in (False, True):
+        decoder = BlockDecoder(0, run.k, draw, slots_free=SLOTS - kept)
+        for index, seed in enumerate(seeds):
+            trial_packet = index >= fill and (index - fill) % stride == 0
+            if trial_packet and decoder.free_slots() != 0:
+                raise RuntimeError("%s: stalled block %04X leaves a slot free" % (run.name, number))
+            if trial_packet and not late:
+                decoder.reserved -= 1
+            decoder.take(seed, encode(seed, sources, draw))
+            if trial_packet and late:
+                decoder.reserved -= 1
+        if decoder.decoded or decoder.counts["list"] or decoder.counts["no_slot"] != SWEEP_TRIALS:
+            raise RuntimeError("%s: stalled block %04X does not behave as planned (%s)"
+                               % (run.name, number, decoder.counts))
+    return BlockPlan(number, seeds, 0), fill, stride
+
+
+def sweep_packets(run, plan, fill, count=2 * SWEEP_TRIALS):
     """Add a block's packets with a gap of filler before and after its trial packets, for counter checks."""
     starts = run.add_packets(plan.number, plan.seeds[:fill])
     run.filler_to(len(run.tx.stream) + SWEEP_GAP * PACKET_BYTES)
-    starts += run.add_packets(plan.number, plan.seeds[fill:fill + 2 * SWEEP_TRIALS])
+    starts += run.add_packets(plan.number, plan.seeds[fill:fill + count])
     run.filler_to(len(run.tx.stream) + SWEEP_GAP * PACKET_BYTES)
-    return starts + run.add_packets(plan.number, plan.seeds[fill + 2 * SWEEP_TRIALS:])
+    return starts + run.add_packets(plan.number, plan.seeds[fill + count:])
 
 
-def freed_slot_sweep(run, plan, fill, first_ns, counter):
+def freed_slot_sweep(run, plan, fill, first_ns, counter, stride=2):
     """One slot of the held block freed near each trial packet's decision, the delay stepping each time.
 
-    Every slot is taken when the sweep starts. The packet after each trial packet takes the slot when
+    Every slot is taken when the sweep starts. The packets after each trial packet take the slot when
     the trial packet was dropped, so every trial starts with no slot free and drops exactly one packet.
     """
     run.send_until(run.arrival(plan.starts[fill - 1]) + PACKET_BYTES)
     run.check_counter(RECORD, counter)
     for trial in range(SWEEP_TRIALS):
-        run.send_until(run.arrival(plan.starts[fill + 2 * trial]) - SWEEP_LEAD)
+        run.send_until(run.arrival(plan.starts[fill + stride * trial]) - SWEEP_LEAD)
         run.host_words(SLOT_WORDS, first_ns + SWEEP_STEP_NS * trial)
-    run.send_until(run.arrival(plan.starts[fill + 2 * SWEEP_TRIALS - 1]) + PACKET_BYTES)
+    run.send_until(run.arrival(plan.starts[fill + stride * SWEEP_TRIALS - 1]) + PACKET_BYTES)
     run.check_counter(GROWN_BY, counter, SWEEP_TRIALS)
 
 
@@ -1408,12 +1458,10 @@ def limits(k):
     run.hold_at(held.number, 2)
     kept = run.k - 4
 
-    # A block of degree-two packets never peels. It fills the other slots, with two packets to spare,
-    # and then its packets meet the freed slots at the drop rules.
-    used = set(ones.seeds) | set(stuck.seeds) | set(lists.seeds) | set(held.seeds)
-    fill = SLOTS - kept + 2
-    stalled = BlockPlan(0x0C06, [seed for seed, _ in pairs[210:] if seed not in used][:fill + 2 * SWEEP_TRIALS], 0)
-    stalled.starts = sweep_packets(run, stalled, fill)
+    # A block that never decodes fills the other slots exactly, and then its packets meet the freed
+    # slots at the drop rules.
+    stalled, fill, stride = stalled_block(run, 0x0C06, kept)
+    stalled.starts = sweep_packets(run, stalled, fill, stride * SWEEP_TRIALS)
     run.plans.append(stalled)
 
     # A block that frees no slot while it peels takes 96 slots, and packets of the next block arrive
@@ -1426,7 +1474,7 @@ def limits(k):
     run.plans.append(parked)
     run.designed_must.add(parked.number)
 
-    freed_slot_sweep(run, stalled, fill, INTAKE_SWEEP_NS, NO_SLOT)
+    freed_slot_sweep(run, stalled, fill, INTAKE_SWEEP_NS, NO_SLOT, stride)
     run.send_until(run.arrival(parked.starts[0]))
     risk_from = run.line()
     freed_slot_sweep(run, parked, fill_parked, PARK_SWEEP_NS, PARK)
@@ -1434,7 +1482,7 @@ def limits(k):
     run.release_hold(risk_from)
     run.finish()
     run.check_counter(AT_LEAST, LIST, len(victims))
-    run.check_counter(AT_LEAST, NO_SLOT, len(stuck.seeds) - 192)
+    run.check_counter(AT_LEAST, NO_SLOT, 1 + SWEEP_TRIALS)
     return run
 
 

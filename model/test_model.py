@@ -3,7 +3,7 @@
 import random
 
 from degree_table import DEFAULT_TABLE, HIGH_TABLE, mean_degree
-from fec_model import (BlockDecoder, CRC_RESIDUE, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES,
+from fec_model import (BlockDecoder, CRC_RESIDUE, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES, SLOTS,
                        Receiver, SPAN, build_packet, crc_register, encode, interleaved_byte,
                        neighbours)
 
@@ -165,3 +165,82 @@ def test_replay_lowest_slot_first():
     assert not decoder.replaying()
     assert set(state.recovered) == {0, 2, 3}
     assert all(state.symbol[j] == sources[j] for j in state.recovered)
+
+
+
+def cycle_pairs(count):
+    """Degree-two packets over sources 1 to 96, four uses each, that never peel on their own."""
+    return {1000 + n: [1 + n % 96, 1 + (n + 1 + n // 96) % 96] for n in range(count)}
+
+
+def test_peel_restart_after_no_slot():
+    k = 97
+    pairs = cycle_pairs(SLOTS)
+    named = dict(pairs)
+    named[1] = [0]
+    named[2] = [0, 5]
+    for j in range(1, k):
+        named[10 + j] = [j]
+    sources = [5000 + j for j in range(k)]
+
+    def draw(seed):
+        return named[seed], 1
+
+    # Fill every slot with packets that do not peel
+    decoder = BlockDecoder(4, k, draw)
+    assert decoder.take(1, encode(1, sources, draw)) == "taken"
+    for seed in list(pairs)[:SLOTS - 1]:
+        assert decoder.take(seed, encode(seed, sources, draw)) == "taken"
+    assert decoder.free_slots() == 0 and not decoder.ripple
+    assert [slot for slot, state in decoder.slot_state.items() if state == "holding"] == [0]
+
+    # A degree-one packet finds no slot, and the peel restarts on the recovered source
+    assert decoder.take(15, encode(15, sources, draw)) == "no_slot"
+    assert decoder.peel_restarts == 1 and not decoder.peel_restart_pending
+    assert decoder.slot_state == {0: "holding"}
+    assert decoder.use_count == [0] * k and all(entries == [] for entries in decoder.lists)
+    assert decoder.free_slots() == SLOTS - 1
+    assert ("peel_restart",) in decoder.trace
+
+    # Packets taken after it fold the recovered source and decode the block
+    assert decoder.take(2, encode(2, sources, draw)) == "taken"
+    assert decoder.symbol[5] == sources[5]
+    for j in range(1, k):
+        decoder.take(10 + j, encode(10 + j, sources, draw))
+    assert decoder.decoded and decoder.peel_restarts == 1
+    assert [decoder.symbol[j] for j in range(k)] == sources
+
+
+def test_peel_restart_waits_for_replay():
+    k = 97
+    pairs = cycle_pairs(SLOTS - 1)
+    named = dict(pairs)
+    named.update({10: [0, 1], 20: [0], 21: [7], 22: [0, 9]})
+    sources = [5000 + j for j in range(k)]
+
+    def draw(seed):
+        return named[seed], 1
+
+    decoder = Decoder(k)
+    decoder.draw_cache[tuple(decoder.table)] = draw
+    decoder.packet(1, 10, encode(10, sources, draw), 0)
+
+    # Park the new block in every other slot and replay all but the last
+    for n, seed in enumerate(pairs):
+        assert decoder.packet(2, seed, encode(seed, sources, draw), n + 1, busy=True) == "parked"
+    decoder.change_block()
+    decoder.replay(SLOTS - 2)
+    state = decoder.current
+    assert len(decoder.parked) == 1
+
+    # A packet of the new block takes the last free slot, and the next finds none
+    assert decoder.packet(2, 20, encode(20, sources, draw), SLOTS) == "taken"
+    assert decoder.packet(2, 21, encode(21, sources, draw), SLOTS + 1) == "no_slot"
+    assert state.peel_restart_pending and state.peel_restarts == 0 and not state.recovered
+
+    # The next packet waits for the replay, its pops and the restart
+    assert decoder.packet(2, 22, encode(22, sources, draw), SLOTS + 2) == "taken"
+    assert not decoder.replaying() and state.peel_restarts == 1
+    assert set(state.recovered) == {0, 9}
+    assert set(state.slot_state.values()) == {"holding"}
+    assert state.symbol[9] == sources[9]

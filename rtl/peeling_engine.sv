@@ -175,6 +175,8 @@ module peeling_engine #(
   logic         resync;
   logic         output_table_busy;
   logic         replay_active;
+  logic         peel_restart_pending;
+  logic         peel_restart;
 
   logic [SLOTS-1:0] free_vector;
   logic         free_pick_valid;
@@ -318,6 +320,8 @@ module peeling_engine #(
   logic         rules_redundant;
   logic         rules_no_slot;
   logic         rules_pass;
+  logic         rules_drop_slot;
+  logic         slot_wait;
   logic         decide;
   logic         pick_recovered;
   logic [3:0]   pick_count;
@@ -384,8 +388,9 @@ module peeling_engine #(
   (* keep *) logic rules_hold;
 
   assign pick_behind = ~free_pick_valid & (free_vector != '0);
-  assign compare_go = compare_ready & ~(pick_behind & ~replay_active & (intake_state == INTAKE_IDLE));
-  assign rules_hold = block_started | pick_behind;
+  assign compare_go = compare_ready & ~peel_restart_pending
+                    & ~(pick_behind & ~replay_active & (intake_state == INTAKE_IDLE));
+  assign rules_hold = block_started | pick_behind | slot_wait;
 
   // Choose the next packet
   always_comb begin
@@ -405,7 +410,7 @@ module peeling_engine #(
         end else begin
           replay_take = park_ready;
         end
-      end else if (!work && park_valid) begin
+      end else if (!work && park_valid && !peel_restart_pending) begin
         replay_start = 1'b1;
       end else if (pkt_valid && compare_go) begin
         if (!cur_valid) begin
@@ -575,6 +580,27 @@ module peeling_engine #(
   assign rules_redundant = ~intake_replay & ~|(intake_remaining & ~recovered);
   assign rules_no_slot = ~intake_replay & ~free_pick_valid;
   assign rules_pass = rules_go & ~rules_list_full & ~rules_redundant & ~rules_no_slot;
+  assign rules_drop_slot = rules_go & ~rules_list_full & ~rules_redundant & rules_no_slot;
+
+  // Hold the rules while no slot is free and the block still peels
+  // The peel may free a slot, and a drop for want of a slot restarts the peel, so the drop must see the
+  // slots of a finished peel. A replay holds back its pops, so a packet taken during it is not held.
+  assign slot_wait = ~free_pick_valid & ~intake_replay & ~replay_active & work;
+
+  // Restart the peel once the block has no work after a drop for want of a slot
+  // Every pending slot is freed and every use count cleared, which empties the edge lists. Recovered
+  // sources keep their holding slots. No packet at the framer is decided until the peel restarts.
+  assign peel_restart = peel_restart_pending & run & ~work & ~replay_active & (intake_state == INTAKE_IDLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peel_restart_pending <= 1'b0;
+    end else if (peel_restart || decode_now) begin
+      peel_restart_pending <= 1'b0;
+    end else if (rules_drop_slot) begin
+      peel_restart_pending <= 1'b1;
+    end
+  end
 
   // Read the picked source's count and state
   always_comb begin
@@ -885,7 +911,9 @@ module peeling_engine #(
       use_plane <= '0;
       recovered <= '0;
     end else begin
-      use_plane <= use_next;
+      for (int b = 0; b < 5; b++) begin
+        use_plane[b] <= use_next[b] & ~{SOURCES{peel_restart}};
+      end
       if (commit) begin
         recovered <= recovered | commit_onehot;
       end
@@ -1288,7 +1316,7 @@ module peeling_engine #(
     logic [SLOTS-1:0] to_output;
     logic [SLOTS-1:0] to_free_last;
     to_free_first = ({SLOTS{block_end}} & (pending_vector | holding_vector))
-                  | ({SLOTS{decode_now}} & pending_vector);
+                  | ({SLOTS{decode_now | peel_restart}} & pending_vector);
     to_output = {SLOTS{decode_now}} & holding_vector;
     to_free_last = ({SLOTS{blk_done & blk_abandon}} & output_vector) | set_free;
     state_next = state_plane;
@@ -1457,7 +1485,7 @@ module peeling_engine #(
       blk_decoded <= 1'b0;
       blk_failed <= 1'b0;
     end else begin
-      drop_no_slot <= rules_go & ~rules_list_full & ~rules_redundant & rules_no_slot;
+      drop_no_slot <= rules_drop_slot;
       drop_list <= rules_go & rules_list_full;
       drop_park <= take_park & ~park_accept;
       drop_old <= take_old | (rules_go & ~rules_list_full & rules_redundant);
@@ -1467,7 +1495,7 @@ module peeling_engine #(
   end
 
   assign dec_busy = pkt_valid | (intake_state != INTAKE_IDLE) | work | replay_active | park_valid
-                  | decode_pending;
+                  | decode_pending | peel_restart_pending;
   assign quiet = ~unit_write[0] & ~unit_write[1] & ~unit_write[2] & ~buffer_capture
                & ~fold_capture[0] & ~fold_capture[1] & ~fold_capture[2]
                & ~list_capture & ~out_read_macro_valid;
@@ -1591,7 +1619,21 @@ module peeling_engine #(
   park_drop_full : assert property (@(posedge clk) disable iff (!rst_n)
     !(take_park && !park_accept) || free_vector == '0 || (park_valid && pkt_block != park_block));
   no_slot_drop_full : assert property (@(posedge clk) disable iff (!rst_n)
-    !(rules_go && !rules_list_full && !rules_redundant && rules_no_slot) || free_vector == '0);
+    !rules_drop_slot || free_vector == '0);
+
+  // Drop for want of a slot outside a replay only once the peel is done
+  no_slot_drop_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !rules_drop_slot || replay_active || !work);
+
+  // Restart the peel only with no work, decide no framer packet while a restart waits, and never
+  // leave one waiting at a block end
+  peel_restart_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !peel_restart || (pop_state == POP_IDLE && intake_state == INTAKE_IDLE && ripple == '0 && !replay_active
+                    && folds_idle && units_idle && !update_valid && !list_capture && !entry_valid));
+  peel_restart_holds_framer : assert property (@(posedge clk) disable iff (!rst_n)
+    !peel_restart_pending || (!take_head && !replay_start));
+  peel_restart_before_end : assert property (@(posedge clk) disable iff (!rst_n)
+    !block_end || !peel_restart_pending);
   pick_wait_once : assert property (@(posedge clk) disable iff (!rst_n)
     !(pick_waited && pick_behind));
 
