@@ -330,6 +330,24 @@ check, which was run on the design as it stood.
        sweep of the regression; the change to the register ring is its fix.
      - ``make regress``, ring sweep with a core reset
      - pass (109 points on the RTL, 4 on run final-3's netlist)
+   * - R25
+     - Slot change. At K = 128 with the default table, 640 random packets of
+       one block leave every slot pending and the ripple empty. The next 256
+       packets are all dropped (NO_SLOT 334, LIST 368, OLD 2) and the block
+       never decodes, because a pending slot is freed only by peeling. The
+       model of the rules leaves 43 of 1,000 random blocks at K = 128 stuck
+       this way with the default table and 70 of 1,000 with the high table.
+     - serious
+     - A packet dropped as no slot restarts the peel. Once the block has no
+       work, every pending slot is freed and every use count cleared, while
+       recovered sources keep their holding slots. No framer packet is
+       decided while the restart is pending, and outside a replay the drop
+       rules wait while no slot is free and the block has work, so the drop
+       and the restart match the model. A list-full drop does not restart
+       the peel. The specification states the rule (sections Taking a
+       packet, Peel restart and Decoded blocks).
+     - bench, limits run, stuck-block cases
+     - fixed
 
 Where the specification settles a finding differently
 -----------------------------------------------------

@@ -268,14 +268,15 @@ pick offers the lowest slot that was free in the previous cycle. It offers
 none when no slot was free then, or when a packet or a replayed slot passed
 its drop rules then or a packet was parked then. A slot that is freed in one
 cycle (by the output unit, a discard, a degree update to zero, an intake of
-degree zero, a list-full drop of a replayed slot, a block end, a decode or an
-abandoned output block) is free from the next cycle on, but the pick offers it
-one cycle later still. A decision that can take a slot therefore waits one
-cycle when a slot is free and the pick offers none (see Taking a packet, and
-Block end and parking). The pick offers a slot in the next cycle, so such a
-wait never lasts longer, and the RTL asserts this. A packet that takes a slot
-gets the lowest slot that was free in the cycle before its allocation, and a
-lower slot freed in that cycle is left for a later packet.
+degree zero, a list-full drop of a replayed slot, a peel restart, a block end,
+a decode or an abandoned output block) is free from the next cycle on, but the
+pick offers it one cycle later still. A decision that can take a slot
+therefore waits one cycle when a slot is free and the pick offers none (see
+Taking a packet, and Block end and parking). The pick offers a slot in the
+next cycle, so such a wait never lasts longer, and the RTL asserts this. A
+packet that takes a slot gets the lowest slot that was free in the cycle
+before its allocation, and a lower slot freed in that cycle is left for a
+later packet.
 
 Taking a packet
 ~~~~~~~~~~~~~~~
@@ -287,7 +288,8 @@ that applies decides.
    whole and counted as list full.
 2. If every source that it names is recovered, it is dropped and counted as
    redundant.
-3. If no slot is free, it is dropped and counted as no slot.
+3. If no slot is free, it is dropped and counted as no slot, and the peel of
+   the block restarts (see Peel restart).
 4. Otherwise it takes the slot that the pick offers (see Slots), which becomes
    pending.
    For each named source, in draw order, the use count rises by one. A source
@@ -306,6 +308,14 @@ the pick offers none. A packet is therefore dropped as no slot only when no
 slot is free in the cycle in which its rules are applied, and the RTL asserts
 this. A parked slot that is replayed waits in the same cycles, although it
 keeps its own slot.
+
+Outside a replay, the rules of a packet are also not applied while no slot is
+free and the block has work. The peel can still free a slot, and the packet
+then takes it. A packet is therefore dropped as no slot only once the peel has
+ended, so the drop and its peel restart depend on the packets taken and not on
+how fast the engine peels. The RTL asserts this. During a replay the pops are
+held back, so a packet taken then is not held, and its rules are applied with
+the slots as they stand.
 
 Peeling
 ~~~~~~~
@@ -338,6 +348,34 @@ when both use one SRAM. The RTL asserts this bound.
 The order of pops is free. The set of sources recovered from a given set of
 taken packets does not depend on it.
 
+Peel restart
+~~~~~~~~~~~~
+
+Pending symbols that do not peel can fill every slot, and then no slot would be
+freed again. A packet dropped as no slot therefore restarts the peel of its
+block. The restart is pending from the drop until the block has no work, that
+is, until its ripple is empty, no pop, walk or intake of it is in progress and
+no replay is under way. Meanwhile the packet at the framer is not decided
+(none is taken, parked or dropped) and no replay begins. Then, in one cycle:
+
+* every pending slot of the current block is freed,
+* the use count of every source returns to zero, which empties every edge
+  list, because list entries are addressed by use count.
+
+Recovered sources keep their holding slots, and the recovered sources and
+their count are unchanged. Parked and output slots are not affected. Packets
+taken after the restart build a new peel on the recovered sources, whose
+symbols are XORed into them at intake. A decode cancels a pending restart, and
+a block never ends with one pending. The RTL asserts that the restart is made
+only with no work and that no framer packet is decided while it is pending.
+
+A packet dropped as no slot during a replay restarts the peel once the replay
+and the pops that follow it have ended.
+
+A list-full drop does not restart the peel. Late in a block that decodes
+normally, list-full drops are common with the high table, and a restart there
+would discard pending symbols that are about to peel.
+
 Block end and parking
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -345,7 +383,8 @@ The decoder works on one block at a time. The current block has work while its
 ripple holds an entry or a pop or walk of it is in progress. The packet at the
 framer is decided only when no packet is being taken, that is, when the drop
 rules, appends, XORs of recovered sources and payload write of the previous
-packet, or the payload write of a parked packet, are complete. A block
+packet, or the payload write of a parked packet, are complete, and no peel
+restart is pending. A block
 therefore never ends with an insertion, an XOR or a degree update of it still
 outstanding, and the RTL asserts this.
 
@@ -405,6 +444,34 @@ call for a block change where the previous cycle called for parking.
   case the packet is parked, or begins the finished block again, as a packet
   of a newer block would.
 
+Decoded blocks
+~~~~~~~~~~~~~~
+
+A block is decoded once the packets taken for it recover all K sources. Good
+packets of a block whose packets would suffice can still be lost, or taken
+without helping, through these drops:
+
+* list full, for a packet that names a source with 16 uses,
+* overrun at the framer, while the decoder waits at a handover, for a peel
+  restart, or for a slot while the block peels,
+* PARK, for a packet of a newer block that finds no slot or that belongs to
+  another block than the parked packets,
+* no slot, for the packet itself, and the pending symbols that the peel
+  restart after it discards,
+* the end of the block, when a packet of a newer block, or of any other block
+  while the resynchronize flag is set, arrives with no work left before
+  enough packets of the block have arrived,
+* a stop or reset (see Clocks, resets and stops).
+
+Running out of slots does not keep a block from decoding. A block whose slots
+all hold pending symbols that do not peel takes packets again after its peel
+restart, and it decodes once the packets taken after the restart suffice,
+together with the sources already recovered. Full edge lists still can. When
+every source that is not recovered has 16 uses, every later packet of the
+block names such a source and is dropped as list full, or names only
+recovered sources and is dropped as redundant, until the block ends. A
+list-full drop does not restart the peel (see Peel restart).
+
 Output
 ~~~~~~
 
@@ -425,7 +492,8 @@ At line rate a byte arrives every 32 ns, so a packet takes 1,280 ns or 101.1
 core cycles. Both the deinterleaver (80 cycles a packet) and the decoder must
 need at most 100 core cycles of work a packet, sustained. The decoder's busy
 count includes every cycle in which it has intake, pop, walk, parking or block
-change work, or the output unit holds a symbol SRAM port.
+change work or a pending peel restart, or the output unit holds a symbol SRAM
+port.
 
 The figure is counted over the packets that the decoder takes in, that is,
 PKT_OK less PARK, so a packet lost at a block change counts against it. The

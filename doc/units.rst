@@ -111,7 +111,8 @@ Port                     Dir   Meaning
 Event pulses from the engine to the counters:
 ``drop_no_slot``, ``drop_list``, ``drop_park``, ``drop_old`` (old, finished or
 redundant), ``blk_decoded``, ``blk_failed``; levels ``dec_busy`` (engine has
-work or a parked block), ``cur_valid``, ``cur_block[15:0]``, ``resync_pending``.
+work, a parked block or a pending peel restart), ``cur_valid``,
+``cur_block[15:0]``, ``resync_pending``.
 ``drop_park`` pulses only for a packet that would be parked and finds no free
 slot, or belongs to neither the current block nor the parked block.
 
@@ -123,7 +124,16 @@ which are otherwise idle while the slot is parked. One register holds
 the parked block's number. Once the current block has no work, it ends, the
 parked block becomes current, and the parked slots are replayed in ascending
 slot index. A packet of the new block that waits at the framer is taken ahead
-of the next parked slot. No pop starts until every parked slot is replayed. PKT_OK counts the framer's handovers
+of the next parked slot. No pop starts until every parked slot is replayed.
+
+A ``drop_no_slot`` sets the engine's pending peel restart, which holds
+``pkt_ready`` low and keeps a replay from starting. Once the block has no
+work, one cycle clears the use-count planes and sets every pending slot's
+state to free. The recovered map, the holding slots and the rest of the slot
+state are left as they are. Outside a replay, the drop rules of a packet wait
+while the free-slot pick is empty and the block has work.
+
+PKT_OK counts the framer's handovers
 (``pkt_valid`` and ``pkt_ready``). The output
 unit raises ``out_busy`` while it holds a symbol SRAM port; DEC_BUSY counts
 ``dec_busy | out_busy``.

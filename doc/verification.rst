@@ -284,22 +284,30 @@ ring reconnection      reset_ring    After a ring reset alone, a read whose
                                      so meet core_clk at different phases.
 slot freed at intake   limits        The host holds block 0C05 after two of
                                      its sources, and the block keeps 92
-                                     slots. Block 0C06 has only degree-two
-                                     packets, so it never peels, and its
-                                     first 102 packets fill the other slots
-                                     with two to spare. Twelve trials of two
-                                     packets follow. Two bytes before each
-                                     trial packet's last byte, an event
-                                     (code 15) lets the host take 8 words a
-                                     delay later, which frees one slot. The
-                                     delay starts at 150 ns and grows by 4 ns
-                                     a trial. Each trial starts with no slot
-                                     free and one of its packets takes the
-                                     freed slot, so ``NO_SLOT`` must grow by
-                                     exactly 12 over the sweep. The RTL
-                                     asserts that no packet is dropped as no
-                                     slot while a slot is free ("Slots",
-                                     "Taking a packet").
+                                     slots. Block 0C06 never decodes. Its
+                                     first 100 packets fill the other slots
+                                     exactly: 80 degree-one packets hold
+                                     recovered sources, and 20 packets name
+                                     two of four sources that are never
+                                     recovered. Twelve trials follow, each a
+                                     trial packet that names two of those
+                                     four, a degree-one packet of a new
+                                     source sent twice, and 20 packets that
+                                     fill the pending slots again. Two bytes
+                                     before each trial packet's last byte,
+                                     an event (code 15) lets the host take 8
+                                     words a delay later, which frees one
+                                     slot. The delay starts at 150 ns and
+                                     grows by 4 ns a trial. Each trial
+                                     starts with no slot free. Either the
+                                     trial packet or the first degree-one
+                                     packet is dropped as no slot, and its
+                                     peel restart frees the pending slots,
+                                     so ``NO_SLOT`` must grow by exactly 12
+                                     over the sweep. The RTL asserts that no
+                                     packet is dropped as no slot while a
+                                     slot is free ("Slots", "Taking a
+                                     packet").
 slot freed at parking  limits        Block 0C07 takes 96 slots and frees none
                                      while it peels, because each of its
                                      packets recovers a source of its own and
@@ -441,9 +449,25 @@ These are known from probes and from reasoning, and are not yet covered.
 * The directed case of the longest final peel uses the longest high-table peel
   with no slot drop at any modelled pop time (6,016 core cycles, 59 packets
   parked), not the longest sampled peel (8,892 cycles, 87 packets), whose
-  slot drops depend on the pop time. About 4% of blocks at the default table
-  can never decode, because the 192 slots fill with pending symbols that do
-  not peel.
+  slot drops depend on the pop time.
+* A block whose 192 slots fill with pending symbols that do not peel decodes
+  after its peel restart. The model, taking random packets one at a time,
+  decodes every one of 1,000 blocks at K = 96 and at K = 128 with the default
+  and the high table, and every one of 500 blocks at K = 96 and K = 128 with
+  five other robust soliton tables of the covered range. The peel restarts in
+  up to 7% of blocks with the default and the high table at K = 128 (64% with
+  c = 0.2 and delta = 0.01), never more than twice in a block. The largest
+  block at K = 128 with the high table needed 445 packets, against a median of
+  179. Without the restart, 4.3% and 7.0% of the blocks at K = 128 with the
+  default and the high table never decode.
+* Full edge lists can still stop a block while slots are free: once every
+  source that is not recovered has 16 uses, no later packet is taken. The
+  model finds this in none of the blocks above, but in 9 of 300 blocks at
+  K = 96 and 2 of 300 at K = 128 with a table outside the covered range (5%
+  degree one, 45% degree two, 50% degree 40). With a mean degree of about 12
+  (3% degree one, degrees 5 to 20 otherwise), nearly every block stalls on
+  list-full drops without reaching that state. The testbench has no case of
+  either.
 * The handover of a decoded block waits while the output unit still holds the
   previous one, and the decoder takes no packet meanwhile, so a host that
   holds ``m_axis_tready`` low makes the framer overrun.
@@ -503,9 +527,9 @@ These are known from probes and from reasoning, and are not yet covered.
   the sweeps drive, with ``pick_wait_once`` asserting that a wait for the pick
   lasts one cycle. With the wait taken out at both the framer and the drop
   rules and the assertions kept, the limits run stops on
-  ``no_slot_drop_full`` at 2,288,208 ns, in the third trial of the first
+  ``no_slot_drop_full`` at 2,398,300 ns, in the fourth trial of the first
   sweep. With the wait taken out at the framer alone, it stops on
-  ``park_drop_full`` at 2,477,564 ns, in the fourth trial of the second
+  ``park_drop_full`` at 2,800,128 ns, in the third trial of the second
   sweep. The sweep delays are set from the engine's present timing, so a
   later timing change can move the cycles that the sweeps hit, while the
   assertions stay exact.
