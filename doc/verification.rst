@@ -57,6 +57,15 @@ Each run reads the files of one folder ``tests/cases/RUN/``, all in
           delay after the event until the host has taken a
           number of words: bits 23..16 the words, bits 15..0
           the delay in ns
+    16    hold m_axis_tready low once the host has taken all but  see left
+          a number of words of a block: bits 23..16 the words
+          (1 holds the last word, 0 the next block's header),
+          bits 15..0 the block
+    17    host reset at minimum length while a word is held       see left
+          (code 16), after which a given block must be the first
+          presented: bits 15..0 the block, bit 16 set when the
+          held word is a last word and that block has decoded
+          behind it
     ====  ======================================================  ==========
 
 ``table.hex``
@@ -75,7 +84,10 @@ Each run reads the files of one folder ``tests/cases/RUN/``, all in
 A block must appear when the model decodes it without any packet at risk. A
 packet is at risk when it lies within one interleaver span after a stop,
 reset, gap or relock, when it arrives while the previous block may still be
-peeling (parking), or while the host holds ``m_axis_tready`` low.
+peeling (parking), or while the host holds ``m_axis_tready`` low. Two blocks
+of the limits run must appear although the model leaves them undecoded, and
+a host reset of code 17 loses only the block whose word is held (see
+Directed cases).
 
 Runs
 ----
@@ -105,7 +117,8 @@ reset_core          core reset alone at several stream positions, block
                     number jump, a closing word that waits behind a word
                     the host holds
 reset_host          host reset alone with tready low, an access in the first
-                    cycle after, then a stop request and a few cycles of
+                    cycle after, host resets with a last word or a header
+                    held, then a stop request and a few cycles of
                     ``test_mode`` while the host stalls the last block
 reset_ring          ring reset alone during a register write, both bounds of
                     the reconnection after a ring reset, core resets while
@@ -120,7 +133,8 @@ backpressure        host holds block N while block N+1 recovers sources,
 limits              all-degree-one block with packets of an older block
                     amid it, full lists, packets of a third block dropped at
                     a block change, slot exhaustion, single slots freed by
-                    the host at the drop rules and at parking
+                    the host at the drop rules and at parking, blocks whose
+                    pending symbols fill every slot
 ==================  ==========================================================
 
 Every run ends with a snapshot of the counters and reads of ``STATUS`` and
@@ -328,6 +342,51 @@ m_axis word spacing    all           Inside a block, ``m_axis_tvalid`` may
                                      own steps. A stop, a reset or test mode
                                      voids the count, and a host stall keeps
                                      tvalid high, so it never counts.
+host reset behind a    reset_host    The host takes block 0701 up to its last
+held last word                       word and holds that word (code 16) while
+                                     block 0702 decodes, and ``DECODED`` must
+                                     read at least 3 before a 4-cycle host
+                                     reset. Block 0701 is lost without a
+                                     closing word, and the first word after
+                                     the release must be the header of block
+                                     0702, within 128 host cycles, with the
+                                     whole block following (interface
+                                     specification, sections Resets and After
+                                     release). The check does not depend on
+                                     how many words of 0702 wait behind the
+                                     held word.
+host reset with a      reset_host    The host takes the whole of block 0702
+held header                          and then holds the header of block
+                                     0703, which decodes. A 4-cycle host reset
+                                     must lose block 0703, and the first block
+                                     presented after it must be 0704, whose
+                                     packets arrive after the reset.
+slots full of pending  limits        Block 0C09 is drawn from random seeds
+symbols                              until its first 223 packets leave every
+                                     slot taken, three sources recovered and
+                                     the ripple empty, which about one random
+                                     sequence in 300 does at K = 96. Filler
+                                     after each packet that starts pops lets
+                                     them end before the next packet is
+                                     decided, as in the model. 192 random
+                                     packets follow. Block 0C0A has 192
+                                     degree-two packets whose pairs never
+                                     give a slot of degree one, then a
+                                     degree-one packet of every source, twice
+                                     over. Both blocks must come out whole,
+                                     ``FAILED`` must not change and
+                                     ``DECODED`` must grow by exactly 2 ("Taking
+                                     a packet"). The model drops every later
+                                     packet that passes the first two drop
+                                     rules as no slot, so the generator
+                                     checks the tails with its own decoder
+                                     that frees every pending slot and clears
+                                     every use count at the first such drop
+                                     and keeps the recovered sources. Block
+                                     0C09 decodes there within 135 of its 192
+                                     extra packets, and block 0C0A in the
+                                     second round, with up to four packets
+                                     lost at the restart.
 =====================  ============  ==========================================
 
 Mutant proofs

@@ -8,7 +8,7 @@ import random
 import sys
 
 from degree_table import DEFAULT_TABLE, HIGH_TABLE
-from estimates import PACKET_CYCLES, block_timeline, schedule
+from estimates import PACKET_CYCLES, block_timeline, operation_cycles, schedule
 from fec_model import (BlockDecoder, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES, Receiver, SLOTS,
                        SPAN, Transmitter, encode, interleaved_byte, neighbours, symbol_words)
 
@@ -34,6 +34,8 @@ HOLD_AT_SOURCE = 0x12
 RELEASE_HOLD = 0x13
 RING_RESET_SWEEP = 0x14
 HOST_WORDS = 0x15
+HOLD_BEFORE_END = 0x16
+HOST_RESET_NEXT = 0x17
 
 # counter checks: kind in bits 23..20, counter in bits 19..16, value in 15..0
 AT_LEAST = 1
@@ -47,6 +49,7 @@ NO_SLOT = 5
 LIST = 6
 PARK = 7
 OLD = 8
+DECODED = 9
 FAILED = 10
 
 START_IDLE = 64
@@ -75,6 +78,11 @@ SWEEP_LEAD = 2
 SWEEP_STEP_NS = 4
 INTAKE_SWEEP_NS = 150
 PARK_SWEEP_NS = 52
+
+# Directed host resets: rx lines from a block's last packet to the check that it decoded, and from
+# there to the reset, which leaves room for the counter check over the ring
+DECODE_LINES = 200
+CHECK_LINES = 400
 
 
 def core_lines(cycles):
@@ -230,6 +238,9 @@ class Run:
         self.program = None
         self.designed_must = set()
         self.exact_parking = False
+        self.lost = set()
+        self.spared = set()
+        self.forced = set()
 
     def draw(self):
         key = tuple(self.table)
@@ -408,6 +419,20 @@ class Run:
     def reset_host(self, cycles=4):
         self.event(RESET_HOST, cycles)
         self.kills.append(self.line())
+
+    def hold_before_end(self, number, words):
+        """Hold m_axis_tready low once the host has taken all but a number of words of a block."""
+        self.event(HOLD_BEFORE_END, (words << 16) | number)
+
+    def reset_host_next(self, number, held, last_held):
+        """Host reset with a word held on m_axis, after which block number must be the first presented.
+
+        With last_held, the held word is the last of a block and block number has decoded behind it.
+        Otherwise the held word is the header of block held. Either way the held block is lost.
+        """
+        self.event(HOST_RESET_NEXT, ((1 if last_held else 0) << 16) | number)
+        self.lost.add(held)
+        self.spared.add(number)
 
     def reset_ring(self, cycles=4):
         self.event(RESET_RING, cycles)
@@ -640,7 +665,7 @@ def expectations(run):
     else:
         raise AssertionError("%s: at-risk windows do not settle" % run.name)
 
-    decoded_sets = [set(b for b, _, _ in s.decoded_blocks) for s in scenarios]
+    decoded_sets = [set(b for b, _, _ in s.decoded_blocks) | run.forced for s in scenarios]
     order = {}
     for scenario in scenarios:
         for number, line, state in scenario.decoded_blocks:
@@ -653,6 +678,14 @@ def expectations(run):
     for number, first, last in output_windows(run, park):
         if any(first <= line <= last for line in run.kills):
             killed.add(number)
+    killed = (killed | run.lost) - run.spared
+
+    # Blocks that the model leaves undecoded but that a decoder which takes packets until the block
+    # decodes must give, in the order of their last packets
+    lines = packet_lines(run)
+    blocks = packet_blocks(run)
+    for number in run.forced:
+        order[number] = max(line for line, block in zip(lines, blocks) if block == number)
 
     expected = []
     for number in sorted(order, key=lambda n: order[n]):
@@ -983,6 +1016,128 @@ def perfect_block(run, number):
     return crafted_block(run, number, core, list(range(run.k)), 0)
 
 
+def full(decoder):
+    """Every slot is taken, nothing is left to peel, and the block has not decoded."""
+    return not decoder.decoded and decoder.free_slots() == 0 and not decoder.ripple
+
+
+def restart_decode(run, number, seeds, skip=0):
+    """Index of the packet that decodes a block whose peel restarts at every drop for want of a slot, or None.
+
+    The restart frees every pending slot and clears every use count and edge list, and recovered sources
+    keep their holding slots. The skip packets after each restart are lost, as a decoder that waits
+    longer for its block to have no work could lose them.
+    """
+    draw = run.draw()
+    sources = run.new_sources(number)
+    decoder = BlockDecoder(0, run.k, draw)
+    lost = 0
+    for index, seed in enumerate(seeds):
+        if lost:
+            lost -= 1
+            continue
+        if decoder.take(seed, encode(seed, sources, draw)) == "no_slot":
+            for slot in [s for s, state in decoder.slot_state.items() if state == "pending"]:
+                decoder.release(slot)
+            decoder.use_count = [0] * run.k
+            decoder.lists = [[] for _ in range(run.k)]
+            lost = skip
+        if decoder.decoded:
+            return index
+    return None
+
+
+def decodes_after_restart(run, number, seeds, within):
+    """The block decodes by packet within under the restart rule, with up to four packets lost at it."""
+    outcomes = [restart_decode(run, number, seeds, skip) for skip in range(5)]
+    return all(index is not None and index < within for index in outcomes)
+
+
+def add_spaced_packets(run, number, seeds, trace):
+    """Add packets with filler after each one whose pops the model runs, so that they end before the next
+    packet is decided, as the model takes packets one at a time. Pops may take half as long again as
+    estimated."""
+    groups = []
+    for entry in trace:
+        if entry[0] in ("intake", "drop"):
+            groups.append([operation_cycles(entry), 0.0])
+        elif groups:
+            groups[-1][1] += operation_cycles(entry)
+    starts = []
+    gaps = 0
+    for seed, (taking, popping) in zip(seeds, groups):
+        starts += run.add_packets(number, [seed])
+        if popping:
+            gap = math.ceil((taking + SLOW_SCALE * popping + 200) / PACKET_CYCLES) - 1
+            run.filler_to(len(run.tx.stream) + gap * PACKET_BYTES)
+            gaps += gap
+    return starts, gaps
+
+
+def stuck_block(run, number, extra):
+    """Block whose random packets fill every slot with symbols that do not peel, then extra random packets.
+
+    Sequences of random seeds are drawn until one leaves no slot free and the ripple empty before the
+    block decodes, which about one sequence in 300 does at K = 96. The packets that follow are random
+    too, and are drawn again until a decoder that restarts its peel at a drop for want of a slot decodes
+    the block within three quarters of them, with up to four packets lost at the restart.
+    """
+    draw = run.draw()
+    sources = run.new_sources(number)
+    sequences = 0
+    while True:
+        sequences += 1
+        decoder = BlockDecoder(0, run.k, draw)
+        seeds = []
+        for seed in run.rng.sample(range(65536), 900):
+            seeds.append(seed)
+            decoder.take(seed, encode(seed, sources, draw))
+            if decoder.decoded or full(decoder):
+                break
+        if full(decoder):
+            break
+    trace = decoder.trace
+    pool = [seed for seed in run.rng.sample(range(65536), 4000) if seed not in seeds]
+    for _ in range(20):
+        tail = pool[:extra]
+        del pool[:extra]
+        if decodes_after_restart(run, number, seeds + tail, len(seeds) + (3 * extra) // 4):
+            break
+    else:
+        raise RuntimeError("%s: no tail of %d packets decodes block %04X after a restart" % (run.name, extra, number))
+    print("  block %04X: %d random sequences drawn, %d packets fill the slots (%d recovered, %d list drops), "
+          "then %d more" % (number, sequences, len(seeds), len(decoder.recovered), decoder.counts["list"], extra))
+    return BlockPlan(number, seeds + tail, 0), len(seeds), trace
+
+
+def slotless_block(run, number, rounds):
+    """Block of SLOTS degree-two packets, whose pairs leave no slot of degree one, then one degree-one
+    packet for every source, rounds times over in new orders.
+
+    Two rounds suffice for any decoder that restarts its peel at the first drop for want of a slot and
+    loses fewer than K packets there, because every source comes again in the second round.
+    """
+    ones, twos = seed_sets(run)
+    pairs = sorted(twos, key=sorted)
+    run.rng.shuffle(pairs)
+    uses = [0] * run.k
+    seeds = []
+    for pair in pairs:
+        if len(seeds) < SLOTS and all(uses[j] < 6 for j in pair):
+            seeds.append(twos[pair][0])
+            for j in pair:
+                uses[j] += 1
+    if len(seeds) < SLOTS:
+        raise RuntimeError("%s: too few degree-two pairs for block %04X" % (run.name, number))
+    if not full(trial(run, number, seeds)):
+        raise RuntimeError("%s: the degree-two packets of block %04X leave a slot free" % (run.name, number))
+    for repeat in range(rounds):
+        seeds += [ones[j][repeat] for j in run.rng.sample(range(run.k), run.k)]
+    if not decodes_after_restart(run, number, seeds, len(seeds)):
+        raise RuntimeError("%s: block %04X does not decode after a restart" % (run.name, number))
+    return BlockPlan(number, seeds, 0)
+
+
 def sweep_packets(run, plan, fill):
     """Add a block's packets with a gap of filler before and after its trial packets, for counter checks."""
     starts = run.add_packets(plan.number, plan.seeds[:fill])
@@ -1168,12 +1323,34 @@ def reset_host(k):
     run.hold_ready(True)
     run.idle(START_IDLE)
     first = run.block(0x0700, margin=4, must=False)
-    second = run.block(0x0701, prefix=next_prefix(first) + 80)
+    second = run.block(0x0701, must=False, prefix=next_prefix(first) + 80)
+
+    # Blocks for the host resets with a word held: one that decodes behind the held last word of
+    # block 0701, one whose header is held, and one that follows that block's loss
+    queued = singles_block(run, 0x0702, next_prefix(second))
+    run.filler_to(len(run.tx.stream) + math.ceil((DECODE_LINES + CHECK_LINES) / PACKET_BYTES) * PACKET_BYTES)
+    presented = singles_block(run, 0x0703, 0, must=False)
+    run.filler_to(len(run.tx.stream) + math.ceil((DECODE_LINES + CHECK_LINES + MARGIN_LINES) / PACKET_BYTES) * PACKET_BYTES)
+    after = singles_block(run, 0x0704, 0)
 
     # Host reset while the first block waits on tready, then release at once
     run.send_until(run.arrival(first.starts[-1]) + 2000)
     run.reset_host(4)
     run.hold_ready(False)
+
+    # Host reset with the last word of block 0701 held and block 0702 decoded behind it
+    run.hold_before_end(second.number, 1)
+    run.send_until(run.arrival(queued.starts[-1]) + DECODE_LINES)
+    run.check_counter(AT_LEAST, DECODED, 3)
+    run.send_until(run.position + CHECK_LINES)
+    run.reset_host_next(queued.number, second.number, True)
+
+    # Host reset with the header of block 0703 held after the whole of block 0702 was taken
+    run.hold_before_end(queued.number, 0)
+    run.send_until(run.arrival(presented.starts[-1]) + DECODE_LINES)
+    run.check_counter(AT_LEAST, DECODED, 4)
+    run.send_until(run.position + CHECK_LINES)
+    run.reset_host_next(after.number, presented.number, False)
     run.finish()
     return run
 
@@ -1426,13 +1603,39 @@ def limits(k):
     run.plans.append(parked)
     run.designed_must.add(parked.number)
 
+    # Random packets of one block fill every slot with symbols that do not peel, and more random packets
+    # follow, which decode the block once its peel restarts. Each filling packet is decided after the
+    # pops of the one before, as in the model, and the block starts once the blocks before it have left.
+    release = run.arrival(parked.starts[fill_parked + 2 * SWEEP_TRIALS])
+    decisive = next(i for i in range(len(parked.seeds)) if trial(run, parked.number, parked.seeds[:i + 1]).decoded)
+    ready = max(run.arrival(parked.starts[decisive]) + core_lines(parking_cycles(parked.final_peel)), release)
+    run.filler_to(ready + 3 * OUTPUT_LINES + MARGIN_LINES - SPAN - PACKET_BYTES)
+    stuck, filled, trace = stuck_block(run, 0x0C09, 2 * k)
+    stuck.starts, gaps = add_spaced_packets(run, stuck.number, stuck.seeds[:filled], trace)
+    stuck.starts += run.add_packets(stuck.number, stuck.seeds[filled:])
+    run.plans.append(stuck)
+    print("  block %04X: %d packets of filler space the pops" % (stuck.number, gaps))
+
+    # Degree-two packets fill every slot and never peel, and degree-one packets of every source follow
+    slotless = run.add_block(slotless_block(run, 0x0C0A, 2))
+    for plan in (stuck, slotless):
+        run.forced.add(plan.number)
+        run.designed_must.add(plan.number)
+
     freed_slot_sweep(run, stalled, fill, INTAKE_SWEEP_NS, NO_SLOT)
     run.send_until(run.arrival(parked.starts[0]))
     risk_from = run.line()
     freed_slot_sweep(run, parked, fill_parked, PARK_SWEEP_NS, PARK)
-    run.send_until(run.arrival(parked.starts[fill_parked + 2 * SWEEP_TRIALS]))
+    run.send_until(release)
     run.release_hold(risk_from)
+
+    # Neither block may fail, and both must decode
+    run.send_until(run.arrival(stuck.starts[0]))
+    run.check_counter(RECORD, FAILED)
+    run.check_counter(RECORD, DECODED)
     run.finish()
+    run.check_counter(UNCHANGED, FAILED)
+    run.check_counter(GROWN_BY, DECODED, 2)
     run.check_counter(AT_LEAST, LIST, len(victims))
     run.check_counter(AT_LEAST, NO_SLOT, len(stuck.seeds) - 192)
     return run

@@ -496,6 +496,7 @@ module fec_decoder_tb;
           if (tready_credit > 0)
             tready_credit--;
           take_word(m_axis_tdata, m_axis_tlast, m_axis_tuser);
+          end_hold_check();
         end else if (m_axis_tvalid) begin
           axis_pending = 1'b1;
           axis_held = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
@@ -1405,7 +1406,7 @@ module fec_decoder_tb;
           counter_check(action[23:0], line);
         join_none
       end
-      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15: begin
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: begin
         review_event(action, line);
       end
       default: begin
@@ -1996,9 +1997,9 @@ module fec_decoder_tb;
     if (!any_core_reset && !any_host_reset) begin
       if (end_counters[DECODED] != longint'(complete_blocks))
         error($sformatf("DECODED is %0d, but %0d blocks came out whole", end_counters[DECODED], complete_blocks));
-    end else if (end_counters[DECODED] > longint'(complete_blocks + cut_blocks + abandoned_blocks + 1)) begin
-      error($sformatf("DECODED is %0d, more than the %0d blocks that came out", end_counters[DECODED],
-                      complete_blocks + cut_blocks + abandoned_blocks));
+    end else if (end_counters[DECODED] > longint'(complete_blocks + cut_blocks + abandoned_blocks + lost_headers + 1)) begin
+      error($sformatf("DECODED is %0d, more than the %0d blocks that came out or were lost at a held header",
+                      end_counters[DECODED], complete_blocks + cut_blocks + abandoned_blocks + lost_headers));
     end
     // These runs send no third block during a final peel, so PARK counts only the drops for want of a
     // free slot. One more than the model's count is a packet dropped while a slot was free.

@@ -238,7 +238,83 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // Event codes 10 to 15
+  // Hold with a number of words of a block left
+
+  bit end_hold_armed = 1'b0;
+  int end_hold_block = 0;
+  int end_hold_words = 0;
+
+  task automatic hold_before_end(input int number, input int words, input int line);
+    progress($sformatf("tready to be held low with %0d words of block 0x%04h left (line %0d)", words, number, line));
+    end_hold_armed = 1'b1;
+    end_hold_block = number;
+    end_hold_words = words;
+  endtask
+
+  // The port monitor calls this after each word that it takes, after tready is driven for the
+  // next rising edge, so the hold starts exactly after the word.
+  task automatic end_hold_check();
+    if (end_hold_armed && block_header == end_hold_block && block_words == 8 * case_k - end_hold_words) begin
+      end_hold_armed = 1'b0;
+      tready_hold = 1'b1;
+      progress($sformatf("tready held low after %0d data words of block 0x%04h", block_words, block_header));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Host reset with a word held on m_axis
+
+  // The held block is lost without a closing word, and the given block must be the first one
+  // presented after the release. When the held word is the last of a block, the given block has
+  // decoded behind it, and its header must come within 128 host cycles of the release, 64 for the
+  // reconnection and 64 after it.
+  localparam int PRESENT_LIMIT = 128;
+  int lost_headers = 0;
+
+  task automatic host_reset_next(input int number, input bit last_held, input int line);
+    int waited;
+    logic [31:0] last_word;
+    if (!m_axis_tvalid || !tready_hold) begin
+      error($sformatf("case error: no word held on m_axis at the host reset of line %0d", line));
+    end else if (last_held) begin
+      if (!block_open || block_words != 8 * case_k - 1 || !m_axis_tlast) begin
+        error($sformatf("case error: the word held at line %0d is not the last word of a block", line));
+      end else if (block_entry >= 0) begin
+        last_word = expected_words[block_offset[block_entry] + 8 * case_k - 1];
+        if (m_axis_tdata != last_word)
+          error($sformatf("block 0x%04h: held last word 0x%08h, expected 0x%08h", block_header, m_axis_tdata, last_word));
+      end
+    end else if (block_open || m_axis_tlast || m_axis_tuser || m_axis_tdata[31:16] != 16'h0000) begin
+      error($sformatf("case error: the word 0x%08h held at line %0d is not a block header", m_axis_tdata, line));
+    end else begin
+      lost_headers++;
+    end
+    progress($sformatf("host reset at line %0d with word 0x%08h held (tvalid %0b, tlast %0b), block 0x%04h to come first",
+                       line, m_axis_tdata, m_axis_tvalid, m_axis_tlast, number));
+    host_reset_pulse(4);
+
+    // wait for the first word after the release
+    waited = 0;
+    while (!m_axis_tvalid && waited < 20000) begin
+      @(negedge host_clk);
+      waited++;
+    end
+    if (!m_axis_tvalid) begin
+      error($sformatf("block 0x%04h never presented after the host reset of line %0d", number, line));
+      return;
+    end
+    progress($sformatf("m_axis_tvalid rose %0d host cycles after host reset release, word 0x%08h",
+                       host_edges, m_axis_tdata));
+    if (m_axis_tlast || m_axis_tuser || m_axis_tdata != {16'h0000, 16'(number)})
+      error($sformatf("first word after the host reset of line %0d is 0x%08h with tlast %0b and tuser %0b, expected the header of block 0x%04h",
+                      line, m_axis_tdata, m_axis_tlast, m_axis_tuser, number));
+    else if (last_held && host_edges > PRESENT_LIMIT)
+      error($sformatf("block 0x%04h presented %0d host cycles after the host reset of line %0d, limit %0d",
+                      number, host_edges, line, PRESENT_LIMIT));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Event codes 10 to 17
 
   task automatic review_event(input logic [31:0] action, input int line);
     case (action[31:24])
@@ -248,6 +324,13 @@
       8'h13: release_armed_hold(line);
       8'h14: ring_reset_fine_sweep(line);
       8'h15: host_take_words(int'(action[23:16]), int'(action[15:0]), line);
+      8'h16: hold_before_end(int'(action[15:0]), int'(action[23:16]), line);
+      8'h17: begin
+        any_host_reset = 1'b1;
+        fork
+          host_reset_next(int'(action[15:0]), action[16], line);
+        join_none
+      end
       default: error($sformatf("case error: unknown event 0x%08h at line %0d", action, line));
     endcase
   endtask
