@@ -362,10 +362,10 @@ held header                          and then holds the header of block
                                      presented after it must be 0704, whose
                                      packets arrive after the reset.
 slots full of pending  limits        Block 0C09 is drawn from random seeds
-symbols                              until its first 223 packets leave every
-                                     slot taken, three sources recovered and
-                                     the ripple empty, which about one random
-                                     sequence in 300 does at K = 96. Filler
+symbols                              until its first 213 packets leave every
+                                     slot taken, two sources recovered and
+                                     the ripple empty, which one random
+                                     sequence in 695 did at K = 96. Filler
                                      after each packet that starts pops lets
                                      them end before the next packet is
                                      decided, as in the model. 192 random
@@ -383,7 +383,7 @@ symbols                              until its first 223 packets leave every
                                      that frees every pending slot and clears
                                      every use count at the first such drop
                                      and keeps the recovered sources. Block
-                                     0C09 decodes there within 135 of its 192
+                                     0C09 decodes there within 130 of its 192
                                      extra packets, and block 0C0A in the
                                      second round, with up to four packets
                                      lost at the restart.

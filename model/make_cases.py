@@ -1078,18 +1078,20 @@ def stuck_block(run, number, extra):
     """Block whose random packets fill every slot with symbols that do not peel, then extra random packets.
 
     Sequences of random seeds are drawn until one leaves no slot free and the ripple empty before the
-    block decodes, which about one sequence in 300 does at K = 96. The packets that follow are random
+    block decodes, which a few sequences in 1,000 do at K = 96. The packets that follow are random
     too, and are drawn again until a decoder that restarts its peel at a drop for want of a slot decodes
-    the block within three quarters of them, with up to four packets lost at the restart.
+    the block within three quarters of them, with up to four packets lost at the restart. The seeds come
+    from a generator of the block's own, so that changes to other blocks of the run leave them alone.
     """
     draw = run.draw()
     sources = run.new_sources(number)
+    rng = random.Random(number)
     sequences = 0
     while True:
         sequences += 1
         decoder = BlockDecoder(0, run.k, draw)
         seeds = []
-        for seed in run.rng.sample(range(65536), 900):
+        for seed in rng.sample(range(65536), 900):
             seeds.append(seed)
             decoder.take(seed, encode(seed, sources, draw))
             if decoder.decoded or full(decoder):
@@ -1097,7 +1099,7 @@ def stuck_block(run, number, extra):
         if full(decoder):
             break
     trace = decoder.trace
-    pool = [seed for seed in run.rng.sample(range(65536), 4000) if seed not in seeds]
+    pool = [seed for seed in rng.sample(range(65536), 4000) if seed not in seeds]
     for _ in range(20):
         tail = pool[:extra]
         del pool[:extra]
@@ -1118,8 +1120,9 @@ def slotless_block(run, number, rounds):
     loses fewer than K packets there, because every source comes again in the second round.
     """
     ones, twos = seed_sets(run)
+    rng = random.Random(number)
     pairs = sorted(twos, key=sorted)
-    run.rng.shuffle(pairs)
+    rng.shuffle(pairs)
     uses = [0] * run.k
     seeds = []
     for pair in pairs:
@@ -1132,7 +1135,7 @@ def slotless_block(run, number, rounds):
     if not full(trial(run, number, seeds)):
         raise RuntimeError("%s: the degree-two packets of block %04X leave a slot free" % (run.name, number))
     for repeat in range(rounds):
-        seeds += [ones[j][repeat] for j in run.rng.sample(range(run.k), run.k)]
+        seeds += [ones[j][repeat] for j in rng.sample(range(run.k), run.k)]
     if not decodes_after_restart(run, number, seeds, len(seeds)):
         raise RuntimeError("%s: block %04X does not decode after a restart" % (run.name, number))
     return BlockPlan(number, seeds, 0)
