@@ -103,6 +103,12 @@ sent ends with one extra word that has ``m_axis_tdata`` zero and both
 ``m_axis_tlast`` and ``m_axis_tuser`` high. ``m_axis_tuser`` is high on no
 other word. Blocks come out in the order in which they were decoded.
 
+The output unit starts reading a block only once the host has taken every
+word of the previous one, so ``m_axis_tvalid`` is low for a few host cycles
+between two blocks. When the next block is already decoded, with
+``core_clk`` running and no stop requested, its header is presented 7 to 10
+host cycles after the previous block's ``m_axis_tlast`` word is taken.
+
 Register ring
 -------------
 
@@ -283,7 +289,9 @@ host_rst_n   ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and
              ``m_axis_tdata`` fall at once, even under a presented word. The
              block being sent, including its words in the FIFO, is lost
              without a closing word, its slots are freed, and the next
-             decoded block is sent whole after the reconnection.
+             decoded block is sent whole after the reconnection. The block
+             being sent is the one whose word m_axis presents, or, when none
+             is presented, the next one that it will present.
 ring_rst_n   ``ring_out_data`` and ``ring_out_strobe`` fall at once, so a
              frame passing through is cut. A request in flight is made whole
              or not at all, and no register changes partly.
@@ -408,10 +416,11 @@ order.
        ``core_stop_ack`` rises again once the core is quiet.
    * - ``m_axis_tready`` low on the ``m_axis_tlast`` word
      - The word is held until it is taken. The block's slots are already
-       free, and the next decoded block queues behind it, up to 21 words
-       (4 in the core side's buffer, 16 in the FIFO, one in the host side's
-       skid register). The decoder can decode that next block, and the one
-       after it waits until the host takes words again.
+       free. No word of the next decoded block queues behind it (0 words),
+       because the output unit starts a block only once the host has taken
+       every word of the previous one. The decoder can decode that next
+       block, which waits in its slots, and the one after it waits until
+       the host takes the word.
    * - A core reset while m_axis presents a word, or during a block
      - The word is held until it is taken. Up to three further words of the
        block that were in the FIFO can follow, unchanged. Then, if the block

@@ -415,6 +415,13 @@ intake write holds the port for 8 cycles, and an XOR unit that meets a read
 of the output unit yields every other cycle once its walk has written its
 first word, so a read waits at most 12 core cycles for the port.
 
+The output unit takes a block from the engine only when its own buffer and
+the output FIFO are empty and m_axis presents no word, so no word of a block
+ever waits behind the previous block's last word. A host reset then abandons
+only the block at the port. The host side passes its idle level through a
+two-flop synchroniser, one flop fewer than the read pointer's path, so the core
+side sees a word at the port no later than it sees the FIFO empty of it.
+
 The words of a block on m_axis, and the closing word of a block that is cut
 short, are given in the interface specification, section East port.
 

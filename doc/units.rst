@@ -126,7 +126,9 @@ slot index. A packet of the new block that waits at the framer is taken ahead
 of the next parked slot. No pop starts until every parked slot is replayed. PKT_OK counts the framer's handovers
 (``pkt_valid`` and ``pkt_ready``). The output
 unit raises ``out_busy`` while it holds a symbol SRAM port; DEC_BUSY counts
-``dec_busy | out_busy``.
+``dec_busy | out_busy``. It raises ``blk_taken`` only while its buffer and
+the output FIFO are empty and the synchronised ``port_idle`` level from its
+host side shows no word on m_axis.
 
 Control
 -------
