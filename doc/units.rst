@@ -136,7 +136,9 @@ while the free-slot pick is empty and the block has work.
 PKT_OK counts the framer's handovers
 (``pkt_valid`` and ``pkt_ready``). The output
 unit raises ``out_busy`` while it holds a symbol SRAM port; DEC_BUSY counts
-``dec_busy | out_busy``.
+``dec_busy | out_busy``. It raises ``blk_taken`` only while its buffer and
+the output FIFO are empty and the synchronised ``port_idle`` level from its
+host side shows no word on m_axis.
 
 Control
 -------
