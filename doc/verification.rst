@@ -340,7 +340,11 @@ slot freed at parking  limits        Block 0C07 takes 96 slots and frees none
                                      and parking").
 m_axis closing words   all           Assertions at the port: a word with tuser
                                      is zero and has tlast, and a zero word
-                                     with tlast has tuser.
+                                     with tlast has tuser. The RTL asserts
+                                     that the host side reads no word from
+                                     the output FIFO while a tlast word is
+                                     presented, so no word of a later block
+                                     waits behind it.
 m_axis word spacing    all           Inside a block, ``m_axis_tvalid`` may
                                      stay low for at most 10 host cycles. A
                                      read waits at most 12 core cycles for its
@@ -404,7 +408,7 @@ Four survivors of the mutant check change no output, and
 ``scripts/prove_mutants.py`` proves it. Run it from the repository root with
 ``python3 scripts/prove_mutants.py``. It takes about 17 minutes, prints each
 step, and ends with ``PROOF PASS``. A proof that fails, stays undecided or runs
-past its time limit (300 seconds, and 1,800 seconds for proof 100c) ends the
+past its time limit (300 seconds, and 1,800 seconds for proof 101c) ends the
 run with ``PROOF FAIL`` and a non-zero exit code.
 
 Each proof places the module and a changed copy of it in one harness, with the
@@ -441,30 +445,30 @@ Mutant  Change                          Relation or condition                 Re
 18      ``intake_state[1]`` stuck at 0  ``intake_state`` never holds 7, the   proved  42 s
         in ``park_draw_wanted``         only code that the stuck bit
                                         confuses with ``INTAKE_PARK``.
-28      ``u_output_unit.word`` is       ``word`` agrees unless the unit is    proved  2 s, 2 s
+29      ``u_output_unit.word`` is       ``word`` agrees unless the unit is    proved  2 s, 2 s
         never reset                     idle with no read request.                    and 30 s
                                         ``sym_rd_word`` is compared only
                                         while ``sym_rd_valid`` is high.
-100     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  2 s, 2 s
+101     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  2 s, 2 s
         .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 798 s
                                         compared only while ``pkt_valid`` is
                                         high.
 ======  ==============================  ====================================  ======  ===========
 
-Mutant 28 takes two proofs, because ``sym_rd_word`` does differ during a core
+Mutant 29 takes two proofs, because ``sym_rd_word`` does differ during a core
 reset and in the cycle after it. The first shows that every other output of
 the output unit agrees, and that ``sym_rd_word`` agrees whenever
 ``sym_rd_valid`` is high. The second shows that the outputs, SRAM pins and
 next state of the peeling engine do not depend on ``sym_rd_word`` while
 ``sym_rd_valid`` is low. Together they show that the two designs stay in step.
 
-Mutant 100 is proved the same way. ``pkt_resync`` is the flag of the buffer at
+Mutant 101 is proved the same way. ``pkt_resync`` is the flag of the buffer at
 the head, and differs while that buffer is empty and ``pkt_valid`` is low,
-since the flag is loaded only with the buffer's contents. Proof 100a removes
-the reset of the second buffer's flag in the netlist, and proof 100b lets both
+since the flag is loaded only with the buffer's contents. Proof 101a removes
+the reset of the second buffer's flag in the netlist, and proof 101b lets both
 buffers' flags hold through reset in the RTL; each shows that every output of
 the framer agrees, with ``pkt_resync`` compared only while ``pkt_valid`` is
-high. Proof 100c shows that the outputs, SRAM pins and next state of the
+high. Proof 101c shows that the outputs, SRAM pins and next state of the
 peeling engine do not depend on ``pkt_resync`` while ``pkt_valid`` is low.
 It took 798 and 900 seconds in two runs, on 1.6 million variables at the
 induction step, so it has a time limit of its own.
@@ -478,13 +482,13 @@ the difference never reaches functional operation.
 
 With ``--undefined free``, every undefined value is a free value in each copy
 and each cycle. The proofs of mutant 5 and the output unit's proofs of mutant
-28 hold in that model too. The two proofs on the peeling engine do not close
+29 hold in that model too. The two proofs on the peeling engine do not close
 in it, so they rest on undefined values reading as zero.
 
 To see the script fail, run ``python3 scripts/prove_mutants.py scan5 bad5
-bad28 bad100``. ``scan5`` gives the counterexample above. ``bad5`` removes the
-reset of a packet buffer, ``bad28`` compares ``sym_rd_word`` in every cycle
-and ``bad100`` compares ``pkt_resync`` in every cycle. None is equivalent,
+bad29 bad101``. ``scan5`` gives the counterexample above. ``bad5`` removes the
+reset of a packet buffer, ``bad29`` compares ``sym_rd_word`` in every cycle
+and ``bad101`` compares ``pkt_resync`` in every cycle. None is equivalent,
 and the induction does not close for any of them.
 ``--bmc N`` searches N cycles for an output difference with no state merged,
 and prints the trace up to the cycle in which the outputs differ.
@@ -549,13 +553,13 @@ These are known from probes and from reasoning, and are not yet covered.
   deselected as bytes of the finished block arrive, so a few of those packets
   fail their CRC. The run checks no drop count there.
 * Four of the thirty mutants of the main draw and one of the twenty in control
-  logic survive. One (mutant 12) leaves the first stage of the ring half's
+  logic survive. One (mutant 13) leaves the first stage of the ring half's
   ``down_seen`` synchroniser without reset. One changes a compare of the
   intake state with a state that it never meets there. Three remove the reset
   of registers that are always loaded before they are used (the framer's
   assembly register, the resynchronize flag of its second buffer and the
   output unit's word counter). These three are proved equivalent, as is the
-  stuck bit of ``intake_state`` (section Mutant proofs). Mutant 12 has no
+  stuck bit of ``intake_state`` (section Mutant proofs). Mutant 13 has no
   test and no proof. After a ring reset it makes the request crossing connect
   on the 7th ring_clk edge instead of the 8th, but the earliest frame's byte 4
   is also taken on the 8th edge, so its request is made on the 9th edge in

@@ -119,8 +119,8 @@ PROOFS = {
                    "assign park_draw_wanted = park_pick_valid & ({intake_state[2], 1'b0, intake_state[0]} != INTAKE_PARK)")],
         "relation": "  assign relation = gold.intake_state != 3'd7;\n",
     },
-    "100a": {
-        "mutant": "100",
+    "101a": {
+        "mutant": "101",
         "title": "packet_framer second buffer's resync loses its reset",
         "module": "packet_framer",
         "lost_reset": "g_buffer[1].resync",
@@ -128,8 +128,8 @@ PROOFS = {
         "relation": RESYNC_RELATION,
         "compare": RESYNC_COMPARE,
     },
-    "100b": {
-        "mutant": "100",
+    "101b": {
+        "mutant": "101",
         "title": "packet_framer buffers' resync flags hold through reset",
         "module": "packet_framer",
         "edits": [("        contents <= '0;\n        resync <= 1'b0;\n", "        contents <= '0;\n")],
@@ -137,16 +137,16 @@ PROOFS = {
         "relation": RESYNC_BOTH_RELATION,
         "compare": RESYNC_COMPARE,
     },
-    "100c": {
-        "mutant": "100",
+    "101c": {
+        "mutant": "101",
         "title": "peeling_engine ignores pkt_resync while pkt_valid is low",
         "module": "peeling_engine",
         "gate_input": {"pkt_resync": "pkt_valid ? pkt_resync : pkt_resync_idle"},
         "extra": {"pkt_resync_idle": 1},
         "timeout": 1800,
     },
-    "28a": {
-        "mutant": "28",
+    "29a": {
+        "mutant": "29",
         "title": "output_unit word loses its reset",
         "module": "output_unit",
         "lost_reset": "word",
@@ -154,8 +154,8 @@ PROOFS = {
         "relation": WORD_RELATION,
         "compare": WORD_COMPARE,
     },
-    "28b": {
-        "mutant": "28",
+    "29b": {
+        "mutant": "29",
         "title": "output_unit word holds through reset",
         "module": "output_unit",
         "edits": [("      source <= 8'h00;\n      word <= 3'd0;\n      current_slot <= 8'h00;\n      table_source <= 7'h00;\n      wait_count",
@@ -164,8 +164,8 @@ PROOFS = {
         "relation": WORD_RELATION,
         "compare": WORD_COMPARE,
     },
-    "28c": {
-        "mutant": "28",
+    "29c": {
+        "mutant": "29",
         "title": "peeling_engine ignores sym_rd_word while sym_rd_valid is low",
         "module": "peeling_engine",
         "gate_input": {"sym_rd_word": "sym_rd_valid ? sym_rd_word : sym_rd_word_idle"},
@@ -194,14 +194,14 @@ BAD = {
         "module": "peeling_engine",
         "edits": PROOFS["18a"]["edits"],
     },
-    "bad28": {
+    "bad29": {
         "title": "output_unit word loses its reset, without the mask on sym_rd_word (not equivalent)",
         "module": "output_unit",
         "lost_reset": "word",
         "apart": ["word"],
         "relation": WORD_RELATION,
     },
-    "bad100": {
+    "bad101": {
         "title": "packet_framer second buffer's resync loses its reset, without the mask on pkt_resync (not equivalent)",
         "module": "packet_framer",
         "lost_reset": "g_buffer[1].resync",
@@ -698,7 +698,7 @@ def prove(name, proof, build):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove surviving mutants equivalent to the RTL")
-    parser.add_argument("proofs", nargs="*", help="proof names (default: all mutants); bad5, bad18, bad28, bad100, free18 and scan5 must fail")
+    parser.add_argument("proofs", nargs="*", help="proof names (default: all mutants); bad5, bad18, bad29, bad101, free18 and scan5 must fail")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "prove_mutants"))
     parser.add_argument("--undefined", choices=["zero", "free"], default="zero",
                         help="undefined values of the RTL read as zero (default), or as a free value in each copy and cycle")
