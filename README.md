@@ -11,37 +11,42 @@ macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
 ![Routed layout (run final-7, make signoff of commit 94353f0)](runs/full_layout.png)
 
-State: release 1.1 is signed off, and release 1.2 (ECO 1) is not yet.
-Release 1.1 is commit 94353f0, signed off by run final-7 (one `make signoff`
-from a clean checkout, 14 threads, SIGNOFF PASS with 30 checks passed and
-nothing pending, every own script passing) and by the release bars in run
-rel-3 (`runs/final-7.rst`, `runs/release-1.1.rst`). In run eco1-1 its
-configuration passed again with the new timing models (SIGNOFF PASS, 31
-passed). ECO 1 fixes design review row R19 (a packet dropped for want of a
-slot in the cycle after a slot was freed) on release 1.1's routed database.
-Run eco1-1 built it (78 cells added, 31 removed, none moved, 263 nets routed
-again; setup, hold, wire length and the clock report as in release 1.1, and
-every own script passing), but the sign-off's equivalence check found 2,331
-registers of the ECO's netlist different from the patched synthesis, and its
-gate simulation of the limits run saw no PARK drop where three are due: the
-gate patch had taken a release net equal to the free-slot pick's valid flag
-for the wait condition, which also needs a free slot. The cone copier is
-fixed (commit 6fcc45b), and the ECO is to be built and signed off again
-(`runs/eco-1.rst`). The figures below come from run final-7.
+State: release 1.1 is signed off, and release 1.2 is not yet laid out and
+signed off. Release 1.1 is commit 94353f0, signed off by run final-7 (one
+`make signoff` from a clean checkout, 14 threads, SIGNOFF PASS with 30
+checks passed and nothing pending, every own script passing) and by the
+release bars in run rel-3 (`runs/final-7.rst`, `runs/release-1.1.rst`).
 
-![ECO 1 of run eco1-1: added cells in green, removed cells in red](runs/eco1_changes.png)
+Release 1.2 is the design of commit 3e2a2a7. Its RTL holds three changes to
+release 1.1, each with a directed test that fails on the RTL before it: a
+packet is no longer dropped for want of a slot in the cycle after a slot was
+freed (design review row R19, first made as ECO 1), a host reset no longer
+loses the decoded block queued behind a held last word, and a drop for want
+of a slot restarts the block's peel, so that a block whose slots all hold
+pending symbols goes on taking packets and decodes (row R25,
+`runs/mends-1.2.rst`). The ID register reads 0xFEC2. The bench, coverage,
+mutants, model tests and the RTL regression pass on it, and run final-8
+lays it out with the unchanged flow on the frozen outline. The figures below
+come from run final-7 (release 1.1) until that run is signed off.
+
+ECO 1 made the first of the three changes on release 1.1's routed database
+(run eco1-1, `runs/eco-1.rst`), and its netlist failed the sign-off's
+equivalence check through a fault of the gate-patch writer that was fixed
+afterwards. It was not built again, because the two later mends change the
+RTL further and a new layout carries all three. Its scripts, patch and
+configuration stay in `eco/` and run at commit a412ce1.
 
 Open, listed with their reasons in the table and in the verification plan
-(section Known weaknesses): ECO 1 is to be built and signed off again, so
-design review row R19 is fixed only in its patch; the twelve bench runs take about 49 s with the
-patched testbench against the 40 s target, and the time now goes to the RTL
-and the SRAM models; core_clk's insertion at ss is 3.466 ns against 3.5 ns,
-34 ps of margin; one surviving mutant of the register ring (the first stage of
-the ring's down_seen synchroniser never reset) cannot be seen at the ports at
-the specified clock ratio and has no proof; CI takes about 52 minutes against
-the 20 minute aim, nearly all of it in global placement with its
-timing-driven repair. Design review rows R20 and R21 stay open, and R22 is
-fixed in its assertion with no run reaching the case.
+(section Known weaknesses): release 1.2's layout and sign-off; the twelve
+bench runs take 45 to 75 s against the 40 s target, and the time goes to the
+RTL and the SRAM models; core_clk's insertion at ss was 3.466 ns against
+3.5 ns in release 1.1, 34 ps of margin; one surviving mutant of the register
+ring (the first stage of the ring's down_seen synchroniser never reset)
+cannot be seen at the ports at the specified clock ratio and has no proof;
+CI takes about 52 minutes against the 20 minute aim, nearly all of it in
+global placement with its timing-driven repair. Design review rows R20 and
+R21 stay open, and R22 is fixed in its assertion with no run reaching the
+case.
 
 Since release 1.0 (commit 0572c28, `runs/release-1.0.rst`, run final-5) the
 tree stage builds all four clock trees by script (`flow/clock_tree.tcl`;
@@ -74,13 +79,12 @@ Releases 1.0 and 1.1 are each one commit, signed off by a clean
 |---|---|---|---|---|
 | 1.0 | 0572c28 | final-5, rel-2 | SIGNOFF PASS in both runs, but the project's clock report failed on core_clk and ring_clk | `runs/release-1.0.rst` |
 | 1.1 | 94353f0 | final-7, rel-3 | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.1.rst` |
-| 1.2 | not yet | eco1-1 | ECO 1 built; SIGNOFF FAIL on equivalence (a wrongly reused net in the gate patch), cone copier fixed, to be rebuilt and signed off | `runs/eco-1.rst` |
+| 1.2 | not yet (design of 3e2a2a7) | final-8 | being laid out; ECO 1 of run eco1-1 failed equivalence and is superseded | `runs/mends-1.2.rst`, `runs/eco-1.rst` |
 
 Release 1.1 differs from release 1.0 in its clock trees and its repair rounds
 on the routed wires, and its RTL and constraints are unchanged. Release 1.2
-is an ECO on the database of release 1.1 that is to fix design review row
-R19, where a packet can be dropped for want of a slot in the cycle after a
-slot was freed.
+changes the RTL in the peeling engine and the output unit and is laid out
+again by the same flow on the same outline and pins.
 
 ## RTL freeze
 
@@ -104,6 +108,10 @@ specification says that the reset wins. The core half's synchroniser of the
 ring half's `up` level now resets high, so the core half connects again only
 after the ring half has flushed its request (specification, section
 Crossings). It changes two flops from reset to set.
+Release 1.2's three changes each follow a failing test (`runs/eco-1.rst`,
+`runs/mends-1.2.rst`). They add one flop to the peeling engine and three to
+the output unit, and synthesis gives 68,681 cells (run final-8), within the
+specification's ceiling of 72,000.
 
 The outline is computed from 48% utilization (cells as scan flops, taps and
 macros over the core) at 1.6:1 on the frozen netlist:
@@ -190,12 +198,9 @@ the databases before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ECO's patched copy under `signoff run signoff/fec_decoder_eco1.toml --only lock,design,bench`, the flow through global placement, the early sign-off run and the floorplan and scan check |
+| `make ci` | the landing checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the early sign-off run and the floorplan and scan check |
 | `make synth floorplan scan place cts route eco final` | the flow stage by stage, each saving its database under `build/` (`eco` is the repair on the extracted routes) |
-| `make signoff` | builds every stage of release 1.1 and of ECO 1 to GDS, then signs both off side by side (`scripts/signoff_all`): `signoff run signoff/fec_decoder.toml`, `signoff run signoff/fec_decoder_eco1.toml --release`, and the project's own scripts on both databases; `SIGNOFF_RECORD=eco1` (or `release`, or both) renews the recorded figures |
-| `make eco1` | ECO 1 alone: copies the source, applies `eco/eco1.patch`, synthesises the copy, writes the gate patch (`eco/patch_cones.py`) and makes it on release 1.1's final database (`eco/eco1.tcl`, `eco/eco1_repair.tcl`), all under `build/eco1/` |
-| `make eco1-before` | runs the R19 cases on the released RTL with the fix's two drop assertions added, and passes only if both assertions fail |
-| `make eco1-views`, `make eco1-regress` | the ECO's hand-off views, and the regression on its netlist with the patched testbench |
+| `make signoff` | builds every stage to GDS, then signs off (`scripts/signoff_all`): the hand-off views, `signoff run signoff/fec_decoder.toml`, and the project's own scripts on the final database; `SIGNOFF_RECORD=1` renews the recorded figures |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `signoff run signoff/fec_decoder.toml --only design,bench` | the testbench's twelve runs on the RTL |
 | `python3 scripts/xcheck.py` | the four-state Icarus run of the RTL with traffic |
@@ -231,6 +236,6 @@ pass before detailed placement. Only a `SIGNOFF PASS` from
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement and later stages |
 | `scripts/` | the project's own checks and CI steps |
-| `signoff/` | the sign-off configurations of release 1.1 and of ECO 1, and the specification's limits |
-| `eco/` | ECO 1: the patch of the source, the gate-patch writer and the scripts on the routed database |
+| `signoff/` | the sign-off configuration and the specification's limits |
+| `eco/` | ECO 1 on release 1.1's database (the patch of the source, the gate-patch writer, the scripts on the routed database and its sign-off configuration), outside the build; they run at commit a412ce1 with `make eco1` |
 | `runs/` | run table, run records and the layout picture |
