@@ -348,6 +348,73 @@ check, which was run on the design as it stood.
        packet, Peel restart and Decoded blocks).
      - bench, limits run, stuck-block cases
      - fixed
+   * - R26
+     - Output change. With ``m_axis_tready`` low on block B0's tlast word,
+       B1 decodes and waits to be taken. The specification said that the
+       output unit holds a block from its handover, so B2 seemed free to
+       decode beside it and share the output lookup.
+     - serious (text)
+     - The engine holds the output table from a block's decode until the
+       output unit has read or abandoned it, so B2's decode waits. The
+       specification now says so (sections Block end and parking, and
+       Output).
+     - none (specification text); RTL unchanged
+     - stated
+   * - R27
+     - Peel restart. A packet dropped as no slot during a replay leaves a
+       restart pending until the replay ends, while the replay takes a
+       waiting framer packet first and the restart holds that packet, so
+       the text read as a deadlock.
+     - serious (text)
+     - While a restart is pending, the replay goes on with the parked slots
+       alone and the framer packet waits. The specification now says so
+       (sections Peel restart, and Block end and parking).
+     - model test of a restart held through a replay; no bench case
+     - stated
+   * - R28
+     - Output change. A host reset that clears the port while B2 waits to be
+       taken could let the core side see the port idle before the crossing
+       falls, take B2 and abandon it.
+     - serious
+     - The idle level is low during a host reset, so the core side takes no
+       block until the crossing has reconnected and the port is idle. The
+       specification states it (section Output).
+     - bench, reset_host run, held last word case
+     - pass
+   * - R29
+     - Output change. "The block being sent" read as a block not yet
+       decoded when no word is presented, and a host reset just after a
+       tlast take could lose the next block or not, which the interface
+       specification did not list as free.
+     - major (text)
+     - The interface specification defines the block being sent as the one
+       presented or, with none, the one that the output unit has taken, and
+       lists the reset near the take among the requests that meet.
+     - bench, reset_host run, held header case
+     - stated
+   * - R30
+     - Peel restart. While the host stalls in block B1 at K = 128, B2 has
+       only 64 slots. A no-slot drop restarts B2's peel, although the output
+       unit will free 128 slots once the host resumes. The model needs a
+       median of 223 packets for B2 after a 70-packet stall, against 171
+       without a restart while output slots are held.
+     - major
+     - No change. The restart costs packets only while the host stalls, and
+       the block still decodes. A rule that depends on output slots would
+       make the restart depend on when the host takes words, which the
+       model does not time, so the model would no longer give the drops
+       exactly.
+     - none
+     - accepted
+   * - R31
+     - DEC_BUSY was described in the register table as engine work or an
+       SRAM port held, narrower than the busy count that the throughput
+       figure uses.
+     - minor
+     - The register table refers to the specification's busy count
+       (section Throughput).
+     - bench, workload runs
+     - stated
 
 Where the specification settles a finding differently
 -----------------------------------------------------
@@ -369,7 +436,9 @@ rule.
 * Parking (R2). When the current block ends, the parked packets are taken in
   ascending slot number before the first pop of the new block, and parking is
   limited only by free slots. Rows R19 to R23 come from the review of that
-  change, which was given only the specification and the change.
+  change, which was given only the specification and the change. Rows R26 to
+  R31 come from the same kind of review of the peel restart and of the output
+  unit's wait for an idle port.
 * Crossings (R7). Each crossing's writer and reader halves reconnect by a
   handshake of three level signals (``up``, ``ack``, ``down_seen``). A reset
   of either side needs no other clock to run while it is asserted, and each

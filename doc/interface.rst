@@ -199,8 +199,8 @@ Address    Name      Type  Content
                            output unit has a symbol read pending. Bit 3:
                            reads as zero (see below)
 0x10/0x11  DI_BUSY   RO    deinterleaver busy cycles
-0x12/0x13  DEC_BUSY  RO    decoder busy cycles (the engine has work, or the
-                           output unit holds a symbol SRAM port)
+0x12/0x13  DEC_BUSY  RO    decoder busy cycles, counted as the
+                           specification gives in section Throughput
 0x14/0x15  PKT_OK    RO    good packets that the framer hands to the decoder
 0x16/0x17  PKT_BAD   RO    packets dropped by the framer (erasure or CRC)
 0x18/0x19  OVERRUN   RO    good packets dropped with both framer buffers full
@@ -303,7 +303,8 @@ host_rst_n   ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and
              without a closing word, its slots are freed, and the next
              decoded block is sent whole after the reconnection. The block
              being sent is the one whose word m_axis presents, or, when none
-             is presented, the next one that it will present.
+             is presented, the one that the output unit has taken from the
+             decoder to present next. With neither, no block is lost.
 ring_rst_n   ``ring_out_data`` and ``ring_out_strobe`` fall at once, so a
              frame passing through is cut. A request in flight is made whole
              or not at all, and no register changes partly.
@@ -446,6 +447,15 @@ order.
    * - A host reset during a block
      - The port clears at once. The rest of the block is lost without a
        closing word, and the next block is sent whole.
+   * - A host reset just after the host takes a ``m_axis_tlast`` word, with
+       the next block decoded
+     - The output unit takes the next block a few core cycles after the
+       take, once it sees the port idle, and presents its header 7 to 10
+       host cycles after the take. A reset before the output unit takes it
+       loses no block, and the next block is sent whole after the
+       reconnection. A reset after that loses it, since it is the block
+       being sent. Near that instant either can happen, and which one is
+       free.
    * - A relock reset during a packet
      - The packet is lost, and so is every packet that needs a byte from
        before the restart mark. The decoder keeps its current block, which

@@ -372,7 +372,8 @@ a block never ends with one pending. The RTL asserts that the restart is made
 only with no work and that no framer packet is decided while it is pending.
 
 A packet dropped as no slot during a replay restarts the peel once the replay
-and the pops that follow it have ended.
+and the pops that follow it have ended. Meanwhile the replay goes on with the
+parked slots alone, and the packet at the framer waits.
 
 A list-full drop does not restart the peel. Late in a block that decodes
 normally, list-full drops are common with the high table, and a restart there
@@ -400,8 +401,10 @@ call for a block change where the previous cycle called for parking.
   slots are freed. The block number is remembered as finished while the
   block stays current.
 * The decode waits while the output unit still holds the previous block,
-  which it does from the handover until it has read the last word of source
-  K - 1, or abandoned the block after a host reset, and freed its slots.
+  which it does from that block's decode, when it is handed over, until it
+  has read the last word of source K - 1, or abandoned the block after a host
+  reset, and freed its slots. A decoded block that the output unit has not
+  yet taken (see Output) is held in this sense too.
   Meanwhile the decoder takes no packet, makes no pop and parks nothing, and
   the holding slots keep the block in place. Packets wait in the framer, so
   once its two buffers are full, every further good packet is dropped and
@@ -432,7 +435,8 @@ call for a block change where the previous cycle called for parking.
   ends and the parked block becomes current. The parked slots are then taken
   in ascending slot number, the lowest first, each in place with the drop
   rules and appends of a new packet. A packet of the new block that waits at
-  the framer meanwhile is taken ahead of the next parked slot. No pop of the
+  the framer meanwhile is taken ahead of the next parked slot, unless a peel
+  restart is pending (see Peel restart). No pop of the
   new block starts until every parked slot has been taken. A packet of any
   other block waits at the framer until then, and this includes a packet of
   an older block, which is dropped as old only once the replay has ended.
@@ -489,7 +493,11 @@ the output FIFO are empty and m_axis presents no word, so no word of a block
 ever waits behind the previous block's last word. A host reset then abandons
 only the block at the port. The host side passes its idle level through a
 two-flop synchroniser, one flop fewer than the read pointer's path, so the core
-side sees a word at the port no later than it sees the FIFO empty of it.
+side sees a word at the port no later than it sees the FIFO empty of it. The
+idle level is low during a host reset, so no block is taken that the reset
+would abandon. A block that waits to be taken still counts as held by the
+output unit, so the next block's decode waits for it (see Block end and
+parking).
 
 The words of a block on m_axis, and the closing word of a block that is cut
 short, are given in the interface specification, section East port.
