@@ -405,8 +405,9 @@ Mutant proofs
 -------------
 
 Four survivors of the mutant check change no output, and
-``scripts/prove_mutants.py`` proves it. Run it from the repository root with
-``python3 scripts/prove_mutants.py``. It takes about 17 minutes, prints each
+``scripts/prove_mutants.py`` proves it. The times below are those of a run on
+the RTL of release 1.2 (commit 3e2a2a7). Run it from the repository root with
+``python3 scripts/prove_mutants.py``. It takes about 8 minutes, prints each
 step, and ends with ``PROOF PASS``. A proof that fails, stays undecided or runs
 past its time limit (300 seconds, and 1,800 seconds for proof 101c) ends the
 run with ``PROOF FAIL`` and a non-zero exit code.
@@ -439,18 +440,18 @@ and with the register holding its value.
 ======  ==============================  ====================================  ======  ===========
 Mutant  Change                          Relation or condition                 Result  Time
 ======  ==============================  ====================================  ======  ===========
-5       ``u_packet_framer.assembly``    The bytes of the packet in progress   proved  4 s and 3 s
+5       ``u_packet_framer.assembly``    The bytes of the packet in progress   proved  6 s and 6 s
         is never reset                  agree, and all 36 once it is
                                         complete. ``scan_en`` is held low.
-18      ``intake_state[1]`` stuck at 0  ``intake_state`` never holds 7, the   proved  42 s
+18      ``intake_state[1]`` stuck at 0  ``intake_state`` never holds 7, the   proved  51 s
         in ``park_draw_wanted``         only code that the stuck bit
                                         confuses with ``INTAKE_PARK``.
 29      ``u_output_unit.word`` is       ``word`` agrees unless the unit is    proved  2 s, 2 s
-        never reset                     idle with no read request.                    and 30 s
+        never reset                     idle with no read request.                    and 36 s
                                         ``sym_rd_word`` is compared only
                                         while ``sym_rd_valid`` is high.
 101     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  2 s, 2 s
-        .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 798 s
+        .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 383 s
                                         compared only while ``pkt_valid`` is
                                         high.
 ======  ==============================  ====================================  ======  ===========
@@ -470,8 +471,9 @@ buffers' flags hold through reset in the RTL; each shows that every output of
 the framer agrees, with ``pkt_resync`` compared only while ``pkt_valid`` is
 high. Proof 101c shows that the outputs, SRAM pins and next state of the
 peeling engine do not depend on ``pkt_resync`` while ``pkt_valid`` is low.
-It took 798 and 900 seconds in two runs, on 1.6 million variables at the
-induction step, so it has a time limit of its own.
+It took 798 and 900 seconds in two earlier runs and 383 seconds on the RTL
+of release 1.2, on 1.6 million variables at the induction step, so it has a
+time limit of its own.
 
 Mutant 5 is equivalent only in functional mode. With ``scan_en`` free, the
 script finds a counterexample (``scan5``). When ``scan_en`` is high during and

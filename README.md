@@ -209,7 +209,7 @@ the databases before you start.
 | `make clock-figures` | measures every clock tree in both modes at ss, tt and ff for the integration notes |
 | `make tree-picture` | draws the four clock trees of the final database into `build/final/clock_tree.png` (`scripts/clock_tree_dump.tcl`, `scripts/tree_image.py`) |
 | `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (the RTL in about 5 minutes with its build; the netlist scenarios took 45 to 71 minutes beside other runs in runs final-4 and final-7) |
-| `make prove-mutants` | proves four surviving mutants equivalent by induction (about 17 minutes) |
+| `make prove-mutants` | proves four surviving mutants equivalent by induction (about 8 minutes) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs, with the flow pinned to 6 threads. CI runs the flow only through
