@@ -110,7 +110,7 @@ after the ring half has flushed its request (specification, section
 Crossings). It changes two flops from reset to set.
 Release 1.2's three changes each follow a failing test (`runs/eco-1.rst`,
 `runs/mends-1.2.rst`). They add one flop to the peeling engine and three to
-the output unit, and synthesis gives 68,681 cells (run final-8), within the
+the output unit, and synthesis gives 68,140 cells by the sign-off's count (run final-8), within the
 specification's ceiling of 72,000.
 
 The outline is computed from 48% utilization (cells as scan flops, taps and
