@@ -533,6 +533,19 @@ These are known from probes and from reasoning, and are not yet covered.
   (3% degree one, degrees 5 to 20 otherwise), nearly every block stalls on
   list-full drops without reaching that state. The testbench has no case of
   either.
+* The bench builds the block at K = 96, where a block fills its slots with
+  pending symbols only about once in 300 to 700, so the full-slot cases of
+  the limits run (blocks 0C09 and 0C0A) are directed, and K = 128 is checked
+  in the model only. Block 0C0A draws its packets from the default table
+  rather than from a table of degrees 1 and 2 written over the ring, because
+  the limits run keeps the default table. A peel restart during a replay is
+  checked in the model only. While the host stalls, a restart discards
+  pending symbols although the output unit will free its slots later
+  (design review, row R30).
+* The held-header case of reset_host has failed only as a consequence of the
+  held last word case before it, never for its own reason. The 7 to 10 host
+  cycles between a taken tlast word and the next header come from a unit
+  testbench and a derivation, and the bench does not measure them.
 * The handover of a decoded block waits while the output unit still holds the
   previous one, and the decoder takes no packet meanwhile, so a host that
   holds ``m_axis_tready`` low makes the framer overrun.
