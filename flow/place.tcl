@@ -41,9 +41,55 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -righ
 # their cells' area leaves at the placement density, and the core has room.
 set_placement_padding -global -left $cell_padding -right $cell_padding
 
+# Hold the nets between synchronizer stages from repair
+# A stage must feed only the next stage. The timing-driven placer can pull a first stage toward its
+# source in the other domain and the second toward its loads, and its repair then buffers the wire
+# between them, so these nets are never buffered and a first stage is moved beside its second below.
+set block [ord::get_db_block]
+set sync_pairs {}
+foreach inst [$block getInsts] {
+  set is_first 0
+  foreach pattern $sync_first_stage_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set is_first 1
+    }
+  }
+  set q_pin [$inst findITerm Q]
+  if {!$is_first || $q_pin eq "NULL" || [$q_pin getNet] eq "NULL"} {
+    continue
+  }
+  set stage_net [$q_pin getNet]
+  set loads {}
+  foreach iterm [$stage_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+    $stage_net setDoNotTouch 1
+    lappend sync_pairs [list $inst [[lindex $loads 0] getInst]]
+  }
+}
+puts "Synchronizer stage nets held: [llength $sync_pairs]"
+
 # Place globally
 # Routability-driven placement inflated the centre cells and packed the rest more densely, so the placer is timing-driven only and the router's reserves are set before global routing.
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+# Move a first synchronizer stage placed more than 20 um from its second stage beside it
+set sync_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set sync_moved 0
+foreach pair $sync_pairs {
+  lassign $pair first_stage second_stage
+  lassign [$first_stage getLocation] first_x first_y
+  lassign [$second_stage getLocation] second_x second_y
+  if {abs($first_x - $second_x) + abs($first_y - $second_y) > $sync_reach} {
+    $first_stage setLocation [expr {$second_x - [[$first_stage getMaster] getWidth]}] $second_y
+    puts "Synchronizer stage [$first_stage getName] moved beside [$second_stage getName]"
+    incr sync_moved
+  }
+}
+puts "Synchronizer first stages moved: $sync_moved"
 
 # Give every tied pin its own tie cell
 # One conb_1 output tied many SRAM port-1 pins across a macro and broke the slew limit.
