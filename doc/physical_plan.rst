@@ -403,6 +403,11 @@ domain it goes through a lockup latch (dlxtn), which holds the data for half a
 cycle across the difference in insertion between the trees. No chain ends on
 a synchronizer's first stage.
 
+The two stages of a synchronizer are kept together. The net between them is
+never buffered, and after global placement a first stage that lies more than
+20 um from its second is moved beside it, so the first stage has a full
+cycle to settle.
+
 Clock gates are sdlclkp behind clock_gate, with the test enable tied to
 scan_en. A gate's enable comes from a register or a short path, so the gating
 check keeps margin. test_mode deselects the SRAMs.
