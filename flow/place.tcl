@@ -98,7 +98,15 @@ foreach tie_pin {sky130_fd_sc_hd__conb_1/HI sky130_fd_sc_hd__conb_1/LO} {
 }
 
 # Stitch scan chains by placement
+# The stitch connects each second stage's scan input to the net between the stages, which a held net
+# refuses, so the nets are released while it runs.
+foreach pair $sync_pairs {
+  [[[lindex $pair 0] findITerm Q] getNet] setDoNotTouch 0
+}
 source flow/scan_stitch.tcl
+foreach pair $sync_pairs {
+  [[[lindex $pair 0] findITerm Q] getNet] setDoNotTouch 1
+}
 
 # Stop here for CI when PLACE_STOP is global
 # The database then holds the taps, pins, grid, fixed macros and stitched chains, and the cells are not legalized yet.
