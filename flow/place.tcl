@@ -180,6 +180,12 @@ if {[llength $failures] > 0} {
   error "place: [llength $failures] checks failed"
 }
 
+# Release the synchronizer nets for the later stages
+# The stages now sit side by side, and a held net would refuse a diode from the antenna repair.
+foreach pair $sync_pairs {
+  [[[lindex $pair 0] findITerm Q] getNet] setDoNotTouch 0
+}
+
 # Save
 write_db $out_dir/$design_name.odb
 write_def $out_dir/$design_name.def
