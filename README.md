@@ -25,8 +25,9 @@ loses the decoded block queued behind a held last word, and a drop for want
 of a slot restarts the block's peel, so that a block whose slots all hold
 pending symbols goes on taking packets and decodes (row R25,
 `runs/mends-1.2.rst`). The ID register reads 0xFEC2. The bench, coverage,
-mutants, model tests and the RTL regression pass on it, and run final-8
-lays it out with the unchanged flow on the frozen outline. The figures below
+mutants, model tests and the RTL regression pass on it. Run final-10 lays
+it out on the frozen outline with release 1.1's flow, whose placement now
+keeps synchronizer stages together (`runs/final-10.rst`). The figures below
 come from run final-7 (release 1.1) until that run is signed off.
 
 ECO 1 made the first of the three changes on release 1.1's routed database
@@ -79,7 +80,7 @@ Releases 1.0 and 1.1 are each one commit, signed off by a clean
 |---|---|---|---|---|
 | 1.0 | 0572c28 | final-5, rel-2 | SIGNOFF PASS in both runs, but the project's clock report failed on core_clk and ring_clk | `runs/release-1.0.rst` |
 | 1.1 | 94353f0 | final-7, rel-3 | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.1.rst` |
-| 1.2 | not yet (design of 3e2a2a7) | final-8 | being laid out; ECO 1 of run eco1-1 failed equivalence and is superseded | `runs/mends-1.2.rst`, `runs/eco-1.rst` |
+| 1.2 | not yet (design of 3e2a2a7) | final-8 to final-10 | being laid out; ECO 1 of run eco1-1 failed equivalence and is superseded | `runs/mends-1.2.rst`, `runs/final-10.rst`, `runs/eco-1.rst` |
 
 Release 1.1 differs from release 1.0 in its clock trees and its repair rounds
 on the routed wires, and its RTL and constraints are unchanged. Release 1.2
@@ -110,8 +111,8 @@ after the ring half has flushed its request (specification, section
 Crossings). It changes two flops from reset to set.
 Release 1.2's three changes each follow a failing test (`runs/eco-1.rst`,
 `runs/mends-1.2.rst`). They add one flop to the peeling engine and three to
-the output unit, and synthesis gives 68,140 cells by the sign-off's count (run final-8), within the
-specification's ceiling of 72,000.
+the output unit, and synthesis gives 68,140 cells by the sign-off's count
+(run final-8), within the specification's ceiling of 72,000.
 
 The outline is computed from 48% utilization (cells as scan flops, taps and
 macros over the core) at 1.6:1 on the frozen netlist:
