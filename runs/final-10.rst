@@ -55,4 +55,13 @@ Run final-10
 ------------
 
 Run final-10 is ``make final THREADS=12`` of commit 53c1d21 in the same
-clone, from the synthesis of run final-8.
+clone, from the synthesis, floorplan and scan databases of run final-8, which
+the change does not touch. Global placement left four first stages more than
+20 um from their second stages, and they were moved beside them::
+
+    Synchronizer stage u_ingress.fifo.g_wr_gray_sync\[3\].wr_gray_bit_sync.stage_1_reg moved beside u_ingress.fifo.g_wr_gray_sync\[3\].wr_gray_bit_sync.stage_2_reg
+    Synchronizer stage u_ingress.fifo.g_wr_gray_sync\[4\].wr_gray_bit_sync.stage_1_reg moved beside u_ingress.fifo.g_wr_gray_sync\[4\].wr_gray_bit_sync.stage_2_reg
+    Synchronizer stage u_output_unit.port_idle_sync.stage_1_reg moved beside u_output_unit.port_idle_sync.stage_2_reg
+    Synchronizer stage u_output_unit.u_fifo.up_sync.stage_1_reg moved beside u_output_unit.u_fifo.up_sync.stage_2_reg
+    Synchronizer stages checked: 100 flops in 40 synchronizers feed only their own next stage
+    Scan chains: 12, flops 10493, lockup latches 14
