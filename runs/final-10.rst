@@ -65,3 +65,27 @@ the change does not touch. Global placement left four first stages more than
     Synchronizer stage u_output_unit.u_fifo.up_sync.stage_1_reg moved beside u_output_unit.u_fifo.up_sync.stage_2_reg
     Synchronizer stages checked: 100 flops in 40 synchronizers feed only their own next stage
     Scan chains: 12, flops 10493, lockup latches 14
+
+Stage figures, with the flow's own timing reports (slow corner ss_100C_1v60,
+fast corner ff_n40C_1v95, func mode; hold at ff):
+
+==========================  ========  ========  ========  ===================
+Stage                       Time (s)  Setup     Hold      Notes
+==========================  ========  ========  ========  ===================
+placement                   2,636     -0.444    +0.124    ideal clocks, 51%
+                                                          utilization
+tree stage                  893       +0.363    +0.101    after its repair;
+                                                          core_clk 2.61 to
+                                                          3.37 ns at ss
+routing, at global route    --        -0.719    +0.081    0 overflow
+routing, after its repair   --        +0.298    +0.081    global-route
+                                                          parasitics
+routing, total              2,502     --        --        0 violations,
+                                                          6.178 m of wire
+routed, extracted           --        +0.241    +0.062    before the repair
+                                                          rounds
+==========================  ========  ========  ========  ===================
+
+Placement's worst path at ss runs from the walk's target register
+(``update_onehot``) through the degree update into a slot's degree field,
+as in release 1.1, and the tree stage's setup repair clears it.
