@@ -88,4 +88,4 @@ routed, extracted           --        +0.241    +0.062    before the repair
 
 Placement's worst path at ss runs from the walk's target register
 (``update_onehot``) through the degree update into a slot's degree field,
-as in release 1.1, and the tree stage's setup repair clears it.
+and the tree stage's setup repair clears it.
