@@ -9,15 +9,13 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
-![Routed layout (run final-7, make signoff of commit 94353f0)](runs/full_layout.png)
-
-State: release 1.1 is signed off, and release 1.2 is not yet laid out and
+State: release 1.1 is signed off, and release 1.2 is laid out and not yet
 signed off. Release 1.1 is commit 94353f0, signed off by run final-7 (one
 `make signoff` from a clean checkout, 14 threads, SIGNOFF PASS with 30
 checks passed and nothing pending, every own script passing) and by the
 release bars in run rel-3 (`runs/final-7.rst`, `runs/release-1.1.rst`).
 
-Release 1.2 is the design of commit 3e2a2a7. Its RTL holds three changes to
+Release 1.2's RTL is that of commit 3e2a2a7. It holds three changes to
 release 1.1, each with a directed test that fails on the RTL before it: a
 packet is no longer dropped for want of a slot in the cycle after a slot was
 freed (design review row R19, first made as ECO 1), a host reset no longer
@@ -25,10 +23,18 @@ loses the decoded block queued behind a held last word, and a drop for want
 of a slot restarts the block's peel, so that a block whose slots all hold
 pending symbols goes on taking packets and decodes (row R25,
 `runs/mends-1.2.rst`). The ID register reads 0xFEC2. The bench, coverage,
-mutants, model tests and the RTL regression pass on it. Run final-10 lays
-it out on the frozen outline with release 1.1's flow, whose placement now
-keeps synchronizer stages together (`runs/final-10.rst`). The figures below
-come from run final-7 (release 1.1) until that run is signed off.
+mutants, mutant proofs, model tests, the four-state run and the RTL
+regression pass on it. Run final-10 laid it out with release 1.1's flow,
+whose placement now keeps synchronizer stages together (commit 53c1d21,
+`runs/final-10.rst`): setup +0.324 ns at ss and hold +0.101 ns at ff on
+the final extraction, 0 routing violations, 0 antenna nets, 6.18 m of wire,
+and the clock report, scan shift and outline check pass (core_clk 0.530 ns
+skew and 3.440 ns insertion at ss). Its sign-off was started and did not
+finish in the session (section Targets and results). The figures of the
+table below come from run final-7 (release 1.1) until release 1.2 is
+signed off.
+
+![Routed layout of release 1.2 (run final-10, commit 53c1d21)](runs/final-10_layout.png)
 
 ECO 1 made the first of the three changes on release 1.1's routed database
 (run eco1-1, `runs/eco-1.rst`), and its netlist failed the sign-off's
@@ -38,16 +44,17 @@ RTL further and a new layout carries all three. Its scripts, patch and
 configuration stay in `eco/` and run at commit a412ce1.
 
 Open, listed with their reasons in the table and in the verification plan
-(section Known weaknesses): release 1.2's layout and sign-off; the twelve
-bench runs take 45 to 75 s against the 40 s target, and the time goes to the
-RTL and the SRAM models; core_clk's insertion at ss was 3.466 ns against
-3.5 ns in release 1.1, 34 ps of margin; one surviving mutant of the register
-ring (the first stage of the ring's down_seen synchroniser never reset)
-cannot be seen at the ports at the specified clock ratio and has no proof;
-CI takes about 52 minutes against the 20 minute aim, nearly all of it in
-global placement with its timing-driven repair. Design review rows R20 and
-R21 stay open, and R22 is fixed in its assertion with no run reaching the
-case.
+(section Known weaknesses): release 1.2's sign-off, release bars and
+netlist regression; the twelve bench runs take 45 to 91 s against the 40 s
+target, and the time goes to the RTL and the SRAM models; one surviving
+mutant of the register ring (the first stage of the ring's down_seen
+synchroniser never reset, mutant 13) cannot be seen at the ports at the
+specified clock ratio and has no proof; CI takes about 52 minutes against
+the 20 minute aim, nearly all of it in global placement with its
+timing-driven repair; full edge lists can still stop a block with a degree
+table outside the covered range. Design review rows R20 and R21 stay open,
+R22 is fixed in its assertion with no run reaching the case, and R30 (a peel
+restart while the host stalls) is accepted with its reason.
 
 Since release 1.0 (commit 0572c28, `runs/release-1.0.rst`, run final-5) the
 tree stage builds all four clock trees by script (`flow/clock_tree.tcl`;
@@ -80,7 +87,7 @@ Releases 1.0 and 1.1 are each one commit, signed off by a clean
 |---|---|---|---|---|
 | 1.0 | 0572c28 | final-5, rel-2 | SIGNOFF PASS in both runs, but the project's clock report failed on core_clk and ring_clk | `runs/release-1.0.rst` |
 | 1.1 | 94353f0 | final-7, rel-3 | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.1.rst` |
-| 1.2 | not yet (design of 3e2a2a7) | final-8 to final-10 | being laid out; ECO 1 of run eco1-1 failed equivalence and is superseded | `runs/mends-1.2.rst`, `runs/final-10.rst`, `runs/eco-1.rst` |
+| 1.2 | not yet (RTL of 3e2a2a7, flow of 53c1d21) | final-8 to final-10 | laid out (run final-10); sign-off started, not finished; ECO 1 of run eco1-1 failed equivalence and is superseded | `runs/mends-1.2.rst`, `runs/final-10.rst`, `runs/eco-1.rst` |
 
 Release 1.1 differs from release 1.0 in its clock trees and its repair rounds
 on the routed wires, and its RTL and constraints are unchanged. Release 1.2
