@@ -84,8 +84,91 @@ routing, total              2,502     --        --        0 violations,
                                                           6.178 m of wire
 routed, extracted           --        +0.241    +0.062    before the repair
                                                           rounds
+repair round 2, extracted   --        +0.301    +0.101    round 1 added 4 hold
+                                                          buffers and 12
+                                                          diodes
+repair round 3, extracted   --        +0.300    +0.101    6.179 m of wire
+final stage                 227       +0.324    +0.101    53% utilization
 ==========================  ========  ========  ========  ===================
 
 Placement's worst path at ss runs from the walk's target register
 (``update_onehot``) through the degree update into a slot's degree field,
 and the tree stage's setup repair clears it.
+
+From the start of placement to the end of the final stage the run took
+about 10,700 s at 12 threads, about 4,300 s of it in the antenna rounds after
+routing and the three repair rounds.
+
+The project's scripts on the final database and netlist, and the four-state
+run on the RTL in the main checkout:
+
+==============  ======  =====================================================
+Script          Result  Figures
+==============  ======  =====================================================
+clock_report    pass    core_clk 0.530 ns skew and 3.440 ns insertion at ss
+                        (limits 0.6 and 3.5 ns), 0.212 and 1.348 ns at ff
+scan_shift      pass    10,493 flops shifted for 10,493 scan flops
+outline         pass    frozen outline, macros as planned, chains of 874 and
+                        875 flops
+xcheck          pass    no unknown on a control output
+views           pass    built and checked; the abstract equals release 1.1's
+==============  ======  =====================================================
+
+Clock report of run final-10::
+
+    PASS core_clk  ss_100C_1v60  sinks  9988  skew  0.530 ns (limit 0.6)  insertion  3.440 ns (limit 3.5)  earliest  2.633 ns
+    PASS core_clk  ff_n40C_1v95  sinks  9988  skew  0.212 ns (limit 0.6)  insertion  1.348 ns (limit 3.5)  earliest  1.028 ns
+    PASS rx_clk    ss_100C_1v60  sinks   341  skew  0.175 ns (limit 0.6)  insertion  2.925 ns (limit 4.0)  earliest  2.488 ns
+    PASS rx_clk    ff_n40C_1v95  sinks   341  skew  0.058 ns (limit 0.6)  insertion  1.102 ns (limit 4.0)  earliest  0.944 ns
+    PASS host_clk  ss_100C_1v60  sinks   105  skew  0.190 ns (limit 0.6)  insertion  3.075 ns (limit 4.0)  earliest  2.610 ns
+    PASS host_clk  ff_n40C_1v95  sinks   105  skew  0.069 ns (limit 0.6)  insertion  1.148 ns (limit 4.0)  earliest  0.976 ns
+    PASS ring_clk  ss_100C_1v60  sinks    93  skew  0.263 ns (limit 0.6)  insertion  3.152 ns (limit 4.0)  earliest  2.614 ns
+    PASS ring_clk  ff_n40C_1v95  sinks    93  skew  0.094 ns (limit 0.6)  insertion  1.165 ns (limit 4.0)  earliest  0.968 ns
+    clock_report: every domain meets its skew and insertion targets
+
+Sign-off, not finished
+----------------------
+
+``signoff run signoff/fec_decoder.toml`` was started on the final database
+beside the views, without ``--record``, and was stopped with the session
+before its LVS and DRC checks ended. Its lines up to then (notes left out)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.built: there is no file build/views/lef/*.lef
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 77 s
+    PASS  bench        18 of 18 items passed, 91 s
+    PASS  equiv        6 of 6 items passed, 217 s
+    PASS  crossings    9 of 9 items passed, 232 s
+    PASS  coverage     3 of 3 items passed, 308 s
+    PASS  antenna      1 of 1 items passed, 322 s
+    PASS  placement    4 of 4 items passed, 364 s
+    PASS  grid         7 of 7 items passed, 626 s
+    PASS  parasitics   3 of 3 items passed, 922 s
+    PASS  electrical   19 of 19 items passed, 925 s
+    PASS  macros       11 of 11 items passed, 931 s
+    PASS  gatesim      24 of 24 items passed, 932 s
+    PASS  slack        48 of 48 items passed, 940 s
+    PASS  corners      12 of 12 items passed, 944 s
+    PASS  power        6 of 6 items passed, 950 s
+    PASS  mutants      2 of 2 items passed, 1037 s
+    PASS  constrained  19 of 19 items passed, 1134 s
+    PASS  clocks       19 of 19 items passed, 1134 s
+    PASS  sdc          23 of 23 items passed, 1134 s
+    PASS  exceptions   3 of 3 items passed, 1134 s
+    PASS  rtl          6 of 6 items passed, 1155 s
+    PASS  ir           2 of 2 items passed, 1236 s
+    PASS  routing      6 of 6 items passed, 1400 s
+
+The rebuilt check ran before the views were built. Once they were, they
+were committed (a8c1d15), and ``signoff run --only rebuilt`` in the clone at
+that commit passed (6 of 6 items). The lock check found no locked limits
+because the clone lay outside the project's folder; a run from a checkout
+beside the locked limits compares them.
+
+Not checked in this run: LVS, DRC, goals and the record of figures (the run
+did not reach them), the lock (as above), the release bars, and the
+regression on the final netlist. The sign-off's own figures (slack by mode
+and corner, IR drop, power) were not read from it before it stopped.
