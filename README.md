@@ -187,15 +187,14 @@ the model do not yet cover.
 | Parasitics (ss, tt, ff) | `build/views/spef/CORNER.spef` | 119 to 123 MB each | built |
 | Layout | `build/views/gds/fec_decoder.gds` | 170 MB | built |
 
-`make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths. The models read port timing up to 0.357 ns away from the layout at ss in run final-7 (0.186 ns at tt, 0.121 ns at ff, over 132 port checks each), and input setup and hold better than the layout, because a model leaves out the early and late spread of the block's own clock latency, so you should keep that margin at the integrating level.
+`make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths and fails where a model differs from the layout by more than 0.5 ps. The models carry the derates and the spread of the block's own clock latency in padded arcs (`runs/timing_models.rst`). In run final-10 all 396 port checks of the three corners agreed within 0.02 ps.
 
-The committed views were built from trial round-3's final database and
-committed in 197c79c (the LEF equals run final-5's). `make signoff` builds
-the views again before the sign-off, and the sign-off's rebuilt check
-compares them with the committed copies: run final-7 built views equal to
-them, from a final database equal to round-3's. A change to the flow that
-moves the layout changes the views, so the committed views hold only after
-a run of the same flow.
+The committed views are release 1.2's, built from run final-10's final
+database and committed in a8c1d15. Their abstract equals release 1.1's, and
+the sign-off's rebuilt check passed on them (`runs/final-10.rst`). Release
+1.1's views are those of commit 94353f0. A change to the flow that moves the
+layout changes the views, so the committed views hold only after a run of
+the same flow.
 
 ## Using the repository
 
