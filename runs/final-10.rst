@@ -130,8 +130,8 @@ Sign-off, not finished
 ----------------------
 
 ``signoff run signoff/fec_decoder.toml`` was started on the final database
-beside the views, without ``--record``, and was stopped with the session
-before its LVS and DRC checks ended. Its lines up to then (notes left out)::
+beside the views, without ``--record``, and was stopped before its DRC
+check ended. Its lines up to then (notes left out)::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
     ERROR rebuilt      0 of 1 items passed, 0 s
@@ -161,6 +161,7 @@ before its LVS and DRC checks ended. Its lines up to then (notes left out)::
     PASS  rtl          6 of 6 items passed, 1155 s
     PASS  ir           2 of 2 items passed, 1236 s
     PASS  routing      6 of 6 items passed, 1400 s
+    PASS  lvs          11 of 11 items passed, 1924 s
 
 The rebuilt check ran before the views were built. Once they were, they
 were committed (a8c1d15), and ``signoff run --only rebuilt`` in the clone at
@@ -168,7 +169,7 @@ that commit passed (6 of 6 items). The lock check found no locked limits
 because the clone lay outside the project's folder; a run from a checkout
 beside the locked limits compares them.
 
-Not checked in this run: LVS, DRC, goals and the record of figures (the run
-did not reach them), the lock (as above), the release bars, and the
+Not checked in this run: DRC, goals and the record of figures (the run did
+not reach them), the lock (as above), the release bars, and the
 regression on the final netlist. The sign-off's own figures (slack by mode
 and corner, IR drop, power) were not read from it before it stopped.
