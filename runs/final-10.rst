@@ -130,8 +130,7 @@ Sign-off, not finished
 ----------------------
 
 ``signoff run signoff/fec_decoder.toml`` was started on the final database
-beside the views, without ``--record``, and was stopped before its DRC
-check ended. Its lines up to then (notes left out)::
+beside the views, without ``--record``. Its lines (notes left out)::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
     ERROR rebuilt      0 of 1 items passed, 0 s
@@ -162,14 +161,24 @@ check ended. Its lines up to then (notes left out)::
     PASS  ir           2 of 2 items passed, 1236 s
     PASS  routing      6 of 6 items passed, 1400 s
     PASS  lvs          11 of 11 items passed, 1924 s
+    PASS  drc          3 of 3 items passed, 3516 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail excepted_endpoints: 10171, recorded as 10127 (within 0.02)
+            fail wire_length_um: 6.1792e+06, recorded as 6.5517e+06 (within 1.31e+05)
+    figures: bench_cycles_per_packet=79.95 synth_cells=68140 die_area_um2=6.9096e+06 core_area_um2=6.7921e+06 cell_area_um2=8.9676e+05 wire_length_um=6.1792e+06 power_mw=145.78 period_ns=12.66 setup_slack_ns=0.32442 hold_slack_ns=0.05125 timed_endpoints=58250 exceptions=25 excepted_endpoints=10171 max_delays_ns=12.66
+    SIGNOFF FAIL fec_decoder (not signed off): 28 passed; failed: rebuilt, record; not applicable: lock, frozen, levels, faults
 
 The rebuilt check ran before the views were built. Once they were, they
 were committed (a8c1d15), and ``signoff run --only rebuilt`` in the clone at
-that commit passed (6 of 6 items). The lock check found no locked limits
-because the clone lay outside the project's folder; a run from a checkout
-beside the locked limits compares them.
+that commit passed (6 of 6 items). The record check compares with release
+1.1's recorded figures: release 1.2 has 5.7% less wire and 44 more excepted
+endpoints (its new synchronizer and flops), so its figures must be recorded
+with ``--record``. The lock check found no locked limits because the clone
+lay outside the project's folder; a run from a checkout beside the locked
+limits compares them.
 
-Not checked in this run: DRC, goals and the record of figures (the run did
-not reach them), the lock (as above), the release bars, and the
-regression on the final netlist. The sign-off's own figures (slack by mode
-and corner, IR drop, power) were not read from it before it stopped.
+Not checked in this run: the lock (as above), the release bars, and the
+regression on the final netlist. Release 1.2 is therefore not signed off;
+one ``SIGNOFF_RECORD=1 make signoff`` from a checkout beside the locked
+limits is the remaining step.

@@ -42,7 +42,7 @@ final-7    94353f0  final [18]  +0.159    0.00      +0.020     --        0      
 eco1-1     6b4a1d1  eco [19]    +0.159    0.00      +0.020     --        0       SIGNOFF FAIL (equiv)
 final-8    3e2a2a7  place [20]  --        --        --         --        --      68,140 cells; stitch stop
 final-9    181631c  place [20]  --        --        --         --        --      held nets at stitch
-final-10   53c1d21  final [21]  +0.324    0.00      +0.101     --        0       sign-off unfinished
+final-10   53c1d21  final [21]  +0.324    0.00      +0.101     --        0       SIGNOFF FAIL, 28 passed
 =========  =======  ==========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -138,8 +138,8 @@ stopped in the scan stitch (``final-10.rst``).
 
 [21] ``make final THREADS=12`` of 53c1d21 in the same clone; the flow's
 figures on the final extraction, hold at ff_n40C_1v95 in func. Its sign-off
-passed every check that ended before it was stopped, LVS among them, and
-DRC did not end (``final-10.rst``).
+passed 28 checks and failed rebuilt (run before the views were built) and
+record (figures moved) (``final-10.rst``).
 
 Records: ``final-10.rst`` (final-8 to final-10), ``mends-1.2.rst`` (the two mends of release 1.2), ``eco-1.rst`` (ECO 1 and run eco1-1), ``timing_models.rst`` (the timing-model check), ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),

@@ -29,9 +29,11 @@ whose placement now keeps synchronizer stages together (commit 53c1d21,
 `runs/final-10.rst`): setup +0.324 ns at ss and hold +0.101 ns at ff on
 the final extraction, 0 routing violations, 0 antenna nets, 6.18 m of wire,
 and the clock report, scan shift and outline check pass (core_clk 0.530 ns
-skew and 3.440 ns insertion at ss). Its sign-off passed every check that
-it finished, LVS included, and was stopped before DRC ended, so release 1.2
-is not signed off (`runs/final-10.rst`). The figures of the table below come from
+skew and 3.440 ns insertion at ss). Its sign-off passed 28 checks, DRC and
+LVS among them, and failed only the rebuilt check, run before the views were
+built (it passed once they were committed), and the record, whose figures
+moved (wire length -5.7%), so release 1.2 is not yet signed off
+(`runs/final-10.rst`). The figures of the table below come from
 run final-7 (release 1.1) until it is.
 
 ![Routed layout of release 1.2 (run final-10, commit 53c1d21)](runs/final-10_layout.png)
