@@ -226,6 +226,11 @@ clock-figures: $(FINAL_DB) $(TYPICAL_SPEF)
 	cat $(BUILD_DIR)/final/clock_table.rst; \
 	exit $$failed
 
+# Print the integration notes' table of the committed timing models' offsets
+.PHONY: offset-table
+offset-table:
+	$(PYTHON) scripts/offset_table.py views/lib
+
 # Draw the clock trees of the final database (runs/clock_tree.png is a copy)
 .PHONY: tree-picture
 tree-picture: $(FINAL_DB)
