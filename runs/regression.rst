@@ -53,6 +53,25 @@ is run eco1-1's, whose wait condition leaves out the check for a free slot
 (see the ECO's record); no scenario of the regression showed the
 difference.
 
+Release 1.2 was run with ``make regress`` in the main checkout at commit
+954fb99 (the RTL of commit 3e2a2a7) on run final-10's final netlist (89,840
+kit cell instances), beside run final-11's layout stages. Run final-11
+rebuilt that netlist byte for byte, so the netlist results hold for
+release 1.2's netlist:
+
+=======  =======================  ======  =========  =========  ===========
+Target   Scenario                 Result  Simulated  Wall time  Content
+=======  =======================  ======  =========  =========  ===========
+RTL      ``regress_reset``        PASS    53.40 ms   85 s       725 points
+RTL      ``regress_stop``         PASS    8.12 ms    13 s       10 blocks
+netlist  ``regress_stop_gate``    PASS    2.40 ms    2,268 s    3 blocks
+netlist  ``regress_reset_gate``   PASS    2.62 ms    2,154 s    40 points
+=======  =======================  ======  =========  =========  ===========
+
+Every sweep set had 0 errors, on the RTL (19, 17 and 109 points a set) and
+on the netlist (4 points a set). The Verilator build took 91 s and the
+Icarus compile 8 s.
+
 Results
 -------
 
