@@ -179,6 +179,7 @@ lay outside the project's folder; a run from a checkout beside the locked
 limits compares them.
 
 Not checked in this run: the lock (as above), the release bars, and the
-regression on the final netlist. Release 1.2 is therefore not signed off;
-one ``SIGNOFF_RECORD=1 make signoff`` from a checkout beside the locked
-limits is the remaining step.
+regression on the final netlist. Run final-11, one ``SIGNOFF_RECORD=1 make
+signoff`` from a checkout beside the locked limits, rebuilt this layout byte
+for byte and signed it off, and run rel-4 passed the release bars on it
+(``final-11.rst``).

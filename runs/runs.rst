@@ -43,6 +43,7 @@ eco1-1     6b4a1d1  eco [19]    +0.159    0.00      +0.020     --        0      
 final-8    3e2a2a7  place [20]  --        --        --         --        --      68,140 cells; stitch stop
 final-9    181631c  place [20]  --        --        --         --        --      held nets at stitch
 final-10   53c1d21  final [21]  +0.324    0.00      +0.101     --        0       SIGNOFF FAIL, 28 passed
+final-11   954fb99  final [22]  +0.324    0.00      +0.051     --        0       release 1.2
 =========  =======  ==========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -141,7 +142,16 @@ figures on the final extraction, hold at ff_n40C_1v95 in func. Its sign-off
 passed 28 checks and failed rebuilt (run before the views were built) and
 record (figures moved) (``final-10.rst``).
 
-Records: ``final-10.rst`` (final-8 to final-10), ``mends-1.2.rst`` (the two mends of release 1.2), ``eco-1.rst`` (ECO 1 and run eco1-1), ``timing_models.rst`` (the timing-model check), ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[22] ``SIGNOFF_RECORD=1 make signoff THREADS=12`` from a clean clone of
+954fb99 beside the locked limits; sign-off's extracted figures, hold the
+worst of every mode and corner (shift at ff). SIGNOFF PASS with 30 checks
+passed and nothing pending, and the own scripts pass; the final netlist, DEF
+and database equal run final-10's. Commit 01ccaed adds the recorded figures.
+The release bars on its build, in a clone of 01ccaed (run rel-4), gave
+SIGNOFF PASS with 31 checks passed (``final-11.rst``). The two runs make
+release 1.2 (``release-1.2.rst``).
+
+Records: ``final-11.rst`` (final-11 and rel-4), ``release-1.2.rst`` (release 1.2), ``final-10.rst`` (final-8 to final-10), ``mends-1.2.rst`` (the two mends of release 1.2), ``eco-1.rst`` (ECO 1 and run eco1-1), ``timing_models.rst`` (the timing-model check), ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).

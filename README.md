@@ -9,34 +9,29 @@ decoder on `core_clk` (79 MHz). Decoded blocks leave on an AXI4-Stream port on
 reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
-State: release 1.1 is signed off, and release 1.2 is laid out and not yet
-signed off. Release 1.1 is commit 94353f0, signed off by run final-7 (one
-`make signoff` from a clean checkout, 14 threads, SIGNOFF PASS with 30
-checks passed and nothing pending, every own script passing) and by the
-release bars in run rel-3 (`runs/final-7.rst`, `runs/release-1.1.rst`).
+State: release 1.2 is signed off. Release 1.2 is commit 01ccaed, signed off by
+run final-11 (one `make signoff` from a clean checkout beside the locked
+limits, 12 threads, recorded with `--record`: SIGNOFF PASS with 30 checks
+passed and nothing pending, every own script passing) and by the release
+bars in run rel-4 (`runs/final-11.rst`, `runs/release-1.2.rst`). Release 1.1
+(commit 94353f0) was signed off before it by runs final-7 and rel-3.
 
-Release 1.2's RTL is that of commit 3e2a2a7. It holds three changes to
-release 1.1, each with a directed test that fails on the RTL before it: a
-packet is no longer dropped for want of a slot in the cycle after a slot was
-freed (design review row R19, first made as ECO 1), a host reset no longer
-loses the decoded block queued behind a held last word, and a drop for want
-of a slot restarts the block's peel, so that a block whose slots all hold
-pending symbols goes on taking packets and decodes (row R25,
-`runs/mends-1.2.rst`). The ID register reads 0xFEC2. The bench, coverage,
-mutants, mutant proofs, model tests, the four-state run and the RTL
-regression pass on it. Run final-10 laid it out with release 1.1's flow,
-whose placement now keeps synchronizer stages together (commit 53c1d21,
-`runs/final-10.rst`): setup +0.324 ns at ss and hold +0.101 ns at ff on
-the final extraction, 0 routing violations, 0 antenna nets, 6.18 m of wire,
-and the clock report, scan shift and outline check pass (core_clk 0.530 ns
-skew and 3.440 ns insertion at ss). Its sign-off passed 28 checks, DRC and
-LVS among them, and failed only the rebuilt check, run before the views were
-built (it passed once they were committed), and the record, whose figures
-moved (wire length -5.7%), so release 1.2 is not yet signed off
-(`runs/final-10.rst`). The figures of the table below come from
-run final-7 (release 1.1) until it is.
+Release 1.2 holds three changes to release 1.1's RTL, each with a directed
+test that fails on the RTL before it: a packet is no longer dropped for want
+of a slot in the cycle after a slot was freed (design review row R19, first
+made as ECO 1), a host reset no longer loses the decoded block queued behind
+a held last word, and a drop for want of a slot restarts the block's peel,
+so that a block whose slots all hold pending symbols goes on taking packets
+and decodes (row R25, `runs/mends-1.2.rst`). The ID register reads 0xFEC2.
+Its flow is release 1.1's, whose placement now keeps synchronizer stages
+together (`runs/final-10.rst`). Run final-11 rebuilt run final-10's final
+netlist, DEF and database byte for byte: setup +0.324 ns at ss and hold
++0.101 ns at ff in func (+0.051 ns in shift), 0 routing violations, 0
+antenna nets, 6.18 m of wire, 0 DRC errors and LVS clean; core_clk has
+0.530 ns of skew and 3.440 ns of insertion at ss. The reset sweep and
+stop-restart regression pass on its RTL and netlist (`runs/regression.rst`).
 
-![Routed layout of release 1.2 (run final-10, commit 53c1d21)](runs/final-10_layout.png)
+![Routed layout of release 1.2 (run final-10, commit 53c1d21; run final-11 drew the same picture byte for byte)](runs/final-10_layout.png)
 
 ECO 1 made the first of the three changes on release 1.1's routed database
 (run eco1-1, `runs/eco-1.rst`), and its netlist failed the sign-off's
@@ -46,17 +41,17 @@ RTL further and a new layout carries all three. Its scripts, patch and
 configuration stay in `eco/` and run at commit a412ce1.
 
 Open, listed with their reasons in the table and in the verification plan
-(section Known weaknesses): release 1.2's sign-off, release bars and
-netlist regression; the twelve bench runs take 45 to 91 s against the 40 s
-target, and the time goes to the RTL and the SRAM models; one surviving
-mutant of the register ring (the first stage of the ring's down_seen
-synchroniser never reset, mutant 13) cannot be seen at the ports at the
-specified clock ratio and has no proof; CI takes about 52 minutes against
-the 20 minute aim, nearly all of it in global placement with its
-timing-driven repair; full edge lists can still stop a block with a degree
-table outside the covered range. Design review rows R20 and R21 stay open,
-R22 is fixed in its assertion with no run reaching the case, and R30 (a peel
-restart while the host stalls) is accepted with its reason.
+(section Known weaknesses): the twelve bench runs take 45 to 91 s against
+the 40 s target (58 s in run final-11's sign-off), and the time goes to the
+RTL and the SRAM models; one surviving mutant of the register ring (the
+first stage of the ring's down_seen synchroniser never reset, mutant 13)
+cannot be seen at the ports at the specified clock ratio and has no proof;
+CI takes 47 to 52 minutes against the 20 minute aim, nearly all of it in
+global placement with its timing-driven repair; full edge lists can still
+stop a block with a degree table outside the covered range. Design review
+rows R20 and R21 stay open, R22 is fixed in its assertion with no run
+reaching the case, and R30 (a peel restart while the host stalls) is
+accepted with its reason.
 
 Since release 1.0 (commit 0572c28, `runs/release-1.0.rst`, run final-5) the
 tree stage builds all four clock trees by script (`flow/clock_tree.tcl`;
@@ -81,15 +76,16 @@ final-7's clock trees (`make tree-picture`).
 
 ## Releases
 
-Releases 1.0 and 1.1 are each one commit, signed off by a clean
-`make signoff` of that commit and by the release bars
-(`signoff run --release`) on the same build.
+Each release is one commit, signed off by a clean `make signoff` and by
+the release bars (`signoff run --release`) on the same build. For release
+1.2 the clean run was made at commit 954fb99, and the release commit adds
+only the figures that it recorded in `runs/signoff.csv`.
 
 | Release | Commit | Runs | State | Record |
 |---|---|---|---|---|
 | 1.0 | 0572c28 | final-5, rel-2 | SIGNOFF PASS in both runs, but the project's clock report failed on core_clk and ring_clk | `runs/release-1.0.rst` |
 | 1.1 | 94353f0 | final-7, rel-3 | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.1.rst` |
-| 1.2 | not yet (RTL of 3e2a2a7, flow of 53c1d21) | final-8 to final-10 | laid out (run final-10); sign-off started, not finished; ECO 1 of run eco1-1 failed equivalence and is superseded | `runs/mends-1.2.rst`, `runs/final-10.rst`, `runs/eco-1.rst` |
+| 1.2 | 01ccaed | final-11, rel-4 (layout of final-10) | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.2.rst`, `runs/final-11.rst`, `runs/final-10.rst`, `runs/mends-1.2.rst` |
 
 Release 1.1 differs from release 1.0 in its clock trees and its repair rounds
 on the routed wires, and its RTL and constraints are unchanged. Release 1.2
@@ -134,40 +130,41 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 ## Targets and results
 
-Figures from run final-7 (`runs/final-7.rst`), one `make signoff` of commit
-94353f0 from a clean checkout, unless the row names another run.
+Figures from run final-11 (`runs/final-11.rst`), one `make signoff` of
+commit 954fb99 from a clean checkout, whose recorded figures make release
+1.2 (commit 01ccaed), unless the row names another run.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.159 ns at ss, +2.67 ns at tt, +3.67 ns at ff | met |
-| Hold, func and shift | 0 ns | +0.498 / +0.198 / +0.087 ns at ss / tt / ff in func; +0.228 / +0.068 / +0.020 ns in shift | met |
-| Setup, shift | 0 ns at 40 ns | +13.18 ns at ss | met |
-| Recovery and removal | 0 ns | recovery +4.42 ns at ss, removal +0.163 ns at ff in func; removal +0.054 ns at ff in shift | met |
-| Port skew, func | 3% of the period or 500 ps of the mean | within every limit at every corner (core_clk 0.110 ns at ss) | met |
-| Port skew, shift | 1.2 ns | 0.411 ns at ss over 9,674 scan port registers (1.110 ns in run final-5) | met |
-| Clock-pin slew at tt | 150 ps | 114.3 ps worst, with no register pin sharpened | met |
-| Clock skew per domain (own script) | 0.6 ns | core 0.433 ns at ss, 0.179 ns at ff; rx 0.179, host 0.144, ring 0.383 ns at ss (run final-5: core 1.82, ring 0.68 ns) | met |
-| Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 3.466 ns at ss; rx 2.94, host 3.14, ring 3.22 ns at ss | met, 34 ps inside the core_clk limit |
-| Slew, capacitance, fanout | Liberty and 0.75 ns | no pin over its limit at any corner in either mode (run final-6, with two repair rounds: 25 pins at up to 0.888 ns at ss, on two second-round buffers) | met |
+| Setup, func | 0 ns at 12.66 / 32 / 20 / 100 ns, 5% OCV | +0.324 ns at ss, +2.65 ns at tt, +3.64 ns at ff | met |
+| Hold, func and shift | 0 ns | +0.530 / +0.210 / +0.101 ns at ss / tt / ff in func; +0.338 / +0.123 / +0.051 ns in shift | met |
+| Setup, shift | 0 ns at 40 ns | +13.17 ns at ss | met |
+| Recovery and removal | 0 ns | recovery +5.65 ns at ss, removal +0.129 ns at ff in func; removal +0.080 ns at ff in shift | met |
+| Port skew, func | 3% of the period or 500 ps of the mean | within every limit at every corner (core_clk 0.066 ns at ss) | met |
+| Port skew, shift | 1.2 ns | 0.357 ns at ss over 9,678 scan port registers (1.110 ns in run final-5) | met |
+| Clock-pin slew at tt | 150 ps | 117.4 ps worst, with no register pin sharpened | met |
+| Clock skew per domain (own script) | 0.6 ns | core 0.530 ns at ss, 0.212 ns at ff; rx 0.175, host 0.190, ring 0.263 ns at ss (run final-5: core 1.82, ring 0.68 ns) | met |
+| Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 3.440 ns at ss; rx 2.93, host 3.08, ring 3.15 ns at ss | met, 60 ps inside the core_clk limit |
+| Slew, capacitance, fanout | Liberty and 0.75 ns | no pin over its limit at any corner in either mode (worst slew 0.731 ns at ss, an SRAM address pin) | met |
 | Antennas | no violation | 0 nets | met |
-| Routing | no violation, met1 to met5 | 0 violations, 0 of 87,885 signal nets open, 6.55 m of wire | met |
+| Routing | no violation, met1 to met5 | 0 violations, 0 of 87,609 signal nets open, 6.18 m of wire | met |
 | DRC and LVS | no error | 0 DRC errors, LVS clean | met |
-| Static IR drop | 3% per rail | 0.337% (6.07 mV) at 146.4 mW, fed at the met5 strap ends | met |
-| Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.63% on the final database (sign-off's figure); 1.60 | met |
+| Static IR drop | 3% per rail | 0.334% (6.02 mV) at 145.8 mW, fed at the met5 strap ends | met |
+| Utilization, aspect | 48%, 1.6:1 at the frozen outline | 52.52% on the final database (sign-off's figure); 1.60 | met |
 | Clock-domain crossings | every crossing listed and structured | pass | met |
 | Gate simulation, equivalence | all runs on both netlists | pass (the gate copies are proved equal to the synthesised gates) | met |
-| Hand-off views | committed views equal the built ones; no model check more optimistic than the layout | all six equal the views built from run final-7's database; the padded timing models agree with the layout within 0.02 ps at all 132 port checks (`runs/timing_models.rst`) | met |
-| Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,489 in all, patterns intact | met |
+| Hand-off views | committed views equal the built ones; no model check more optimistic than the layout | all six equal the views built by run final-11; the padded timing models agree with the layout within 0.02 ps at all 396 port checks of the three corners | met |
+| Scan shift (own script) | twelve chains shift | 874 and 875 flops, 10,493 in all, patterns intact | met |
 | Four-state run (own script) | no unknown control output | pass | met |
 | Outline (own script) | frozen outline, macros as planned | pass | met |
-| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on run final-7's netlist (40 points, 3 blocks) (`runs/regression.rst`) | met |
+| Reset sweep and stop-restart regression | every decodable block, 64-cycle recovery, resets in every cycle of a crossing | both pass on the RTL (725 sweep points) and on release 1.2's netlist (40 points, 3 blocks) (`runs/regression.rst`) | met |
 | Throughput | at most 100 core cycles a packet, over the packets that the decoder takes in | 79.95 (workload), 79.97 (workload_high); no packet dropped at a block change | met |
-| Bench run time | twelve runs under 40 s together | 59 s with the sign-off's other checks beside them (run final-7); ECO 1's testbench, with event waits, 48 to 50 s alone; the time is in the RTL and the SRAM models (`runs/bench_runtime.rst`) | over |
+| Bench run time | twelve runs under 40 s together | 58 s with the sign-off's other checks beside them (run final-11); 45 to 91 s in other runs; the time is in the RTL and the SRAM models (`runs/bench_runtime.rst`) | over |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; four of the five survivors proved equivalent by `make prove-mutants`; the fifth (the ring synchroniser's first stage) reconnects earlier, which the interface specification allows, and has no test | met |
-| Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 67,353 cells in synthesis by the sign-off's count and the synthesis summary (63,281 without buffers and ties) | within the ceiling |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; four of the five survivors (5, 18, 29, 101) proved equivalent by `make prove-mutants`; the fifth (13, the ring synchroniser's first stage) reconnects earlier, which the interface specification allows, and has no test | met |
+| Size | about 65,000 cells as corrected (K moves it by about 1%), at most 72,000 | 68,140 cells in synthesis by the sign-off's count (64,058 without buffers and ties) | within the ceiling |
 | Macro and die area | at least 2,601,500 um2 of macros; die at most 6,909,612 um2 | 2,601,589 um2; 6,909,611 um2 | met |
-| One clean `make signoff` of the final commit | SIGNOFF PASS and every own script | run final-7 of 94353f0: SIGNOFF PASS, 30 passed, nothing pending; own scripts pass | met |
+| One clean `make signoff` of the final commit | SIGNOFF PASS and every own script | run final-11: SIGNOFF PASS, 30 passed, nothing pending; own scripts pass | met |
 
 Slack on the SRAM read paths rests on the macros' typical-only timing view,
 which sign-off derates by 10%, so those figures are estimates. The
@@ -189,12 +186,13 @@ the model do not yet cover.
 | Parasitics (ss, tt, ff) | `build/views/spef/CORNER.spef` | 119 to 123 MB each | built |
 | Layout | `build/views/gds/fec_decoder.gds` | 170 MB | built |
 
-`make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths and fails where a model differs from the layout by more than 0.5 ps. The models carry the derates and the spread of the block's own clock latency in padded arcs (`runs/timing_models.rst`). In run final-10 all 396 port checks of the three corners agreed within 0.02 ps.
+`make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths and fails where a model differs from the layout by more than 0.5 ps. The models carry the derates and the spread of the block's own clock latency in padded arcs (`runs/timing_models.rst`). In runs final-10 and final-11 all 396 port checks of the three corners agreed within 0.02 ps.
 
 The committed views are release 1.2's, built from run final-10's final
-database and committed in a8c1d15. Their abstract equals release 1.1's, and
-the sign-off's rebuilt check passed on them (`runs/final-10.rst`). Release
-1.1's views are those of commit 94353f0. A change to the flow that moves the
+database and committed in a8c1d15. Run final-11 built the same six files
+byte for byte, and the sign-off's rebuilt check passed on them
+(`runs/final-11.rst`). Their abstract equals release 1.1's. Release 1.1's
+views are those of commit 94353f0. A change to the flow that moves the
 layout changes the views, so the committed views hold only after a run of
 the same flow.
 
@@ -217,7 +215,7 @@ the databases before you start.
 | `make views` | builds the hand-off views from the final database (`make views-commit` copies the committed ones) |
 | `make clock-figures` | measures every clock tree in both modes at ss, tt and ff for the integration notes |
 | `make tree-picture` | draws the four clock trees of the final database into `build/final/clock_tree.png` (`scripts/clock_tree_dump.tcl`, `scripts/tree_image.py`) |
-| `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (the RTL in about 5 minutes with its build; the netlist scenarios took 45 to 71 minutes beside other runs in runs final-4 and final-7) |
+| `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (the RTL in about 5 minutes with its build; the netlist scenarios took 45 to 71 minutes beside other runs in runs final-4 and final-7, and 36 to 38 minutes for release 1.2) |
 | `make prove-mutants` | proves four surviving mutants equivalent by induction (about 8 minutes) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
