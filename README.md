@@ -213,6 +213,7 @@ the databases before you start.
 | `python3 scripts/xcheck.py` | the four-state Icarus run of the RTL with traffic |
 | `python3 scripts/scan_shift.py` | shifts a pattern through the twelve chains of the final netlist in Icarus |
 | `make views` | builds the hand-off views from the final database (`make views-commit` copies the committed ones) |
+| `make offset-table` | prints the integration notes' table of the committed timing models' offsets (`scripts/offset_table.py`) |
 | `make clock-figures` | measures every clock tree in both modes at ss, tt and ff for the integration notes |
 | `make tree-picture` | draws the four clock trees of the final database into `build/final/clock_tree.png` (`scripts/clock_tree_dump.tcl`, `scripts/tree_image.py`) |
 | `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (the RTL in about 5 minutes with its build; the netlist scenarios took 45 to 71 minutes beside other runs in runs final-4 and final-7, and 36 to 38 minutes for release 1.2) |
