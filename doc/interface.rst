@@ -238,6 +238,7 @@ Release  ``ID``
 1.0      ``0xFEC1``
 1.1      ``0xFEC1``
 1.2      ``0xFEC2``
+1.3      ``0xFEC3``
 =======  ==========
 
 Cycles per packet is the larger of DI_BUSY and DEC_BUSY, divided by PKT_OK less

@@ -17,7 +17,7 @@ package fec_pkg;
   };
 
   // Register map
-  localparam logic [15:0] ID_VALUE = 16'hFEC2;
+  localparam logic [15:0] ID_VALUE = 16'hFEC3;
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_CONTROL = 7'h01;
   localparam logic [6:0] REG_K = 7'h02;

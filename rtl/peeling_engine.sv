@@ -104,6 +104,21 @@ module peeling_engine #(
     return vector & ~(prefix << 1);
   endfunction
 
+  // Tell whether two or more bits of a source vector are set, by a tree of pairs
+  function automatic logic several_sources(input logic [SOURCES-1:0] vector);
+    logic [SOURCES-1:0] any;
+    logic [SOURCES-1:0] two;
+    any = vector;
+    two = '0;
+    for (int width = SOURCES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two[i] = two[2 * i] | two[2 * i + 1] | (any[2 * i] & any[2 * i + 1]);
+        any[i] = any[2 * i] | any[2 * i + 1];
+      end
+    end
+    return two[0];
+  endfunction
+
   // Encode a one-hot vector
   function automatic logic [7:0][SLOTS-1:0] slot_masks();
     logic [7:0][SLOTS-1:0] masks;
@@ -233,6 +248,7 @@ module peeling_engine #(
   logic [1:0]   pop_state;
   logic [7:0]   pop_slot;
   logic [5:0]   pop_degree;
+  logic         pop_stale;
   logic [6:0]   pop_source;
   logic [4:0]   walk_length;
   logic [4:0]   walk_entry;
@@ -324,6 +340,9 @@ module peeling_engine #(
   logic         slot_wait;
   logic         decide;
   logic         pick_recovered;
+  logic         pick_full;
+  logic         pick_append;
+  logic [SOURCES-1:0] rules_open;
   logic [3:0]   pick_count;
   logic         fold_room;
   logic         fold_lookup_valid;
@@ -576,8 +595,12 @@ module peeling_engine #(
 
   assign rules_go = (intake_state == INTAKE_RULES) & ~commit & ~decode_pending & ~rules_hold;
   assign list_full = use_plane[4];
-  assign rules_list_full = |(intake_remaining & list_full);
-  assign rules_redundant = ~intake_replay & ~|(intake_remaining & ~recovered);
+  // A packet is dropped as list full only when a source that it names and that is not recovered has a
+  // full list and the packet names another source that is not recovered. A packet whose one open source
+  // has a full list is taken without an append: it is a degree-one slot, and its pop recovers the source.
+  assign rules_open = intake_remaining & ~recovered;
+  assign rules_list_full = |(rules_open & list_full) & several_sources(rules_open);
+  assign rules_redundant = ~intake_replay & ~|rules_open;
   assign rules_no_slot = ~intake_replay & ~free_pick_valid;
   assign rules_pass = rules_go & ~rules_list_full & ~rules_redundant & ~rules_no_slot;
   assign rules_drop_slot = rules_go & ~rules_list_full & ~rules_redundant & rules_no_slot;
@@ -609,6 +632,11 @@ module peeling_engine #(
     end
   end
   assign pick_recovered = |(recovered & pick_onehot);
+  assign pick_full = |(list_full & pick_onehot);
+
+  // Append the slot to the list of a named source that is not recovered and whose list has room
+  // The use count is the length of the list, at most 16.
+  assign pick_append = decide & ~pick_recovered & ~pick_full;
 
   // Hold back a recovered source while a fold queue could overflow with the lookups in flight
   always_comb begin
@@ -896,7 +924,7 @@ module peeling_engine #(
 
   always_comb begin
     logic [SOURCES-1:0] carry;
-    carry = {SOURCES{decide}} & pick_onehot;
+    carry = {SOURCES{pick_append}} & pick_onehot;
     for (int b = 0; b < 5; b++) begin
       use_next[b] = use_plane[b] ^ carry;
       carry = carry & use_plane[b];
@@ -942,8 +970,10 @@ module peeling_engine #(
 
   assign pop_go = (pop_state == POP_IDLE) & ripple_pick_valid & run & ~replay_active
                 & cur_valid & ~cur_done;
-  assign commit = (pop_state == POP_CHECK) & (pop_degree == 6'd1) & ~decode_pending;
-  assign discard = (pop_state == POP_CHECK) & (pop_degree != 6'd1) & ~decode_pending;
+  // A slot of degree one whose source is already recovered was taken without an append, because the
+  // source's list was full, so the walk that recovered the source did not reach it. Its pop discards it.
+  assign commit = (pop_state == POP_CHECK) & (pop_degree == 6'd1) & ~pop_stale & ~decode_pending;
+  assign discard = (pop_state == POP_CHECK) & ((pop_degree != 6'd1) | pop_stale) & ~decode_pending;
   always_comb begin
     for (int b = 0; b < 5; b++) begin
       commit_length[b] = use_plane[b][pop_source];
@@ -968,6 +998,7 @@ module peeling_engine #(
       pop_state <= POP_IDLE;
       pop_slot <= 8'd0;
       pop_degree <= 6'd0;
+      pop_stale <= 1'b0;
       pop_source <= 7'd0;
       walk_length <= 5'd0;
       walk_entry <= 5'd0;
@@ -985,6 +1016,7 @@ module peeling_engine #(
         POP_READ: begin
           pop_state <= POP_CHECK;
           pop_degree <= update_degree;
+          pop_stale <= |(recovered & decode_source(update_index));
           pop_source <= update_index;
         end
         POP_CHECK: begin
@@ -1238,7 +1270,7 @@ module peeling_engine #(
   assign update_to_zero = update_valid & (update_next_degree == 6'd0);
 
   assign set_free = ({SLOTS{rules_go & rules_list_full & intake_replay}} & intake_onehot)
-                  | ({SLOTS{discard && pop_degree == 6'd0}} & pop_onehot)
+                  | ({SLOTS{discard && (pop_degree == 6'd0 || pop_stale)}} & pop_onehot)
                   | ({SLOTS{update_to_zero}} & update_onehot & ~ripple)
                   | ({SLOTS{finish_go && intake_degree == 6'd0}} & intake_onehot)
                   | output_free_onehot;
@@ -1380,7 +1412,7 @@ module peeling_engine #(
     edge_din0 = intake_slot;
     edge_addr1 = {pop_source[5:0], walk_entry[3:0]};
     for (int e = 0; e < 2; e++) begin
-      edge_csb0[e] = ~(decide & ~pick_recovered & (pick_source[6] == 1'(e)));
+      edge_csb0[e] = ~(pick_append & (pick_source[6] == 1'(e)));
       edge_csb1[e] = ~(list_issue & (pop_source[6] == 1'(e)));
     end
     for (int m = 0; m < 3; m++) begin
@@ -1644,6 +1676,10 @@ module peeling_engine #(
     !replay_done || parked_vector == '0);
   pop_after_replay : assert property (@(posedge clk) disable iff (!rst_n)
     !pop_go || (!replay_active && (parked_vector == '0 || park_valid)));
+
+  // Take a named source past its full list only as the packet's one open source
+  full_list_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !(decide && !pick_recovered && pick_full) || (intake_degree == 6'd0 && (intake_remaining & ~recovered) == '0));
 
   // Recover each source once per block
   recover_once : assert property (@(posedge clk) disable iff (!rst_n)

@@ -24,7 +24,7 @@ module fec_decoder_tb;
   localparam logic [6:0] REG_STATUS = 7'h04;
   localparam logic [6:0] REG_COUNTERS = 7'h10;
   localparam logic [6:0] REG_DEGREE = 7'h40;
-  localparam logic [15:0] ID_VALUE = 16'hFEC2;
+  localparam logic [15:0] ID_VALUE = 16'hFEC3;
 
   // counters in register order
   localparam int COUNTERS = 12;
