@@ -260,10 +260,11 @@ output       a source symbol of a decoded block that the output unit has not
              read yet
 ===========  ==================================================================
 
-Each source *j* has a use count of the packets of the current block that name
-it (0 to 16), and an edge list of up to 16 slot numbers in an edge-list SRAM
-(source *j* in macro *j* / 64, entry *e* at address 16 (*j* mod 64) + *e*). A
-source is recovered once a slot holds it.
+Each source *j* has an edge list of up to 16 slot numbers in an edge-list SRAM
+(source *j* in macro *j* / 64, entry *e* at address 16 (*j* mod 64) + *e*) and
+a use count, the length of its list (0 to 16). A source is recovered once a
+slot holds it. A source that a packet names and that is not recovered is open
+for that packet.
 
 Free slots are allocated through a registered pick. In each core cycle the
 pick offers the lowest slot that was free in the previous cycle. It offers
@@ -286,22 +287,26 @@ Taking a packet
 A packet of the current block is taken in the following order. The first rule
 that applies decides.
 
-1. If a source that it names has a use count of 16, the packet is dropped
-   whole and counted as list full.
+1. If it names two or more open sources and one of them has a use count of
+   16, the packet is dropped whole and counted as list full.
 2. If every source that it names is recovered, it is dropped and counted as
    redundant.
 3. If no slot is free, it is dropped and counted as no slot, and the peel of
    the block restarts (see Peel restart).
 4. Otherwise it takes the slot that the pick offers (see Slots), which becomes
    pending.
-   For each named source, in draw order, the use count rises by one. A source
-   that is not recovered gets the slot appended to its list and counts towards
-   the slot's degree. The symbol of a source that is recovered is XORed into
-   the payload. The payload is then written to the slot, and the slot joins
-   the ripple when its degree is one.
+   For each named source, in draw order, the symbol of a source that is
+   recovered is XORed into the payload. An open source counts towards the
+   slot's degree and, when its use count is below 16, gets the slot appended
+   to its list, and its use count rises by one. The payload is then written to
+   the slot, and the slot joins the ripple when its degree is one.
 
-The use count also rises for recovered sources, so rule 1 depends only on the
-packets taken for the block and never on decoding progress.
+A packet whose one open source has a full list is therefore taken as a slot of
+degree one that no list holds. Its pop recovers the source and walks the full
+list. If the source is recovered first by another pop, the walk does not reach
+the slot, and its own pop discards it (see Peeling). A packet that would
+recover a source, given the sources already recovered, is never dropped as
+list full.
 
 The rules are applied in a cycle in which no pop recovers a source. They are
 not applied in the first cycle after a block begins, so that they see the
@@ -323,8 +328,9 @@ Peeling
 ~~~~~~~
 
 A slot whose degree falls to one joins the ripple. A pop takes a slot from the
-ripple and checks that its degree is still one. If it is not, the entry is
-discarded, and the slot is freed when its degree is zero. Otherwise the slot
+ripple and checks that its degree is still one and that its remaining source
+is not recovered. If either check fails, the entry is discarded, and the slot
+is freed when its degree is zero or its source is recovered. Otherwise the slot
 becomes holding, its source *j* (the remaining index) is marked recovered, and
 its eight words are loaded into a buffer. A holding or output slot keeps *j* in
 its index field, which is how the engine and the output unit find the slot of a
@@ -377,7 +383,9 @@ parked slots alone, and the packet at the framer waits.
 
 A list-full drop does not restart the peel. Late in a block that decodes
 normally, list-full drops are common with the high table, and a restart there
-would discard pending symbols that are about to peel.
+would discard pending symbols that are about to peel. Full lists need no
+restart, because a packet with one open source is always taken (see Taking a
+packet).
 
 Block end and parking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +465,8 @@ A block is decoded once the packets taken for it recover all K sources. Good
 packets of a block whose packets would suffice can still be lost, or taken
 without helping, through these drops:
 
-* list full, for a packet that names a source with 16 uses,
+* list full, for a packet that names two or more open sources, one of them
+  with 16 uses,
 * overrun at the framer, while the decoder waits at a handover, for a peel
   restart, or for a slot while the block peels,
 * PARK, for a packet of a newer block that finds no slot or that belongs to
@@ -469,14 +478,14 @@ without helping, through these drops:
   enough packets of the block have arrived,
 * a stop or reset (see Clocks, resets and stops).
 
-Running out of slots does not keep a block from decoding. A block whose slots
-all hold pending symbols that do not peel takes packets again after its peel
-restart, and it decodes once the packets taken after the restart suffice,
-together with the sources already recovered. Full edge lists still can. When
-every source that is not recovered has 16 uses, every later packet of the
-block names such a source and is dropped as list full, or names only
-recovered sources and is dropped as redundant, until the block ends. A
-list-full drop does not restart the peel (see Peel restart).
+Running out of slots or list entries does not keep a block from decoding. A
+block whose slots all hold pending symbols that do not peel takes packets
+again after its peel restart, and it decodes once the packets taken after the
+restart suffice, together with the sources already recovered. A block whose
+open sources all have full lists still takes every packet with one open
+source, and each such packet recovers its source. A packet with two or more
+open sources is dropped as list full only while one of them has a full list,
+that is, until that source is recovered or the peel restarts.
 
 Output
 ~~~~~~
