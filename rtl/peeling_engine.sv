@@ -595,9 +595,8 @@ module peeling_engine #(
 
   assign rules_go = (intake_state == INTAKE_RULES) & ~commit & ~decode_pending & ~rules_hold;
   assign list_full = use_plane[4];
-  // A packet is dropped as list full only when a source that it names and that is not recovered has a
-  // full list and the packet names another source that is not recovered. A packet whose one open source
-  // has a full list is taken without an append: it is a degree-one slot, and its pop recovers the source.
+
+  // Apply the drop rules to the open sources
   assign rules_open = intake_remaining & ~recovered;
   assign rules_list_full = |(rules_open & list_full) & several_sources(rules_open);
   assign rules_redundant = ~intake_replay & ~|rules_open;
@@ -634,8 +633,7 @@ module peeling_engine #(
   assign pick_recovered = |(recovered & pick_onehot);
   assign pick_full = |(list_full & pick_onehot);
 
-  // Append the slot to the list of a named source that is not recovered and whose list has room
-  // The use count is the length of the list, at most 16.
+  // Append to open lists with room
   assign pick_append = decide & ~pick_recovered & ~pick_full;
 
   // Hold back a recovered source while a fold queue could overflow with the lookups in flight
@@ -970,8 +968,9 @@ module peeling_engine #(
 
   assign pop_go = (pop_state == POP_IDLE) & ripple_pick_valid & run & ~replay_active
                 & cur_valid & ~cur_done;
-  // A slot of degree one whose source is already recovered was taken without an append, because the
-  // source's list was full, so the walk that recovered the source did not reach it. Its pop discards it.
+  // Discard a stale slot of degree one
+  // A slot taken past a full list is in no list, so the walk that recovers its source elsewhere leaves
+  // it at degree one. Its own pop must not recover the source again.
   assign commit = (pop_state == POP_CHECK) & (pop_degree == 6'd1) & ~pop_stale & ~decode_pending;
   assign discard = (pop_state == POP_CHECK) & ((pop_degree != 6'd1) | pop_stale) & ~decode_pending;
   always_comb begin
@@ -1016,7 +1015,7 @@ module peeling_engine #(
         POP_READ: begin
           pop_state <= POP_CHECK;
           pop_degree <= update_degree;
-          pop_stale <= |(recovered & decode_source(update_index));
+          pop_stale <= (update_degree == 6'd1) & |(recovered & decode_source(update_index));
           pop_source <= update_index;
         end
         POP_CHECK: begin
@@ -1680,6 +1679,10 @@ module peeling_engine #(
   // Take a named source past its full list only as the packet's one open source
   full_list_alone : assert property (@(posedge clk) disable iff (!rst_n)
     !(decide && !pick_recovered && pick_full) || (intake_degree == 6'd0 && (intake_remaining & ~recovered) == '0));
+
+  // Find a stale slot only past a full list
+  stale_unlisted : assert property (@(posedge clk) disable iff (!rst_n)
+    !(discard && pop_stale) || list_full[pop_source]);
 
   // Recover each source once per block
   recover_once : assert property (@(posedge clk) disable iff (!rst_n)
