@@ -415,6 +415,46 @@ check, which was run on the design as it stood.
        (section Throughput).
      - bench, workload runs
      - stated
+   * - R32
+     - List change. At K = 96 with the default table, one packet of degree
+       two (sources a and b) taken 16 times fills both lists while most
+       slots are free. Every later packet that names a or b, their packets
+       of degree one included, is dropped as list full, no packet is dropped
+       as no slot, so no peel restart comes, and the block never decodes
+       (LIST 30, DECODED 0). Pending symbols that name every source 16
+       times stop a block the same way (LIST 480).
+     - serious
+     - A packet is dropped as list full only when it names two or more open
+       sources, one of them with a full list. A packet whose one open source
+       has a full list is taken as a slot of degree one that no list holds,
+       and its pop recovers the source and walks the full list. A pop
+       discards and frees a slot of degree one whose source is already
+       recovered. A use count rises only for an open source with room, so
+       it is the length of the list. The specification states the rule
+       (sections Slots, Taking a packet, Peeling and Decoded blocks).
+     - bench, limits run, full-list cases
+     - fixed
+   * - R33
+     - List change. The list-full rule now depends on how far the peel has
+       got. A packet with open sources a and b, a with a full list, is
+       dropped while a pop still to come would recover b, where the model,
+       which pops at once, takes it and recovers a. With pops limited to
+       the spare cycles of each packet time, 3 of 400 blocks of 144 packets
+       at K = 96 and 5 of 400 blocks of 192 at K = 128, both with the high
+       table, differ from the model in whether they decode, and none with
+       the default table (``model/list_study.py``).
+     - major
+     - No change to the rule. Holding a list-full drop until the peel ends,
+       as a no-slot drop is held, would make the RTL match the model, but
+       would hold the packet at the framer through the final peel in 151
+       of 400 blocks at K = 96 with the high table (55 with the default
+       table), and the next block's packets would then overrun the framer.
+       The specification states the dependence (section Taking a packet),
+       the interface specification lists it among the requests that meet,
+       and the testbench does not require a block whose decode depends on
+       such a packet.
+     - model study; bench, all runs
+     - accepted
 
 Where the specification settles a finding differently
 -----------------------------------------------------
@@ -423,9 +463,10 @@ The fixes above were first made in the architecture. The specification then
 settled five of them more precisely, and the runs check the specification's
 rule.
 
-* List full (R4). The decoder counts a use of a source for every taken packet
-  that names it, recovered or not. The list-full rule therefore depends only
-  on the packets taken for the block and never on how far decoding has got.
+* List full (R4). A use count is the length of a source's list, and it rises
+  only for a source that is not recovered. The list-full rule drops a packet
+  only when it names two or more open sources, one of them with a full list
+  (R32), so the rule depends on how far decoding has got (R33).
 * Walks (R2, R5). Walks run one at a time. Up to three XOR units, one for each
   symbol SRAM, work on the targets of that one walk, rather than three walks
   running at once.
@@ -438,7 +479,8 @@ rule.
   limited only by free slots. Rows R19 to R23 come from the review of that
   change, which was given only the specification and the change. Rows R26 to
   R31 come from the same kind of review of the peel restart and of the output
-  unit's wait for an idle port.
+  unit's wait for an idle port, and row R33 from the review of the list-full
+  rule of row R32.
 * Crossings (R7). Each crossing's writer and reader halves reconnect by a
   handshake of three level signals (``up``, ``ack``, ``down_seen``). A reset
   of either side needs no other clock to run while it is asserted, and each

@@ -188,7 +188,7 @@ earliest), and is cleared by ``core_rst_n`` and by bit 1 of ``CONTROL``.
 =========  ========  ====  ===================================================
 Address    Name      Type  Content
 =========  ========  ====  ===================================================
-0x00       ID        RO    release identifier, ``0xFEC2`` (see below)
+0x00       ID        RO    release identifier, ``0xFEC3`` (see below)
 0x01       CONTROL   WO    bit 0: take a snapshot of the counters. Bit 1:
                            clear the counters (after the snapshot when both).
                            Reads as zero
@@ -229,8 +229,8 @@ reads.
 A request is never made while a stop is requested, so ``STATUS`` bit 3, which
 carries ``core_stop_ack``, always reads as zero.
 
-Software can tell release 1.2 from earlier releases by ``ID``. Releases 1.0
-and 1.1 read the same value.
+Software can tell each release from 1.2 on by ``ID``. Releases 1.0 and 1.1
+read the same value.
 
 =======  ==========
 Release  ``ID``
@@ -411,6 +411,12 @@ order.
        the ring before ``core_stop_ack`` rises. Frames keep being forwarded
        during the stop, and a waiting request makes later frames to this
        block return busy.
+   * - A packet's drop rules while the peel recovers a source that it names
+     - The rules are never applied in the cycle of a pop that recovers a
+       source, and they see every source recovered before it. Whether such a
+       packet is taken, or dropped as redundant or as list full, depends on
+       how far the peel has got, which the host's reads can slow, and is
+       free (specification, section Taking a packet).
    * - A stop request during a walk, an intake or a block change
      - The engine finishes the SRAM accesses in flight and pauses between
        words. Work resumes where it stopped, and decoded data do not change.

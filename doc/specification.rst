@@ -263,8 +263,7 @@ output       a source symbol of a decoded block that the output unit has not
 Each source *j* has an edge list of up to 16 slot numbers in an edge-list SRAM
 (source *j* in macro *j* / 64, entry *e* at address 16 (*j* mod 64) + *e*) and
 a use count, the length of its list (0 to 16). A source is recovered once a
-slot holds it. A source that a packet names and that is not recovered is open
-for that packet.
+slot holds it.
 
 Free slots are allocated through a registered pick. In each core cycle the
 pick offers the lowest slot that was free in the previous cycle. It offers
@@ -287,26 +286,36 @@ Taking a packet
 A packet of the current block is taken in the following order. The first rule
 that applies decides.
 
-1. If it names two or more open sources and one of them has a use count of
-   16, the packet is dropped whole and counted as list full.
+1. If it names two or more open sources, that is, sources not recovered in
+   the cycle in which the rules are applied, and one of them has a use count
+   of 16, the packet is dropped whole and counted as list full.
 2. If every source that it names is recovered, it is dropped and counted as
    redundant.
 3. If no slot is free, it is dropped and counted as no slot, and the peel of
    the block restarts (see Peel restart).
 4. Otherwise it takes the slot that the pick offers (see Slots), which becomes
    pending.
-   For each named source, in draw order, the symbol of a source that is
-   recovered is XORed into the payload. An open source counts towards the
+   For each named source, the symbol of a source that is recovered is XORed
+   into the payload. An open source counts towards the
    slot's degree and, when its use count is below 16, gets the slot appended
    to its list, and its use count rises by one. The payload is then written to
    the slot, and the slot joins the ripple when its degree is one.
 
-A packet whose one open source has a full list is therefore taken as a slot of
-degree one that no list holds. Its pop recovers the source and walks the full
-list. If the source is recovered first by another pop, the walk does not reach
-the slot, and its own pop discards it (see Peeling). A packet that would
-recover a source, given the sources already recovered, is never dropped as
-list full.
+A packet whose one open source has a full list is therefore taken, unless no
+slot is free, as a slot of degree one that no list holds. Its pop recovers the
+source and walks the full list. If another pop recovers the source first, that
+walk does not reach the slot, and the slot's own pop discards it (see
+Peeling). Full lists therefore never stop a block, and a packet with two or
+more open sources is dropped as list full only until the source with the full
+list is recovered or the peel restarts.
+
+Rules 1 and 2 depend on the sources recovered when they are applied, and so on
+how far the peel of earlier packets has got, which the host's reads can slow
+(see Output). A packet can be dropped as list full while a pop still to come
+would recover one of its open sources. The reference model applies the rules
+after the peel of every earlier packet has ended, so it can take such a
+packet. The testbench must not require a block whose decode depends on such a
+packet.
 
 The rules are applied in a cycle in which no pop recovers a source. They are
 not applied in the first cycle after a block begins, so that they see the
@@ -328,9 +337,10 @@ Peeling
 ~~~~~~~
 
 A slot whose degree falls to one joins the ripple. A pop takes a slot from the
-ripple and checks that its degree is still one and that its remaining source
-is not recovered. If either check fails, the entry is discarded, and the slot
-is freed when its degree is zero or its source is recovered. Otherwise the slot
+ripple and checks that its degree is still one. If it is not, the entry is
+discarded, and the slot is freed when its degree is zero. A slot of degree one
+whose source is already recovered (a slot taken past a full list) is discarded
+and freed too. Otherwise the slot
 becomes holding, its source *j* (the remaining index) is marked recovered, and
 its eight words are loaded into a buffer. A holding or output slot keeps *j* in
 its index field, which is how the engine and the output unit find the slot of a
@@ -384,8 +394,7 @@ parked slots alone, and the packet at the framer waits.
 A list-full drop does not restart the peel. Late in a block that decodes
 normally, list-full drops are common with the high table, and a restart there
 would discard pending symbols that are about to peel. Full lists need no
-restart, because a packet with one open source is always taken (see Taking a
-packet).
+restart (see Taking a packet).
 
 Block end and parking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -465,8 +474,7 @@ A block is decoded once the packets taken for it recover all K sources. Good
 packets of a block whose packets would suffice can still be lost, or taken
 without helping, through these drops:
 
-* list full, for a packet that names two or more open sources, one of them
-  with 16 uses,
+* list full (see Taking a packet),
 * overrun at the framer, while the decoder waits at a handover, for a peel
   restart, or for a slot while the block peels,
 * PARK, for a packet of a newer block that finds no slot or that belongs to
@@ -483,9 +491,7 @@ block whose slots all hold pending symbols that do not peel takes packets
 again after its peel restart, and it decodes once the packets taken after the
 restart suffice, together with the sources already recovered. A block whose
 open sources all have full lists still takes every packet with one open
-source, and each such packet recovers its source. A packet with two or more
-open sources is dropped as list full only while one of them has a full list,
-that is, until that source is recovered or the peel restarts.
+source, and that source is then recovered.
 
 Output
 ~~~~~~

@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""List-full rule study"""
+
+import argparse
+import random
+
+from degree_table import DEFAULT_TABLE, HIGH_TABLE
+from estimates import PACKET_CYCLES, walk_cycles
+from fec_model import LIST_CAPACITY, SLOTS, SYMBOL_WORDS, NeighbourCache
+
+FRAMER_WAIT = 2 * PACKET_CYCLES
+
+
+class Block:
+    """Slots, lists and ripple of one block, without payloads."""
+
+    def __init__(self, k, rule):
+        self.k = k
+        self.rule = rule
+        self.count = [0] * k
+        self.lists = [[] for _ in range(k)]
+        self.recovered = set()
+        self.degree = {}
+        self.index = {}
+        self.pending = set()
+        self.free = list(range(SLOTS))
+        self.ripple = []
+        self.drops = {"list": 0, "redundant": 0, "no_slot": 0}
+        self.unlisted = 0
+        self.stale = 0
+        self.restarts = 0
+
+    def rules(self, named):
+        open_sources = [j for j in named if j not in self.recovered]
+        if self.rule == "1.2":
+            if any(self.count[j] >= LIST_CAPACITY for j in named):
+                return "list"
+        elif len(open_sources) >= 2 and any(self.count[j] >= LIST_CAPACITY for j in open_sources):
+            return "list"
+        if not open_sources:
+            return "redundant"
+        if not self.free:
+            return "no_slot"
+        return None
+
+    def take(self, named):
+        self.free.sort()
+        slot = self.free.pop(0)
+        degree = 0
+        index = 0
+        folded = 0
+        for j in named:
+            if self.rule == "1.2":
+                self.count[j] += 1
+            if j in self.recovered:
+                folded += 1
+                continue
+            degree += 1
+            index ^= j
+            if self.rule == "1.2" or self.count[j] < LIST_CAPACITY:
+                self.lists[j].append(slot)
+                if self.rule != "1.2":
+                    self.count[j] += 1
+            else:
+                self.unlisted += 1
+        if degree == 0:
+            self.free.append(slot)
+        else:
+            self.degree[slot] = degree
+            self.index[slot] = index
+            self.pending.add(slot)
+            if degree == 1:
+                self.ripple.append(slot)
+        return len(named) + SYMBOL_WORDS + SYMBOL_WORDS * folded
+
+    def pop(self):
+        """Make one pop and return its cycles."""
+        slot = self.ripple.pop(0)
+        j = self.index[slot]
+        if self.degree[slot] != 1 or j in self.recovered:
+            if self.degree[slot] == 1:
+                self.stale += 1
+            self.pending.discard(slot)
+            self.free.append(slot)
+            return 1
+        self.pending.discard(slot)
+        self.recovered.add(j)
+        targets = [t for t in self.lists[j] if t != slot]
+        for target in targets:
+            self.degree[target] -= 1
+            self.index[target] ^= j
+            if self.degree[target] == 1:
+                self.ripple.append(target)
+            elif self.degree[target] == 0 and target not in self.ripple:
+                self.pending.discard(target)
+                self.free.append(target)
+        return SYMBOL_WORDS + len(self.lists[j]) + walk_cycles(targets)
+
+    def peel(self, budget=None):
+        """Pop until the ripple is empty, or until the budget is spent. Return the cycles used."""
+        used = 0
+        while self.ripple and not self.done() and (budget is None or used < budget):
+            used += self.pop()
+        return used
+
+    def restart(self):
+        self.free.extend(self.pending)
+        self.pending.clear()
+        self.count = [0] * self.k
+        self.lists = [[] for _ in range(self.k)]
+        self.restarts += 1
+
+    def done(self):
+        return len(self.recovered) == self.k
+
+
+def play(k, draw, seeds, rule, timing):
+    """Play one block's packets a packet time apart. Return the block and the list-full holds."""
+    block = Block(k, rule)
+    holds = []
+    for seed in seeds:
+        if block.done():
+            break
+        named = draw(seed)[0]
+        if timing == "at once":
+            block.peel()
+        outcome = block.rules(named)
+
+        # Hold a no-slot drop, and in the hold variant a list-full drop, until the peel ends
+        if block.ripple and (outcome == "no_slot" or (outcome == "list" and timing == "hold")):
+            waited = block.peel()
+            if outcome == "list":
+                holds.append((waited, block.done()))
+            if block.done():
+                break
+            outcome = block.rules(named)
+
+        if outcome:
+            block.drops[outcome] += 1
+            if outcome == "no_slot":
+                block.restart()
+            spare = PACKET_CYCLES
+        else:
+            spare = PACKET_CYCLES - block.take(named)
+        if timing != "at once":
+            block.peel(spare)
+    block.peel()
+    return block, holds
+
+
+def main():
+    parser = argparse.ArgumentParser(description="compare the list-full rules of releases 1.2 and 1.3")
+    parser.add_argument("--k", type=int, default=128)
+    parser.add_argument("--blocks", type=int, default=400)
+    parser.add_argument("--packets", type=float, default=1.5, help="packets a block, as a multiple of K")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    variants = (("1.2, pops at once", "1.2", "at once"),
+                ("1.3, pops at once", "1.3", "at once"),
+                ("1.3, pops in spare cycles", "1.3", "spare"),
+                ("1.3, list drops held", "1.3", "hold"))
+    for label, table in (("default", DEFAULT_TABLE), ("high", HIGH_TABLE)):
+        draw = NeighbourCache(args.k, table)
+        rng = random.Random(args.seed)
+        totals = {name: [0, 0, 0, 0, 0] for name, _, _ in variants}
+        holds = []
+        differ = 0
+        count = int(args.k * args.packets)
+        print("%s table, K %d, %d blocks of %d packets" % (label, args.k, args.blocks, count), flush=True)
+        for _ in range(args.blocks):
+            seeds = rng.sample(range(65536), count)
+            decoded = {}
+            for name, rule, timing in variants:
+                block, block_holds = play(args.k, draw, seeds, rule, timing)
+                row = totals[name]
+                row[0] += block.done()
+                row[1] += block.drops["list"]
+                row[2] += block.unlisted
+                row[3] += block.stale
+                row[4] += block.restarts
+                decoded[name] = block.done()
+                if timing == "hold":
+                    holds.extend(block_holds)
+            if decoded["1.3, pops at once"] != decoded["1.3, pops in spare cycles"]:
+                differ += 1
+        for name, row in totals.items():
+            print("  %-26s decoded %4d  list drops %5d  taken past a full list %4d  stale %3d  restarts %d"
+                  % (name, *row))
+        print("  blocks decoded at once but not in spare cycles, or the reverse: %d" % differ)
+        print("  list-full holds: %d, longer than two packet times %d, through the final peel %d"
+              % (len(holds), sum(1 for w, _ in holds if w > FRAMER_WAIT), sum(1 for _, d in holds if d)))
+
+
+if __name__ == "__main__":
+    main()
