@@ -226,6 +226,12 @@ class Receiver:
 class BlockDecoder:
     """Decoder state for one block, with pops done at once after every intake.
 
+    A source that a packet names and that is not recovered is open for it. Only open sources get list
+    entries, so a use count is the length of its list, 0 to 16. A packet is dropped as list full only when
+    it names two or more open sources and one of them has a full list. A packet whose one open source has
+    a full list is taken as a degree-one slot that no list holds. If another pop recovers that source
+    first, the slot's own pop finds the source recovered, and the slot is discarded and freed.
+
     A packet dropped for want of a slot restarts the peel once the peel is done. Every pending slot is
     freed and every use count returns to zero, which empties the edge lists, while recovered sources keep
     their holding slots. During a replay the peel restart waits for the replay and the pops after it.
@@ -270,10 +276,11 @@ class BlockDecoder:
     def take(self, seed, payload, slot=None):
         """Apply the drop rules and take the packet, or replay a parked one in its slot. Returns the outcome."""
         named, steps = self.draw(seed)
+        open_sources = [j for j in named if j not in self.recovered]
         outcome = None
-        if any(self.use_count[j] >= LIST_CAPACITY for j in named):
+        if len(open_sources) >= 2 and any(self.use_count[j] >= LIST_CAPACITY for j in open_sources):
             outcome = "list"
-        elif slot is None and self.redundancy_rule and all(j in self.recovered for j in named):
+        elif slot is None and self.redundancy_rule and not open_sources:
             outcome = "redundant"
         elif slot is None and self.free_slots() <= 0:
             outcome = "no_slot"
@@ -294,14 +301,15 @@ class BlockDecoder:
         index_xor = 0
         folded = 0
         for j in named:
-            self.use_count[j] += 1
             if j in self.recovered:
                 payload ^= self.symbol[j]
                 folded += 1
-            else:
+                continue
+            degree += 1
+            index_xor ^= j
+            if self.use_count[j] < LIST_CAPACITY:
                 self.lists[j].append(slot)
-                degree += 1
-                index_xor ^= j
+                self.use_count[j] += 1
         self.counts["taken"] += 1
         self.trace.append(("intake", slot, steps, folded))
         if degree == 0:
@@ -347,6 +355,13 @@ class BlockDecoder:
                 self.trace.append(("discard", slot))
                 continue
             j = self.slot_xor[slot]
+
+            # Discard a slot taken past a full list whose source another pop has recovered
+            if j in self.recovered:
+                self.release(slot)
+                self.trace.append(("discard", slot))
+                continue
+
             self.slot_state[slot] = "holding"
             self.slot_degree[slot] = 0
             self.recovered[j] = slot

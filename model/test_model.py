@@ -107,6 +107,114 @@ def test_list_full_drops_whole_packet():
     assert decoder.counts["list"] == 1
 
 
+def pair_block(k=16, copies=LIST_CAPACITY):
+    """Decoder whose sources 0 and 1 have full lists, from copies of one pair that never peels."""
+    named = {100 + n: [0, 1] for n in range(copies)}
+    sources = [700 + j for j in range(k)]
+
+    def draw(seed):
+        return named[seed], 1
+
+    decoder = BlockDecoder(3, k, draw)
+    for seed in list(named):
+        assert decoder.take(seed, encode(seed, sources, draw)) == "taken"
+    return decoder, named, sources, draw
+
+
+def test_list_full_needs_two_open_sources():
+    decoder, named, sources, draw = pair_block()
+    assert decoder.use_count[:2] == [LIST_CAPACITY, LIST_CAPACITY]
+    named.update({1: [0, 2], 2: [2], 3: [2, 0]})
+
+    # Two open sources, one of them full
+    assert decoder.take(1, encode(1, sources, draw)) == "list"
+    assert decoder.counts["list"] == 1 and decoder.use_count[2] == 0
+
+    # With source 2 recovered, source 0 is the one open source and the packet is taken
+    assert decoder.take(2, encode(2, sources, draw)) == "taken"
+    assert decoder.take(3, encode(3, sources, draw)) == "taken"
+    assert decoder.counts["list"] == 1
+    assert set(decoder.recovered) == {0, 1, 2}
+    assert all(decoder.symbol[j] == sources[j] for j in decoder.recovered)
+
+
+def test_take_past_full_list_as_degree_one():
+    decoder, named, sources, draw = pair_block()
+    named[4] = [0]
+    lists = [list(entries) for entries in decoder.lists]
+    assert decoder.take(4, encode(4, sources, draw)) == "taken"
+    slot = decoder.recovered[0]
+    assert slot == LIST_CAPACITY and slot not in decoder.lists[0]
+    assert decoder.use_count[0] == LIST_CAPACITY and decoder.lists[:2] == lists[:2]
+    pops = [entry for entry in decoder.trace if entry[0] == "pop"]
+    assert pops[0][1:4] == (slot, 0, LIST_CAPACITY)
+    assert [entry[2] for entry in pops] == [0, 1]
+    assert decoder.symbol[0] == sources[0] and decoder.symbol[1] == sources[1]
+
+    # The other pairs reach degree zero in the ripple, and their pops free them
+    assert sorted(decoder.slot_state.items()) == [(0, "holding"), (slot, "holding")]
+
+
+def test_recovered_full_source_drops_nothing():
+    decoder, named, sources, draw = pair_block()
+    named.update({4: [0], 5: [1, 3, 0], 6: [3]})
+    decoder.take(4, encode(4, sources, draw))
+    assert decoder.take(5, encode(5, sources, draw)) == "taken"
+    assert decoder.use_count[:2] == [LIST_CAPACITY, LIST_CAPACITY]
+    assert decoder.use_count[3] == 1 and 3 in decoder.recovered
+    assert decoder.symbol[3] == sources[3]
+    assert decoder.take(6, encode(6, sources, draw)) == "redundant"
+
+
+def test_stale_pop_discarded_and_freed():
+    decoder, named, sources, draw = pair_block()
+    named.update({4: [0], 5: [0]})
+
+    # Hold the pops back, as during a replay, so both degree-one slots of source 0 wait in the ripple
+    decoder.deferred = True
+    assert decoder.take(4, encode(4, sources, draw)) == "taken"
+    assert decoder.take(5, encode(5, sources, draw)) == "taken"
+    waiting = list(decoder.ripple)
+    assert len(waiting) == 2 and all(slot not in decoder.lists[0] for slot in waiting)
+    decoder.resume()
+
+    assert decoder.recovered[0] == waiting[0]
+    assert ("discard", waiting[1]) in decoder.trace
+    assert waiting[1] in decoder.free and waiting[1] not in decoder.slot_state
+    assert [entry[2] for entry in decoder.trace if entry[0] == "pop"] == [0, 1]
+    assert decoder.symbol[0] == sources[0] and decoder.symbol[1] == sources[1]
+
+
+OUT_OF_RANGE_TABLE = [3277, 32768] + [32768] * 37
+
+
+def test_use_count_is_list_length():
+    rng = random.Random(5)
+    draw = NeighbourCache(96, OUT_OF_RANGE_TABLE)
+    for _ in range(6):
+        sources = [rng.getrandbits(256) for _ in range(96)]
+        decoder = BlockDecoder(5, 96, draw)
+        for seed in rng.sample(range(65536), 600):
+            named = draw(seed)[0]
+            open_before = [j for j in named if j not in decoder.recovered]
+            recovered_before = set(decoder.recovered)
+            counts_before = list(decoder.use_count)
+            outcome = decoder.take(seed, encode(seed, sources, draw))
+            if outcome == "list":
+                assert len(open_before) >= 2
+                assert any(counts_before[j] == LIST_CAPACITY for j in open_before)
+            if len(open_before) == 1 and outcome != "no_slot":
+                assert open_before[0] in decoder.recovered
+            for j in range(96):
+                assert decoder.use_count[j] == len(decoder.lists[j]) <= LIST_CAPACITY
+                if j in recovered_before and outcome != "no_slot":
+                    assert decoder.use_count[j] == counts_before[j]
+            if decoder.decoded:
+                break
+        assert decoder.decoded
+        assert [decoder.symbol[j] for j in range(96)] == sources
+
+
 def test_two_ripple_entries_for_one_source():
     named = {1: [5, 9], 2: [5, 9], 3: [9]}
     sources = list(range(100, 116))
