@@ -1142,6 +1142,133 @@ def slotless_block(run, number, rounds):
     return BlockPlan(number, seeds, 0)
 
 
+def repeated_pair(run, number):
+    """One degree-two packet sent LIST_CAPACITY times, which fills the lists of its two sources, and a
+    degree-one packet of every source. The degree-one packet of the pair's second source directly follows
+    that of its first, so the engine takes it while the pair's slots still wait in the ripple, and its pop
+    can find the source recovered."""
+    ones, twos = seed_sets(run)
+    rng = random.Random(number)
+    seed = twos[rng.choice(sorted(twos, key=sorted))][0]
+    first, second = run.draw()(seed)[0]
+    order = [j for j in rng.sample(range(run.k), run.k) if j != second]
+    order.insert(order.index(first) + 1, second)
+    return [seed] * LIST_CAPACITY, [ones[j][0] for j in order]
+
+
+def covering_packets(run, rng, packets):
+    """Distinct packets of degree 2 to 40 that name every source exactly LIST_CAPACITY times, or None.
+
+    Each packet is the one of a sample of seeds whose sources lack the most uses, among those that leave
+    enough uses for the packets still to come. Degree-two packets close the last uses, pairing the
+    sources that lack the most first.
+    """
+    draw = run.draw()
+    _, twos = seed_sets(run)
+    wide = [seed for seed in range(65536) if len(draw(seed)[0]) >= 3]
+    lacking = [LIST_CAPACITY] * run.k
+    left = run.k * LIST_CAPACITY
+    chosen = []
+    while left > 2 * (packets - len(chosen)):
+        room = left - 2 * (packets - len(chosen) - 1)
+        best = None
+        for seed in rng.sample(wide, 3000):
+            named = draw(seed)[0]
+            if seed in chosen or len(named) > room or any(lacking[j] == 0 for j in named):
+                continue
+            score = sum(lacking[j] for j in named)
+            if best is None or score > best[0]:
+                best = (score, seed)
+        if best is None:
+            return None
+        chosen.append(best[1])
+        left -= len(draw(best[1])[0])
+        for j in draw(best[1])[0]:
+            lacking[j] -= 1
+        if max(lacking) > packets - len(chosen):
+            return None
+    if left != 2 * (packets - len(chosen)):
+        return None
+
+    # Close the last uses with pairs
+    while left:
+        first = max(range(run.k), key=lambda j: (lacking[j], rng.random()))
+        partners = [j for j in range(run.k) if j != first and lacking[j]
+                    and any(seed not in chosen for seed in twos.get(frozenset((first, j)), []))]
+        if not partners:
+            return None
+        second = max(partners, key=lambda j: (lacking[j], rng.random()))
+        chosen.append(next(seed for seed in twos[frozenset((first, second))] if seed not in chosen))
+        lacking[first] -= 1
+        lacking[second] -= 1
+        left -= 2
+    return chosen
+
+
+def covering_block(run, number, packets=60):
+    """Packets with no degree one that fill every list exactly, and a degree-one packet of every source."""
+    ones, _ = seed_sets(run)
+    rng = random.Random(number)
+    for attempt in range(1, 41):
+        wide = covering_packets(run, rng, packets)
+        if wide is not None:
+            break
+    else:
+        raise RuntimeError("%s: no %d packets fill every list of block %04X" % (run.name, packets, number))
+    degrees = sorted(len(run.draw()(seed)[0]) for seed in wide)
+    print("  block %04X: %d packets of degree %d to %d fill every list, found in %d attempts"
+          % (number, len(wide), degrees[0], degrees[-1], attempt))
+    rng.shuffle(wide)
+    return wide, [ones[j][0] for j in rng.sample(range(run.k), run.k)]
+
+
+def full_list_block(run, number, wide, singles, tail=0):
+    """Add a block whose wide packets fill lists of sources that are not recovered, then its degree-one
+    packets up to the decisive one. With a tail, a gap follows in which the final peel ends and a counter
+    check is read, and then the tail's random packets, which the decoded block drops as old.
+
+    Every degree-one packet of a source that is not recovered is taken, so the block decodes by its last
+    degree-one packet, and no packet is dropped as list full. The packets are not spaced for the pops,
+    because with the previous block read out no packet can be dropped for a full list or a missing slot
+    at any pop speed, so the decode and the counters checked do not depend on the engine's timing.
+    """
+    draw = run.draw()
+    sources = run.new_sources(number)
+    decoder = BlockDecoder(0, run.k, draw)
+    for seed in wide:
+        decoder.take(seed, encode(seed, sources, draw))
+    if decoder.recovered or not any(count == LIST_CAPACITY for count in decoder.use_count):
+        raise RuntimeError("%s: the wide packets of block %04X fill no list" % (run.name, number))
+    for decisive, seed in enumerate(singles):
+        decoder.take(seed, encode(seed, sources, draw))
+        if decoder.decoded:
+            break
+    if not decoder.decoded or decoder.counts["list"]:
+        raise RuntimeError("%s: block %04X does not decode on its degree-one packets (%s)"
+                           % (run.name, number, decoder.counts))
+
+    # Send no degree-one packet after the decisive one, since the decoded block drops it as old
+    singles = singles[:decisive + 1]
+
+    plan = BlockPlan(number, wide + singles, 0)
+    arrivals = [i * PACKET_CYCLES for i in range(len(plan.seeds))]
+    _, plan.final_peel, _ = block_timeline(decoder.trace, arrivals)
+    plan.starts = run.add_packets(number, plan.seeds)
+    plan.last_single = len(plan.seeds) - 1
+    plan.settled = core_lines(parking_cycles(plan.final_peel))
+    if tail:
+        # Leave four packet times for the counter check over the ring
+        gap = math.ceil(plan.settled / PACKET_BYTES) + 4
+        run.filler_to(len(run.tx.stream) + gap * PACKET_BYTES)
+        rng = random.Random(number + 1)
+        extra = [seed for seed in rng.sample(range(65536), 2 * tail) if seed not in plan.seeds][:tail]
+        plan.starts += run.add_packets(number, extra)
+        plan.seeds += extra
+    run.plans.append(plan)
+    run.designed_must.add(number)
+    return plan
+
+
 def stalled_block(run, number, kept):
     """Block that never decodes and, with the held block, fills every slot before each sweep trial.
 
@@ -1555,7 +1682,7 @@ def spanning_tree(run, root, pairs, branching=3):
 
 def limits(k):
     run = Run("limits", k, 112, "all-degree-one block, full lists, a third block during a final peel, slot exhaustion, "
-              "slots freed against the drop rules and parking")
+              "slots freed against the drop rules and parking, degree-one packets past full lists")
     run.idle(START_IDLE)
     draw = run.draw()
     pool = run.rng.sample(range(65536), 65536)
@@ -1673,6 +1800,13 @@ def limits(k):
         run.forced.add(plan.number)
         run.designed_must.add(plan.number)
 
+    # Blocks whose lists fill while their sources are not recovered. One pair sent 16 times fills two lists,
+    # and packets of degree 2 to 40 fill every list. A degree-one packet of every source follows, and each
+    # is taken past the full list of its source. Both blocks start once the block before has left.
+    run.filler_to(len(run.tx.stream) + next_prefix(slotless) * PACKET_BYTES)
+    paired = full_list_block(run, 0x0C0B, *repeated_pair(run, 0x0C0B), tail=8)
+    full_list_block(run, 0x0C0C, *covering_block(run, 0x0C0C))
+
     freed_slot_sweep(run, stalled, fill, INTAKE_SWEEP_NS, NO_SLOT, stride)
     run.send_until(run.arrival(parked.starts[0]))
     risk_from = run.line()
@@ -1680,13 +1814,23 @@ def limits(k):
     run.send_until(release)
     run.release_hold(risk_from)
 
-    # Neither block may fail, and both must decode
+    # No block may fail, and all four must decode
     run.send_until(run.arrival(stuck.starts[0]))
     run.check_counter(RECORD, FAILED)
     run.check_counter(RECORD, DECODED)
+
+    # Each full-list block decodes by its last degree-one packet, with no list-full drop. Block 0C0C is
+    # the last, so the checks at the end cover it.
+    run.send_until(run.arrival(paired.starts[0]))
+    run.check_counter(RECORD, LIST)
+    run.send_until(run.arrival(paired.starts[paired.last_single]) + paired.settled)
+    run.check_counter(GROWN_BY, DECODED, 3)
+    run.check_counter(UNCHANGED, LIST)
+
     run.finish()
     run.check_counter(UNCHANGED, FAILED)
-    run.check_counter(GROWN_BY, DECODED, 2)
+    run.check_counter(GROWN_BY, DECODED, 4)
+    run.check_counter(UNCHANGED, LIST)
     run.check_counter(AT_LEAST, LIST, len(victims))
     run.check_counter(AT_LEAST, NO_SLOT, 1 + SWEEP_TRIALS)
     return run
