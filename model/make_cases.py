@@ -1079,7 +1079,7 @@ def stuck_block(run, number, extra):
     """Block whose random packets fill every slot with symbols that do not peel, then extra random packets.
 
     Sequences of random seeds are drawn until one leaves no slot free and the ripple empty before the
-    block decodes, which a few sequences in 1,000 do at K = 96. The packets that follow are random
+    block decodes, which about one sequence in 1,800 does at K = 96. The packets that follow are random
     too, and are drawn again until a decoder that restarts its peel at a drop for want of a slot decodes
     the block within three quarters of them, with up to four packets lost at the restart. The seeds come
     from a generator of the block's own, so that changes to other blocks of the run leave them alone.
