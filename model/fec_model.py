@@ -347,40 +347,44 @@ class BlockDecoder:
 
     def peel(self):
         while self.ripple and not self.decoded:
-            slot = self.ripple.pop(0)
-            self.in_ripple.discard(slot)
-            if self.slot_degree.get(slot) != 1 or self.slot_state.get(slot) != "pending":
-                if self.slot_degree.get(slot) == 0 and self.slot_state.get(slot) == "pending":
-                    self.release(slot)
-                self.trace.append(("discard", slot))
-                continue
-            j = self.slot_xor[slot]
+            self.pop()
 
-            # Discard a slot taken past a full list whose source another pop has recovered
-            if j in self.recovered:
+    def pop(self):
+        """Take the first ripple entry, and recover its source and walk its list, or discard it."""
+        slot = self.ripple.pop(0)
+        self.in_ripple.discard(slot)
+        if self.slot_degree.get(slot) != 1 or self.slot_state.get(slot) != "pending":
+            if self.slot_degree.get(slot) == 0 and self.slot_state.get(slot) == "pending":
                 self.release(slot)
-                self.trace.append(("discard", slot))
-                continue
+            self.trace.append(("discard", slot))
+            return
+        j = self.slot_xor[slot]
 
-            self.slot_state[slot] = "holding"
-            self.slot_degree[slot] = 0
-            self.recovered[j] = slot
-            buffer = self.slot_payload[slot]
-            self.symbol[j] = buffer
-            targets = [t for t in self.lists[j] if t != slot]
-            self.trace.append(("pop", slot, j, len(self.lists[j]), targets))
-            for target in targets:
-                self.slot_payload[target] ^= buffer
-                self.slot_degree[target] -= 1
-                self.slot_xor[target] ^= j
-                if self.slot_degree[target] == 1 and target not in self.in_ripple:
-                    self.ripple.append(target)
-                    self.in_ripple.add(target)
-                elif self.slot_degree[target] == 0 and target not in self.in_ripple:
-                    self.release(target)
-            if len(self.recovered) == self.k:
-                self.decoded = True
-                self.trace.append(("decoded",))
+        # Discard a slot taken past a full list whose source another pop has recovered
+        if j in self.recovered:
+            self.release(slot)
+            self.trace.append(("discard", slot))
+            return
+
+        self.slot_state[slot] = "holding"
+        self.slot_degree[slot] = 0
+        self.recovered[j] = slot
+        buffer = self.slot_payload[slot]
+        self.symbol[j] = buffer
+        targets = [t for t in self.lists[j] if t != slot]
+        self.trace.append(("pop", slot, j, len(self.lists[j]), targets))
+        for target in targets:
+            self.slot_payload[target] ^= buffer
+            self.slot_degree[target] -= 1
+            self.slot_xor[target] ^= j
+            if self.slot_degree[target] == 1 and target not in self.in_ripple:
+                self.ripple.append(target)
+                self.in_ripple.add(target)
+            elif self.slot_degree[target] == 0 and target not in self.in_ripple:
+                self.release(target)
+        if len(self.recovered) == self.k:
+            self.decoded = True
+            self.trace.append(("decoded",))
 
 
 # Decoder across blocks, with pops done at once

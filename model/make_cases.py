@@ -95,6 +95,118 @@ def parking_cycles(final_peel):
     return 1.5 * final_peel + 600
 
 
+# Pops that lag intake
+
+# The engine applies the drop rules with the sources recovered so far, so a packet can be dropped as list
+# full where the model, whose pops are done at once, takes it. Pops here run only in the cycles that intake
+# leaves, at each of these multiples of their estimate.
+LAG_SCALES = (1.0, SLOW_SCALE)
+
+
+class LaggingBlock(BlockDecoder):
+    """Block decoder whose pops wait for spare cycles, which spend gives."""
+
+    def __init__(self, number, k, draw, redundancy_rule=True, parked=(), scale=1.0):
+        super().__init__(number, k, draw, redundancy_rule, parked=parked)
+        self.scale = scale
+        self.credit = 0.0
+
+    def timed(self, step, *arguments):
+        mark = len(self.trace)
+        outcome = step(*arguments)
+        return sum(operation_cycles(entry) for entry in self.trace[mark:]), outcome
+
+    def pop_timed(self):
+        self.credit -= self.scale * self.timed(self.pop)[0]
+
+    def spend(self, cycles):
+        self.credit += cycles
+        while self.ripple and not self.decoded and not self.deferred and self.credit > 0:
+            self.pop_timed()
+        if not self.ripple:
+            self.credit = min(self.credit, 0.0)
+            if self.peel_restart_pending and not self.deferred:
+                self.restart_peel()
+
+    def take(self, seed, payload, slot=None):
+        # Hold the rules while a peel restart waits, or while no slot is free and the block has work
+        deferred = self.deferred
+        if not deferred:
+            while self.ripple and not self.decoded and (self.peel_restart_pending
+                                                         or (slot is None and self.free_slots() <= 0)):
+                self.pop_timed()
+            if self.peel_restart_pending:
+                self.restart_peel()
+
+        self.deferred = True
+        cycles, outcome = self.timed(super().take, seed, payload, slot)
+        self.deferred = deferred
+        self.credit -= cycles
+        if outcome == "no_slot" and not deferred:
+            self.restart_peel()
+        return outcome
+
+    def resume(self):
+        self.deferred = False
+        if self.peel_restart_pending and not self.ripple:
+            self.restart_peel()
+
+    def finish(self):
+        """Run every pop left, as the engine does before the block ends."""
+        self.deferred = False
+        self.peel()
+        if self.peel_restart_pending:
+            self.restart_peel()
+
+    def settled(self):
+        """Whether the block decodes once its pops have run, with no further packet."""
+        if self.decoded or not self.ripple:
+            return self.decoded
+        copy = LaggingBlock(self.number, self.k, self.draw, self.redundancy_rule, scale=self.scale)
+        for name, value in vars(self).items():
+            if isinstance(value, (dict, set, list)) and name not in ("lists", "draw"):
+                value = type(value)(value)
+            setattr(copy, name, value)
+        copy.lists = [list(entries) for entries in self.lists]
+        copy.finish()
+        return copy.decoded
+
+
+class LaggingDecoder(Decoder):
+    """Decoder across blocks whose pops lag intake. A block runs its pops to the end before a newer block
+    starts, but a core reset ends it at once."""
+
+    def __init__(self, k, scale, redundancy_rule=True):
+        self.scale = scale
+        self.previous = None
+        super().__init__(k, DEFAULT_TABLE, redundancy_rule)
+
+    def elapse(self, line):
+        """Give the current block the cycles from the last packet to one that arrives at line."""
+        self.previous = self.line
+        if self.current is not None and self.line is not None:
+            self.current.spend((line - self.line) * RX_NS / CORE_NS)
+            self.note_decode(self.current.number, self.line)
+
+    def start(self, number):
+        if self.current is not None:
+            self.current.finish()
+            self.note_decode(self.current.number, self.previous)
+        self.end_current()
+        self.current = LaggingBlock(number, self.k, self.draw(), self.redundancy_rule, parked=self.parked,
+                                    scale=self.scale)
+        self.finished = None
+
+    def finish(self):
+        if self.parked:
+            self.change_block()
+            self.replay()
+        if self.current is not None:
+            self.current.finish()
+            self.note_decode(self.current.number, self.line)
+        self.end_current()
+
+
 # Block design
 
 class BlockPlan:
@@ -116,20 +228,33 @@ def prefix_patterns(prefix):
 
 
 class Scenario:
-    def __init__(self, k, draw, head, tail, redundancy_rule):
+    def __init__(self, k, draw, head, tail, redundancy_rule, lag=None):
         self.head = head
         self.tail = tail
-        self.decoder = BlockDecoder(0, k, draw, redundancy_rule)
+        self.lag = lag
+        if lag is None:
+            self.decoder = BlockDecoder(0, k, draw, redundancy_rule)
+        else:
+            self.decoder = LaggingBlock(0, k, draw, redundancy_rule, scale=lag)
         self.fed = []
 
     def feed(self, index, seed, payload):
         if self.decoder.decoded:
             return
         if index < self.head or index >= self.tail:
+            if self.lag is not None and self.fed:
+                self.decoder.spend((index - self.fed[-1]) * PACKET_CYCLES)
             self.fed.append(index)
             self.decoder.take(seed, payload)
 
+    def decodes(self):
+        if self.lag is None:
+            return self.decoder.decoded
+        return self.decoder.settled()
+
     def final_peel(self):
+        if self.lag is not None:
+            self.decoder.finish()
         arrivals = [i * PACKET_CYCLES for i in self.fed]
         return block_timeline(self.decoder.trace, arrivals)[1]
 
@@ -143,13 +268,16 @@ def design_block(run, number, risk_prefix, margin=0, first=None, limit=900):
         scenarios.append(Scenario(run.k, draw, head, tail, True))
     scenarios.append(Scenario(run.k, draw, 0, 0, False))
     scenarios.append(Scenario(run.k, draw, 0, risk_prefix, False))
+    for scale in LAG_SCALES:
+        scenarios.append(Scenario(run.k, draw, 0, 0, True, scale))
+        scenarios.append(Scenario(run.k, draw, 0, risk_prefix, True, scale))
 
     seeds = list(first or [])
     pool = [s for s in run.rng.sample(range(65536), 4000) if s not in seeds]
     for index, seed in enumerate(seeds):
         for scenario in scenarios:
             scenario.feed(index, seed, encode(seed, sources, draw))
-    while not all(s.decoder.decoded for s in scenarios):
+    while not all(s.decodes() for s in scenarios):
         if len(seeds) >= limit or not pool:
             return None
         seed = pool.pop()
@@ -171,9 +299,22 @@ def parks_safely(run, plan):
     return all(schedule(decoder.trace, arrivals, scale).slot_drops == 0 for scale in (1.0 / 3.0, 1.0, SLOW_SCALE))
 
 
+def lag_decodes(run, number, seeds):
+    """The block decodes from seeds at line rate at every pop lag."""
+    draw = run.draw()
+    sources = run.new_sources(number)
+    for scale in LAG_SCALES:
+        scenario = Scenario(run.k, draw, 0, 0, True, scale)
+        for index, seed in enumerate(seeds):
+            scenario.feed(index, seed, encode(seed, sources, draw))
+        if not scenario.decodes():
+            return False
+    return True
+
+
 def longest_peel_block(run, number, candidates):
     """Of random blocks cut at their decisive packet, the one with the longest final peel whose next
-    block parks without a drop at any pop speed."""
+    block parks without a drop at any pop speed, and which decodes at every pop lag."""
     draw = run.draw()
     sources = run.new_sources(number)
     best = None
@@ -194,7 +335,8 @@ def longest_peel_block(run, number, candidates):
         if longest is None or peel > longest[0]:
             longest = (peel, outcomes[1].parked + outcomes[1].slot_drops, outcomes[1].slot_drops,
                        outcomes[2].slot_drops)
-        if all(outcome.slot_drops == 0 for outcome in outcomes) and (best is None or peel > best[0]):
+        if (all(outcome.slot_drops == 0 for outcome in outcomes) and (best is None or peel > best[0])
+                and lag_decodes(run, number, seeds)):
             best = (peel, seeds, outcomes[1].parked)
     print("  longest final peel of %d blocks: %d core cycles, %d packets of the next block, %d of them dropped"
           " for want of a free slot (%d at the slow bound)" % ((candidates,) + longest))
@@ -474,13 +616,17 @@ class Run:
 
 # Expectations
 
-def run_decoder(run, keep, redundancy_rule=True, busy=frozenset(), replay_cycles=REPLAY_CYCLES):
+def run_decoder(run, keep, redundancy_rule=True, busy=frozenset(), replay_cycles=REPLAY_CYCLES, lag=None):
     """Model decoder over the run's packets. Packets in busy arrive while the current block has work.
 
     The replay of parked packets advances by one packet every replay_cycles core cycles, or all at
-    once at the block change when replay_cycles is None.
+    once at the block change when replay_cycles is None. With lag, pops run only in the cycles that
+    intake leaves, at lag times their estimate.
     """
-    decoder = Decoder(run.k, DEFAULT_TABLE, redundancy_rule)
+    if lag is None:
+        decoder = Decoder(run.k, DEFAULT_TABLE, redundancy_rule)
+    else:
+        decoder = LaggingDecoder(run.k, lag, redundancy_rule)
     index = 0
     last_line = None
     for event in run.receiver.events:
@@ -488,6 +634,8 @@ def run_decoder(run, keep, redundancy_rule=True, busy=frozenset(), replay_cycles
         if kind == "packet":
             _, line, block, seed, payload = event
             if keep(index):
+                if lag is not None:
+                    decoder.elapse(line)
                 waiting = index not in busy
                 if waiting and decoder.parked and replay_cycles is None:
                     decoder.change_block()
@@ -527,18 +675,35 @@ def latest_decodes(run, scenarios):
     return sorted(latest.values(), key=lambda entry: entry[1])
 
 
-def parking_windows(run, decodes):
-    """Packets of a new block that arrive while the previous block may still be peeling."""
+def lagged_decodes(scenarios, number):
+    """The decodes of a block in the scenarios whose pops lag, as (line, state)."""
+    return [(line, state) for scenario in scenarios if isinstance(scenario, LaggingDecoder)
+            for other, line, state in scenario.decoded_blocks if other == number]
+
+
+def final_peel(run, number, decode_line, state):
     lines = packet_lines(run)
     blocks = packet_blocks(run)
+    first = min(i for i, b in enumerate(blocks) if b == number)
+    arrivals = [(lines[i] - lines[first]) * RX_NS / CORE_NS
+                for i, b in enumerate(blocks) if b == number and lines[i] <= decode_line]
+    taken = sum(1 for entry in state.trace if entry[0] in ("intake", "drop"))
+    return block_timeline(state.trace, arrivals[-taken:])[1]
+
+
+def parking_windows(run, decodes, scenarios):
+    """Packets of a new block that arrive while the previous block may still be peeling.
+
+    A window starts at the block's latest decode with pops at once, and ends at the latest estimated end
+    of its final peel, with pops at once or lagging.
+    """
     windows = []
     for number, decode_line, state in decodes:
-        first = min(i for i, b in enumerate(blocks) if b == number)
-        arrivals = [(lines[i] - lines[first]) * RX_NS / CORE_NS
-                    for i, b in enumerate(blocks) if b == number and lines[i] <= decode_line]
-        taken = sum(1 for entry in state.trace if entry[0] in ("intake", "drop"))
-        _, peel, _ = block_timeline(state.trace, arrivals[-taken:])
-        windows.append((decode_line, decode_line + core_lines(parking_cycles(peel)), number, peel))
+        peel = final_peel(run, number, decode_line, state)
+        end = decode_line + core_lines(parking_cycles(peel))
+        for line, lagged in lagged_decodes(scenarios, number):
+            end = max(end, line + core_lines(parking_cycles(final_peel(run, number, line, lagged))))
+        windows.append((decode_line, end, number, peel))
     return windows
 
 
@@ -554,31 +719,33 @@ def window_members(run, window):
     return members
 
 
-def slot_predictions(run, decodes, park, outputs):
+def slot_predictions(run, decodes, park, outputs, scenarios=()):
     """Drops for want of a free slot at each block change, when the engine's schedule cannot change them.
 
     Each block's final peel is scheduled at a third, half and one and a half times the pop estimate, with
-    the following packets at their own arrival times. The count is exact when all three agree.
+    the following packets at their own arrival times, both from its latest decode with pops at once and
+    from its decodes with lagging pops, which take other packets. The count is exact when all agree.
     """
     lines = packet_lines(run)
     blocks = packet_blocks(run)
     predictions = []
-    for (number, decode_line, state), window in zip(decodes, park):
+    for (number, latest, latest_state), window in zip(decodes, park):
         members = window_members(run, window)
         first = min(i for i, b in enumerate(blocks) if b == number)
-        own = [i for i, b in enumerate(blocks) if b == number and lines[i] <= decode_line]
-        taken = sum(1 for entry in state.trace if entry[0] in ("intake", "drop"))
-        own = own[-taken:]
-        origin = lines[own[0]] if own else lines[first]
-        arrivals = [(lines[i] - origin) * RX_NS / CORE_NS for i in own]
-        later = [(lines[i] - origin) * RX_NS / CORE_NS for i in members]
         reserved = 0
         for other, start, end in outputs:
             if other != number and start < window[1] and end > window[0]:
                 reserved = run.k
         counts = set()
-        for scale in (1.0 / 3.0, 1.0, SLOW_SCALE):
-            counts.add(schedule(state.trace, arrivals, scale, reserved, later).slot_drops)
+        for decode_line, state in [(latest, latest_state)] + lagged_decodes(scenarios, number):
+            own = [i for i, b in enumerate(blocks) if b == number and lines[i] <= decode_line]
+            taken = sum(1 for entry in state.trace if entry[0] in ("intake", "drop"))
+            own = own[-taken:]
+            origin = lines[own[0]] if own else lines[first]
+            arrivals = [(lines[i] - origin) * RX_NS / CORE_NS for i in own]
+            later = [(lines[i] - origin) * RX_NS / CORE_NS for i in members]
+            for scale in (1.0 / 3.0, 1.0, SLOW_SCALE):
+                counts.add(schedule(state.trace, arrivals, scale, reserved, later).slot_drops)
         exact = len(counts) == 1
         predictions.append((exact, max(counts), members))
     return predictions
@@ -642,6 +809,9 @@ def scenario_decoders(run, groups, parked):
     for head in (0, 2):
         for fraction in (0.25, 0.5, 0.75):
             scenarios.append(run_decoder(run, grouped(head, fraction), busy=parking(1.0)))
+    for scale in LAG_SCALES:
+        scenarios.append(run_decoder(run, everything, lag=scale))
+        scenarios.append(run_decoder(run, lambda i: i not in at_risk, lag=scale))
     return scenarios, at_risk
 
 
@@ -655,12 +825,12 @@ def expectations(run):
     scenarios = [run_decoder(run, lambda i: True)]
     park = None
     for _ in range(6):
-        decodes = latest_decodes(run, scenarios)
-        widened = parking_windows(run, decodes)
+        decodes = latest_decodes(run, [s for s in scenarios if not isinstance(s, LaggingDecoder)])
+        widened = parking_windows(run, decodes, scenarios)
         if widened == park:
             break
         park = widened
-        predictions = slot_predictions(run, decodes, park, output_windows(run, park))
+        predictions = slot_predictions(run, decodes, park, output_windows(run, park), scenarios)
         groups = risk_groups(run, park, predictions)
         scenarios, at_risk = scenario_decoders(run, groups, parked_groups(predictions))
     else:
@@ -1022,18 +1192,21 @@ def full(decoder):
     return not decoder.decoded and decoder.free_slots() == 0 and not decoder.ripple
 
 
-def restart_decode(run, number, seeds, skip=0):
+def restart_decode(run, number, seeds, skip=0, lag=None, spaced=0):
     """Index of the packet that decodes a block whose peel restarts at every drop for want of a slot, or None.
 
     The restart frees every pending slot and clears every use count and edge list, and recovered sources
     keep their holding slots. The skip packets after each restart are lost, as a decoder that waits
-    longer for its block to have no work could lose them.
+    longer for its block to have no work could lose them. With lag, the pops of each of the first spaced
+    packets end before the next packet, and later packets come at line rate while the pops lag.
     """
     draw = run.draw()
     sources = run.new_sources(number)
-    decoder = BlockDecoder(0, run.k, draw)
+    decoder = BlockDecoder(0, run.k, draw) if lag is None else LaggingBlock(0, run.k, draw, scale=lag)
     lost = 0
     for index, seed in enumerate(seeds):
+        if lag is not None and index:
+            decoder.spend(math.inf if index <= spaced else PACKET_CYCLES)
         if lost:
             lost -= 1
             continue
@@ -1045,13 +1218,21 @@ def restart_decode(run, number, seeds, skip=0):
             lost = skip
         if decoder.decoded:
             return index
+    if lag is not None:
+        decoder.finish()
+        if decoder.decoded:
+            return len(seeds) - 1
     return None
 
 
-def decodes_after_restart(run, number, seeds, within):
-    """The block decodes by packet within under the restart rule, with up to four packets lost at it."""
+def decodes_after_restart(run, number, seeds, within, spaced=0):
+    """The block decodes by packet within under the restart rule, with up to four packets lost at it, with
+    pops at once and lagging."""
     outcomes = [restart_decode(run, number, seeds, skip) for skip in range(5)]
-    return all(index is not None and index < within for index in outcomes)
+    if not all(index is not None and index < within for index in outcomes):
+        return False
+    return all(restart_decode(run, number, seeds[:within], skip, scale, spaced) is not None
+               for skip in range(5) for scale in LAG_SCALES)
 
 
 def add_spaced_packets(run, number, seeds, trace):
@@ -1104,7 +1285,7 @@ def stuck_block(run, number, extra):
     for _ in range(20):
         tail = pool[:extra]
         del pool[:extra]
-        if decodes_after_restart(run, number, seeds + tail, len(seeds) + (3 * extra) // 4):
+        if decodes_after_restart(run, number, seeds + tail, len(seeds) + (3 * extra) // 4, len(seeds)):
             break
     else:
         raise RuntimeError("%s: no tail of %d packets decodes block %04X after a restart" % (run.name, extra, number))

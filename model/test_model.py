@@ -1,11 +1,13 @@
 """Reference model self-tests"""
 
+import math
 import random
 
 from degree_table import DEFAULT_TABLE, HIGH_TABLE, mean_degree
 from fec_model import (BlockDecoder, CRC_RESIDUE, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES, SLOTS,
                        Receiver, SPAN, build_packet, crc_register, encode, interleaved_byte,
                        neighbours)
+from make_cases import LaggingBlock
 
 K = 128
 
@@ -183,6 +185,28 @@ def test_stale_pop_discarded_and_freed():
     assert waiting[1] in decoder.free and waiting[1] not in decoder.slot_state
     assert [entry[2] for entry in decoder.trace if entry[0] == "pop"] == [0, 1]
     assert decoder.symbol[0] == sources[0] and decoder.symbol[1] == sources[1]
+
+
+def test_lagging_pops_drop_list_full():
+    named = {100 + n: [0, 1] for n in range(LIST_CAPACITY)}
+    named.update({1: [0], 2: [0, 2]})
+    sources = [700 + j for j in range(16)]
+
+    def draw(seed):
+        return named[seed], 1
+
+    # The pop of the degree-one packet of source 0 has not run when the pair {0, 2} arrives
+    outcomes = []
+    for decoder in (BlockDecoder(3, 16, draw), LaggingBlock(3, 16, draw), LaggingBlock(3, 16, draw)):
+        for seed in list(named)[:LIST_CAPACITY + 1]:
+            assert decoder.take(seed, encode(seed, sources, draw)) == "taken"
+        if len(outcomes) == 2:
+            decoder.spend(math.inf)
+        outcomes.append(decoder.take(2, encode(2, sources, draw)))
+        decoder.peel()
+        assert set(decoder.recovered) == ({0, 1} if outcomes[-1] == "list" else {0, 1, 2})
+        assert all(decoder.symbol[j] == sources[j] for j in decoder.recovered)
+    assert outcomes == ["taken", "list", "taken"]
 
 
 OUT_OF_RANGE_TABLE = [3277, 32768] + [32768] * 37
