@@ -650,6 +650,8 @@ def run_decoder(run, keep, redundancy_rule=True, busy=frozenset(), replay_cycles
         elif kind == "restart":
             decoder.restart()
         elif kind == "core_reset":
+            if lag is not None:
+                decoder.elapse(event[1])
             decoder.core_reset()
         elif kind == "table":
             decoder.set_table(event[2])
