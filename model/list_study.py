@@ -4,7 +4,7 @@
 import argparse
 import random
 
-from degree_table import DEFAULT_TABLE, HIGH_TABLE
+from degree_table import DEFAULT_TABLE, HIGH_TABLE, thresholds
 from estimates import PACKET_CYCLES, walk_cycles
 from fec_model import LIST_CAPACITY, SLOTS, SYMBOL_WORDS, NeighbourCache
 
@@ -148,19 +148,91 @@ def play(k, draw, seeds, rule, timing):
     return block, holds
 
 
+def decode(k, draw, seeds, rule, restart=True):
+    """Take packets one at a time, with pops at once, until the block decodes or no packet can be taken.
+
+    Returns the block, the packets used or None when it does not decode, and why it stopped.
+    """
+    block = Block(k, rule)
+    for count, seed in enumerate(seeds, start=1):
+        outcome = block.rules(draw(seed)[0])
+        if outcome:
+            block.drops[outcome] += 1
+            if outcome == "no_slot" and restart:
+                block.restart()
+        else:
+            block.take(draw(seed)[0])
+        block.peel()
+        if block.done():
+            return block, count, None
+        if not block.free and not restart:
+            return block, None, "slots"
+        if rule == "1.2" and all(block.count[j] >= LIST_CAPACITY for j in range(k) if j not in block.recovered):
+            return block, None, "lists"
+    return block, None, "limit"
+
+
+def decode_study(k, tables, blocks, limit, seed, restart):
+    for label, table in tables:
+        draw = NeighbourCache(k, table)
+        print("%s table, K %d, %d blocks, up to %d packets each" % (label, k, blocks, limit), flush=True)
+        rng = random.Random(seed)
+        sequences = [rng.sample(range(65536), limit) for _ in range(blocks)]
+        for rule in ("1.2", "1.3"):
+            used = []
+            stopped = {"slots": 0, "lists": 0, "limit": 0}
+            restarted = 0
+            most = 0
+            drops = 0
+            for seeds in sequences:
+                block, count, cause = decode(k, draw, seeds, rule, restart)
+                if count is None:
+                    stopped[cause] += 1
+                else:
+                    used.append(count)
+                restarted += block.restarts > 0
+                most = max(most, block.restarts)
+                drops += block.drops["list"]
+            used.sort()
+            print("  rule of %s: decoded %4d, stopped by full slots %3d, by full lists %3d, undecoded after %d "
+                  "packets %3d, list drops %6d, blocks with a peel restart %3d (at most %d in a block), packets "
+                  "median %d, largest %d"
+                  % (rule, len(used), stopped["slots"], stopped["lists"], limit, stopped["limit"], drops, restarted,
+                     most, used[len(used) // 2] if used else 0, used[-1] if used else 0), flush=True)
+
+
+# Outside the covered range: 5% degree one, 45% degree two, 50% degree 40
+OUTSIDE_TABLE = [3277, 32768] + [32768] * 37
+
+TABLES = {"default": DEFAULT_TABLE, "high": HIGH_TABLE, "outside": OUTSIDE_TABLE}
+
+
 def main():
     parser = argparse.ArgumentParser(description="compare the list-full rules of releases 1.2 and 1.3")
     parser.add_argument("--k", type=int, default=128)
     parser.add_argument("--blocks", type=int, default=400)
     parser.add_argument("--packets", type=float, default=1.5, help="packets a block, as a multiple of K")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--decode", action="store_true",
+                        help="take random packets with pops at once until each block decodes, under both rules")
+    parser.add_argument("--tables", nargs="*", choices=sorted(TABLES), default=["default", "high"])
+    parser.add_argument("--soliton", nargs=2, type=float, action="append", default=[], metavar=("C", "DELTA"),
+                        help="add the robust soliton table of K, c and delta")
+    parser.add_argument("--limit", type=int, default=1000, help="packets a block at most, with --decode")
+    parser.add_argument("--no-restart", action="store_true", help="no peel restart at a drop for want of a slot")
     args = parser.parse_args()
+    tables = [(name, TABLES[name]) for name in args.tables]
+    tables += [("c %g, delta %g" % (c, delta), thresholds(args.k, c, delta)) for c, delta in args.soliton]
+
+    if args.decode:
+        decode_study(args.k, tables, args.blocks, args.limit, args.seed, not args.no_restart)
+        return
 
     variants = (("1.2, pops at once", "1.2", "at once"),
                 ("1.3, pops at once", "1.3", "at once"),
                 ("1.3, pops in spare cycles", "1.3", "spare"),
                 ("1.3, list drops held", "1.3", "hold"))
-    for label, table in (("default", DEFAULT_TABLE), ("high", HIGH_TABLE)):
+    for label, table in tables:
         draw = NeighbourCache(args.k, table)
         rng = random.Random(args.seed)
         totals = {name: [0, 0, 0, 0, 0] for name, _, _ in variants}
