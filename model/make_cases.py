@@ -838,6 +838,7 @@ def expectations(run):
     else:
         raise AssertionError("%s: at-risk windows do not settle" % run.name)
 
+    run.lagging_list_drops = [s.counts["list"] for s in scenarios if isinstance(s, LaggingDecoder)][::2]
     decoded_sets = [set(b for b, _, _ in s.decoded_blocks) | run.forced for s in scenarios]
     order = {}
     for scenario in scenarios:
@@ -922,6 +923,9 @@ def write_run(run, folder, expected, reference, at_risk, park, slot_drops):
              " ".join("%04X" % n for n in reference.failed_blocks) or "none"))
     print("    drops: list %d, redundant %d, no slot %d, old %d, bad %d"
           % (counts["list"], counts["redundant"], counts["no_slot"], counts["old"], run.receiver.bad_packets))
+    print("    list drops with pops lagging at %s times the estimate: %s"
+          % (" and ".join("%g" % scale for scale in LAG_SCALES),
+             " and ".join("%d" % drops for drops in run.lagging_list_drops)))
     print("    final peel estimates in core cycles: %s" % (", ".join("%d" % p[3] for p in park) or "none"))
     print("    drops for want of a free slot at block changes: %s"
           % ("%d" % slot_drops if slot_drops != NOT_PREDICTED else "not predicted, the engine's schedule decides"))
