@@ -81,13 +81,14 @@ Each run reads the files of one folder ``tests/cases/RUN/``, all in
     Run figures: K, the number of stream lines, the number of expected
     blocks, and the number of packets sent.
 
-A block must appear when the model decodes it without any packet at risk. A
+A block must appear when the model decodes it without any packet at risk, with
+its pops done at once and with pops that lag intake (see Known weaknesses). A
 packet is at risk when it lies within one interleaver span after a stop,
 reset, gap or relock, when it arrives while the previous block may still be
 peeling (parking), or while the host holds ``m_axis_tready`` low. Two blocks
-of the limits run must appear although the model leaves them undecoded, and
-a host reset of code 17 loses only the block whose word is held (see
-Directed cases).
+of the limits run must appear although the model leaves them undecoded, and a
+host reset of code 17 loses only the block whose word is held (see Directed
+cases).
 
 Runs
 ----
@@ -134,7 +135,8 @@ limits              all-degree-one block with packets of an older block
                     amid it, full lists, packets of a third block dropped at
                     a block change, slot exhaustion, single slots freed by
                     the host at the drop rules and at parking, blocks whose
-                    pending symbols fill every slot
+                    pending symbols fill every slot, blocks whose lists fill
+                    while their sources are open
 ==================  ==========================================================
 
 Every run ends with a snapshot of the counters and reads of ``STATUS`` and
@@ -374,31 +376,53 @@ held header                          and then holds the header of block
                                      presented after it must be 0704, whose
                                      packets arrive after the reset.
 slots full of pending  limits        Block 0C09 is drawn from random seeds
-symbols                              until its first 213 packets leave every
-                                     slot taken, two sources recovered and
-                                     the ripple empty, which one random
-                                     sequence in 695 did at K = 96. Filler
-                                     after each packet that starts pops lets
-                                     them end before the next packet is
-                                     decided, as in the model. 192 random
-                                     packets follow. Block 0C0A has 192
-                                     degree-two packets whose pairs never
-                                     give a slot of degree one, then a
-                                     degree-one packet of every source, twice
-                                     over. Both blocks must come out whole,
-                                     ``FAILED`` must not change and
-                                     ``DECODED`` must grow by exactly 2 ("Taking
-                                     a packet"). The model drops every later
-                                     packet that passes the first two drop
-                                     rules as no slot, so the generator
-                                     checks the tails with its own decoder
-                                     that frees every pending slot and clears
-                                     every use count at the first such drop
-                                     and keeps the recovered sources. Block
-                                     0C09 decodes there within 130 of its 192
-                                     extra packets, and block 0C0A in the
-                                     second round, with up to four packets
-                                     lost at the restart.
+symbols                              until its first 215 packets leave every
+                                     slot taken, five sources recovered and the
+                                     ripple empty, which one random sequence in
+                                     3,792 did at K = 96. Filler after each
+                                     packet that starts pops lets them end
+                                     before the next packet is decided, as in
+                                     the model. 192 random packets follow.
+                                     Block 0C0A has 192 degree-two packets
+                                     whose pairs never give a slot of degree
+                                     one, then a degree-one packet of every
+                                     source, twice over. Both blocks must come
+                                     out whole and ``FAILED`` must not change
+                                     ("Taking a packet"). The model drops every
+                                     later packet that passes the first two
+                                     drop rules as no slot, so the generator
+                                     checks the tails with its own decoder that
+                                     frees every pending slot and clears every
+                                     use count at the first such drop and keeps
+                                     the recovered sources, with pops at once
+                                     and lagging. Block 0C09 decodes there
+                                     within 121 of its 192 extra packets, and
+                                     block 0C0A in the second round, with up to
+                                     four packets lost at the restart.
+lists full while       limits        Block 0C0B sends one degree-two packet 16
+sources are open                     times, which fills the lists of its two
+                                     sources, and block 0C0C sends 60 packets
+                                     of degree 2 to 40 that name every source
+                                     exactly 16 times. Each then sends a
+                                     degree-one packet of every source, in
+                                     random order up to the decisive one, and
+                                     each is taken past the full list of its
+                                     source. In block 0C0B the packet of the
+                                     pair's second source directly follows that
+                                     of the first, so it can be taken while the
+                                     pair's slots wait in the ripple. Both
+                                     blocks start once the block before them
+                                     has left, and 8 random packets of block
+                                     0C0B follow its final peel, which the
+                                     decoded block drops as old. Both blocks
+                                     must come out whole, ``LIST`` must not
+                                     change over them and ``DECODED`` must grow
+                                     by 3 from block 0C09 to the end of block
+                                     0C0B's peel and by 4 by the end of the run
+                                     ("Taking a packet", "Peeling"). No packet
+                                     of these blocks names two open sources
+                                     once a list is full, so these counts hold
+                                     at any pop timing.
 =====================  ============  ==========================================
 
 Mutant proofs
@@ -502,8 +526,28 @@ These are known from probes and from reasoning, and are not yet covered.
 
 * The model does not time the decoder, so a block is marked "must" only when
   it decodes in every scenario that the generator tries: with all packets,
-  without the packets at risk, and with nine partial subsets of them. This is
-  a sampled judgement, not a proof.
+  without the packets at risk, with nine partial subsets of them, and with
+  pops that lag intake (below). This is a sampled judgement, not a proof.
+* The first drop rule ("Taking a packet") depends on how far the peel has got,
+  and the engine's pops lag intake, so the engine can drop as list full a
+  packet that the model, whose pops are done at once, takes. Run
+  ``python3 model/list_study.py --k 96`` and again with ``--k 128`` to play
+  400 random blocks of 1.5 K packets with pops limited to the spare cycles of
+  each packet time. With the high table 3 and 5 of them differ from the model
+  in whether they decode, and none with the default table. The case generator
+  therefore also plays every run, with all packets and without those at risk,
+  with pops that run only in the cycles that intake leaves, at 1 and 1.5 times
+  the estimated pop time, and marks a block "must" only when it decodes there
+  too. It designs its random blocks, chooses the longest-peel block of
+  workload_high and checks the restart tails of blocks 0C09 and 0C0A the same
+  way. Parking windows end at the latest lagging final peel, and PARK is
+  compared only where the lagging decodes predict the same count. In the
+  present cases it marks the same blocks "must" as the scenarios with pops at
+  once alone. In workload_high the model drops 41 packets as list full with
+  pops at once and 93 and 125 with the two lags, as ``make cases`` prints, and
+  the engine's ``LIST`` counter reads 62 at the end of the run, so the lags
+  tried drop more packets than the engine does. A block that fails only at a
+  pop timing between those tried would still be marked "must".
 * Parking is limited only by free slots. The model's cycle estimate at K = 96
   still finds the slots run out at 8 of 400 block changes with the default
   table and 36 of 398 with the high table, because a block that has just
@@ -512,27 +556,41 @@ These are known from probes and from reasoning, and are not yet covered.
   a half times the estimated pop time, and the workload runs draw their blocks
   again until it is.
 * The directed case of the longest final peel uses the longest high-table peel
-  with no slot drop at any modelled pop time (6,016 core cycles, 59 packets
-  parked), not the longest sampled peel (8,892 cycles, 87 packets), whose
-  slot drops depend on the pop time.
+  with no slot drop at any modelled pop time that also decodes with lagging
+  pops (5,758 core cycles, 56 packets parked), not the longest sampled peel
+  (9,516 cycles, 93 packets), whose slot drops depend on the pop time.
+  ``make cases`` prints both.
 * A block whose 192 slots fill with pending symbols that do not peel decodes
-  after its peel restart. The model, taking random packets one at a time,
-  decodes every one of 1,000 blocks at K = 96 and at K = 128 with the default
-  and the high table, and every one of 500 blocks at K = 96 and K = 128 with
-  five other robust soliton tables of the covered range. The peel restarts in
-  up to 7% of blocks with the default and the high table at K = 128 (64% with
-  c = 0.2 and delta = 0.01), never more than twice in a block. The largest
-  block at K = 128 with the high table needed 445 packets, against a median of
-  179. Without the restart, 4.3% and 7.0% of the blocks at K = 128 with the
-  default and the high table never decode.
-* Full edge lists can still stop a block while slots are free: once every
-  source that is not recovered has 16 uses, no later packet is taken. The
-  model finds this in none of the blocks above, but in 9 of 300 blocks at
-  K = 96 and 2 of 300 at K = 128 with a table outside the covered range (5%
-  degree one, 45% degree two, 50% degree 40). With a mean degree of about 12
-  (3% degree one, degrees 5 to 20 otherwise), nearly every block stalls on
-  list-full drops without reaching that state. The testbench has no case of
-  either.
+  after its peel restart. ``python3 model/list_study.py --decode`` takes
+  random packets one at a time with pops at once until each block decodes
+  (``--soliton C DELTA`` adds a robust soliton table, ``--no-restart`` leaves
+  the restart out). Every one of 1,000 blocks at K = 96 and at K = 128 decodes
+  with the default and the high table, and every one of 500 blocks at both K
+  with five other robust soliton tables of the covered range (c and delta of
+  0.03 and 0.5, 0.05 and 0.05, 0.1 and 0.01, 0.2 and 0.5, 0.2 and 0.01). The
+  peel restarts in 3.1% and 6.2% of the blocks at K = 128 with the default and
+  the high table (63% with c = 0.2 and delta = 0.01), never more than twice in
+  a block. The largest block at K = 128 with the high table needed 427
+  packets, against a median of 177. Without the restart, 3.1% and 6.2% of the
+  blocks at K = 128 with the default and the high table never decode.
+* Full edge lists no longer stop a block, because a packet with one open
+  source is always taken. In the same study under the rules of releases 1.2
+  and 1.3, every one of the 1,000 blocks at each K decodes under both rules
+  with the default and the high table, and the new rule drops fewer packets as
+  list full (at K = 128, 699 against 1,269 with the default table and 10,925
+  against 15,560 with the high table). With a table outside the covered range
+  (``--tables outside``: 5% degree one, 45% degree two, 50% degree 40),
+  release 1.2's rule leaves 7 of 300 blocks at K = 96 stopped by full lists
+  and 3 of 300 at K = 128 undecoded after 1,000 packets, and the new rule
+  decodes all of them, with a median of 269 packets at K = 96 and 350 at
+  K = 128. The testbench has no case of a table outside the range.
+* A stale pop, the pop of a degree-one slot taken past a full list whose
+  source another pop has recovered first, is reached at the ports only by
+  chance. Block 0C0B sends the degree-one packet of the pair's second source
+  directly after that of the first so that it can happen there, but the ports
+  do not show whether it did. The decoded data and the RTL's assertions
+  ``stale_unlisted`` (a stale slot's source has a full list) and
+  ``recover_once`` check it.
 * The bench builds the block at K = 96, where a block fills its slots with
   pending symbols only about once in 300 to 700, so the full-slot cases of
   the limits run (blocks 0C09 and 0C0A) are directed, and K = 128 is checked
@@ -620,4 +678,5 @@ These are known from probes and from reasoning, and are not yet covered.
   (34.9 s in run final-1), but 57 to 61 s beside the sign-off's other checks
   (runs final-6 and final-7, and trial round-3), against a budget of 40 s.
   These totals predate the freed-slot sweeps, which lengthen the limits run
-  alone from about 3.2 s to 5.4 to 5.9 s of wall time.
+  alone from about 3.2 s to 5.4 to 5.9 s of wall time. On four cores with no
+  other check running, the twelve runs of the present cases take 50 to 52 s.
