@@ -1330,17 +1330,30 @@ def slotless_block(run, number, rounds):
 
 
 def repeated_pair(run, number):
-    """One degree-two packet sent LIST_CAPACITY times, which fills the lists of its two sources, and a
-    degree-one packet of every source. The degree-one packet of the pair's second source directly follows
-    that of its first, so the engine takes it while the pair's slots still wait in the ripple, and its pop
-    can find the source recovered."""
+    """One degree-two packet sent LIST_CAPACITY times, which fills the lists of its two sources, two probes,
+    and a degree-one packet of every source. The degree-one packet of the pair's second source directly
+    follows that of its first, so the engine takes it while the pair's slots still wait in the ripple, and
+    its pop can find the source recovered.
+
+    The probes, of degree two and of degree 3 to 8, name the pair's first source and sources of other
+    index pairs (2i, 2i + 1), no two in one pair and none the pair's second source. Each must be dropped as
+    list full, which a two-source test that only sees both sources of one index pair would miss."""
     ones, twos = seed_sets(run)
     rng = random.Random(number)
+    draw = run.draw()
     seed = twos[rng.choice(sorted(twos, key=sorted))][0]
-    first, second = run.draw()(seed)[0]
+    first, second = draw(seed)[0]
     order = [j for j in rng.sample(range(run.k), run.k) if j != second]
     order.insert(order.index(first) + 1, second)
-    return [seed] * LIST_CAPACITY, [ones[j][0] for j in order]
+
+    # Pick the probes
+    spread = []
+    for candidate in rng.sample(range(65536), 65536):
+        named = draw(candidate)[0]
+        if first in named and second not in named and len({j // 2 for j in named}) == len(named):
+            spread.append(candidate)
+    probes = [next(s for s in spread if len(draw(s)[0]) == 2), next(s for s in spread if 3 <= len(draw(s)[0]) <= 8)]
+    return [seed] * LIST_CAPACITY, [ones[j][0] for j in order], probes
 
 
 def covering_packets(run, rng, packets):
@@ -1409,15 +1422,17 @@ def covering_block(run, number, packets=60):
     return wide, [ones[j][0] for j in rng.sample(range(run.k), run.k)]
 
 
-def full_list_block(run, number, wide, singles, tail=0):
-    """Add a block whose wide packets fill lists of sources that are not recovered, then its degree-one
-    packets up to the decisive one. With a tail, a gap follows in which the final peel ends and a counter
-    check is read, and then the tail's random packets, which the decoded block drops as old.
+def full_list_block(run, number, wide, singles, probes=(), tail=0):
+    """Add a block whose wide packets fill lists of sources that are not recovered, then its probes, then
+    its degree-one packets up to the decisive one. With a tail, a gap follows in which the final peel ends
+    and a counter check is read, and then the tail's random packets, which the decoded block drops as old.
 
-    Every degree-one packet of a source that is not recovered is taken, so the block decodes by its last
-    degree-one packet, and no packet is dropped as list full. The packets are not spaced for the pops,
-    because with the previous block read out no packet can be dropped for a full list or a missing slot
-    at any pop speed, so the decode and the counters checked do not depend on the engine's timing.
+    Every probe is dropped as list full, and every degree-one packet of a source that is not recovered is
+    taken, so the block decodes by its last degree-one packet. The packets are not spaced for the pops.
+    Before the first degree-one packet no slot has degree one, so no source is recovered while the probes
+    are decided, and with the previous block read out no later packet can be dropped for a full list or a
+    missing slot at any pop speed. The decode and the counters checked therefore do not depend on the
+    engine's timing.
     """
     draw = run.draw()
     sources = run.new_sources(number)
@@ -1426,18 +1441,23 @@ def full_list_block(run, number, wide, singles, tail=0):
         decoder.take(seed, encode(seed, sources, draw))
     if decoder.recovered or not any(count == LIST_CAPACITY for count in decoder.use_count):
         raise RuntimeError("%s: the wide packets of block %04X fill no list" % (run.name, number))
+    for seed in probes:
+        if decoder.take(seed, encode(seed, sources, draw)) != "list":
+            raise RuntimeError("%s: a probe of block %04X is not dropped as list full" % (run.name, number))
     for decisive, seed in enumerate(singles):
         decoder.take(seed, encode(seed, sources, draw))
         if decoder.decoded:
             break
-    if not decoder.decoded or decoder.counts["list"]:
+    if not decoder.decoded or decoder.counts["list"] != len(probes):
         raise RuntimeError("%s: block %04X does not decode on its degree-one packets (%s)"
                            % (run.name, number, decoder.counts))
 
     # Send no degree-one packet after the decisive one, since the decoded block drops it as old
     singles = singles[:decisive + 1]
 
-    plan = BlockPlan(number, wide + singles, 0)
+    plan = BlockPlan(number, wide + list(probes) + singles, 0)
+    plan.probes = len(probes)
+    plan.last_probe = len(wide) + len(probes) - 1
     arrivals = [i * PACKET_CYCLES for i in range(len(plan.seeds))]
     _, plan.final_peel, _ = block_timeline(decoder.trace, arrivals)
     plan.starts = run.add_packets(number, plan.seeds)
@@ -1988,8 +2008,10 @@ def limits(k):
         run.designed_must.add(plan.number)
 
     # Blocks whose lists fill while their sources are not recovered. One pair sent 16 times fills two lists,
-    # and packets of degree 2 to 40 fill every list. A degree-one packet of every source follows, and each
-    # is taken past the full list of its source. Both blocks start once the block before has left.
+    # and two probes that name the pair's first source with open sources of other index pairs are dropped
+    # as list full. Packets of degree 2 to 40 fill every list of the second block. A degree-one packet of
+    # every source follows, and each is taken past the full list of its source. Both blocks start once the
+    # block before has left.
     run.filler_to(len(run.tx.stream) + next_prefix(slotless) * PACKET_BYTES)
     paired = full_list_block(run, 0x0C0B, *repeated_pair(run, 0x0C0B), tail=8)
     full_list_block(run, 0x0C0C, *covering_block(run, 0x0C0C))
@@ -2006,9 +2028,16 @@ def limits(k):
     run.check_counter(RECORD, FAILED)
     run.check_counter(RECORD, DECODED)
 
-    # Each full-list block decodes by its last degree-one packet, with no list-full drop. Block 0C0C is
-    # the last, so the checks at the end cover it.
+    # Count the probes of block 0C0B, which are decided before any of its sources can be recovered
     run.send_until(run.arrival(paired.starts[0]))
+    run.check_counter(RECORD, LIST)
+    run.send_until(run.arrival(paired.starts[paired.last_probe]) + 2 * PACKET_BYTES)
+    run.check_counter(GROWN_BY, LIST, paired.probes)
+
+    # Each full-list block then decodes by its last degree-one packet, with no list-full drop. Block 0C0C
+    # is the last, so the checks at the end cover it. The record comes two packet times after the probe
+    # check, so that the ring reads the two in that order.
+    run.send_until(run.arrival(paired.starts[paired.last_probe]) + 4 * PACKET_BYTES)
     run.check_counter(RECORD, LIST)
     run.send_until(run.arrival(paired.starts[paired.last_single]) + paired.settled)
     run.check_counter(GROWN_BY, DECODED, 3)
