@@ -401,28 +401,41 @@ symbols                              until its first 215 packets leave every
                                      four packets lost at the restart.
 lists full while       limits        Block 0C0B sends one degree-two packet 16
 sources are open                     times, which fills the lists of its two
-                                     sources, and block 0C0C sends 60 packets
-                                     of degree 2 to 40 that name every source
-                                     exactly 16 times. Each then sends a
-                                     degree-one packet of every source, in
-                                     random order up to the decisive one, and
-                                     each is taken past the full list of its
-                                     source. In block 0C0B the packet of the
-                                     pair's second source directly follows that
-                                     of the first, so it can be taken while the
+                                     sources a and b, and block 0C0C sends 60
+                                     packets of degree 2 to 40 that name every
+                                     source exactly 16 times. Block 0C0B then
+                                     sends two probes, of degree 2 and 3, that
+                                     name a and open sources of other index
+                                     pairs (2i, 2i + 1), no two in one pair
+                                     and none of them b. No slot has degree
+                                     one yet, so both must be dropped as list
+                                     full and ``LIST`` must grow by exactly 2.
+                                     They check that the first drop rule
+                                     counts open sources across the whole
+                                     index range and not only within a pair.
+                                     Each block then sends a degree-one packet
+                                     of every source, in random order up to
+                                     the decisive one, and each is taken past
+                                     the full list of its source. In block
+                                     0C0B the packet of the pair's second
+                                     source directly follows that of the
+                                     first, so it can be taken while the
                                      pair's slots wait in the ripple. Both
                                      blocks start once the block before them
                                      has left, and 8 random packets of block
                                      0C0B follow its final peel, which the
                                      decoded block drops as old. Both blocks
                                      must come out whole, ``LIST`` must not
-                                     change over them and ``DECODED`` must grow
-                                     by 3 from block 0C09 to the end of block
+                                     change from after the probes to the end
+                                     of the run, and ``DECODED`` must grow by
+                                     3 from block 0C09 to the end of block
                                      0C0B's peel and by 4 by the end of the run
-                                     ("Taking a packet", "Peeling"). No packet
-                                     of these blocks names two open sources
-                                     once a list is full, so these counts hold
-                                     at any pop timing.
+                                     ("Taking a packet", "Peeling"). Apart
+                                     from the probes, which come before any
+                                     source can be recovered, no packet of
+                                     these blocks names two open sources once
+                                     a list is full, so these counts hold at
+                                     any pop timing.
 =====================  ============  ==========================================
 
 Mutant proofs
@@ -641,6 +654,13 @@ These are known from probes and from reasoning, and are not yet covered.
   cannot be seen at the ports. It would show only with core_clk slower than
   about 30 MHz, and a proof that assumes at least three core_clk edges in each
   ring_clk cycle would settle it.
+  A control mutant that ties the pair OR in ``several_sources`` of the peeling
+  engine to zero makes the first drop rule see two open sources only when
+  they share an index pair. At the ports only the probes of block 0C0B show
+  it, through the exact ``LIST`` check of the limits run, because the other
+  runs check list-full drops at most as a lower bound. The RTL assertion
+  ``full_list_alone`` stops six runs on it as well, but the mutant check
+  leaves assertions out.
   The ring run catches a stuck position bit in one ingress FIFO entry only
   because its core stop places the restart mark in that entry, so a change of
   one cycle in the ingress path can move it.
