@@ -249,6 +249,7 @@ module peeling_engine #(
   logic [7:0]   pop_slot;
   logic [5:0]   pop_degree;
   logic         pop_stale;
+  logic         pop_one;
   logic [6:0]   pop_source;
   logic [4:0]   walk_length;
   logic [4:0]   walk_entry;
@@ -593,7 +594,7 @@ module peeling_engine #(
     end
   end
 
-  assign rules_go = (intake_state == INTAKE_RULES) & ~commit & ~decode_pending & ~rules_hold;
+  assign rules_go = (intake_state == INTAKE_RULES) & ~pop_one & ~decode_pending & ~rules_hold;
   assign list_full = use_plane[4];
 
   // Apply the drop rules to the open sources
@@ -647,7 +648,7 @@ module peeling_engine #(
   end
 
   // Decide one source a cycle, never in a pop's commit cycle
-  assign decide = (intake_state == INTAKE_LOOP) & pick_valid & run & ~commit & (~pick_recovered | fold_room);
+  assign decide = (intake_state == INTAKE_LOOP) & pick_valid & run & ~pop_one & (~pick_recovered | fold_room);
   assign folds_idle = ~fold_lookup_valid & ~fold_found_valid & ~fold_active[0] & ~fold_active[1] & ~fold_active[2]
                     & ~fold_capture[0] & ~fold_capture[1] & ~fold_capture[2]
                     & ~fold_data_valid[0] & ~fold_data_valid[1] & ~fold_data_valid[2];
@@ -706,7 +707,7 @@ module peeling_engine #(
           intake_word <= 4'd0;
         end
         INTAKE_LOOP: begin
-          if (!pick_valid && run && !commit) begin
+          if (!pick_valid && run && !pop_one) begin
             intake_state <= intake_replay ? INTAKE_FINISH : INTAKE_WRITE;
           end
           if (decide && !pick_recovered) begin
@@ -970,8 +971,11 @@ module peeling_engine #(
                 & cur_valid & ~cur_done;
   // Discard a stale slot of degree one
   // A slot taken past a full list is in no list, so the walk that recovers its source elsewhere leaves
-  // it at degree one. Its own pop must not recover the source again.
-  assign commit = (pop_state == POP_CHECK) & (pop_degree == 6'd1) & ~pop_stale & ~decode_pending;
+  // it at degree one. Its own pop must not recover the source again. Intake decisions wait in every
+  // check cycle of degree one, so the recovered lookup stays off their paths.
+  assign pop_one = (pop_state == POP_CHECK) & (pop_degree == 6'd1) & ~decode_pending;
+  assign pop_stale = (pop_degree == 6'd1) & |(recovered & commit_onehot);
+  assign commit = pop_one & ~pop_stale;
   assign discard = (pop_state == POP_CHECK) & ((pop_degree != 6'd1) | pop_stale) & ~decode_pending;
   always_comb begin
     for (int b = 0; b < 5; b++) begin
@@ -997,7 +1001,6 @@ module peeling_engine #(
       pop_state <= POP_IDLE;
       pop_slot <= 8'd0;
       pop_degree <= 6'd0;
-      pop_stale <= 1'b0;
       pop_source <= 7'd0;
       walk_length <= 5'd0;
       walk_entry <= 5'd0;
@@ -1015,7 +1018,6 @@ module peeling_engine #(
         POP_READ: begin
           pop_state <= POP_CHECK;
           pop_degree <= update_degree;
-          pop_stale <= (update_degree == 6'd1) & |(recovered & decode_source(update_index));
           pop_source <= update_index;
         end
         POP_CHECK: begin
