@@ -44,6 +44,7 @@ final-8    3e2a2a7  place [20]  --        --        --         --        --     
 final-9    181631c  place [20]  --        --        --         --        --      held nets at stitch
 final-10   53c1d21  final [21]  +0.324    0.00      +0.101     --        0       SIGNOFF FAIL, 28 passed
 final-11   954fb99  final [22]  +0.324    0.00      +0.051     --        0       release 1.2
+final-12   2f8bfa4  tree [23]   -2.094    -822.5    --         --        --      68,284 cells
 =========  =======  ==========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -151,7 +152,12 @@ The release bars on its build, in a clone of 01ccaed (run rel-4), gave
 SIGNOFF PASS with 31 checks passed (``final-11.rst``). The two runs make
 release 1.2 (``release-1.2.rst``).
 
-Records: ``final-11.rst`` (final-11 and rel-4), ``release-1.2.rst`` (release 1.2), ``final-10.rst`` (final-8 to final-10), ``mends-1.2.rst`` (the two mends of release 1.2), ``eco-1.rst`` (ECO 1 and run eco1-1), ``timing_models.rst`` (the timing-model check), ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+[23] ``SIGNOFF_RECORD=1 make signoff THREADS=12`` in a new clone of 2f8bfa4
+(the list-full change), stopped in the tree stage's timing repair; slack
+after the tree, before its repair. Placement gave -1.782 ns and -506.0 ns on
+1,027 endpoints behind the field mux (``final-12.rst``).
+
+Records: ``final-12.rst`` (final-12), ``final-11.rst`` (final-11 and rel-4), ``release-1.2.rst`` (release 1.2), ``final-10.rst`` (final-8 to final-10), ``mends-1.2.rst`` (the two mends of release 1.2), ``eco-1.rst`` (ECO 1 and run eco1-1), ``timing_models.rst`` (the timing-model check), ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).
