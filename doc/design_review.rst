@@ -432,8 +432,9 @@ check, which was run on the design as it stood.
        recovered. A use count rises only for an open source with room, so
        it is the length of the list. The specification states the rule
        (sections Slots, Taking a packet, Peeling and Decoded blocks).
-     - bench, limits run, full-list cases
-     - fixed
+     - bench, limits run, blocks 0C0B and 0C0C, which fail on the RTL before
+       the change
+     - pass
    * - R33
      - List change. The list-full rule now depends on how far the peel has
        got. A packet with open sources a and b, a with a full list, is
