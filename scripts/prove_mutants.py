@@ -84,6 +84,47 @@ RESYNC_BOTH_RELATION = """\
 """
 RESYNC_COMPARE = {"pkt_resync": "~gold_pkt_valid | (gold_pkt_resync == gate_pkt_resync)"}
 
+# The copy's use count may run ahead of the module's only for a recovered
+# source. Its edge list writes must match the module's, except for extra writes
+# into the list of a recovered source at or past the module's count. The pick's
+# one-hot must match its number, so that the written list is the counted one.
+APPEND_RELATION = """\
+  logic [4:0]   gold_count [128];
+  logic [4:0]   gate_count [128];
+  logic [127:0] count_agree;
+  logic [1:0]   edge_agree;
+
+  always_comb begin
+    for (int j = 0; j < 128; j++) begin
+      for (int b = 0; b < 5; b++) begin
+        gold_count[j][b] = gold.use_plane[b][j];
+        gate_count[j][b] = gate.use_plane[b][j];
+      end
+      count_agree[j] = (gate_count[j] == gold_count[j])
+                     | (gold.recovered[j] & (gate_count[j] >= gold_count[j]));
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_edge_pins
+    logic       gold_write;
+    logic       gate_write;
+    logic [6:0] source;
+
+    assign gold_write = ~gold.g_edge[e].u_edge.select_0_n;
+    assign gate_write = ~gate.g_edge[e].u_edge.select_0_n;
+    assign source = {1'(e), gate.g_edge[e].u_edge.addr0[9:4]};
+    assign edge_agree[e] = (gold_write == gate_write)
+                         & (~gold_write | (gold.g_edge[e].u_edge.addr0 == gate.g_edge[e].u_edge.addr0)
+                                        & (gold.g_edge[e].u_edge.din0 == gate.g_edge[e].u_edge.din0))
+                         | ~gold_write & gate_write & gold.recovered[source]
+                           & ({1'b0, gate.g_edge[e].u_edge.addr0[3:0]} >= gold_count[source]);
+  end
+
+  assign relation = (&count_agree) & (&edge_agree)
+                  & (~gold.pick_valid | (gold.pick_onehot == (128'd1 << gold.pick_source)));
+"""
+EDGE_PORT0 = {f"g_edge[{e}].u_edge.macro": ["csb0", "addr0", "din0"] for e in range(2)}
+
 # Each proof compares the module (gold) with a changed copy (gate).
 #   edits      text replacements in the copy, each matching exactly once
 #   lost_reset register of the copy whose reset is removed in the netlist
@@ -92,6 +133,8 @@ RESYNC_COMPARE = {"pkt_resync": "~gold_pkt_valid | (gold_pkt_resync == gate_pkt_
 #   gate_input inputs of the copy driven by an expression
 #   extra      further free inputs of the harness
 #   assume     inputs held at a constant in every cycle
+#   loose      macro pins left to the relation instead of compared for equality
+#   steps      induction length at which to give up, if not the default
 PROOFS = {
     "5a": {
         "mutant": "5",
@@ -171,6 +214,17 @@ PROOFS = {
         "gate_input": {"sym_rd_word": "sym_rd_valid ? sym_rd_word : sym_rd_word_idle"},
         "extra": {"sym_rd_word_idle": 3},
     },
+    "30a": {
+        "mutant": "30",
+        "title": "peeling_engine appends to lists of recovered sources too",
+        "module": "peeling_engine",
+        "edits": [("assign pick_append = decide & ~pick_recovered & ~pick_full;",
+                   "assign pick_append = decide & ~pick_full;")],
+        "apart": ["use_plane"],
+        "relation": APPEND_RELATION,
+        "loose": EDGE_PORT0,
+        "timeout": 1800,
+    },
 }
 
 # Mutations that must fail, to show that the proofs can fail
@@ -200,6 +254,28 @@ BAD = {
         "lost_reset": "word",
         "apart": ["word"],
         "relation": WORD_RELATION,
+    },
+    "bad30": {
+        "title": "peeling_engine appends to lists of recovered sources, and the list-full rule sees their counts (not equivalent)",
+        "module": "peeling_engine",
+        "edits": PROOFS["30a"]["edits"] + [
+            ("assign rules_list_full = |(rules_open & list_full) & several_sources(rules_open);",
+             "assign rules_list_full = |(intake_remaining & list_full) & several_sources(rules_open);")],
+        "apart": ["use_plane"],
+        "relation": APPEND_RELATION,
+        "loose": EDGE_PORT0,
+        "steps": 1,
+    },
+    "low30": {
+        "title": "peeling_engine appends to lists of recovered sources one entry low (not equivalent)",
+        "module": "peeling_engine",
+        "edits": PROOFS["30a"]["edits"] + [
+            ("edge_addr0 = {pick_source[5:0], pick_count};",
+             "edge_addr0 = {pick_source[5:0], pick_count - {3'd0, pick_recovered}};")],
+        "apart": ["use_plane"],
+        "relation": APPEND_RELATION,
+        "loose": EDGE_PORT0,
+        "steps": 1,
     },
     "bad101": {
         "title": "packet_framer second buffer's resync loses its reset, without the mask on pkt_resync (not equivalent)",
@@ -465,6 +541,7 @@ def build_model(proof, source_path, model_path, name):
     # cut the SRAM macros: one set of read data feeds both copies
     substitute = {}
     compared = []
+    loose = []
     for cell_name in sorted(cells):
         cell = cells[cell_name]
         if cell["type"] not in MACROS or not cell_name.startswith("gold."):
@@ -479,6 +556,8 @@ def build_model(proof, source_path, model_path, name):
                 module["ports"][port_name] = {"direction": "input", "bits": bits}
                 for bit, twin_bit in zip(bits, twin["connections"][port]):
                     substitute[twin_bit] = bit
+            elif port in proof.get("loose", {}).get(cell_name[5:], ()):
+                loose.append(cell_name[5:] + "." + port)
             elif not port.startswith("clk"):
                 compared.append((bits, twin["connections"][port]))
         del cells[cell_name]
@@ -486,6 +565,9 @@ def build_model(proof, source_path, model_path, name):
     for cell_name, cell in cells.items():
         if cell["type"] in MACROS:
             raise ProofError(f"macro {cell_name} has no twin")
+    wanted = sum(len(ports) for ports in proof.get("loose", {}).values())
+    if len(loose) != wanted:
+        raise ProofError(f"found {len(loose)} of {wanted} loose macro pins")
 
     # model each flip-flop as a register that loads on its clock's tick
     supported = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe"}
@@ -586,7 +668,7 @@ def build_model(proof, source_path, model_path, name):
     design["modules"] = {"proof_harness": module}
     with open(model_path, "w") as handle:
         json.dump(design, handle)
-    say(name, f"model: {merged} register bits merged, {kept} kept apart, {len(compared)} macro ports compared, clocks {', '.join(sorted(clocks))}")
+    say(name, f"model: {merged} register bits merged, {kept} kept apart, {len(compared)} macro ports compared, {len(loose)} left to the relation, clocks {', '.join(sorted(clocks))}")
 
 
 # Print the inputs, the properties and the outputs that differ, step by step
@@ -649,6 +731,7 @@ def prove(name, proof, build):
     build_model(proof, flat_path, model_path, name)
 
     # prove by temporal induction from a start of zeros
+    most_steps = proof.get("steps", MAX_STEPS)
     settings = " ".join(f"-set {port} {value}" for port, value in proof.get("assume", {}).items())
     shown = " ".join(f"-show gold_{port} -show gate_{port}" for port, direction, width in ports if direction == "output")
     script = os.path.join(folder, "prove.ys")
@@ -665,14 +748,14 @@ def prove(name, proof, build):
             handle.write(f"sat -seq {proof['bmc']} -set-init-zero {settings} -prove agree 1 "
                          f"-show-inputs -show-outputs {shown} -dump_vcd {folder}/counterexample.vcd -verify\n")
         else:
-            handle.write(f"sat -tempinduct -maxsteps {MAX_STEPS} -set-init-zero {settings} "
+            handle.write(f"sat -tempinduct -maxsteps {most_steps} -set-init-zero {settings} "
                      f"-prove agree 1 -prove relation 1 -prove state_agree 1 "
                      f"-show-inputs -show-outputs {shown} -dump_vcd {folder}/counterexample.vcd -verify\n")
     assumed = ", ".join(f"{port} = {value}" for port, value in proof.get("assume", {}).items()) or "none"
     if proof.get("bmc"):
         say(name, f"outputs over {proof['bmc']} cycles from all registers at zero, inputs held: {assumed}")
     else:
-        say(name, f"temporal induction from all registers at zero, at most {MAX_STEPS} steps, inputs held: {assumed}")
+        say(name, f"temporal induction from all registers at zero, at most {most_steps} steps, inputs held: {assumed}")
     log_path = os.path.join(folder, "prove.log")
     code, output = run_yosys(script, log_path, proof.get("timeout", TIMEOUT_SECONDS))
     log = open(log_path).read()
@@ -698,7 +781,7 @@ def prove(name, proof, build):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove surviving mutants equivalent to the RTL")
-    parser.add_argument("proofs", nargs="*", help="proof names (default: all mutants); bad5, bad18, bad29, bad101, free18 and scan5 must fail")
+    parser.add_argument("proofs", nargs="*", help="proof names (default: all mutants); bad5, bad18, bad29, bad30, bad101, free18, low30 and scan5 must fail")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "prove_mutants"))
     parser.add_argument("--undefined", choices=["zero", "free"], default="zero",
                         help="undefined values of the RTL read as zero (default), or as a free value in each copy and cycle")
