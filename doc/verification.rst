@@ -441,13 +441,14 @@ sources are open                     times, which fills the lists of its two
 Mutant proofs
 -------------
 
-Four survivors of the mutant check change no output, and
+Five survivors of the mutant check change no output, and
 ``scripts/prove_mutants.py`` proves it. The times below are those of a run on
-the RTL of release 1.2 (commit 3e2a2a7). Run it from the repository root with
-``python3 scripts/prove_mutants.py``. It takes about 8 minutes, prints each
-step, and ends with ``PROOF PASS``. A proof that fails, stays undecided or runs
-past its time limit (300 seconds, and 1,800 seconds for proof 101c) ends the
-run with ``PROOF FAIL`` and a non-zero exit code.
+the RTL of release 1.2 (commit 3e2a2a7), except those of proof 30a, which ran
+on the RTL of commit 04e42bd. Run it from the repository root with
+``make prove-mutants``. It took about 8 minutes on release 1.2, and proof 30a
+adds about 6 minutes. It prints each step and ends with ``PROOF PASS``. A proof that fails, stays undecided or runs past its time
+limit (300 seconds, and 1,800 seconds for proofs 101c and 30a) ends the run
+with ``PROOF FAIL`` and a non-zero exit code.
 
 Each proof places the module and a changed copy of it in one harness, with the
 same inputs, and proves by temporal induction in Yosys (``sat -tempinduct``)
@@ -467,7 +468,8 @@ The proofs rest on this model:
 * A clock gate loads its registers when its enable or its test enable is high
   at the rising edge.
 * The SRAM macros are cut out. Both copies read the same free read data, and
-  the proof requires their other pins to agree.
+  the proof requires their other pins to agree. Proof 30a leaves the write
+  pins of the edge lists to its relation.
 * Undefined values of the RTL, such as a read past the end of an array, read
   as zero. The assertions of the RTL are left out.
 
@@ -487,6 +489,12 @@ Mutant  Change                          Relation or condition                 Re
         never reset                     idle with no read request.                    and 36 s
                                         ``sym_rd_word`` is compared only
                                         while ``sym_rd_valid`` is high.
+30      ``~pick_recovered`` stuck at    Use counts agree except for           proved  351 s
+        1 in ``pick_append``            recovered sources, where the copy's
+                                        count is at least the engine's. The
+                                        copy's extra edge writes go only to
+                                        lists of recovered sources, at or
+                                        past the engine's count.
 101     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  2 s, 2 s
         .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 383 s
                                         compared only while ``pkt_valid`` is
@@ -512,6 +520,28 @@ It took 798 and 900 seconds in two earlier runs and 383 seconds on the RTL
 of release 1.2, on 1.6 million variables at the induction step, so it has a
 time limit of its own.
 
+Mutant 30 appends the slot to the list of a source that is already recovered
+and raises its use count. Proof 30a keeps the use counts apart and leaves the
+chip select, address and data of port 0 of both edge-list macros to the
+relation. The copy must write exactly as the engine does, except that it may
+also write into the list of a recovered source at an entry at or past the
+engine's count. The relation also requires the pick's one-hot to match its
+source number, because the count is read through one and the list is
+addressed by the other.
+
+Both copies read the same free list data, so the proof covers the mutant only
+if the two lists agree wherever the engine reads. This step is reasoning and
+is not part of the proof. The engine's count of a source rises only by an
+append that both copies make alike at the entry of the count, and an extra
+write lands at or past that count, so every entry below the count agrees. A
+walk reads entries 0 to ``walk_length`` - 1 of the source that it recovers,
+and ``walk_length`` is the engine's count at the commit, taken while the
+source is open. From the commit on the source is recovered, so the engine
+does not append to it, and a peel restart or a block end waits for the walk
+to finish. A decode stops the walk before its next list read. The step rests
+on the RTL assertion ``list_not_empty``, since a commit with an empty list
+would still read entry 0.
+
 Mutant 5 is equivalent only in functional mode. With ``scan_en`` free, the
 script finds a counterexample (``scan5``). When ``scan_en`` is high during and
 after a reset, the open clock gates load the stale assembly register into a
@@ -522,13 +552,17 @@ the difference never reaches functional operation.
 With ``--undefined free``, every undefined value is a free value in each copy
 and each cycle. The proofs of mutant 5 and the output unit's proofs of mutant
 29 hold in that model too. The two proofs on the peeling engine do not close
-in it, so they rest on undefined values reading as zero.
+in it, so they rest on undefined values reading as zero. Proof 30a has not
+been run in it.
 
 To see the script fail, run ``python3 scripts/prove_mutants.py scan5 bad5
-bad29 bad101``. ``scan5`` gives the counterexample above. ``bad5`` removes the
-reset of a packet buffer, ``bad29`` compares ``sym_rd_word`` in every cycle
-and ``bad101`` compares ``pkt_resync`` in every cycle. None is equivalent,
-and the induction does not close for any of them.
+bad29 bad30 low30 bad101``. ``scan5`` gives the counterexample above. ``bad5``
+removes the reset of a packet buffer, ``bad29`` compares ``sym_rd_word`` in
+every cycle and ``bad101`` compares ``pkt_resync`` in every cycle. ``bad30``
+adds to mutant 30 a list-full rule that also sees recovered sources' counts,
+and ``low30`` makes the extra writes one entry below the copy's count. Both
+use the relation of proof 30a, and the induction stops at length one. None is
+equivalent, and the induction does not close for any of them.
 ``--bmc N`` searches N cycles for an output difference with no state merged,
 and prints the trace up to the cycle in which the outputs differ.
 
@@ -638,18 +672,26 @@ These are known from probes and from reasoning, and are not yet covered.
 * While ``test_mode`` is high in reset_host, the deinterleaver SRAMs are
   deselected as bytes of the finished block arrive, so a few of those packets
   fail their CRC. The run checks no drop count there.
-* Four of the thirty mutants of the main draw and one of the twenty in control
-  logic survive. One (mutant 13) leaves the first stage of the ring half's
-  ``down_seen`` synchroniser without reset. One changes a compare of the
-  intake state with a state that it never meets there. Three remove the reset
-  of registers that are always loaded before they are used (the framer's
-  assembly register, the resynchronize flag of its second buffer and the
-  output unit's word counter). These three are proved equivalent, as is the
-  stuck bit of ``intake_state`` (section Mutant proofs). Mutant 13 has no
-  test and no proof. After a ring reset it makes the request crossing connect
-  on the 7th ring_clk edge instead of the 8th, but the earliest frame's byte 4
-  is also taken on the 8th edge, so its request is made on the 9th edge in
-  both designs. The same holds in test mode, and a stop or a core reset only
+* The main draw of the mutant check catches 25 of its 30 mutants, one fewer
+  than the 26 that the check requires, and one of the twenty in control logic
+  survives. The survivors of the main draw are mutants 5, 13, 18, 29 and 30.
+  One (mutant 13) leaves the first stage of the ring half's ``down_seen``
+  synchroniser without reset. One (18) changes a compare of the intake state
+  with a state that it never meets there. Three remove the reset of registers
+  that are always loaded before they are used (the framer's assembly register
+  in mutant 5, the resynchronize flag of its second buffer in control mutant
+  101 and the output unit's word counter in mutant 29). Mutant 30 lets a
+  recovered source's edge list and use count grow, which nothing reads.
+  Mutants 5, 18, 29 and 30 and control mutant 101 are proved equivalent by
+  ``make prove-mutants`` (section Mutant proofs). For mutant 30 the proof
+  leaves out that the two designs' lists agree wherever they are read, which
+  rests on reasoning and on the RTL assertion ``list_not_empty``. The mutant
+  check still leaves mutant 30 a survivor, because its own equivalence proof
+  of it ends undecided at a CPU limit of 20 s. Mutant 13 has no test and no
+  proof. After a ring reset it makes the request crossing connect on the 7th
+  ring_clk edge instead of the 8th, but the earliest frame's byte 4 is also
+  taken on the 8th edge, so its request is made on the 9th edge in both
+  designs. The same holds in test mode, and a stop or a core reset only
   delays the connection. At the specified clock ratio the mutant therefore
   cannot be seen at the ports. It would show only with core_clk slower than
   about 30 MHz, and a proof that assumes at least three core_clk edges in each
