@@ -446,9 +446,10 @@ Five survivors of the mutant check change no output, and
 the RTL of release 1.2 (commit 3e2a2a7), except those of proof 30a, which ran
 on the RTL of commit 04e42bd. Run it from the repository root with
 ``make prove-mutants``. It took about 8 minutes on release 1.2, and proof 30a
-adds about 6 minutes. It prints each step and ends with ``PROOF PASS``. A proof that fails, stays undecided or runs past its time
-limit (300 seconds, and 1,800 seconds for proofs 101c and 30a) ends the run
-with ``PROOF FAIL`` and a non-zero exit code.
+adds about 6 minutes. It prints each step and ends with ``PROOF PASS``. A
+proof that fails, stays undecided or runs past its time limit (300 seconds,
+and 1,800 seconds for proofs 101c and 30a) ends the run with ``PROOF FAIL``
+and a non-zero exit code.
 
 Each proof places the module and a changed copy of it in one harness, with the
 same inputs, and proves by temporal induction in Yosys (``sat -tempinduct``)
