@@ -553,8 +553,8 @@ the difference never reaches functional operation.
 With ``--undefined free``, every undefined value is a free value in each copy
 and each cycle. The proofs of mutant 5 and the output unit's proofs of mutant
 29 hold in that model too. The two proofs on the peeling engine do not close
-in it, so they rest on undefined values reading as zero. Proof 30a has not
-been run in it.
+in it, and neither does proof 30a, whose induction step fails at lengths one
+and two (648 s). They rest on undefined values reading as zero.
 
 To see the script fail, run ``python3 scripts/prove_mutants.py scan5 bad5
 bad29 bad30 low30 bad101``. ``scan5`` gives the counterexample above. ``bad5``
