@@ -443,13 +443,11 @@ Mutant proofs
 
 Five survivors of the mutant check change no output, and
 ``scripts/prove_mutants.py`` proves it. The times below are those of a run on
-the RTL of release 1.2 (commit 3e2a2a7), except those of proof 30a, which ran
-on the RTL of commit 04e42bd. Run it from the repository root with
-``make prove-mutants``. It took about 8 minutes on release 1.2, and proof 30a
-adds about 6 minutes. It prints each step and ends with ``PROOF PASS``. A
-proof that fails, stays undecided or runs past its time limit (300 seconds,
-and 1,800 seconds for proofs 101c and 30a) ends the run with ``PROOF FAIL``
-and a non-zero exit code.
+the RTL of commit 04e42bd. Run it from the repository root with
+``make prove-mutants``. It takes about 18 minutes, prints each step and ends
+with ``PROOF PASS``. A proof that fails, stays undecided or runs past its time
+limit (300 seconds, and 1,800 seconds for proofs 101c and 30a) ends the run
+with ``PROOF FAIL`` and a non-zero exit code.
 
 Each proof places the module and a changed copy of it in one harness, with the
 same inputs, and proves by temporal induction in Yosys (``sat -tempinduct``)
@@ -480,24 +478,24 @@ and with the register holding its value.
 ======  ==============================  ====================================  ======  ===========
 Mutant  Change                          Relation or condition                 Result  Time
 ======  ==============================  ====================================  ======  ===========
-5       ``u_packet_framer.assembly``    The bytes of the packet in progress   proved  6 s and 6 s
+5       ``u_packet_framer.assembly``    The bytes of the packet in progress   proved  9 s and 8 s
         is never reset                  agree, and all 36 once it is
                                         complete. ``scan_en`` is held low.
-18      ``intake_state[1]`` stuck at 0  ``intake_state`` never holds 7, the   proved  51 s
+18      ``intake_state[1]`` stuck at 0  ``intake_state`` never holds 7, the   proved  70 s
         in ``park_draw_wanted``         only code that the stuck bit
                                         confuses with ``INTAKE_PARK``.
-29      ``u_output_unit.word`` is       ``word`` agrees unless the unit is    proved  2 s, 2 s
-        never reset                     idle with no read request.                    and 36 s
+29      ``u_output_unit.word`` is       ``word`` agrees unless the unit is    proved  3 s, 2 s
+        never reset                     idle with no read request.                    and 47 s
                                         ``sym_rd_word`` is compared only
                                         while ``sym_rd_valid`` is high.
-30      ``~pick_recovered`` stuck at    Use counts agree except for           proved  351 s
+30      ``~pick_recovered`` stuck at    Use counts agree except for           proved  381 s
         1 in ``pick_append``            recovered sources, where the copy's
                                         count is at least the engine's. The
                                         copy's extra edge writes go only to
                                         lists of recovered sources, at or
                                         past the engine's count.
-101     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  2 s, 2 s
-        .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 383 s
+101     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  1 s, 1 s
+        .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 550 s
                                         compared only while ``pkt_valid`` is
                                         high.
 ======  ==============================  ====================================  ======  ===========
@@ -517,9 +515,10 @@ buffers' flags hold through reset in the RTL; each shows that every output of
 the framer agrees, with ``pkt_resync`` compared only while ``pkt_valid`` is
 high. Proof 101c shows that the outputs, SRAM pins and next state of the
 peeling engine do not depend on ``pkt_resync`` while ``pkt_valid`` is low.
-It took 798 and 900 seconds in two earlier runs and 383 seconds on the RTL
-of release 1.2, on 1.6 million variables at the induction step, so it has a
-time limit of its own.
+It took 798 and 900 seconds in two earlier runs, 383 seconds on the RTL of
+release 1.2 and 550 seconds on the RTL of commit 04e42bd, on 1.6 million
+variables at the induction step, so it has a time limit of its own. Proof 30a
+works on the same size and has the same limit.
 
 Mutant 30 appends the slot to the list of a source that is already recovered
 and raises its use count. Proof 30a keeps the use counts apart and leaves the
