@@ -441,13 +441,13 @@ sources are open                     times, which fills the lists of its two
 Mutant proofs
 -------------
 
-Four survivors of the mutant check change no output, and
+Five survivors of the mutant check change no output, and
 ``scripts/prove_mutants.py`` proves it. The times below are those of a run on
-the RTL of release 1.2 (commit 3e2a2a7). Run it from the repository root with
-``python3 scripts/prove_mutants.py``. It takes about 8 minutes, prints each
-step, and ends with ``PROOF PASS``. A proof that fails, stays undecided or runs
-past its time limit (300 seconds, and 1,800 seconds for proof 101c) ends the
-run with ``PROOF FAIL`` and a non-zero exit code.
+the RTL of commit 04e42bd. Run it from the repository root with
+``make prove-mutants``. It takes about 18 minutes, prints each step and ends
+with ``PROOF PASS``. A proof that fails, stays undecided or runs past its time
+limit (300 seconds, and 1,800 seconds for proofs 101c and 30a) ends the run
+with ``PROOF FAIL`` and a non-zero exit code.
 
 Each proof places the module and a changed copy of it in one harness, with the
 same inputs, and proves by temporal induction in Yosys (``sat -tempinduct``)
@@ -467,7 +467,8 @@ The proofs rest on this model:
 * A clock gate loads its registers when its enable or its test enable is high
   at the rising edge.
 * The SRAM macros are cut out. Both copies read the same free read data, and
-  the proof requires their other pins to agree.
+  the proof requires their other pins to agree. Proof 30a leaves the write
+  pins of the edge lists to its relation.
 * Undefined values of the RTL, such as a read past the end of an array, read
   as zero. The assertions of the RTL are left out.
 
@@ -477,18 +478,24 @@ and with the register holding its value.
 ======  ==============================  ====================================  ======  ===========
 Mutant  Change                          Relation or condition                 Result  Time
 ======  ==============================  ====================================  ======  ===========
-5       ``u_packet_framer.assembly``    The bytes of the packet in progress   proved  6 s and 6 s
+5       ``u_packet_framer.assembly``    The bytes of the packet in progress   proved  9 s and 8 s
         is never reset                  agree, and all 36 once it is
                                         complete. ``scan_en`` is held low.
-18      ``intake_state[1]`` stuck at 0  ``intake_state`` never holds 7, the   proved  51 s
+18      ``intake_state[1]`` stuck at 0  ``intake_state`` never holds 7, the   proved  70 s
         in ``park_draw_wanted``         only code that the stuck bit
                                         confuses with ``INTAKE_PARK``.
-29      ``u_output_unit.word`` is       ``word`` agrees unless the unit is    proved  2 s, 2 s
-        never reset                     idle with no read request.                    and 36 s
+29      ``u_output_unit.word`` is       ``word`` agrees unless the unit is    proved  3 s, 2 s
+        never reset                     idle with no read request.                    and 47 s
                                         ``sym_rd_word`` is compared only
                                         while ``sym_rd_valid`` is high.
-101     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  2 s, 2 s
-        .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 383 s
+30      ``~pick_recovered`` stuck at    Use counts agree except for           proved  381 s
+        1 in ``pick_append``            recovered sources, where the copy's
+                                        count is at least the engine's. The
+                                        copy's extra edge writes go only to
+                                        lists of recovered sources, at or
+                                        past the engine's count.
+101     ``u_packet_framer.g_buffer[1]   Each buffer's flag agrees while the   proved  1 s, 1 s
+        .resync`` is never reset        buffer is full. ``pkt_resync`` is             and 550 s
                                         compared only while ``pkt_valid`` is
                                         high.
 ======  ==============================  ====================================  ======  ===========
@@ -508,9 +515,32 @@ buffers' flags hold through reset in the RTL; each shows that every output of
 the framer agrees, with ``pkt_resync`` compared only while ``pkt_valid`` is
 high. Proof 101c shows that the outputs, SRAM pins and next state of the
 peeling engine do not depend on ``pkt_resync`` while ``pkt_valid`` is low.
-It took 798 and 900 seconds in two earlier runs and 383 seconds on the RTL
-of release 1.2, on 1.6 million variables at the induction step, so it has a
-time limit of its own.
+It took 798 and 900 seconds in two earlier runs, 383 seconds on the RTL of
+release 1.2 and 550 seconds on the RTL of commit 04e42bd, on 1.6 million
+variables at the induction step, so it has a time limit of its own. Proof 30a
+works on the same size and has the same limit.
+
+Mutant 30 appends the slot to the list of a source that is already recovered
+and raises its use count. Proof 30a keeps the use counts apart and leaves the
+chip select, address and data of port 0 of both edge-list macros to the
+relation. The copy must write exactly as the engine does, except that it may
+also write into the list of a recovered source at an entry at or past the
+engine's count. The relation also requires the pick's one-hot to match its
+source number, because the count is read through one and the list is
+addressed by the other.
+
+Both copies read the same free list data, so the proof covers the mutant only
+if the two lists agree wherever the engine reads. This step is reasoning and
+is not part of the proof. The engine's count of a source rises only by an
+append that both copies make alike at the entry of the count, and an extra
+write lands at or past that count, so every entry below the count agrees. A
+walk reads entries 0 to ``walk_length`` - 1 of the source that it recovers,
+and ``walk_length`` is the engine's count at the commit, taken while the
+source is open. From the commit on the source is recovered, so the engine
+does not append to it, and a peel restart or a block end waits for the walk
+to finish. A decode stops the walk before its next list read. The step rests
+on the RTL assertion ``list_not_empty``, since a commit with an empty list
+would still read entry 0.
 
 Mutant 5 is equivalent only in functional mode. With ``scan_en`` free, the
 script finds a counterexample (``scan5``). When ``scan_en`` is high during and
@@ -522,13 +552,17 @@ the difference never reaches functional operation.
 With ``--undefined free``, every undefined value is a free value in each copy
 and each cycle. The proofs of mutant 5 and the output unit's proofs of mutant
 29 hold in that model too. The two proofs on the peeling engine do not close
-in it, so they rest on undefined values reading as zero.
+in it, and neither does proof 30a, whose induction step fails at lengths one
+and two (648 s). They rest on undefined values reading as zero.
 
 To see the script fail, run ``python3 scripts/prove_mutants.py scan5 bad5
-bad29 bad101``. ``scan5`` gives the counterexample above. ``bad5`` removes the
-reset of a packet buffer, ``bad29`` compares ``sym_rd_word`` in every cycle
-and ``bad101`` compares ``pkt_resync`` in every cycle. None is equivalent,
-and the induction does not close for any of them.
+bad29 bad30 low30 bad101``. ``scan5`` gives the counterexample above. ``bad5``
+removes the reset of a packet buffer, ``bad29`` compares ``sym_rd_word`` in
+every cycle and ``bad101`` compares ``pkt_resync`` in every cycle. ``bad30``
+adds to mutant 30 a list-full rule that also sees recovered sources' counts,
+and ``low30`` makes the extra writes one entry below the copy's count. Both
+use the relation of proof 30a, and the induction stops at length one. None is
+equivalent, and the induction does not close for any of them.
 ``--bmc N`` searches N cycles for an output difference with no state merged,
 and prints the trace up to the cycle in which the outputs differ.
 
@@ -638,18 +672,26 @@ These are known from probes and from reasoning, and are not yet covered.
 * While ``test_mode`` is high in reset_host, the deinterleaver SRAMs are
   deselected as bytes of the finished block arrive, so a few of those packets
   fail their CRC. The run checks no drop count there.
-* Four of the thirty mutants of the main draw and one of the twenty in control
-  logic survive. One (mutant 13) leaves the first stage of the ring half's
-  ``down_seen`` synchroniser without reset. One changes a compare of the
-  intake state with a state that it never meets there. Three remove the reset
-  of registers that are always loaded before they are used (the framer's
-  assembly register, the resynchronize flag of its second buffer and the
-  output unit's word counter). These three are proved equivalent, as is the
-  stuck bit of ``intake_state`` (section Mutant proofs). Mutant 13 has no
-  test and no proof. After a ring reset it makes the request crossing connect
-  on the 7th ring_clk edge instead of the 8th, but the earliest frame's byte 4
-  is also taken on the 8th edge, so its request is made on the 9th edge in
-  both designs. The same holds in test mode, and a stop or a core reset only
+* The main draw of the mutant check catches 25 of its 30 mutants, one fewer
+  than the 26 that the check requires, and one of the twenty in control logic
+  survives. The survivors of the main draw are mutants 5, 13, 18, 29 and 30.
+  One (mutant 13) leaves the first stage of the ring half's ``down_seen``
+  synchroniser without reset. One (18) changes a compare of the intake state
+  with a state that it never meets there. Three remove the reset of registers
+  that are always loaded before they are used (the framer's assembly register
+  in mutant 5, the resynchronize flag of its second buffer in control mutant
+  101 and the output unit's word counter in mutant 29). Mutant 30 lets a
+  recovered source's edge list and use count grow, which nothing reads.
+  Mutants 5, 18, 29 and 30 and control mutant 101 are proved equivalent by
+  ``make prove-mutants`` (section Mutant proofs). For mutant 30 the proof
+  leaves out that the two designs' lists agree wherever they are read, which
+  rests on reasoning and on the RTL assertion ``list_not_empty``. The mutant
+  check still leaves mutant 30 a survivor, because its own equivalence proof
+  of it ends undecided at a CPU limit of 20 s. Mutant 13 has no test and no
+  proof. After a ring reset it makes the request crossing connect on the 7th
+  ring_clk edge instead of the 8th, but the earliest frame's byte 4 is also
+  taken on the 8th edge, so its request is made on the 9th edge in both
+  designs. The same holds in test mode, and a stop or a core reset only
   delays the connection. At the specified clock ratio the mutant therefore
   cannot be seen at the ports. It would show only with core_clk slower than
   about 30 MHz, and a proof that assumes at least three core_clk edges in each
