@@ -118,6 +118,13 @@ Release 1.2's three changes each follow a failing test (`runs/eco-1.rst`,
 `runs/mends-1.2.rst`). They add one flop to the peeling engine and three to
 the output unit, and synthesis gives 68,140 cells by the sign-off's count
 (run final-8), within the specification's ceiling of 72,000.
+Release 1.3's change follows a failing test too: a block whose open sources
+all had full edge lists while slots were free never decoded (design review
+row R32). The list-full rule now drops a packet only when it names two or
+more open sources, one of them with a full list, and a pop discards a slot
+of degree one whose source another pop has recovered. Synthesis gives
+67,829 cells in its summary (run final-13), and placement first lost 1.3 ns
+on the field mux to an earlier form of the pop's check (`runs/final-12.rst`).
 
 The outline is computed from 48% utilization (cells as scan flops, taps and
 macros over the core) at 1.6:1 on the frozen netlist:
@@ -217,7 +224,7 @@ the databases before you start.
 | `make clock-figures` | measures every clock tree in both modes at ss, tt and ff for the integration notes |
 | `make tree-picture` | draws the four clock trees of the final database into `build/final/clock_tree.png` (`scripts/clock_tree_dump.tcl`, `scripts/tree_image.py`) |
 | `make regress` | the reset sweep and the stop-restart regression on the RTL and the final netlist (the RTL in about 5 minutes with its build; the netlist scenarios took 45 to 71 minutes beside other runs in runs final-4 and final-7, and 36 to 38 minutes for release 1.2) |
-| `make prove-mutants` | proves four surviving mutants equivalent by induction (about 8 minutes) |
+| `make prove-mutants` | proves five surviving mutants equivalent by induction (about 18 minutes) |
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs, with the flow pinned to 6 threads. CI runs the flow only through
