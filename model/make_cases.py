@@ -1330,14 +1330,17 @@ def slotless_block(run, number, rounds):
 
 
 def repeated_pair(run, number):
-    """One degree-two packet sent LIST_CAPACITY times, which fills the lists of its two sources, two probes,
+    """One degree-two packet sent LIST_CAPACITY times, which fills the lists of its two sources, the probes,
     and a degree-one packet of every source. The degree-one packet of the pair's second source directly
     follows that of its first, so the engine takes it while the pair's slots still wait in the ripple, and
     its pop can find the source recovered.
 
-    The probes, of degree two and of degree 3 to 8, name the pair's first source and sources of other
-    index pairs (2i, 2i + 1), no two in one pair and none the pair's second source. Each must be dropped as
-    list full, which a two-source test that only sees both sources of one index pair would miss."""
+    The probes name the pair's first source and sources of other index pairs (2i, 2i + 1), no two in one
+    pair and none the pair's second source. There is one probe of degree two for every index pair below K
+    but the first source's own, and one of degree 3 to 8. Each must be dropped as list full. The engine
+    finds two open sources by a tree of index pairs, and a degree-two probe sees only the tree nodes on the
+    paths of its two sources up to the node where they meet, so a partner in every other index pair puts
+    every node below K on some probe's path."""
     ones, twos = seed_sets(run)
     rng = random.Random(number)
     draw = run.draw()
@@ -1352,7 +1355,18 @@ def repeated_pair(run, number):
         named = draw(candidate)[0]
         if first in named and second not in named and len({j // 2 for j in named}) == len(named):
             spread.append(candidate)
-    probes = [next(s for s in spread if len(draw(s)[0]) == 2), next(s for s in spread if 3 <= len(draw(s)[0]) <= 8)]
+    partners = {}
+    for candidate in spread:
+        named = draw(candidate)[0]
+        if len(named) == 2:
+            partners.setdefault((sum(named) - first) // 2, candidate)
+    if len(partners) != (run.k + 1) // 2 - 1:
+        raise RuntimeError("%s: block %04X has degree-two probes in %d index pairs only"
+                           % (run.name, number, len(partners)))
+    probes = [partners[pair] for pair in sorted(partners)]
+    probes.append(next(s for s in spread if 3 <= len(draw(s)[0]) <= 8))
+    print("  block %04X: pair %d and %d sent %d times, probes with source %d in %d other index pairs and one of"
+          " degree %d" % (number, first, second, LIST_CAPACITY, first, len(partners), len(draw(probes[-1])[0])))
     return [seed] * LIST_CAPACITY, [ones[j][0] for j in order], probes
 
 
@@ -2008,10 +2022,10 @@ def limits(k):
         run.designed_must.add(plan.number)
 
     # Blocks whose lists fill while their sources are not recovered. One pair sent 16 times fills two lists,
-    # and two probes that name the pair's first source with open sources of other index pairs are dropped
-    # as list full. Packets of degree 2 to 40 fill every list of the second block. A degree-one packet of
-    # every source follows, and each is taken past the full list of its source. Both blocks start once the
-    # block before has left.
+    # and probes that name the pair's first source with an open source of every other index pair are
+    # dropped as list full. Packets of degree 2 to 40 fill every list of the second block. A degree-one
+    # packet of every source follows, and each is taken past the full list of its source. Both blocks start
+    # once the block before has left.
     run.filler_to(len(run.tx.stream) + next_prefix(slotless) * PACKET_BYTES)
     paired = full_list_block(run, 0x0C0B, *repeated_pair(run, 0x0C0B), tail=8)
     full_list_block(run, 0x0C0C, *covering_block(run, 0x0C0C))

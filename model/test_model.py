@@ -7,7 +7,7 @@ from degree_table import DEFAULT_TABLE, HIGH_TABLE, mean_degree
 from fec_model import (BlockDecoder, CRC_RESIDUE, Decoder, LIST_CAPACITY, NeighbourCache, PACKET_BYTES, SLOTS,
                        Receiver, SPAN, build_packet, crc_register, encode, interleaved_byte,
                        neighbours)
-from make_cases import LaggingBlock
+from make_cases import LaggingBlock, Run, repeated_pair
 
 K = 128
 
@@ -376,3 +376,34 @@ def test_peel_restart_waits_for_replay():
     assert set(state.recovered) == {0, 9}
     assert set(state.slot_state.values()) == {"holding"}
     assert state.symbol[9] == sources[9]
+
+
+def several_sources(named, stuck=None, width=128):
+    """The engine's pair tree over a source vector, with one node's OR optionally stuck at 0."""
+    any_set = [1 if j in named else 0 for j in range(width)]
+    two = [0] * width
+    level = width // 2
+    while level >= 1:
+        for i in range(level):
+            two[i] = two[2 * i] | two[2 * i + 1] | (any_set[2 * i] & any_set[2 * i + 1])
+            any_set[i] = 0 if stuck == (level, i) else any_set[2 * i] | any_set[2 * i + 1]
+        level //= 2
+    return two[0]
+
+
+def test_probes_cover_pair_tree():
+    run = Run("limits", 96, 112, "probes")
+    draw = run.draw()
+    _, _, probes = repeated_pair(run, 0x0C0B)
+    named = [draw(seed)[0] for seed in probes]
+    assert all(several_sources(sources) for sources in named)
+
+    # Every node below K but the root, whose OR no output uses, shows in some degree-two probe
+    pairs = [sources for sources in named if len(sources) == 2]
+    level = 64
+    while level >= 2:
+        for i in range(level):
+            if i * (128 // level) < run.k:
+                assert any(not several_sources(sources, (level, i)) for sources in pairs), (level, i)
+        level //= 2
+
