@@ -552,6 +552,22 @@ class Run:
         self.risk(risk_from, self.line() + OUTPUT_LINES + MARGIN_LINES, "handover waits for the host")
         self.hold_start = None
 
+    def hold_last_word(self, number):
+        """Hold m_axis_tready low on the last word of a block, so that the output unit takes the next block
+        only after the release, with its FIFO empty."""
+        self.hold_before_end(number, 1)
+        self.hold_start = self.line()
+
+    def release_ready(self, risk_from, words=0):
+        """Release a hold on a last word, with tready high for the first words. Packets from risk_from on may
+        meet a handover that waits."""
+        if words:
+            self.host_words(words, 0)
+        self.event(HOLD_READY, 0)
+        self.holds.append((self.hold_start, self.line()))
+        self.risk(risk_from, self.line() + OUTPUT_LINES + MARGIN_LINES, "handover waits for the host")
+        self.hold_start = None
+
     def host_words(self, words, nanoseconds):
         """Let the host take a number of words, a delay after this line, while tready is held low."""
         self.event(HOST_WORDS, (words << 16) | nanoseconds)
@@ -1044,30 +1060,113 @@ def hub_block(run, number, prefix, spokes=15):
     return crafted_block(run, number, core, plain, prefix)
 
 
-def bank_blocks(run, number, spokes=15):
-    """A degree-one block laid out over two symbol SRAMs, and a hub block whose pairs share one of them.
+def disjoint_pairs(run, sources, count):
+    """Source pairs with a degree-two seed, no source in two pairs."""
+    _, twos = seed_sets(run)
+    pairs = []
+    named = set()
+    for a in run.rng.sample(sources, len(sources)):
+        b = next((j for j in sources if j != a and {a, j}.isdisjoint(named) and frozenset((a, j)) in twos), None)
+        if b is not None:
+            pairs.append((a, b))
+            named |= {a, b}
+        if len(pairs) == count:
+            return pairs
+    raise RuntimeError("%s: no %d disjoint source pairs" % (run.name, count))
 
-    With every slot free, the first block's packets take slots 0 to K - 1 in arrival order. Sources
-    K - 64 to K - 1 come first and fill SRAM 0, so sources 0 to K - 65, which the output unit reads
-    first, lie in SRAM 1. The second block's pairs come next and take the slots that the output unit
-    frees there, or slots K and up, all in SRAM 1. Its hub packet follows them, and its other sources
-    come last.
+
+def bank_blocks(run, number, bank):
+    """A block whose first sources lie in one symbol SRAM, and a block whose hub pairs take the free slots of
+    that SRAM while the first block waits for the output unit.
+
+    With every slot free, each packet takes the lowest free slot in arrival order. Some layouts use twin
+    groups, one source pair sent up to 16 times. The degree-one packets of the pairs' first sources come
+    last. The pops that follow recover each second source in one copy and free the other copies, whatever
+    their order, and a later degree-one packet may take one of the freed slots, depending on how far the
+    pops have got. The free slots of each range are therefore known to within those packets.
+
+    * SRAM 0: sources 0 to 31 take slots 0 to 31, and two twin groups of 16 take slots 32 to 63, which
+      leaves 29 or 30 of them free.
+    * SRAM 1: sources K - 64 to K - 1 fill SRAM 0, so sources 0 to K - 65 lie in SRAM 1 and slots K to 127
+      stay free.
+    * SRAM 2: 60 sources and five twin groups (16, 16, 16, 16 and 4 copies) fill SRAMs 0 and 1, and
+      sources 0 to 25 take slots 128 to 153. This leaves 59 to 63 slots free below 128 and 33 to 37 in
+      SRAM 2.
+
+    The second block has two hubs, with 14, 15 or 13 partners each for SRAMs 0, 1 and 2. For SRAM 2, 60
+    degree-one packets and three copies of one source pair first fill the free slots below 128. The hub
+    pairs take the free slots of the SRAM, and the hub packets follow back to back, so that the walks into
+    that SRAM last several packet times. The other sources come last and take the slots that the output
+    unit frees there, and for SRAM 2 the degree-one packet of the pair's first source ends the block.
     """
     ones, twos = seed_sets(run)
-    order = list(range(run.k - 64, run.k)) + list(range(run.k - 64))
-    bank = crafted_block(run, number, [ones[j][0] for j in order], order, 0)
-
-    for hub in run.rng.sample(range(run.k), run.k):
-        partners = [j for j in range(run.k) if j != hub and frozenset((hub, j)) in twos]
-        if len(partners) >= spokes:
-            break
+    spokes = (14, 15, 13)[bank]
+    if bank == 1:
+        first = list(range(run.k - 64))
+        order = list(range(run.k - 64, run.k)) + first
+        core = [ones[j][0] for j in order]
     else:
-        raise RuntimeError("%s: no source with %d degree-two partners" % (run.name, spokes))
-    partners = partners[:spokes]
-    plain = [j for j in range(run.k) if j != hub and j not in partners]
-    core = [twos[frozenset((hub, j))][0] for j in partners] + [ones[hub][0]] + [ones[j][0] for j in plain]
+        first = list(range(32 if bank == 0 else 26))
+        rest = [j for j in range(run.k) if j not in first]
+        copies = [LIST_CAPACITY] * 2 if bank == 0 else [LIST_CAPACITY] * 4 + [4]
+        twins = disjoint_pairs(run, rest, len(copies))
+        named = {j for pair in twins for j in pair}
+        others = [j for j in rest if j not in named]
+        groups = [twos[frozenset(pair)][0] for pair, times in zip(twins, copies) for _ in range(times)]
+        if bank == 0:
+            order = first + others
+            core = [ones[j][0] for j in first] + groups + [ones[j][0] for j in others]
+        else:
+            order = others + first
+            core = [ones[j][0] for j in others] + groups + [ones[j][0] for j in first]
+        core += [ones[a][0] for a, _ in twins]
+    layout = crafted_block(run, number, core, order, 0)
+    held = trial(run, number, core)
+    if any(held.recovered[j] // 64 != bank for j in first):
+        raise RuntimeError("%s: the first sources of block %04X are not in symbol SRAM %d"
+                           % (run.name, number, bank))
+
+    # Pick two hubs with enough degree-two partners, no source shared
+    centres = []
+    used = set()
+    for hub in run.rng.sample(range(run.k), run.k):
+        if hub in used:
+            continue
+        partners = [j for j in range(run.k) if j != hub and j not in used and frozenset((hub, j)) in twos]
+        if len(partners) >= spokes:
+            partners = partners[:spokes]
+            centres.append((hub, partners))
+            used |= {hub, *partners}
+            if len(centres) == 2:
+                break
+    else:
+        raise RuntimeError("%s: no two sources with %d degree-two partners each" % (run.name, spokes))
+    plain = [j for j in range(run.k) if j not in used]
+    fill = []
+    last = []
+    if bank == 2:
+        (late, partner), = disjoint_pairs(run, plain, 1)
+        plain = [j for j in plain if j not in (late, partner)]
+        fill = [ones[j][0] for j in plain[:60]] + [twos[frozenset((late, partner))][0]] * 3
+        plain = plain[60:]
+        last = [ones[late][0]]
+    pairs = [twos[frozenset((hub, j))][0] for hub, partners in centres for j in partners]
+    core = fill + pairs + [ones[hub][0] for hub, _ in centres] + [ones[j][0] for j in plain] + last
     spokes_block = crafted_block(run, number + 1, core, plain, 0, must=False)
-    return bank, spokes_block, spokes_block.starts[spokes]
+
+    # Check that the hub pairs take slots of the SRAM beside the held block
+    draw = run.draw()
+    sources = run.new_sources(number + 1)
+    walk = BlockDecoder(0, run.k, draw, parked=set(held.recovered.values()))
+    for seed in core:
+        walk.take(seed, encode(seed, sources, draw))
+    slots = [entry[1] for entry in walk.trace if entry[0] == "intake"][len(fill):len(fill) + len(pairs)]
+    if any(slot // 64 != bank for slot in slots):
+        raise RuntimeError("%s: the hub pairs of block %04X are not in symbol SRAM %d"
+                           % (run.name, number + 1, bank))
+    print("  blocks %04X and %04X: %d hub pairs in symbol SRAM %d, slots %d to %d"
+          % (number, number + 1, len(pairs), bank, min(slots), max(slots)))
+    return layout, spokes_block.starts[len(fill) + len(pairs)]
 
 
 def twin_block(run, number, prefix):
@@ -1861,22 +1960,36 @@ def backpressure(k):
     lead = singles_block(run, 0x0B08, next_prefix(restarted))
     hub = hub_block(run, 0x0B09, next_prefix(lead))
 
-    # After a gap that lets block 0B09 leave and free every slot, the host holds block 0B0A, whose
-    # first sources lie in symbol SRAM 1, while the pairs of block 0B0B take slots there. It lets
-    # the block go a packet before the hub packet, whose walk then writes SRAM 1 back to back while
-    # the output unit reads it.
-    run.filler_to(len(run.tx.stream) + 40 * PACKET_BYTES)
-    bank, _, bank_hub_start = bank_blocks(run, 0x0B0A)
+    # After a gap that lets the block before leave and free every slot, the host holds that block's last
+    # word, so that the output unit takes the next block only at the release, with its FIFO empty. The
+    # first sources of that block lie in one symbol SRAM, and the hub pairs of the block after it take
+    # slots there. The release comes with the first hub packet, whose walks then write that SRAM back to
+    # back while the output unit reads it and later packets are written there. Each SRAM gets two such
+    # pairs of blocks: 0B0A and 0B10 lay out SRAM 1, 0B0C and 0B12 SRAM 0, 0B0E and 0B14 SRAM 2.
+    banks = []
+    for bank, number in ((1, 0x0B0A), (0, 0x0B0C), (2, 0x0B0E), (1, 0x0B10), (0, 0x0B12), (2, 0x0B14)):
+        previous = run.plans[-1]
+        run.filler_to(len(run.tx.stream) + 40 * PACKET_BYTES)
+        banks.append((previous,) + bank_blocks(run, number, bank))
 
     run.send_until(run.arrival(lead.starts[-1]))
     run.hold_at(lead.number, k // 3)
     run.send_until(run.arrival(hub.starts[-1]) - 2 * PACKET_BYTES)
     run.release_hold(run.line())
 
-    run.send_until(run.arrival(bank.starts[-1]))
-    run.hold_at(bank.number, 2)
-    run.send_until(run.arrival(bank_hub_start) - PACKET_BYTES)
-    run.release_hold(run.line())
+    for previous, layout, hub_start in banks:
+        run.send_until(max(run.position, run.arrival(previous.starts[-1])))
+        run.hold_last_word(previous.number)
+        run.send_until(run.arrival(hub_start))
+        run.release_ready(run.line(), 255)
+
+        # Delay each of the next packets by one more rx_clk cycle, so that the port waits that their writes
+        # cause meet host_clk at spread phases. An XOR unit that keeps reading through an intake write
+        # stretches such a wait from about 9 to 17 core cycles, which shows as 11 idle host cycles at some phases
+        # and as 10 at others.
+        for index in range(1, 6):
+            run.send_until(run.arrival(hub_start + index * PACKET_BYTES) - 1)
+            run.idle(1)
     run.finish()
     return run
 
