@@ -266,15 +266,32 @@ a long walk                          sources and releases it two packets before
                                      meet the walks that follow, and the RTL
                                      asserts that an output read waits at most
                                      12 core cycles for its port ("Output").
-output reads in one    backpressure  Block 0B0A is sent so that the sources
-SRAM during a walk                   that the output unit reads first lie in
-                                     symbol SRAM 1. The host holds it after
-                                     two sources while the fifteen pairs of
-                                     block 0B0B take slots in the same SRAM,
-                                     and lets it go one packet before the hub
-                                     packet of 0B0B, whose walk then writes
-                                     SRAM 1 while the output unit reads there.
-                                     The word spacing check below must hold.
+output reads in one    backpressure  Each symbol SRAM is laid out twice, SRAM
+SRAM during walks                    1 by blocks 0B0A and 0B10, SRAM 0 by
+                                     0B0C and 0B12 and SRAM 2 by 0B0E and
+                                     0B14. With every slot free, the sources
+                                     that the output unit reads first are
+                                     sent so that they lie in that SRAM, and
+                                     twin groups (one source pair sent up to
+                                     16 times) leave free slots there once
+                                     their pops have run. The host holds the
+                                     last word of the block before, so the
+                                     laid-out block waits for the output unit.
+                                     The pairs of two hubs of the next block
+                                     take the free slots of the SRAM, and the
+                                     host lets go at the first hub packet,
+                                     with ``m_axis_tready`` high for 255
+                                     words. The output unit then starts with
+                                     its FIFO empty and reads the SRAM while
+                                     the walks write it for about five packet
+                                     times. The packets that arrive meanwhile
+                                     are written there too, each one rx_clk
+                                     cycle later than the one before, so the
+                                     port waits that they cause meet host_clk
+                                     at spread phases. The word spacing check
+                                     below must hold. The generator checks
+                                     in the model that the first sources and
+                                     the hub pairs lie in the intended SRAM.
 last walk              backpressure  Block 0B03 decodes only through a chain of
                                      40 walks, each of which leaves the ripple
                                      empty while it runs, and the next block's
@@ -404,15 +421,19 @@ sources are open                     times, which fills the lists of its two
                                      sources a and b, and block 0C0C sends 60
                                      packets of degree 2 to 40 that name every
                                      source exactly 16 times. Block 0C0B then
-                                     sends two probes, of degree 2 and 3, that
-                                     name a and open sources of other index
-                                     pairs (2i, 2i + 1), no two in one pair
-                                     and none of them b. No slot has degree
-                                     one yet, so both must be dropped as list
-                                     full and ``LIST`` must grow by exactly 2.
-                                     They check that the first drop rule
-                                     counts open sources across the whole
-                                     index range and not only within a pair.
+                                     sends 48 probes that name a and open
+                                     sources of other index pairs (2i, 2i +
+                                     1), no two in one pair and none of them
+                                     b: one of degree 2 for every index pair
+                                     below K but that of a, and one of degree
+                                     3. No slot has degree one yet, so every
+                                     probe must be dropped as list full and
+                                     ``LIST`` must grow by exactly 48. The
+                                     engine finds two open sources through a
+                                     tree of index pairs, and every node of
+                                     the tree below K lies on the path of a
+                                     degree-two probe's sources, so a node
+                                     that never sees a source loses a drop.
                                      Each block then sends a degree-one packet
                                      of every source, in random order up to
                                      the decisive one, and each is taken past
@@ -638,13 +659,17 @@ These are known from probes and from reasoning, and are not yet covered.
 * While ``test_mode`` is high in reset_host, the deinterleaver SRAMs are
   deselected as bytes of the finished block arrive, so a few of those packets
   fail their CRC. The run checks no drop count there.
-* Four of the thirty mutants of the main draw and one of the twenty in control
+* Five of the thirty mutants of the main draw and one of the twenty in control
   logic survive. One (mutant 13) leaves the first stage of the ring half's
   ``down_seen`` synchroniser without reset. One changes a compare of the
-  intake state with a state that it never meets there. Three remove the reset
-  of registers that are always loaded before they are used (the framer's
-  assembly register, the resynchronize flag of its second buffer and the
-  output unit's word counter). These three are proved equivalent, as is the
+  intake state with a state that it never meets there. One (mutant 30) lets
+  an intake append its slot to the list of a source that is already
+  recovered. Such a list is not walked again in its block, and the first
+  drop rule counts the full lists of open sources only, so no run shows it,
+  and it has no proof yet. Three remove the reset of registers that are
+  always loaded before they are used (the framer's assembly register, the
+  resynchronize flag of its second buffer and the output unit's word
+  counter). These three are proved equivalent, as is the
   stuck bit of ``intake_state`` (section Mutant proofs). Mutant 13 has no
   test and no proof. After a ring reset it makes the request crossing connect
   on the 7th ring_clk edge instead of the 8th, but the earliest frame's byte 4
@@ -654,22 +679,28 @@ These are known from probes and from reasoning, and are not yet covered.
   cannot be seen at the ports. It would show only with core_clk slower than
   about 30 MHz, and a proof that assumes at least three core_clk edges in each
   ring_clk cycle would settle it.
-  A control mutant that ties the pair OR in ``several_sources`` of the peeling
-  engine to zero makes the first drop rule see two open sources only when
-  they share an index pair. At the ports only the probes of block 0C0B show
-  it, through the exact ``LIST`` check of the limits run, because the other
-  runs check list-full drops at most as a lower bound. The RTL assertion
-  ``full_list_alone`` stops six runs on it as well, but the mutant check
-  leaves assertions out.
+  A control mutant that ties one pair OR in ``several_sources`` of the
+  peeling engine to zero hides the sources below that node of the pair tree
+  from every pair that meets above it. At the ports only the probes of block
+  0C0B show it, through the exact ``LIST`` check of the limits run, because
+  the other runs check list-full drops at most as a lower bound. The probes
+  cover every node below K (the model test ``test_probes_cover_pair_tree``
+  checks this), and the mutant of the present draw loses 2 of the 48 drops.
+  The OR of the root node feeds no output.
   The ring run catches a stuck position bit in one ingress FIFO entry only
   because its core stop places the restart mark in that entry, so a change of
   one cycle in the ingress path can move it.
 * The word spacing check catches an XOR unit that does not yield to an
-  intake write by one host cycle only (11 idle cycles against 10), because
-  that fault delays an output read by at most the length of one intake. The
-  directed layout of block 0B0A rests on every slot being free when its
-  first packet arrives, 40 packets after block 0B09, which the ports do not
-  show.
+  intake write by one host cycle only. That fault stretches an output
+  read's wait during an intake from about 9 to 17 core cycles, which shows
+  as 11 idle host cycles at some phases of host_clk and as 10 at others. The
+  six layouts of the backpressure run give four such waits each, at spread
+  phases. With the fault made in each unit in turn, 6, 2 and 3 waits show
+  11 cycles for SRAMs 1, 0 and 2, at least one in every layout, so a change
+  of timing or a regeneration of the cases can still lose one SRAM. The
+  layouts rest on every slot being free when the laid-out block's first
+  packet arrives, 40 packets after the block before, and on the pops of
+  the twin groups, which the ports do not show.
 * The pop latency bound of 7 core cycles is an assertion in the RTL, which
   the ports cannot show. Whether the twin ripple entries of the directed
   cases really wait in the ripple together depends on the engine's timing,
@@ -698,5 +729,8 @@ These are known from probes and from reasoning, and are not yet covered.
   (34.9 s in run final-1), but 57 to 61 s beside the sign-off's other checks
   (runs final-6 and final-7, and trial round-3), against a budget of 40 s.
   These totals predate the freed-slot sweeps, which lengthen the limits run
-  alone from about 3.2 s to 5.4 to 5.9 s of wall time. On four cores with no
-  other check running, the twelve runs of the present cases take 50 to 52 s.
+  alone from about 3.2 s to 5.4 to 5.9 s of wall time. The six SRAM layouts
+  of the backpressure run lengthen it from 3.26 to 5.04 ms of simulated time,
+  which makes it the longest run (9.5 to 13.5 s of wall time). On a machine
+  with a load average near 5, the twelve runs of the present cases took 68
+  and 75 s in two sign-off runs, against 62 and 63 s with the cases before.
