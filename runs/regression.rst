@@ -72,6 +72,24 @@ Every sweep set had 0 errors, on the RTL (19, 17 and 109 points a set) and
 on the netlist (4 points a set). The Verilator build took 91 s and the
 Icarus compile 8 s.
 
+Release 1.3 was run with ``make regress`` in the main checkout at commit
+6e5f263 (the RTL of commit 57e6792, with the regression cases regenerated
+for the new list-full rule) on run final-13's final netlist (89,517 kit cell
+instances), beside run final-13's views and sign-off:
+
+=======  =======================  ======  =========  =========  ===========
+Target   Scenario                 Result  Simulated  Wall time  Content
+=======  =======================  ======  =========  =========  ===========
+RTL      ``regress_reset``        PASS    53.41 ms   121 s      725 points
+RTL      ``regress_stop``         PASS    8.12 ms    19 s       10 blocks
+netlist  ``regress_stop_gate``    PASS    2.40 ms    2,622 s    3 blocks
+netlist  ``regress_reset_gate``   PASS    2.63 ms    2,638 s    40 points
+=======  =======================  ======  =========  =========  ===========
+
+Every sweep set had 0 errors, on the RTL (19, 17 and 109 points a set) and
+on the netlist (4 points a set). The Verilator build took 97 s and the
+Icarus compile 10 s.
+
 Results
 -------
 
