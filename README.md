@@ -157,7 +157,8 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 Figures from run final-11 (`runs/final-11.rst`), one `make signoff` of
 commit 954fb99 from a clean checkout, whose recorded figures make release
-1.2 (commit 01ccaed), unless the row names another run.
+1.2 (commit 01ccaed), unless the row names another run. Release 1.3's
+figures, from run final-13, are in `runs/final-13.rst`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
