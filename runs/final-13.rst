@@ -65,7 +65,10 @@ pattern for the ingress FIFO's Gray-pointer synchroniser also matches the
 output FIFO's ``wr_binary[4]`` register of this netlist. One symbol SRAM
 address pin has 0.877 ns of slew at ss, over the 0.75 ns limit, which the
 repair rounds left. The recorded figures were not committed, because the
-run did not pass. The sign-off's lines (its notes left out)::
+run did not pass. The crossings configuration now names the register as
+this synthesis does (commit 216318f), and ``signoff run --only crossings``
+on this build then passed 9 of 9 items. The slew miss needs a repair of
+that net on the routed database. The sign-off's lines (its notes left out)::
 
     signoff 1.6d: fec_decoder (block, sky130hd); logs in /var/cache/fec_decoder/s28/rel13_build/signoff/fec_decoder
     PASS  lock         2 of 2 items passed, 0 s

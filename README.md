@@ -26,7 +26,7 @@ release 1.3's. The ID register reads 0xFEC3. Run final-13 laid out commit
 57e6792 with release 1.2's flow (`runs/final-13.rst`): setup +0.341 ns at ss
 and hold +0.096 ns at ff in func on the flow's extraction, 0 routing
 violations and 0 antenna nets, and core_clk has 0.493 ns of skew and 3.378
-ns of insertion at ss. Its sign-off (`scripts/signoff_all` with `--record` on the same build) passed 27 checks and every own script, and failed two: crossings, where the ingress FIFO's Gray-pointer synchroniser pattern also matches the output FIFO's `wr_binary[4]` register of the final netlist, and electrical, where one symbol SRAM address pin (`g_symbol[1]` `addr1[5]`) has 0.877 ns of slew at ss against 0.75 ns. Run final-12 stopped at the tree
+ns of insertion at ss. Its sign-off (`scripts/signoff_all` with `--record` on the same build) passed 27 checks and every own script, and failed two: crossings, where the ingress FIFO's Gray-pointer synchroniser pattern also matches the output FIFO's `wr_binary[4]` register of the final netlist, and electrical, where one symbol SRAM address pin (`g_symbol[1]` `addr1[5]`) has 0.877 ns of slew at ss against 0.75 ns. The crossings configuration now names the register as this synthesis does (commit 216318f), and the check passes on the same build with `--only crossings`; the slew miss is open. Run final-12 stopped at the tree
 stage, where an earlier form of the pop's check had cost 1.3 ns on the field
 mux (`runs/final-12.rst`).
 
@@ -54,8 +54,8 @@ them. Its scripts, patch and configuration stay in `eco/`, outside the build
 and CI, and run at commit a412ce1.
 
 Open, listed with their reasons in the table and in the verification plan
-(section Known weaknesses): release 1.3's sign-off fails on crossings and
-on one SRAM pin's slew and is open on the mutant check (above), so release
+(section Known weaknesses): release 1.3's sign-off fails on one SRAM pin's
+slew and is open on the mutant check (above), so release
 1.3 is not released; the bench check took 89 s in run final-13's
 sign-off against the 40 s target, and the time
 goes to the RTL, the SRAM models and the backpressure run's six SRAM
