@@ -11,7 +11,8 @@ macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
 State: release 1.2 (commit 01ccaed) is the last signed-off release. The head
 of the repository holds release 1.3, which is laid out but not released,
-because its sign-off is open on the mutant check.
+because its sign-off fails on one SRAM pin's slew and is open on the mutant
+check.
 
 Release 1.3 mends full edge lists. In release 1.2 a packet was dropped as
 list full whenever a source that it named had 16 uses, so a block whose open
