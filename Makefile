@@ -79,6 +79,7 @@ ci:
 # Back end: clock trees, routing and final views
 CTS_DB = $(BUILD_DIR)/cts/$(DESIGN).odb
 ROUTE_DB = $(BUILD_DIR)/route/$(DESIGN).odb
+ROUTE_STAGE_DB = $(BUILD_DIR)/route/$(DESIGN).route_stage.odb
 ECO_STAMP = $(BUILD_DIR)/route/eco.stamp
 FINAL_DB = $(BUILD_DIR)/final/$(DESIGN).odb
 BACKEND_COMMON = flow/config.tcl flow/corners.tcl
@@ -104,7 +105,8 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
 	$(call TIME,route) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route/route.log
 	cat $(BUILD_DIR)/route/time.txt
 	for session in 1 2 3 4 5 6 7 8 9 10; do \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/antenna_eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/antenna_eco.log && exit 0; \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/antenna_eco.tcl 2>&1 | tee -a $(BUILD_DIR)/route/antenna_eco.log \
+	    && { cp $(ROUTE_DB) $(ROUTE_STAGE_DB); exit 0; }; \
 	  [ $$? -eq 3 ] || exit 1; \
 	done; \
 	echo "antenna rounds did not finish in 10 sessions"; exit 1
@@ -118,9 +120,12 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
 # buffers on nets that no later round extracted, and 25 pins ended at up to
 # 0.89 ns at ss; a third round on that database (trial round-3) upsized the
 # two buffers, added no buffer, and left no pin over the limits.
+# The rounds change the routed database in place, so each run of this stage
+# starts again from the routing stage's copy.
 ECO_ROUNDS ?= 3
 $(ECO_STAMP): $(ROUTE_DB) flow/eco.tcl flow/extract.tcl flow/antenna_eco.tcl $(BACKEND_COMMON)
 	rm -f $(BUILD_DIR)/route/eco.log
+	cp $(ROUTE_STAGE_DB) $(ROUTE_DB)
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  echo "repair round $$round" | tee -a $(BUILD_DIR)/route/eco.log; \
 	  rm -f $(BUILD_DIR)/route/reports/eco_no_access_pins.txt $(BUILD_DIR)/route/reports/antenna_round.txt \

@@ -6,6 +6,144 @@ set report_dir $out_dir/reports
 set_thread_count $thread_count
 set pins_file $report_dir/eco_no_access_pins.txt
 
+# The point halfway along a net's routed path between two of its pins
+# Returns {x y length} in database units, or "" when the wire does not join them.
+# The router writes each piece of wire as a path of its own, so pieces are
+# joined where their points meet, and a piece is split where another ends on it.
+# Vias join layers at one point, so the layer of a point is not kept.
+proc route_midpoint {net from_iterm to_iterm} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set pieces {}
+  set previous ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION ||
+        $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
+      set previous ""
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $previous ne $point} {
+        lappend pieces [list $previous $point]
+      }
+      set previous $point
+    }
+  }
+  rename $decoder ""
+  # Split pieces at the ends of others
+  set points [lsort -unique [concat {*}$pieces]]
+  set edges {}
+  foreach piece $pieces {
+    lassign $piece first last
+    lassign $first x1 y1
+    lassign $last x2 y2
+    set inner {}
+    foreach point $points {
+      lassign $point x y
+      if {$point eq $first || $point eq $last} {
+        continue
+      }
+      if {$x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2) ||
+          $y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2)} {
+        lappend inner [list [expr {abs($x - $x1) + abs($y - $y1)}] $point]
+      }
+    }
+    set chain [list $first]
+    foreach entry [lsort -integer -index 0 $inner] {
+      lappend chain [lindex $entry 1]
+    }
+    lappend chain $last
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+      set a [lindex $chain [expr {$index - 1}]]
+      set b [lindex $chain $index]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend edges $a [list $b $length]
+      dict lappend edges $b [list $a $length]
+    }
+  }
+  if {[dict size $edges] == 0} {
+    return ""
+  }
+  # The points nearest each pin
+  set ends {}
+  foreach iterm [list $from_iterm $to_iterm] {
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    set best_distance 0
+    foreach point [dict keys $edges] {
+      set distance [expr {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $point
+        set best_distance $distance
+      }
+    }
+    # A pin that the wire does not reach is no end of it
+    if {$best_distance > 10000} {
+      return ""
+    }
+    lappend ends $best
+  }
+  lassign $ends start goal
+  # Shortest path over the pieces
+  set distance [dict create $start 0]
+  set before [dict create]
+  set open [list $start]
+  set done [dict create]
+  while {[llength $open] > 0} {
+    set current ""
+    foreach point $open {
+      if {$current eq "" || [dict get $distance $point] < [dict get $distance $current]} {
+        set current $point
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $current]
+    dict set done $current 1
+    if {$current eq $goal} {
+      break
+    }
+    foreach entry [dict get $edges $current] {
+      lassign $entry next length
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set through [expr {[dict get $distance $current] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set before $next $current
+      }
+    }
+  }
+  if {![dict exists $done $goal]} {
+    return ""
+  }
+  set path [list $goal]
+  while {[lindex $path 0] ne $start} {
+    set path [linsert $path 0 [dict get $before [lindex $path 0]]]
+  }
+  # Walk half the length
+  set total [dict get $distance $goal]
+  set half [expr {$total / 2.0}]
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    set a [lindex $path [expr {$index - 1}]]
+    set b [lindex $path $index]
+    set at_a [dict get $distance $a]
+    set at_b [dict get $distance $b]
+    if {$at_b >= $half} {
+      set share [expr {$at_b > $at_a ? ($half - $at_a) / double($at_b - $at_a) : 0.0}]
+      set x [expr {round([lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0]))}]
+      set y [expr {round([lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1]))}]
+      return [list $x $y $total]
+    }
+  }
+  return [list {*}$goal $total]
+}
+
 # Free the wires of nets on pins left without access, in a new session
 # Routing again in the session that stopped on DRT-1231 keeps that attempt's
 # shorts, so the repaired database is read again here.
@@ -262,6 +400,75 @@ if {[file exists $pins_file]} {
     incr pin_buffers
   }
   puts "Put $pin_buffers buffers beside drivers that cannot drive their routed nets"
+
+  # Put a repeater halfway along a long route
+  # A buffer or inverter at its largest size that drives one load through a
+  # long route stays over the limit after the steps above: upsizing has no
+  # larger size, the pin buffer above leaves buffer drivers alone, and
+  # repair_design judges wire length by its own estimate, which misses a
+  # detour. On run final-13 a buf_16 drove the read address pin addr1[5] of
+  # the symbol SRAM g_symbol[1] through about 1,350 um of route, 660 um of it
+  # on met1 along the SRAM's top edge, with 0.877 ns of slew at ss, and all
+  # three rounds left it so. Such a net gets a buf_8 at the point of its routed
+  # path from driver to load that halves the path's length; the legaliser
+  # below puts it on the nearest free site, and the two halves are routed again.
+  set repeaters 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" ||
+        [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0
+    set worst_load ""
+    foreach iterm [$net getITerms] {
+      set slew [get_property [get_pins [$iterm getName /]] slew_max]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+          set worst_load $iterm
+        }
+      }
+    }
+    if {$driver eq "" || $worst <= $upsize_slew} {
+      continue
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf|inv|clkinv))_([0-9]+)$} $master_name -> family size]} {
+      continue
+    }
+    set larger 0
+    foreach other [expr {[dict exists $sizes $family] ? [dict get $sizes $family] : {}}] {
+      if {$other > $size} {
+        set larger 1
+      }
+    }
+    # Antenna diodes are loads of the net but no logic
+    set logic_loads [lsearch -all -inline -not -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] *__diode_*]
+    if {$larger || [llength $logic_loads] != 1} {
+      continue
+    }
+    set midpoint [route_midpoint $net $driver $worst_load]
+    if {$midpoint eq ""} {
+      error "eco: no routed path from [$driver getName /] to [$worst_load getName /] on [$net getName]"
+    }
+    lassign $midpoint x y length
+    set load_pins [lmap iterm $loads {get_pins [$iterm getName /]}]
+    # insert_buffer appends a number to the names that it is given
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load_pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name repeater_ -net_name repeaternet_
+    set repeater [[[$worst_load getNet] getFirstOutput] getInst]
+    puts [format "Put %s on %s at (%.1f, %.1f) halfway along %.0f um of route from %s (%s) to %s, %.3f ns" \
+      [$repeater getName] [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$length / 1000.0}] \
+      [$driver getName /] $master_name [$worst_load getName /] $worst]
+    incr repeaters
+  }
+  puts "Put $repeaters repeaters halfway along long routes"
 
   # Buffer the nets that upsizing leaves over the slew limit
   # On run full-5, 87 pins stayed over 0.75 ns at ss, most of them the scan
