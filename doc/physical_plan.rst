@@ -297,11 +297,21 @@ routes add is repaired on their extraction in three rounds of the repair stage
    routed net, and takes all of its loads: SRAM data outputs over 80% of
    their 27.56 fF limit, which no repairer buffers, and gates at their
    largest size still over 0.65 ns.
-4. repair_design buffers the nets left over 90% of the limits (a buf_16 that
+4. A buf_8 is put halfway along the routed path of each net whose driver is
+   a buffer or inverter at its largest size and whose one load (antenna
+   diodes aside) is still over 0.65 ns. The halfway point is found on the
+   net's routed wire from the driver to the load, and the legaliser puts the
+   buffer on the nearest free site. On run final-13 a buf_16 drove the read
+   address pin addr1[5] of the symbol SRAM g_symbol[1] through 1,422 um of
+   route, 660 um of it on met1 along the SRAM's top edge, and all three
+   rounds left the pin at 0.877 ns at ss: upsizing had no larger size, step 3
+   leaves buffer drivers to repair_design, and repair_design judged the wire
+   by its own estimate, which misses the detour.
+5. repair_design buffers the nets left over 90% of the limits (a buf_16 that
    a repair at the full limit passed drove an SRAM data input at 0.756 ns
    once routed again, on trial tree-4); its new buffers get
    at least a buf_8's drive, since it sizes them for nets without wires.
-5. Setup is sized with 0.3 ns of margin, hold is repaired with 0.08 ns, and
+6. Setup is sized with 0.3 ns of margin, hold is repaired with 0.08 ns, and
    the nets of every new, resized or moved cell are routed again.
 
 Each round extracts the previous round's new nets, which that round times
@@ -310,6 +320,10 @@ buffers on nets between 90% and 100% of the slew limit; routed, their nets
 reached 0.89 ns at ss (25 pins), and no round was left to see them. A third
 round on that database (trial round-3) upsized the two buffers to a buf_16,
 inserted none, and left no pin over a limit, so the stage now runs three.
+The rounds change the routed database in place, so the stage starts each
+time from the copy that the routing stage leaves
+(``build/route/fec_decoder.route_stage.odb``), and running it again repeats
+it.
 
 Reset trees
 -----------
