@@ -90,6 +90,23 @@ Every sweep set had 0 errors, on the RTL (19, 17 and 109 points a set) and
 on the netlist (4 points a set). The Verilator build took 97 s and the
 Icarus compile 10 s.
 
+Release 1.3 was run again with ``make regress`` in the main checkout at
+commit f349800 on run final-14's final netlist (89,524 kit cell instances,
+with the repair stage's repeaters), beside run final-14's sign-off:
+
+=======  =======================  ======  =========  =========  ===========
+Target   Scenario                 Result  Simulated  Wall time  Content
+=======  =======================  ======  =========  =========  ===========
+RTL      ``regress_reset``        PASS    53.41 ms   132 s      725 points
+RTL      ``regress_stop``         PASS    8.12 ms    25 s       10 blocks
+netlist  ``regress_stop_gate``    PASS    2.40 ms    3,117 s    3 blocks
+netlist  ``regress_reset_gate``   PASS    2.63 ms    2,904 s    40 points
+=======  =======================  ======  =========  =========  ===========
+
+Every sweep set had 0 errors, on the RTL (19, 17 and 109 points a set) and
+on the netlist (4 points a set). The Verilator build took 172 s and the
+Icarus compile 17 s.
+
 Results
 -------
 
