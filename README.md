@@ -10,9 +10,9 @@ reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
 State: release 1.2 (commit 01ccaed) is the last signed-off release. The head
-of the repository holds release 1.3, which is laid out but not released,
-because its sign-off fails on one SRAM pin's slew and is open on the mutant
-check.
+of the repository holds release 1.3, which is laid out (run final-14) but
+not released: its sign-off passes every check but one and is open on the
+mutant check's tool row, so the release bars fail on that check alone.
 
 Release 1.3 mends full edge lists. In release 1.2 a packet was dropped as
 list full whenever a source that it named had 16 uses, so a block whose open
@@ -27,7 +27,7 @@ release 1.3's. The ID register reads 0xFEC3. Run final-13 laid out commit
 57e6792 with release 1.2's flow (`runs/final-13.rst`): setup +0.341 ns at ss
 and hold +0.096 ns at ff in func on the flow's extraction, 0 routing
 violations and 0 antenna nets, and core_clk has 0.493 ns of skew and 3.378
-ns of insertion at ss. Its sign-off (`scripts/signoff_all` with `--record` on the same build) passed 27 checks and every own script, and failed two: crossings, where the ingress FIFO's Gray-pointer synchroniser pattern also matches the output FIFO's `wr_binary[4]` register of the final netlist, and electrical, where one symbol SRAM address pin (`g_symbol[1]` `addr1[5]`) has 0.877 ns of slew at ss against 0.75 ns. The crossings configuration now names the register as this synthesis does (commit 216318f), and the check passes on the same build with `--only crossings`; the slew miss is open. Run final-12 stopped at the tree
+ns of insertion at ss. Its sign-off failed crossings, where the ingress FIFO's Gray-pointer synchroniser pattern also matched the output FIFO's `wr_binary[4]` register (the configuration now names the register as this synthesis does, commit 216318f), and electrical, where a buf_16 drove one symbol SRAM address pin (`g_symbol[1]` `addr1[5]`) through 1,422 um of route with 0.877 ns of slew at ss against 0.75 ns. The repair stage now puts a buffer halfway along the routed path of such a net (commit 0f2fb98). Run final-14 (`runs/final-14.rst`) laid the same RTL out again from run final-13's tree stage with it: four repeaters, that pin at 0.476 ns and the worst at 0.644 ns, setup +0.342 ns at ss and hold +0.096 ns at ff, 0 routing violations and 0 antenna nets. Its sign-off (`scripts/signoff_all` with `--record`, after the views of commit f349800) gave SIGNOFF OPEN with 29 checks passed, and every own script passes; the release bars on the same build (run rel-5) passed 30 checks and failed mutants. Run final-12 stopped at the tree
 stage, where an earlier form of the pop's check had cost 1.3 ns on the field
 mux (`runs/final-12.rst`).
 
@@ -36,12 +36,11 @@ requires. The five survivors are equivalent or cannot be seen at the ports:
 four are proved equivalent by `make prove-mutants`, among them mutant 30,
 which only lets a recovered source's edge list and use count grow, and the
 command's own proof of mutant 30 ends undecided at its CPU limit. The item
-stands in `signoff/pending` as a tool row, so even with the two misses above
-mended the sign-off would read SIGNOFF OPEN, and the release bars, which
-allow nothing open, cannot pass. Mutant 13
+stands in `signoff/pending` as a tool row, so the sign-off reads SIGNOFF
+OPEN, and the release bars, which allow nothing open, fail on it. Mutant 13
 of the register ring has no test and no proof, as in release 1.2.
 
-![Routed layout of release 1.3 (run final-13, commit 57e6792)](runs/final-13_layout.png)
+![Routed layout of release 1.3 (run final-14, commit 0f2fb98)](runs/final-14_layout.png)
 
 Release 1.2 holds three changes to release 1.1's RTL, each with a directed
 test that fails on the RTL before it (design review rows R19 and R25,
@@ -55,10 +54,9 @@ them. Its scripts, patch and configuration stay in `eco/`, outside the build
 and CI, and run at commit a412ce1.
 
 Open, listed with their reasons in the table and in the verification plan
-(section Known weaknesses): release 1.3's sign-off fails on one SRAM pin's
-slew and is open on the mutant check (above), so release
-1.3 is not released; the bench check took 89 s in run final-13's
-sign-off against the 40 s target, and the time
+(section Known weaknesses): release 1.3's sign-off is open on the mutant
+check (above), so release 1.3 is not released; the bench runs took 90 s in all
+in run final-14's sign-off against the 40 s target, and the time
 goes to the RTL, the SRAM models and the backpressure run's six SRAM
 layouts; one surviving mutant of the register ring (mutant 13) cannot be
 seen at the ports at the specified clock ratio and has no proof; CI takes
@@ -104,7 +102,7 @@ only the figures that it recorded in `runs/signoff.csv`.
 | 1.0 | 0572c28 | final-5, rel-2 | SIGNOFF PASS in both runs, but the project's clock report failed on core_clk and ring_clk | `runs/release-1.0.rst` |
 | 1.1 | 94353f0 | final-7, rel-3 | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.1.rst` |
 | 1.2 | 01ccaed | final-11, rel-4 (layout of final-10) | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.2.rst`, `runs/final-11.rst`, `runs/final-10.rst`, `runs/mends-1.2.rst` |
-| 1.3 | not released | final-13 (commits 57e6792 and 976df12) | SIGNOFF FAIL, 27 passed: crossings and electrical failed, mutants open on its tool row; every project script passes; the release bars were not run | `runs/final-13.rst`, `runs/final-12.rst` |
+| 1.3 | not released | final-14, rel-5 (commits 0f2fb98 and f349800; final-13 before it) | SIGNOFF OPEN, 29 passed, mutants open on its tool row; every project script passes; the release bars fail on mutants alone (30 passed) | `runs/final-14.rst`, `runs/final-13.rst`, `runs/final-12.rst` |
 
 Release 1.1 differs from release 1.0 in its clock trees and its repair rounds
 on the routed wires, and its RTL and constraints are unchanged. Release 1.2
@@ -159,7 +157,14 @@ macros over the core) at 1.6:1 on the frozen netlist:
 Figures from run final-11 (`runs/final-11.rst`), one `make signoff` of
 commit 954fb99 from a clean checkout, whose recorded figures make release
 1.2 (commit 01ccaed), unless the row names another run. Release 1.3's
-figures, from run final-13, are in `runs/final-13.rst`.
+figures, from run final-14, are in `runs/final-14.rst` and in
+`runs/signoff.csv`, which now holds run final-14's recorded figures
+(release 1.2's are those of commit 01ccaed). For release 1.3, run final-14
+gives setup +0.342 ns at ss and hold +0.058 ns (shift, ff), worst slew
+0.644 ns at ss, core_clk 0.493 ns skew and 3.378 ns insertion, IR drop
+0.333%, 145.6 mW, 0 antenna nets and routing violations, DRC and LVS clean,
+67,819 cells in synthesis by the sign-off's count, and mutants 25 of 30
+(open, above).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -215,8 +220,12 @@ the model do not yet cover.
 
 `make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths and fails where a model differs from the layout by more than 0.5 ps. The models carry the derates and the spread of the block's own clock latency in padded arcs (`runs/timing_models.rst`). In runs final-10 and final-11 all 396 port checks of the three corners agreed within 0.02 ps.
 
-The committed views are release 1.2's, built from run final-10's final
-database and committed in a8c1d15. Run final-11 built the same six files
+The committed views at the head are release 1.3's, built from run
+final-14's final database and committed in f349800: its abstract and
+constraints equal release 1.2's, and its timing models agree with its
+layout within 0.02 ps at all 396 port checks. Release 1.2's views are
+those of commit 01ccaed, built from run final-10's final database and
+committed in a8c1d15. Run final-11 built the same six files
 byte for byte, and the sign-off's rebuilt check passed on them
 (`runs/final-11.rst`). Their abstract equals release 1.1's. Release 1.1's
 views are those of commit 94353f0. A change to the flow that moves the
