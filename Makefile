@@ -150,6 +150,17 @@ $(FINAL_DB): $(ECO_STAMP) flow/finish.tcl flow/gds.py flow/routed_image.py $(BAC
 	$(call TIME,final) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final/finish.log
 	cat $(BUILD_DIR)/final/time.txt
 
+# Antenna check on the final database with the flow's cell views
+# Sign-off's antenna check reads the kit's cell LEF, whose diode carries a gate
+# area; this one reads the database's views from the flow's copy.
+.PHONY: antenna-check antenna-cases
+antenna-check: $(FINAL_DB)
+	openroad -python -no_splash scripts/antenna_check.py $(FINAL_DB) $(BUILD_DIR)/final/antenna.rpt 2>&1 | tee $(BUILD_DIR)/final/antenna_check.log
+
+# The antenna check's one-net cases, on the cell LEF copy that the floorplan stage writes
+antenna-cases: $(FLOORPLAN_DB)
+	bash scripts/antenna_cases $(BUILD_DIR)/kit/sky130_fd_sc_hd.lef $(BUILD_DIR)/antenna_cases
+
 # Measure clock skew and insertion delay on the extracted final database
 clock-report: $(FINAL_DB)
 	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(BUILD_DIR)/final $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/final/clock_report.log
