@@ -325,6 +325,42 @@ time from the copy that the routing stage leaves
 (``build/route/fec_decoder.route_stage.odb``), and running it again repeats
 it.
 
+Antennas
+--------
+
+The limits are those of the technology LEF, taken one metal at a time. A
+metal's side area over the gate area that it joins may reach 400 where no
+diffusion joins it through that metal or a lower one, and 2,600 + 400 d where
+d um² of driver or diode diffusion does. A driver that joins the gate only
+through a higher metal therefore does not protect the lower ones, and a long
+met3 or met4 run next to a gate needs a diode there or a climb close to the
+gate.
+
+The flow reads its own copy of the kit's cell LEF, written by
+flow/views.tcl into ``build/kit/``. The kit gives the pin of diode_2 a gate
+area equal to its diffusion (0.4347 um²), and check_antennas and
+repair_antennas add it to the gate area of the net. With it, one diode
+beside a D input (0.126 um²) seemed to cut the net's ratio by 4.5 times,
+where the drawn diode has no gate and raises the limit by 174 only. The copy
+leaves the gate area out of antenna cells and gives any other input pin that
+lacks one 0.06 um², as the copies of the SRAM LEFs do for the SRAM inputs.
+Metal inside the SRAMs is not counted, because check_antennas ignores a
+pin's partial metal area.
+
+Repair runs in two places:
+
+1. After global routing (flow/route.tcl), jumpers first, then diodes, with a
+   30% margin on the estimated routes.
+2. After each detailed route (flow/antenna_eco.tcl), in up to six rounds. A
+   pin that would need more than four further diodes gets a buf_8 beside it,
+   so that the long wire ends on the buffer's 0.7425 um² of input gate, and
+   the other pins get diodes from repair_antennas. Clock nets get diodes only.
+
+``make antenna-check`` runs check_antennas on the final database with the
+copy's views and fails on any net over the ratio, or on a database whose
+diode still carries a gate area. ``make antenna-cases`` shows it failing on
+a one-net layout in which check_antennas with the kit's LEF passes.
+
 Reset trees
 -----------
 

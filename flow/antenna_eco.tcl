@@ -129,7 +129,7 @@ if {[file exists $pins_file]} {
     if {$clock_net} {
       continue
     }
-    if {![dict exists $buffer_pins $net_name] || [lsearch [dict get $buffer_pins $net_name] $pin_name] < 0} {
+    if {![dict exists $buffer_pins $net_name] || [lsearch -exact [dict get $buffer_pins $net_name] $pin_name] < 0} {
       dict lappend buffer_pins $net_name $pin_name
     }
   }
@@ -170,14 +170,29 @@ if {[file exists $pins_file]} {
         while {[$block findInst antennabuf_$antenna_index] ne "NULL"} {
           incr antenna_index
         }
-        # insert_buffer appends a number to the names that it is given
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $names] \
-          -location [list [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]] \
-          -buffer_name antennabuf_$antenna_index -net_name antennanet_$antenna_index
+        # Find each pin by its own name, since a list of escaped names matches nothing
+        set load_pins {}
+        foreach name $names {
+          set pin [get_pins $name]
+          if {[llength $pin] != 1} {
+            error "antenna_eco: no pin $name"
+          }
+          lappend load_pins $pin
+        }
         set first [lindex $names 0]
         set slash [string last "/" $first]
         set iterm [[$block findInst [string range $first 0 [expr {$slash - 1}]]] findITerm [string range $first [expr {$slash + 1}] end]]
-        puts "Put [[[[$iterm getNet] getFirstOutput] getInst] getName] on $net_name beside [join $names {, }]"
+        set old_driver [[[$iterm getNet] getFirstOutput] getInst]
+
+        # insert_buffer appends a number to the names that it is given
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load_pins \
+          -location [list [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]] \
+          -buffer_name antennabuf_$antenna_index -net_name antennanet_$antenna_index
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        if {$buffer eq $old_driver} {
+          error "antenna_eco: no buffer went in on $net_name"
+        }
+        puts "Put [$buffer getName] on $net_name beside [join $names {, }]"
         incr antenna_index
         incr antenna_buffers
       }

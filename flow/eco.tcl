@@ -11,10 +11,12 @@ set pins_file $report_dir/eco_no_access_pins.txt
 # The router writes each piece of wire as a path of its own, so pieces are
 # joined where their points meet, and a piece is split where another ends on it.
 # Vias join layers at one point, so the layer of a point is not kept.
+# Pins join the points on their shapes.
 proc route_midpoint {net from_iterm to_iterm} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set pieces {}
+  set junctions {}
   set previous ""
   while {1} {
     set opcode [$decoder next]
@@ -26,6 +28,7 @@ proc route_midpoint {net from_iterm to_iterm} {
       set previous ""
     } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
       set point [lrange [$decoder getPoint] 0 1]
+      lappend junctions $point
       if {$previous ne "" && $previous ne $point} {
         lappend pieces [list $previous $point]
       }
@@ -33,8 +36,8 @@ proc route_midpoint {net from_iterm to_iterm} {
     }
   }
   rename $decoder ""
-  # Split pieces at the ends of others
-  set points [lsort -unique [concat {*}$pieces]]
+  # Split pieces at the ends of others and at vias that stand alone on them
+  set points [lsort -unique $junctions]
   set edges {}
   foreach piece $pieces {
     lassign $piece first last
@@ -67,6 +70,28 @@ proc route_midpoint {net from_iterm to_iterm} {
   if {[dict size $edges] == 0} {
     return ""
   }
+
+  # Join the points on one pin, since the router passes through pins
+  # On a net with a row of antenna diodes the wire runs from diode to diode
+  # through their pins' shapes.
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set inside {}
+    foreach point [dict keys $edges] {
+      lassign $point x y
+      if {$x >= [$box xMin] - 100 && $x <= [$box xMax] + 100 && $y >= [$box yMin] - 100 && $y <= [$box yMax] + 100} {
+        lappend inside $point
+      }
+    }
+    for {set index 1} {$index < [llength $inside]} {incr index} {
+      set a [lindex $inside 0]
+      set b [lindex $inside $index]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend edges $a [list $b $length]
+      dict lappend edges $b [list $a $length]
+    }
+  }
+
   # The points nearest each pin
   set ends {}
   foreach iterm [list $from_iterm $to_iterm] {
