@@ -10,9 +10,30 @@ reads the counters. The block is one flat level on sky130hd with ten SRAM
 macros, about 68,000 cells at `SOURCE_SYMBOLS` = 96.
 
 State: release 1.2 (commit 01ccaed) is the last signed-off release. The head
-of the repository holds release 1.3, which is laid out (run final-14) but
+of the repository holds release 1.3, which is laid out (run final-15) but
 not released: its sign-off passes every check but one and is open on the
 mutant check's tool row, so the release bars fail on that check alone.
+
+Antennas: run final-14's layout (commit a605ae7) broke the technology LEF's
+antenna limits on 16 nets when its GDS was measured with the SRAMs' metal
+and gates, although the sign-off's antenna check passed it (worst
+`u_peeling_engine.update_onehot[108]_reg/D`, 5,228 on met3 against 2,774).
+The kit's cell LEF gives diode_2 a gate area equal to its diffusion, and
+check_antennas adds it to the net's gate area, so one diode seemed to cut a
+ratio about fourfold. The flow now reads a copy of that LEF without the
+diode's gate area and buffers gates that diodes cannot protect
+(`doc/physical_plan.rst`, section Antennas). Run final-15 (`runs/final-15.rst`)
+laid release 1.3 out again from an empty build folder with it: 3,731 diodes
+and 60 antenna buffers, 0 nets over the ratio by `make antenna-check`,
+setup +0.326 ns at ss, hold +0.092 ns at ff in func and +0.058 ns in shift,
+0 routing violations, DRC and LVS clean. The sign-off's own antenna check
+still reads the kit's LEF and so counts the diode as a gate, which makes it
+blind to such nets; `make antenna-check`, a step of `scripts/signoff_all`,
+stands in for it, and `make antenna-cases` (in CI) shows it failing on a
+one-net layout that check_antennas with the kit's LEF passes. Neither check
+counts metal inside the SRAMs, and run final-15's GDS has not been measured
+with it. Release 1.2's layout came from the kit's LEF and was not checked
+with the flow's views, so its antenna figure is not known.
 
 Release 1.3 mends full edge lists. In release 1.2 a packet was dropped as
 list full whenever a source that it named had 16 uses, so a block whose open
@@ -27,7 +48,7 @@ release 1.3's. The ID register reads 0xFEC3. Run final-13 laid out commit
 57e6792 with release 1.2's flow (`runs/final-13.rst`): setup +0.341 ns at ss
 and hold +0.096 ns at ff in func on the flow's extraction, 0 routing
 violations and 0 antenna nets, and core_clk has 0.493 ns of skew and 3.378
-ns of insertion at ss. Its sign-off failed crossings, where the ingress FIFO's Gray-pointer synchroniser pattern also matched the output FIFO's `wr_binary[4]` register (the configuration now names the register as this synthesis does, commit 216318f), and electrical, where a buf_16 drove one symbol SRAM address pin (`g_symbol[1]` `addr1[5]`) through 1,422 um of route with 0.877 ns of slew at ss against 0.75 ns. The repair stage now puts a buffer halfway along the routed path of such a net (commit 0f2fb98). Run final-14 (`runs/final-14.rst`) laid the same RTL out again from run final-13's tree stage with it: four repeaters, that pin at 0.476 ns and the worst at 0.644 ns, setup +0.342 ns at ss and hold +0.096 ns at ff, 0 routing violations and 0 antenna nets. Its sign-off (`scripts/signoff_all` with `--record`, after the views of commit f349800) gave SIGNOFF OPEN with 29 checks passed, and every own script passes; the release bars on the same build (run rel-5) passed 30 checks and failed mutants. Run final-12 stopped at the tree
+ns of insertion at ss. Its sign-off failed crossings, where the ingress FIFO's Gray-pointer synchroniser pattern also matched the output FIFO's `wr_binary[4]` register (the configuration now names the register as this synthesis does, commit 216318f), and electrical, where a buf_16 drove one symbol SRAM address pin (`g_symbol[1]` `addr1[5]`) through 1,422 um of route with 0.877 ns of slew at ss against 0.75 ns. The repair stage now puts a buffer halfway along the routed path of such a net (commit 0f2fb98). Run final-14 (`runs/final-14.rst`) laid the same RTL out again from run final-13's tree stage with it: four repeaters, that pin at 0.476 ns and the worst at 0.644 ns, setup +0.342 ns at ss and hold +0.096 ns at ff, 0 routing violations and 0 antenna nets by the kit's LEF (16 over the limit in its GDS, above). Its sign-off (`scripts/signoff_all` with `--record`, after the views of commit f349800) gave SIGNOFF OPEN with 29 checks passed, and every own script passes; the release bars on the same build (run rel-5) passed 30 checks and failed mutants. Run final-12 stopped at the tree
 stage, where an earlier form of the pop's check had cost 1.3 ns on the field
 mux (`runs/final-12.rst`).
 
@@ -40,7 +61,7 @@ stands in `signoff/pending` as a tool row, so the sign-off reads SIGNOFF
 OPEN, and the release bars, which allow nothing open, fail on it. Mutant 13
 of the register ring has no test and no proof, as in release 1.2.
 
-![Routed layout of release 1.3 (run final-14, commit 0f2fb98)](runs/final-14_layout.png)
+![Routed layout of release 1.3 (run final-15, commit ee001f1)](runs/final-15_layout.png)
 
 Release 1.2 holds three changes to release 1.1's RTL, each with a directed
 test that fails on the RTL before it (design review rows R19 and R25,
@@ -55,7 +76,9 @@ and CI, and run at commit a412ce1.
 
 Open, listed with their reasons in the table and in the verification plan
 (section Known weaknesses): release 1.3's sign-off is open on the mutant
-check (above), so release 1.3 is not released; the bench runs took 90 s in all
+check (above), so release 1.3 is not released; the antenna checks do not
+count metal inside the SRAMs, and release 1.2's antennas are not known
+(above); the bench runs took 90 s in all
 in run final-14's sign-off against the 40 s target, and the time
 goes to the RTL, the SRAM models and the backpressure run's six SRAM
 layouts; one surviving mutant of the register ring (mutant 13) cannot be
@@ -102,7 +125,7 @@ only the figures that it recorded in `runs/signoff.csv`.
 | 1.0 | 0572c28 | final-5, rel-2 | SIGNOFF PASS in both runs, but the project's clock report failed on core_clk and ring_clk | `runs/release-1.0.rst` |
 | 1.1 | 94353f0 | final-7, rel-3 | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.1.rst` |
 | 1.2 | 01ccaed | final-11, rel-4 (layout of final-10) | SIGNOFF PASS in both runs, and every project script passes | `runs/release-1.2.rst`, `runs/final-11.rst`, `runs/final-10.rst`, `runs/mends-1.2.rst` |
-| 1.3 | not released | final-14, rel-5 (commits 0f2fb98 and f349800; final-13 before it) | SIGNOFF OPEN, 29 passed, mutants open on its tool row; every project script passes; the release bars fail on mutants alone (30 passed) | `runs/final-14.rst`, `runs/final-13.rst`, `runs/final-12.rst` |
+| 1.3 | not released | final-15 (commit ee001f1; final-14 and rel-5 before it) | SIGNOFF OPEN once the views were committed (rebuilt passed, 6 of 6), mutants open on its tool row; every project script passes, the antenna check among them; release bars not run on it (on final-14 they failed on mutants alone) | `runs/final-15.rst`, `runs/final-14.rst`, `runs/final-13.rst`, `runs/final-12.rst` |
 
 Release 1.1 differs from release 1.0 in its clock trees and its repair rounds
 on the routed wires, and its RTL and constraints are unchanged. Release 1.2
@@ -157,14 +180,14 @@ macros over the core) at 1.6:1 on the frozen netlist:
 Figures from run final-11 (`runs/final-11.rst`), one `make signoff` of
 commit 954fb99 from a clean checkout, whose recorded figures make release
 1.2 (commit 01ccaed), unless the row names another run. Release 1.3's
-figures, from run final-14, are in `runs/final-14.rst` and in
-`runs/signoff.csv`, which now holds run final-14's recorded figures
-(release 1.2's are those of commit 01ccaed). For release 1.3, run final-14
-gives setup +0.342 ns at ss and hold +0.058 ns (shift, ff), worst slew
-0.644 ns at ss, core_clk 0.493 ns skew and 3.378 ns insertion, IR drop
-0.333%, 145.6 mW, 0 antenna nets and routing violations, DRC and LVS clean,
-67,819 cells in synthesis by the sign-off's count, and mutants 25 of 30
-(open, above).
+figures, from run final-15, are in `runs/final-15.rst` and in
+`runs/signoff.csv`, which now holds run final-15's recorded figures
+(release 1.2's are those of commit 01ccaed). For release 1.3, run final-15
+gives setup +0.326 ns at ss and hold +0.058 ns (shift, ff), no pin over a
+slew, capacitance or fanout limit, core_clk 0.503 ns skew and 3.384 ns
+insertion at ss, 145.6 mW, 0 routing violations, 0 antenna nets by the
+flow's views (`make antenna-check`), DRC and LVS clean, 67,819 cells in
+synthesis by the sign-off's count, and mutants 25 of 30 (open, above).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -178,7 +201,7 @@ gives setup +0.342 ns at ss and hold +0.058 ns (shift, ff), worst slew
 | Clock skew per domain (own script) | 0.6 ns | core 0.530 ns at ss, 0.212 ns at ff; rx 0.175, host 0.190, ring 0.263 ns at ss (run final-5: core 1.82, ring 0.68 ns) | met |
 | Insertion delay (own script) | 3.5 ns core, 4.0 ns others | core 3.440 ns at ss; rx 2.93, host 3.08, ring 3.15 ns at ss | met, 60 ps inside the core_clk limit |
 | Slew, capacitance, fanout | Liberty and 0.75 ns | no pin over its limit at any corner in either mode (worst slew 0.731 ns at ss, an SRAM address pin) | met |
-| Antennas | no violation | 0 nets | met |
+| Antennas | no violation | 0 nets by the sign-off's check, which reads the kit's LEF and counts each diode as a gate; not checked with the flow's views, and run final-14's layout from the same LEF had 16 nets over the limit in its GDS | not known (release 1.3, run final-15: 0 nets by `make antenna-check`) |
 | Routing | no violation, met1 to met5 | 0 violations, 0 of 87,609 signal nets open, 6.18 m of wire | met |
 | DRC and LVS | no error | 0 DRC errors, LVS clean | met |
 | Static IR drop | 3% per rail | 0.334% (6.02 mV) at 145.8 mW, fed at the met5 strap ends | met |
@@ -221,9 +244,10 @@ the model do not yet cover.
 `make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths and fails where a model differs from the layout by more than 0.5 ps. The models carry the derates and the spread of the block's own clock latency in padded arcs (`runs/timing_models.rst`). In runs final-10 and final-11 all 396 port checks of the three corners agreed within 0.02 ps.
 
 The committed views at the head are release 1.3's, built from run
-final-14's final database and committed in f349800: its abstract and
-constraints equal release 1.2's, and its timing models agree with its
-layout within 0.02 ps at all 396 port checks. Release 1.2's views are
+final-15's final database. Its abstract gives each signal pin the gate and
+diffusion areas that the pin's net joins inside the block, its func
+constraints name other reference registers for some port budgets, and its
+timing models agree with its layout within 0.01 ps at all 396 port checks. Release 1.2's views are
 those of commit 01ccaed, built from run final-10's final database and
 committed in a8c1d15. Run final-11 built the same six files
 byte for byte, and the sign-off's rebuilt check passed on them
