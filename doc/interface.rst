@@ -349,8 +349,8 @@ Scan and test
 There are two modes, func and shift. In shift mode the chip drives all four
 clock pins from one 25 MHz ``scan_clk``, so the block has no clock multiplexer.
 Every flop is a scan flop in one of twelve chains, from ``scan_in[i]`` to
-``scan_out[i]``, of 874 or 875 flops each (10,489 scan flops in release 1.1
-and 10,493 in release 1.2). Each chain begins and ends on a ``core_clk`` flop
+``scan_out[i]``, of 874 or 875 flops each (10,493 scan flops in release 1.3,
+run final-15). Each chain begins and ends on a ``core_clk`` flop
 and passes into another domain only through a lockup latch.
 
 =============  ==============================================================

@@ -775,9 +775,11 @@ These are known from probes and from reasoning, and are not yet covered.
 * The antenna checks count no metal inside the SRAMs. check_antennas ignores
   a pin's partial metal area, so neither the sign-off's check nor
   ``make antenna-check`` sees the wire that an SRAM pin joins inside the
-  macro, and no GDS of release 1.3 has been measured with it. The SRAM
-  inputs are given 0.06 um² of gate area each in the flow's LEF copies.
+  macro, and release 1.3's GDS (run final-15) has not been measured with
+  it. The SRAM inputs are given 0.06 um² of gate area each in the flow's LEF
+  copies.
 * The sign-off's antenna check reads the kit's cell LEF, in which each
-  diode_2 adds 0.4347 um² of gate area to its net. It passed run final-14's
-  layout, whose GDS had 16 nets over the limit. ``make antenna-check`` reads
-  the flow's copy without that gate area and stands in for it.
+  diode_2 adds 0.4347 um² of gate area to its net, so it passes a net that
+  one diode leaves over the limit. ``make antenna-check`` reads the flow's
+  copy without that gate area and stands in for it. ``make antenna-cases``
+  shows the difference on a one-net layout.

@@ -72,6 +72,7 @@ Cell area              894,210 um²  897,360 um²
 Wire                   6.088 m      6.092 m
 =====================  ===========  ===========
 
-Not run on this build: the release bars, ``make regress`` on the new
-netlist, and a measurement of its GDS with the metal inside the SRAMs, which
-check_antennas does not count.
+The release bars ran later on this build as run rel-6 and failed the
+mutant check alone (``release-1.3.rst``). Not run on this build:
+``make regress`` on the new netlist, and a measurement of its GDS with the
+metal inside the SRAMs, which check_antennas does not count.

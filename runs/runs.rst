@@ -47,7 +47,7 @@ final-11   954fb99  final [22]  +0.324    0.00      +0.051     --        0      
 final-12   2f8bfa4  tree [23]   -2.094    -822.5    --         --        --      68,284 cells
 final-13   57e6792  final [24]  +0.341    0.00      +0.096     --        0       SIGNOFF FAIL, 27 passed
 final-14   0f2fb98  final [25]  +0.342    0.00      +0.096     --        0       SIGNOFF OPEN, 29 passed
-final-15   ee001f1  final [26]  +0.326    0.00      +0.092     --        0       SIGNOFF OPEN after views
+final-15   ee001f1  final [26]  +0.326    0.00      +0.092     --        0       release 1.3
 =========  =======  ==========  ========  ========  =========  ========  ======  ===================
 
 [1] The placer's estimate of routing congestion, the average of the top 0.5%
@@ -181,9 +181,12 @@ with 8 threads, as ``make cts``, ``make route``, ``make final`` and
 first one's antenna rounds put no buffer in (fixed in ee001f1).
 The flow's antenna figures come from its copy of the kit's cell LEF. The
 sign-off failed rebuilt alone until the views were committed, and then
-passed it (``final-15.rst``).
+passed it (``final-15.rst``). The release bars on the same build, in a
+clone of 75d3891 (run rel-6), failed the mutant check alone, with 30 checks
+passed and the 14 recorded figures equal. Release 1.3 is handed off from
+this build without being signed off (``release-1.3.rst``).
 
-Records: ``final-15.rst`` (final-15), ``final-14.rst`` (final-14 and rel-5), ``final-13.rst`` (final-13), ``final-12.rst`` (final-12), ``final-11.rst`` (final-11 and rel-4), ``release-1.2.rst`` (release 1.2), ``final-10.rst`` (final-8 to final-10), ``mends-1.2.rst`` (the two mends of release 1.2), ``eco-1.rst`` (ECO 1 and run eco1-1), ``timing_models.rst`` (the timing-model check), ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
+Records: ``release-1.3.rst`` (release 1.3 and rel-6), ``final-15.rst`` (final-15), ``final-14.rst`` (final-14 and rel-5), ``final-13.rst`` (final-13), ``final-12.rst`` (final-12), ``final-11.rst`` (final-11 and rel-4), ``release-1.2.rst`` (release 1.2), ``final-10.rst`` (final-8 to final-10), ``mends-1.2.rst`` (the two mends of release 1.2), ``eco-1.rst`` (ECO 1 and run eco1-1), ``timing_models.rst`` (the timing-model check), ``release-1.1.rst`` (release 1.1), ``final-7.rst`` (final-7 and rel-3), ``final-6.rst`` (final-6 and round-3), ``release-1.0.rst`` (final-5, rel-1 and rel-2), ``closure_trials.rst`` (htree-1 to htree-3, route-gr1, the parking change, leaf-1, route-gr2, full-5, final-1 to final-4, eco-2 and eco-3, tree-4 and t2 to t14), ``regression.rst`` (the reset sweep and stop-restart regression), ``first_full_pass.rst`` (frozen-1 to frozen-3), ``second_full_pass.rst`` (full-1 to full-4), ``synthesis_size.rst`` (cell counts at K = 96 and 128),
 ``bench_runtime.rst`` (the limits run and the testbench's speed),
 ``trial_placement.rst`` (trial-1 to trial-4), ``backend_trial.rst``
 (backend-1).
