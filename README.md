@@ -192,16 +192,16 @@ macros over the core) at 1.6:1 on the frozen netlist:
 
 `make views` builds the hand-off views from the final database into `build/views/`, and `make views-commit` copies the small ones over the committed copies in `views/`. The abstract, the three timing models and the two constraint files are committed, each with a header that names its generator. The netlists, parasitics and GDS are built only, because they are too large and are never committed. The timing models are written for func mode, one corner a session, from the hand-off constraints without port drivers. They rest on the typical-only SRAM view, derated by 10%, so their figures are estimates. The constraint files stand alone: every value is resolved, and they read into a fresh sta session with the netlist and parasitics and no other project file.
 
-| View | File | Size | Kept |
+| View | File | Size (run final-15) | Kept |
 |---|---|---|---|
-| Abstract | `views/lef/fec_decoder.lef` | 40 kB | committed |
-| Timing models (ss, tt, ff) | `views/lib/fec_decoder_ss_100C_1v60.lib` and the tt and ff files | 81 kB each | committed |
-| Constraints, func mode | `views/sdc/fec_decoder_func.sdc` | 42 kB | committed |
-| Constraints, shift mode | `views/sdc/fec_decoder_shift.sdc` | 702 kB | committed |
+| Abstract | `views/lef/fec_decoder.lef` | 42 kB | committed |
+| Timing models (ss, tt, ff) | `views/lib/fec_decoder_ss_100C_1v60.lib` and the tt and ff files | 161 kB each | committed |
+| Constraints, func mode | `views/sdc/fec_decoder_func.sdc` | 43 kB | committed |
+| Constraints, shift mode | `views/sdc/fec_decoder_shift.sdc` | 685 kB | committed |
 | Netlist | `build/views/netlist/fec_decoder.v` | 12 MB | built |
 | Netlist with supplies, taps and decaps | `build/views/netlist/fec_decoder.pwr.v` | 23 MB | built |
-| Parasitics (ss, tt, ff) | `build/views/spef/CORNER.spef` | 119 to 123 MB each | built |
-| Layout | `build/views/gds/fec_decoder.gds` | 170 MB | built |
+| Parasitics (ss, tt, ff) | `build/views/spef/CORNER.spef` | 118 to 122 MB each | built |
+| Layout | `build/views/gds/fec_decoder.gds` | 166 MB | built |
 
 `make views-check` runs again after every build. It reads each mode's constraints alone at every corner and requires the flow's worst setup and hold slack to within 5 ps. It then times each model against the layout's port paths and fails where a model differs from the layout by more than 0.5 ps. The models carry the derates and the spread of the block's own clock latency in padded arcs (`runs/timing_models.rst`). In run final-15 all 396 port checks of the three corners agreed within 0.02 ps.
 
